@@ -1,0 +1,128 @@
+Arowana-SPU interface
+=====================
+
+The ports and registers of the top (``spu_top``) and of the slice partition
+(``spu_slice``). Behaviour behind them is in the Arowana-SPU specification;
+this page gives what a verification engineer needs at the pins.
+
+Top ports
+---------
+
+All ``clk``-domain ports are sampled and driven on the rising edge of ``clk``.
+APB ports belong to ``pclk``. Budgets count from the mean clock arrival at the
+registers.
+
+=========================  ===  =====  =====  ====================================================
+port                       dir  width  edge   meaning
+=========================  ===  =====  =====  ====================================================
+``clk``                    in   1      west   core clock, 892.8 ps
+``rst_n``                  in   1      north  core reset, active low, at least 8 ``clk`` cycles
+``pclk``                   in   1      north  APB clock, 10 ns, asynchronous to ``clk``
+``presetn``                in   1      north  APB reset, active low, at least 4 ``pclk`` cycles
+``in<N>_tdata``            in   64     W/E    stream word of slice N (N = 0..3 west, 4..7 east)
+``in<N>_tvalid``           in   1      W/E    word valid
+``in<N>_tready``           out  1      W/E    low in reset and 4 cycles after it
+``in<N>_tlast``            in   1      W/E    last word of the crossing
+``in<N>_tuser``            in   12     W/E    crossing number
+``out<N>_tdata``           out  64     south  link word (header or stub word); zero when idle
+``out<N>_tvalid``          out  1      south  word valid; no back-pressure
+``out<N>_tlast``           out  1      south  last word of the crossing
+``apb_psel``               in   1      north  APB select
+``apb_penable``            in   1      north  APB enable (access phase)
+``apb_pwrite``             in   1      north  write when high
+``apb_paddr``              in   12     north  byte address; bits 1:0 are ignored
+``apb_pwdata``             in   32     north  write data
+``apb_prdata``             out  32     north  read data, valid with ``apb_pready``
+``apb_pready``             out  1      north  transfer done
+``apb_pslverr``            out  1      north  transfer refused or cut by a reset
+``scan_en``                in   1      north  scan shift enable; 0 in ``func``
+``test_mode``              in   1      north  reset bypass for test; 0 in ``func``
+``scan_in``                in   36     north  chains 4N..4N+3 of slice N, 32..35 of the top
+``scan_out``               out  36     north  chain outputs, as ``scan_in``
+=========================  ===  =====  =====  ====================================================
+
+In ``func`` mode ``scan_en`` and ``test_mode`` are held at 0; in ``shift`` mode
+both are held at 1 and both clocks run at 10 ns.
+
+Slice ports
+-----------
+
+The slice's ports are registered on its side of the boundary, except the
+clock, the reset and the scan ports. ``in_*`` pins sit on the outer edge
+(west in R0), all others on the spine edge.
+
+=====================  ===  =====  ==========================================================
+port                   dir  width  meaning
+=====================  ===  =====  ==========================================================
+``clk``                in   1      core clock
+``rst_n``              in   1      core reset from the row stage, synchronous, active low
+``scan_en``            in   1      scan shift enable, also the clock gates' test enable
+``test_mode``          in   1      test mode
+``scan_in``            in   4      scan chain inputs
+``scan_out``           out  4      scan chain outputs
+``in_tdata``           in   64     stream word
+``in_tvalid``          in   1      word valid
+``in_tready``          out  1      slice accepts words
+``in_tlast``           in   1      last word of the crossing
+``in_tuser``           in   12     crossing number
+``rd_valid``           in   1      read request, registered at the port
+``rd_addr``            in   9      {parity, crossing[4:1], word[3:0]}
+``rd_data``            out  64     read word, two cycles after the port registers the request
+``rd_slot_valid``      out  1      the slot's valid flag, beside ``rd_data``
+``crossing_done``      out  1      one-cycle pulse for each completed crossing
+``crossing_number``    out  12     number of that crossing
+``cfg_window``         in   28     half-width of module m's window at bits 4m+3:4m
+``status_valid``       out  1      one-cycle pulse when a header is queued
+``status_flags``       out  7      that header's drop flags, header bit 40 at bit 0
+=====================  ===  =====  ==========================================================
+
+Registers
+---------
+
+Registers are 32 bits wide at word addresses. The storage is in the ``clk``
+domain and is cleared by the core reset only. Bits not listed read as zero and
+are ignored on write.
+
+===========  ==============  ======  ==============  ==============================================
+address      name            access  reset           fields
+===========  ==============  ======  ==============  ==============================================
+0x000        ID              RO      0x5350_0001     design identifier
+0x004        LATENCY         RW      8               [4:0] read latency L in slots, 3 to 31
+0x008        STATUS          RO      0               [0] timebase aligned, [27:16] crossing counter T
+0x00C        ROUTE           RW      0xFAC688        [3n+2:3n] bank sent on link n; link n takes bank n
+0x100+4m     WINDOW[m]       RW      3               [3:0] half-width W of module m = 7 s + k
+                                                     (slice s, module k), m = 0..55
+0x200+4s     ERRORS[s]       RW      0               [15:0] crossings of slice s whose header had any
+                                                     drop flag, saturating; a write clears it
+0x220+4n     MISSING[n]      RW      0               [15:0] missing crossings sent on link n,
+                                                     saturating; a write clears it
+===========  ==============  ======  ==============  ==============================================
+
+Refused accesses end with ``apb_pslverr`` and change nothing:
+
+- any address not listed above;
+- a write to ID or STATUS;
+- a write of L below 3 to LATENCY;
+- a write of W with ``2W + 1 > 2 CANDIDATES`` to WINDOW (W of 8 or more with 8
+  candidates).
+
+Where requests meet
+-------------------
+
+==================================================  =================================================
+meeting                                             outcome
+==================================================  =================================================
+SRAM read and write in the same cycle               the read wins; the write waits in the queue
+header read and header write of one slot            the read returns the slot not valid; the header is
+                                                    written after it and the slot is valid again
+counter increment and clearing write, same cycle    the write wins; the counter reads 0
+configuration write and a crossing in flight        the crossing keeps the old setting (see the
+                                                    specification, Configuration timing)
+APB transfer and core reset                         ``apb_pready`` low while the core half is in reset
+                                                    or unarmed; the transfer then ends with
+                                                    ``apb_pslverr``, unless it was acknowledged before
+APB transfer and APB reset                          the transfer is dropped; a write that the core half
+                                                    had seen takes effect, one it had not does not
+stream word and core reset                          ``in*_tready`` low; the word is not taken
+two links and one bank                              both send the same crossing
+==================================================  =================================================

@@ -1,0 +1,517 @@
+Arowana-SPU specification
+=========================
+
+Arowana-SPU is the core of a tracker trigger back-end ASIC in ASAP7. It takes the
+cluster streams of 56 pixel modules, forms stubs (a seed-layer cluster paired with
+the nearest correlation-layer cluster, with their bend), holds them in a deskew
+memory and sends each crossing out on eight 64-bit links. The core clock ``clk``
+runs at 1.12 GHz (892.8 ps), 28 cycles per 40 MHz crossing. The APB clock
+``pclk`` runs at 100 MHz and is asynchronous to ``clk``.
+
+The design has two levels. The slice ``spu_slice`` is hardened once and placed
+eight times (``u_slice0`` to ``u_slice7``). The top ``spu_top`` holds the slices,
+the APB registers, the timebase, the sequencer, the spine stages, the 8x8
+crossbar and the eight output links.
+
+This document fixes the formats, the cycle behaviour seen at the ports, and the
+floorplan and clocking. Port and register tables are in the interface notes
+(Arowana-SPU interface). The Python reference model in ``model/`` follows this
+document.
+
+Data flow
+---------
+
+Each slice receives one AXI4-Stream of 64-bit words, one word a cycle at most.
+A crossing is a run of words with one crossing number on ``in_tuser``, ended by
+``in_tlast``. Each word carries a word header and four cluster slots.
+
+#. ``spu_ingress`` registers the word and finds crossing ends.
+#. ``spu_unpacker`` splits the valid slots by layer and writes them, compacted,
+   into the two cluster buffers, with their record number.
+#. ``spu_cluster_buffer`` (seed layer, correlation layer) holds 32 entries in
+   each of two halves. The unpacker fills one half while the correlator reads
+   the other; the halves swap at the hand-over.
+#. ``spu_correlator`` takes one seed a cycle and compares it with
+   ``CANDIDATES`` (8) correlation entries.
+#. ``spu_formatter`` packs the stubs two to a word and writes them, then the
+   header, through a write queue.
+#. ``spu_deskew`` holds 32 crossings in two 256x64 SRAMs split by crossing
+   parity, with a valid flag for each slot.
+
+At the top, the timebase counts crossings, the sequencer reads crossing
+``M = T - L`` from all eight slices at once, and each output link sends the
+crossing of the bank that the routing table gives it.
+
+Formats
+-------
+
+Input word
+~~~~~~~~~~
+
+=========  ==========================================================
+bits       field
+=========  ==========================================================
+63:61      module number 0..6; 7 marks an idle word
+60:58      number of valid slots, 0..4 (5 to 7 are taken as 4)
+57         last word of the record
+56         reserved, ignored
+55:0       four 14-bit cluster slots; slot k at bits 14k+13:14k
+=========  ==========================================================
+
+Slots 0 to n-1 are valid, where n is the number of valid slots. A cluster slot
+holds the layer flag in bit 13 (0 seed layer, 1 correlation layer), the 10-bit
+half-strip address in bits 12:3 and the 3-bit width in bits 2:0.
+
+An idle word carries no clusters and neither opens nor closes a record. Its
+``in_tlast`` and ``in_tuser`` still count.
+
+Crossings
+~~~~~~~~~
+
+A crossing ends at an accepted word with ``in_tlast`` high. An accepted word
+whose ``in_tuser`` differs from that of the previous accepted word of the same
+crossing also ends the crossing before it; that crossing is flagged truncated,
+and the word starts the next crossing. The crossing number is the ``in_tuser``
+of a crossing's first word.
+
+The front end sends one crossing every 28 cycles at most, and the words of a
+crossing lie within its own 28-cycle slot. At most 28 words form one crossing.
+
+Records
+~~~~~~~
+
+A record is a run of words of one module, ended by a word with the last-word
+bit. Records are numbered 0 to 6 in order of arrival within a crossing.
+
+- A word of another module while a record is open closes the open record and
+  opens a new one. The record error flag is set.
+- A module that opens a second record in one crossing sets the record error
+  flag. Its clusters form a new record.
+- Only seven records are kept. The clusters of an eighth or later record are
+  dropped and the record overflow flag is set, so the first seven records stay
+  intact.
+- A crossing end closes an open record.
+
+Within a record the clusters of each layer must arrive in strictly ascending
+address. A cluster whose address is not above the previous one of its record
+and layer is stored, may miss its partner, and sets the order error flag.
+
+A 33rd cluster of one layer in a crossing is dropped and sets the cluster
+overflow flag.
+
+Stub
+~~~~
+
+=========  ==========================================================
+bits       field
+=========  ==========================================================
+31:29      module number
+28:19      seed half-strip address
+18:16      seed width
+15:11      bend, correlation address minus seed address, two's complement
+10:8       correlation cluster width
+7:0        zero
+=========  ==========================================================
+
+Header
+~~~~~~
+
+The slice writes the header as word 0 of the crossing's slot. The output link
+adds the bank number and the missing flag.
+
+=========  ==========================================================
+bits       field
+=========  ==========================================================
+63:52      crossing number
+51:47      stub count, 0..24
+46:40      drop flags, below
+39:34      seed clusters stored, 0..32
+33:28      correlation clusters stored, 0..32
+27         missing (link only; 0 in the memory)
+26:24      bank number (link only; 0 in the memory)
+23:0       zero
+=========  ==========================================================
+
+======  ====================  ==================================================
+flag    name                  set when
+======  ====================  ==================================================
+40      truncated             the crossing was ended by a change of ``in_tuser``
+41      cluster overflow      a cluster beyond 32 in a layer was dropped
+42      order error           a cluster broke the ascending order of its record
+43      record error          a record was closed by another module, or a module
+                              opened a second record
+44      record overflow       clusters of an eighth or later record were dropped
+45      seeds not reached     the hand-over came before every seed was compared
+46      stubs dropped         stubs beyond 24 were found
+======  ====================  ==================================================
+
+Stub words
+~~~~~~~~~~
+
+Stubs are stored in seed order, two to a word. Stub 2k goes to bits 31:0 and
+stub 2k+1 to bits 63:32 of word k+1. With an odd count the upper half of the
+last word is zero. A crossing uses words 1 to ceil(count/2) of its slot.
+
+Slice behaviour
+---------------
+
+Ingress and reset
+~~~~~~~~~~~~~~~~~
+
+``in_tready`` is low while the slice is in reset and for 4 cycles after its
+reset ends, and high otherwise. The ingress registers every accepted word.
+
+After a reset the ingress discards words until it has seen a crossing end, an
+accepted word with ``in_tlast`` or a change of ``in_tuser`` from the first word
+it accepted. The discarded crossing is not reported. With ``in_tuser``
+changing, the word that changed it starts the first reported crossing. So a
+crossing that was cut by the reset is never sent as complete.
+
+``crossing_done`` pulses for one cycle for each completed crossing, with its
+number on ``crossing_number``. Its output register loads at edge E+1, where E
+is the edge at which the slice accepted the crossing's last word (for a
+truncated crossing, the word that started the next one).
+
+Hand-over
+~~~~~~~~~
+
+The hand-over swaps the buffer halves. Its time is
+
+    H(C) = max(end(C) + P, H(C-1) + 28)
+
+where end(C) is the edge at which crossing C ended and P is the unpacker's
+pipeline depth. So the correlator has at least 28 cycles for each crossing,
+and a short crossing after a full one does not cut the full one's correlation.
+When crossings arrive one every 28 cycles, every crossing has exactly 28. If a
+word of crossing C+2 reaches the unpacker before H(C+1), which the front end
+must not send, the hand-over is taken at once and the seeds not reached are
+counted.
+
+At the hand-over the slice latches the seven windows from ``cfg_window``, and
+the unpacker's counts and record table of the half that was filled.
+
+Correlator
+~~~~~~~~~~
+
+For each seed s, taken in the order in which the seeds were stored, let r be
+its record and W the half-width of its module's window. A correlation entry e
+is eligible when it belongs to record r and ``|addr(e) - addr(s)| <= W``. The
+stub pairs s with the eligible entry nearest to it; of two equally near the
+lower address wins. The bend is ``addr(e) - addr(s)``. A seed with no eligible
+entry forms no stub.
+
+The hardware finds this entry with a window pointer into the correlation
+buffer and a view of ``CANDIDATES`` (C = 8) consecutive entries from it.
+Entries at or beyond the half's entry count are masked.
+
+- An entry of the view is below seed s when it belongs to s's record and its
+  address is below ``addr(s) - W``.
+- ``count(x, s)`` is the number of leading entries of the view at x that are
+  below s, from 0 to C.
+- One pointer step for seed s moves x to ``x + count(x, s)``. The pointer is
+  aligned for s after a step with a count below C. Because a record's
+  addresses ascend, the aligned view starts at the first entry of the record
+  that is not below s's window.
+- A seed with ``2W + 1 <= C`` is compared in one cycle, on the view at its
+  aligned pointer a(s). A seed with ``C < 2W + 1 <= 2C`` takes two cycles, on
+  the views at a(s) and a(s) + C. A window with ``2W + 1 > 2C`` is refused by
+  the registers.
+- The pointer for the next seed of the same record starts at a(s). Its first
+  step is taken in the first compare cycle of s, and a second one in the
+  second compare cycle of a two-cycle seed. Each further step costs a wait
+  cycle.
+- A second pointer aligns the first seed of the next record. It starts at that
+  record's first correlation entry in the first compare cycle of the current
+  record, and takes one step every cycle until it is aligned. When the current
+  record's last seed is done, the next record's first seed is compared at
+  once if that pointer is aligned; otherwise each further step costs a wait
+  cycle.
+- In the first cycle after the hand-over the second pointer takes its first
+  step for the crossing's first seed, so the first compare is at cycle 1 at the
+  earliest.
+
+Pointers never move back within a record, and a record's entries are passed
+once by one of the two pointers. So the steps with a count of C number at most
+32 / C = 4 in a crossing, and a crossing of 24 one-cycle seeds needs at most
+1 + 24 + 4 = 29 cycles. With at most three full steps it fits in 28. The
+sustained case (every seed matched at seed + 1) needs 25.
+
+The correlator stops at the next hand-over. A seed whose compare has not
+finished by then forms no stub and sets the seeds-not-reached flag. If no next
+crossing arrives, the correlator finishes every seed.
+
+Formatter and deskew memory
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The formatter packs stubs two to a word and queues each word as soon as it is
+full, and the last odd stub with the header. The header is queued after the
+last stub word, when the correlator has finished the crossing. Stubs beyond 24
+are dropped and flagged.
+
+The write queue holds 8 words. A read from the read port always has the SRAM;
+a write that meets it waits in the queue. The formatter produces at most one
+word every two cycles plus the header, and reads take at most 13 cycles of a
+slot, so 8 entries cannot overflow. An assertion in the RTL checks it.
+
+Crossing C uses the SRAM of parity C[0] at address ``{C[4:1], word[3:0]}``.
+Each of the 32 slots has a valid flag:
+
+- cleared by the core reset;
+- cleared by the slot's first stub word write;
+- set by its header write (a header with no stubs before it sets it too);
+- cleared by a read of word 0 of the slot from the read port.
+
+``rd_slot_valid`` returns beside ``rd_data`` and gives the flag as it stood
+when the read reached the SRAM, before that read cleared it. When a read and
+the header write of the same slot meet, the read wins, the header waits and the
+read returns the flag clear. A crossing that is only partly written therefore
+reads as not valid, and a slot whose header was already read once reads as
+not valid until it is written again.
+
+Read port
+~~~~~~~~~
+
+``rd_valid`` and ``rd_addr`` are registered at the slice's port (edge R).
+The SRAM takes the address at edge R+1. ``rd_data`` and ``rd_slot_valid``
+are registered at the port at edge R+2. ``rd_data`` holds its value between
+reads.
+
+Status
+~~~~~~
+
+``status_valid`` pulses for one cycle when a header is queued, with the
+crossing's drop flags on ``status_flags[6:0]`` (flag 40 at bit 0).
+
+Top behaviour
+-------------
+
+Bank latency
+~~~~~~~~~~~~
+
+A read passes the same registers for every bank, counted from the
+sequencer's request register:
+
+=====  ==============================================  ======
+stage  register                                        edge
+=====  ==============================================  ======
+0      sequencer request                               Q
+1      row stage (request, south to north)             Q+1
+2      slice port (``rd_valid``, ``rd_addr``)          Q+2
+3      SRAM                                            Q+3
+4      slice read register (``rd_data``)               Q+4
+5      row stage (read data, north to south)           Q+5
+6      crossbar input at the south end                 Q+6
+7      output link register                            Q+7
+=====  ==============================================  ======
+
+So every bank returns in 7 cycles, 3 under the limit of 10. A stage may be added
+for timing only for every bank alike.
+
+Timebase and alignment
+~~~~~~~~~~~~~~~~~~~~~~
+
+The timebase holds a slot counter (0 to 27) and a 12-bit crossing counter T.
+After the core reset it waits for the first crossing that any slice completes.
+Let that be crossing C0, with its last word accepted at edge E0.
+
+- The ``crossing_done`` pulse reaches the row stage at E0+2. At edge E0+3 the
+  timebase starts slot ``T = C0 + 1`` with the slot counter at 0. Slot S
+  then begins at edge ``B(S) = E0 + 3 + 28 (S - C0 - 1)``; slot cycle k is the
+  cycle after edge B(S)+k.
+- During the first two slots (C0+1 and C0+2) the timebase collects the
+  completions of all slices. A completion of crossing C whose ``crossing_done``
+  reaches the row stage in slot S leads by ``C - S``, taken as a signed 12-bit
+  difference. The first completion counts as seen in slot C0, since it reaches
+  the row stage at E0+2, just before slot C0+1 begins. At edge B(C0+3) the
+  timebase adds the largest positive lead to T, so it aligns to the most
+  advanced slice. It then counts on and never realigns before the next core
+  reset.
+- The sequencer reads nothing in the two collection slots. From slot C0+3 on it
+  reads one crossing in every slot.
+
+A slice whose crossings lag the aligned one by D slots needs ``L >= 3 + D``.
+The slices may lag the most advanced one by up to 28 slots.
+
+Sequencer
+~~~~~~~~~
+
+The read latency L (3 to 31) is sampled at the start of each slot. In slot T
+the sequencer reads crossing ``M = T - L`` from all eight slices at once:
+the header (word 0) and then words 1 to 12. The request register for word w
+loads at edge ``B(T) + 1 + w``, for w = 0 to 12. So the link register takes
+the header at edge ``B(T) + 8`` and word w at ``B(T) + 8 + w``.
+
+Least read latency. A slice that leads by 0 ends crossing C with its last
+word accepted by edge B(C+1) - 2, and hands it over by B(C+1) + 2. Its
+correlation ends by B(C+2) + 2, and the header is queued within 4 more cycles.
+It may then wait behind at most 13 reads, so it reaches the SRAM by
+B(C+2) + 20. With L = 3 the header read reaches the SRAM at edge
+B(C+3) + 4 = B(C+2) + 32, 12 cycles later. With L = 2 it would reach it at
+B(C+2) + 4, before the header is written. So L is at least 3, plus the lag in
+slots of the slowest slice.
+
+Greatest read latency. On the most advanced slice crossing C+32 ends no
+earlier than B(C+32), so its first stub write reaches the SRAM no earlier
+than B(C+32) + 5. The last read of C with L = 31 reaches the SRAM at edge
+B(C+31) + 16, 17 cycles before. So L = 31 is safe, and L has a 5-bit field.
+
+Output links
+~~~~~~~~~~~~
+
+Link n sends the crossing of bank ``ROUTE[n]``. The bank select is sampled when
+the header reaches the link register and holds for the crossing's words, so a
+routing change takes effect at the next crossing. Two links may take the same
+bank.
+
+For each slot the link sends:
+
+- the header, with ``out_tvalid`` high, the bank number in bits 26:24, and
+  ``out_tlast`` high when the stub count is 0;
+- stub words 1 to ceil(count/2), each with ``out_tvalid`` high, the last with
+  ``out_tlast`` high.
+
+A crossing whose ``rd_slot_valid`` is low, or whose header number is not M, is
+sent as a missing header: crossing M, the bank number, bit 27 set, all other
+fields zero, with ``out_tvalid`` and ``out_tlast`` high, and no stub words.
+``out_tdata`` is zero and ``out_tvalid`` low in every other cycle.
+
+Configuration timing
+~~~~~~~~~~~~~~~~~~~~
+
+=================  ===================================================
+setting            takes effect
+=================  ===================================================
+read latency L     at the start of the next slot
+routing table      at the next header that reaches the link register
+window             at the slice's next hand-over
+=================  ===================================================
+
+A write is done in the ``clk`` domain when the bridge hands it over, so a
+write in any cycle of a slot changes no crossing already in flight.
+
+APB bridge
+~~~~~~~~~~
+
+The APB slave runs on ``pclk``. It hands each transfer to the ``clk`` domain
+over a four-phase request and acknowledge, each synchronized by two flops. The
+address, write data and direction are held stable while the request is high,
+and the read data while the acknowledge is high. ``apb_pready`` rises when the
+acknowledge returns, so every transfer has wait states.
+
+An access to an address not in the register map, a write to a read-only
+register and a write of a refused value end with ``apb_pslverr`` high. A
+refused write changes nothing. Reads of unmapped addresses return zero.
+
+Resets
+------
+
+Both resets are active low and are synchronized in their own domain by
+``spu_reset_sync``. Every flop resets synchronously, because the scan flops of
+the kit have no asynchronous reset. In shift mode ``test_mode`` takes the
+synchronizer outputs straight from the pins.
+
+=================  ================  ==============================================
+reset              minimum length    clears
+=================  ================  ==============================================
+``rst_n``          8 ``clk`` cycles  slices (then 2 more cycles through the row
+                                     stage and slice port), timebase, sequencer,
+                                     links, register storage, counters and the
+                                     core half of the APB bridge
+``presetn``        4 ``pclk`` cycles the APB half of the bridge only
+=================  ================  ==============================================
+
+The core reset alone:
+
+- holds every ``in*_tready`` low, and for 4 cycles after the reset ends;
+- returns every register to its reset value;
+- clears every slot valid flag, so no old crossing is sent afterwards;
+- restarts the timebase, which waits for a new first completion. The links
+  are idle until the sequencer reads again;
+- leaves the core half of the bridge unarmed until it has seen the request
+  low. A transfer in flight ends with ``apb_pslverr`` once the core half is
+  armed again, and ``apb_pready`` stays low meanwhile. A transfer already
+  acknowledged before the reset completes normally.
+
+The APB reset alone:
+
+- holds ``apb_pready`` low;
+- drops the request. The core half drops its acknowledge when it sees the
+  request low. A write whose request the core half had seen before the
+  request dropped takes effect; one it had not seen does not. The order is
+  free.
+- after the reset, an access phase whose setup phase the slave did not see is
+  ended with ``apb_pslverr`` once the bridge is idle. New transfers wait
+  (``apb_pready`` low) until the acknowledge from before the reset has
+  dropped.
+
+With both resets together each of the above applies, and the first transfer
+after both end is served normally.
+
+Floorplan and clocking
+----------------------
+
+Sizes
+~~~~~
+
+The slice holds about 24,000 cells and two SRAMs (16.72 x 42.0 um each,
+1,404 um2 for the two). With about 3,100 um2 of cells after scan and repair,
+54% utilization gives a core of
+
+    (3,100 + 1,404) / 0.54 = 8,340 um2, about 64 x 130 um.
+
+The long side (130 um) runs along the spine. The two SRAMs stand stacked
+against the spine edge (84 um of the 130), pins facing west into the logic.
+Data flows from west to east: ingress, unpacker, buffers, correlator,
+formatter, SRAMs.
+
+The top is 176 x 550 um: a west strip of 4 um for port buffers, the west
+column of four slices, a 40 um spine, the east column and an east strip of
+4 um. Rows of slices have 10 um channels. Slices 0 to 3 stand in R0 in the
+west column, slice 0 at the south. Slices 4 to 7 stand mirrored (MY) in the
+east column, slice 4 beside slice 0.
+
+The spine holds, from south to north: the output link registers and the
+crossbar by the output pins, the sequencer and timebase, a row stage at each
+row, the register storage beside the rows that it serves, and the APB bridge at
+the north end. Read data runs south in the spine on M5 and M7. Slices route on
+M1 to M6, the top on M1 to M7; M8 and M9 carry power only.
+
+Pins
+~~~~
+
+- Slice streams enter on the west (slices 0 to 3) and east (4 to 7) edges,
+  beside their own slice. On the slice, the ``in_*`` pins sit on the outer
+  edge, every other port on the spine edge.
+- Output links leave the spine on the south edge, APB and scan on the north
+  edge, ``clk`` on the west edge at mid-height, and the other clocks and
+  resets on the north edge.
+
+Clock
+~~~~~
+
+One trunk runs from the ``clk`` pin east along the channel between rows 1 and
+2 to the spine's centre, then north and south to each row, where it feeds both
+slices' clock pins (mid-height on the spine edge) and the row stage. The
+budget at SS is 330 ps from ``clk`` to each slice pin and 230 ps inside the
+slice, so 560 ps of the 600 ps limit on insertion delay. Skew across the
+hierarchy is at most 100 ps.
+
+The top's own registers (row stages, crossbar, links, sequencer) are balanced
+to the slices' internal registers, using the latency of the slice's clock pin
+from its timing view, not to the slice clock pins. Port budgets count from the
+mean clock arrival at the registers.
+
+Power
+~~~~~
+
+The slice's grid runs M1 rails to M5 and M6 straps, with power pins on M6. The
+top's M8 and M9 mesh joins the slices' M6 pins. Of the 3% drop limit, the slice
+has 1% and the top 2%. The top is fed over 16 um bump-pad footprints on the M9
+straps at a 50 um pitch per rail, with denser straps over the SRAM band, whose
+power density is about twice the die's average. Each SRAM counts 3 mW.
+
+Vt
+~~
+
+RVT is the default; LVT and SLVT are used where timing needs them. SLVT is at
+most 32% of all cells of both levels.
