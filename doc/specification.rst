@@ -74,6 +74,10 @@ crossing also ends the crossing before it; that crossing is flagged truncated,
 and the word starts the next crossing. The crossing number is the ``in_tuser``
 of a crossing's first word.
 
+If the word that changes ``in_tuser`` also carries ``in_tlast``, the older
+crossing is closed without a report and only the one-word crossing is
+reported. This is outside normal traffic, and is listed as a known weakness.
+
 The front end sends one crossing every 28 cycles at most, and the words of a
 crossing lie within its own 28-cycle slot. At most 28 words form one crossing.
 
@@ -160,6 +164,9 @@ Ingress and reset
 
 ``in_tready`` is low while the slice is in reset and for 4 cycles after its
 reset ends, and high otherwise. The ingress registers every accepted word.
+``in_tready`` is a register, so a word taken at the first edge at which the
+slice samples its reset low is lost; the discard rule below then runs to the
+next crossing end.
 
 After a reset the ingress discards words until it has seen a crossing end, an
 accepted word with ``in_tlast`` or a change of ``in_tuser`` from the first word
@@ -179,8 +186,11 @@ The hand-over swaps the buffer halves. Its time is
 
     H(C) = max(end(C) + P, H(C-1) + 28)
 
-where end(C) is the edge at which crossing C ended and P is the unpacker's
-pipeline depth. So the correlator has at least 28 cycles for each crossing,
+where end(C) is the edge at which crossing C ended and P = 3 is the
+unpacker's pipeline depth. A forced hand-over (below) is taken at a+3, where a
+is the edge that accepted the next crossing's first word. The ``handover``
+pulse is high in the cycle that ends at edge H, and the correlator's cycle 0
+follows H. So the correlator has at least 28 cycles for each crossing,
 and a short crossing after a full one does not cut the full one's correlation.
 When crossings arrive one every 28 cycles, every crossing has exactly 28. If a
 word of crossing C+2 reaches the unpacker before H(C+1), which the front end
@@ -236,9 +246,20 @@ once by one of the two pointers. So the steps with a count of C number at most
 1 + 24 + 4 = 29 cycles. With at most three full steps it fits in 28. The
 sustained case (every seed matched at seed + 1) needs 25.
 
-The correlator stops at the next hand-over. A seed whose compare has not
-finished by then forms no stub and sets the seeds-not-reached flag. If no next
-crossing arrives, the correlator finishes every seed.
+The correlator stops at the next hand-over. A compare in the cycle of the
+next hand-over still counts, so at 28-cycle spacing cycles 1 to 27 are usable;
+a two-cycle seed counts only if its second view falls in or before that cycle.
+A seed whose compare has not finished by then forms no stub and sets the
+seeds-not-reached flag. If no next crossing arrives, the correlator finishes
+every seed. Of two entries at one address, which only an order error can give,
+the lower buffer index wins.
+
+The nearest select is pipelined: a stub leaves the correlator 3 cycles after
+its seed's last compare cycle, and the crossing's finish 3 cycles after the
+last compare, after cycle 1 for a crossing with no seeds, or after the next
+hand-over. So the finish of a crossing cut by the deadline trails the next
+hand-over by 4 cycles, and the formatter keeps each crossing's number, flags
+and counts until its finish.
 
 Formatter and deskew memory
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -250,8 +271,12 @@ are dropped and flagged.
 
 The write queue holds 8 words. A read from the read port always has the SRAM;
 a write that meets it waits in the queue. The formatter produces at most one
-word every two cycles plus the header, and reads take at most 13 cycles of a
-slot, so 8 entries cannot overflow. An assertion in the RTL checks it.
+word every two cycles, plus a last odd stub word and the header, and reads
+take at most 13 cycles of a slot. The worst case seen fills all 8 entries: the
+previous crossing's odd word and header around a hand-over, the next
+crossing's stubs one a cycle, and 13 reads holding the queue's head. It fits
+because a full queue still takes a word in the cycle in which its head is
+written. An assertion in the RTL checks that no word is lost.
 
 Crossing C uses the SRAM of parity C[0] at address ``{C[4:1], word[3:0]}``.
 Each of the 32 slots has a valid flag:
@@ -273,13 +298,13 @@ Read port
 
 ``rd_valid`` and ``rd_addr`` are registered at the slice's port (edge R).
 The SRAM takes the address at edge R+1. ``rd_data`` and ``rd_slot_valid``
-are registered at the port at edge R+2. ``rd_data`` holds its value between
-reads.
+are registered at the port at edge R+2. Both reset to zero and hold their
+values between reads.
 
 Status
 ~~~~~~
 
-``status_valid`` pulses for one cycle when a header is queued, with the
+``status_valid`` pulses for one cycle, one cycle after a header is queued, with the
 crossing's drop flags on ``status_flags[6:0]`` (flag 40 at bit 0).
 
 Top behaviour
@@ -342,11 +367,12 @@ loads at edge ``B(T) + 1 + w``, for w = 0 to 12. So the link register takes
 the header at edge ``B(T) + 8`` and word w at ``B(T) + 8 + w``.
 
 Least read latency. A slice that leads by 0 ends crossing C with its last
-word accepted by edge B(C+1) - 2, and hands it over by B(C+1) + 2. Its
-correlation ends by B(C+2) + 2, and the header is queued within 4 more cycles.
-It may then wait behind at most 13 reads, so it reaches the SRAM by
-B(C+2) + 20. With L = 3 the header read reaches the SRAM at edge
-B(C+3) + 4 = B(C+2) + 32, 12 cycles later. With L = 2 it would reach it at
+word accepted by edge B(C+1) - 2, and hands it over by B(C+1) + 1. Its
+correlation ends by B(C+2) + 1, its finish leaves the correlator 4 cycles
+later, and the header is queued 2 cycles after that, by B(C+2) + 7. It may then
+wait behind at most 7 queued words and 13 reads, so it reaches the SRAM by
+B(C+2) + 28. With L = 3 the header read reaches the SRAM at edge
+B(C+3) + 4 = B(C+2) + 32, 4 cycles later. With L = 2 it would reach it at
 B(C+2) + 4, before the header is written. So L is at least 3, plus the lag in
 slots of the slowest slice.
 
