@@ -1,0 +1,14 @@
+# SYNTHESIS, LAYOUT AND EQUIVALENCE TOOLS
+SYNTH_TOOL ?= gatesyn
+LAYOUT_TOOL ?= laypnr
+THREADS ?= 8
+RTL_DIR ?= rtl
+
+# $(call synthesize,TOP,OUT_DIR)
+synthesize = $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(THREADS) $(RTL_DIR)
+
+# $(call layout,SCRIPT)
+layout = $(LAYOUT_TOOL) -exit -no_init $(1)
+
+# $(call prove,TOP,NETLIST,STAGES,WORK_DIR)
+prove = tools/equivalence.sh $(1) $(2) $(3) $(4) $(RTL_DIR) $(THREADS)
