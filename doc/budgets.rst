@@ -1,0 +1,98 @@
+Slice budgets and outline
+=========================
+
+The slice is hardened once and placed eight times, four in R0 in the west
+column and four mirrored (MY) in the east column. Its stream pins always face
+the port buffers in the outer strip and its other pins always face the spine,
+so one set of port budgets serves every position and both orientations. This
+note derives that set and the slice outline. We revise the budgets once, from
+flat timing.
+
+Port budgets
+------------
+
+Every slice port except the clock, the reset and the scan ports is registered
+on the slice side. The budgets count from the mean clock arrival at the
+registers, as the top's budgets do, so the clock insertion delay is not charged
+to them. The slice side of each budget is the period (892.8 ps) less the
+uncertainty (25 ps) and the outside delay.
+
+The outside delay of each group is the sum of the terms below, in ps at SS.
+Clock-to-output (110) and setup (32) are those of the kit's scan flops in the
+placed slice. Wires with repeaters are taken at about 1 ps per um. The skew
+term is the 100 ps limit across the hierarchy, since the top's registers are
+balanced to the slices' internal registers and not to the slice clock pin.
+
+========================================  =========  ======  ====  ====  ====  ======  =====  ===
+ports                                     direction  source  wire  flop  skew  margin  max    min
+========================================  =========  ======  ====  ====  ====  ======  =====  ===
+``in_tdata in_tvalid in_tlast in_tuser``  in         400     35    0     0     25      460    0
+``in_tready``                             out        400     35    0     0     25      460    0
+``rst_n rd_valid rd_addr``                in         0       85    110   100   5       300    0
+``cfg_window``                            in         0       150   110   100   40      400    0
+``rd_data rd_slot_valid``                 out        0       85    32    100   183     400    0
+``crossing_done crossing_number``         out        0       85    32    100   183     400    0
+``status_valid status_flags``             out        0       150   32    100   118     400    0
+``scan_en test_mode scan_in``             in                                           357.1  0
+``scan_out``                              out                                          357.1  0
+========================================  =========  ======  ====  ====  ====  ======  =====  ===
+
+- The stream budgets start from the top's own 400 ps and add the port buffer
+  in the 4 um strip and its wire to the slice edge (35 ps).
+- The row stage sits in the spine at each row, at most 20 um across and 65 um
+  along the slice's spine edge from any slice pin, so 85 um of wire in both
+  columns. The register storage that drives the windows and counts the drop
+  flags may serve two rows, so we allow 150 um.
+- Outputs keep a large margin because they leave a port register on the slice
+  side, which needs about 170 ps of the 468 ps left to it.
+- Scan and test ports take 40% of the period, as every top port other than the
+  streams, links and APB does. In shift mode every port takes 40% of 10 ns
+  (4000 ps), and every minimum is 0.
+
+Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output drives
+10 fF, in both modes.
+
+Outline
+-------
+
+The outline is set from the scan netlist, so that standard cells and SRAMs
+fill 54% of the core once the slice is routed. Repair, hold buffers and the
+clock tree grow the scan netlist's cell area by 8 to 24% before routing; we
+take 12%.
+
+    core area = (scan cell area x 1.12 + SRAM area) / 0.54
+
+The core is twice as tall as it is wide, rounded up to whole sites
+(0.054 um) and rows (0.27 um), with a 1.08 um margin (four rows) to the die
+edge for the pins. The outline follows the netlist until the RTL is frozen.
+With the present netlist (16,209 cells after synthesis, 4,036 of them flops):
+
+===========================  =========================================
+quantity                     value
+===========================  =========================================
+standard cells after scan    2,885.3 um2
+SRAMs (2 x 16.72 x 42.0 um)  1,404.5 um2
+core area needed             8,585 um2
+core                         65.56 x 131.22 um (1,214 sites, 486 rows)
+die                          67.72 x 133.38 um
+utilization after placement  51.1%
+utilization after routing    52.9%
+===========================  =========================================
+
+The two SRAMs stand stacked against the spine (east) edge in R0, centred on
+its height, so their pins face west into the logic. The stack starts on a
+2.16 um grid, a multiple of the row height and of the M4 pitch, so that every
+SRAM pin meets an M4 track. The SRAMs are 2.16 um apart, because a wire to
+the lowest pin of the upper SRAM broke M4 spacing to the lower SRAM when they
+abutted. Rows keep 2.16 um away from the SRAMs, and the SRAMs' own M5 straps
+run at half the core pitch.
+
+Scan
+----
+
+Every flop becomes the scan flop of the same drive and threshold before
+placement. After global placement the flops are split by height into four
+chains of equal length (``scan_in[3:0]`` to ``scan_out[3:0]``), each ordered
+in a serpentine over 10.8 um columns. The scan flops drive QN only, so the
+shifted data inverts at every stage. The chain order is written to
+``build/spu_slice/scan_chains.txt`` for the shift simulation.

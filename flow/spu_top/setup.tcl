@@ -1,0 +1,115 @@
+# DESIGN
+set design spu_top
+set build_dir [expr {[info exists ::env(TOP_BUILD)] ? $::env(TOP_BUILD) : "build/spu_top"}]
+set netlist [expr {[info exists ::env(TOP_NETLIST)] ? $::env(TOP_NETLIST) : "$build_dir/synth/synth.v"}]
+set func_constraints constraints/spu_top_func.sdc
+set threads [expr {[info exists ::env(THREADS)] ? min($::env(THREADS), 4) : 4}]
+set_thread_count $threads
+
+source flow/common/platform.tcl
+source flow/common/stage.tcl
+source flow/common/scan.tcl
+source flow/common/checks.tcl
+
+# SLICE VIEWS
+set slice_views [expr {[info exists ::env(SLICE_VIEWS)] ? $::env(SLICE_VIEWS) : "build/spu_slice/views"}]
+set slice_lef $slice_views/spu_slice.lef
+set slice_liberty $slice_views/spu_slice_ss.lib
+set slice_master spu_slice
+
+# LIBRARIES
+read_kit_lefs
+read_lef $slice_lef
+read_kit_liberty SS
+read_liberty $slice_liberty
+set_dont_use $flow_dont_use
+
+# FLOORPLAN
+set strip_width 4.0                ;# port buffers outside each slice column
+set spine_width 40.0
+set channel_width 10.0             ;# between rows of slices
+set channel_limit 12.0
+set slice_grid_y 2.16              ;# row height and M4 pitch both divide it, so slice pins meet the top's tracks
+set slice_halo_x 0.108             ;# two sites, so no rail of a strip touches a slice
+set slice_halo_y 0.27              ;# one row, so no rail lies on a slice edge
+set tap_distance 25
+
+# PINS
+set pin_layer_horizontal M4
+set pin_layers_vertical {M5 M7}
+set clock_port clk
+set north_ports {apb_* scan_* test_mode pclk presetn rst_n}
+
+# Streams enter beside their own slice, links leave the spine's south end, the rest sit on its north end.
+# The edges come from the placed slices.
+proc constrain_pins {} {
+  set block [ord::get_db_block]
+  set units [expr {double([$block getDbUnitsPerMicron])}]
+  set spine_left 0
+  set spine_right [expr {[[$block getDieArea] xMax] / $units}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::slice_master} continue
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "R0"} {
+      set spine_left [expr {max($spine_left, [$box xMax] / $units)}]
+    } else {
+      set spine_right [expr {min($spine_right, [$box xMin] / $units)}]
+    }
+    regexp {(\d+)$} [$inst getName] -> slice
+    set low($slice) [expr {[$box yMin] / $units}]
+    set high($slice) [expr {[$box yMax] / $units}]
+    set edge($slice) [expr {[$inst getOrient] eq "R0" ? "left" : "right"}]
+  }
+  foreach slice [lsort -integer [array names low]] {
+    set_io_pin_constraint -pin_names [lmap port [get_ports in${slice}_*] { get_name $port }] \
+      -region $edge($slice):$low($slice)-$high($slice)
+    set_io_pin_constraint -pin_names [lmap port [get_ports out${slice}_*] { get_name $port }] \
+      -region bottom:$spine_left-$spine_right
+  }
+  set north {}
+  foreach pattern $::north_ports {
+    foreach port [get_ports $pattern] { lappend north [get_name $port] }
+  }
+  set_io_pin_constraint -pin_names $north -region top:$spine_left-$spine_right
+}
+
+# ROUTING LAYERS
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# SCAN
+set scan_inputs {scan_in[32] scan_in[33] scan_in[34] scan_in[35]}
+set scan_outputs {scan_out[32] scan_out[33] scan_out[34] scan_out[35]}
+set scan_enable scan_en
+set scan_column_width 10.8
+set scan_order_file $build_dir/scan_chains.txt
+
+# PLACEMENT
+set place_density 0.65
+set link_band 0.4                  ;# shares of a slice height up the spine's south end
+set sequencer_band 0.15
+set bridge_band 0.3                ;# at the north end
+
+# POWER GRID
+set sram_band_width 20.0           ;# the slice's SRAM column and its halo, at the spine edge
+set bump_pitch 50.0                ;# per rail, VDD and VSS alternating every half pitch up each column
+set bump_size 16.0
+set supply_volts 0.7
+
+# CLOCK TREE
+set trunk_buffer BUFx12f_ASAP7_75t_R
+set tree_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_max_skew 60              ;# of the 100 ps across both levels, the rest left to the slice
+set hold_margin 10
+
+# ROUTE AND FILL
+# Each threshold needs fill of its own implant
+set filler_cells {}
+foreach flavour {R L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend filler_cells ${cell}_ASAP7_75t_$flavour
+  }
+}
+set extraction_rules $platform_dir/rcx_patterns.rules
+# The kit leaves M8 and M9 without resistance, which stops the drop analysis; values of the extraction rules
+set power_layer_resistance {M8 8.4e-3 M9 8.9e-3}

@@ -1,0 +1,124 @@
+# SLICE LAYOUT FLOW
+# Each stage keeps a key, the hash of its scripts, settings and the key of the stage before it,
+# and runs again only when that key changes. File dates are never looked at.
+
+SLICE_DIR ?= build/spu_slice
+TOP_DIR ?= build/spu_top
+export SLICE_BUILD := $(SLICE_DIR)
+FLOW_COMMON := flow/common/platform.tcl flow/common/stage.tcl flow/common/scan.tcl
+SLICE_SETUP := flow/spu_slice/setup.tcl $(FLOW_COMMON)
+RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
+SLICE_CONSTRAINTS := constraints/spu_slice_func.sdc constraints/spu_environment.sdc
+TOP_CONSTRAINTS := constraints/spu_top_func.sdc constraints/spu_environment.sdc
+TIMED := /usr/bin/time -f "%e s, %M kB"
+CI_STAGE := 4_2_place
+
+# $(call stage,NAME,DIR,INPUT FILES,EARLIER KEY,COMMAND)
+define stage
+	@mkdir -p $(2)/logs
+	@key=$$( { sha256sum $(3) | cut -c1-64; cat $(4) 2>/dev/null; } | sha256sum | cut -c1-32 ); \
+	if [ -f $(2)/$(1).key ] && [ "$$(cat $(2)/$(1).key)" = "$$key" ]; then \
+	  echo "$(1): inputs unchanged"; \
+	else \
+	  rm -f $(2)/$(1).key; \
+	  echo "$(1): running, log in $(2)/logs/$(1).log"; \
+	  $(TIMED) -o $(2)/logs/$(1).time $(5) > $(2)/logs/$(1).log 2>&1 || { tail -20 $(2)/logs/$(1).log; exit 1; }; \
+	  echo "$(1): $$(cat $(2)/logs/$(1).time)"; \
+	  echo $$key > $(2)/$(1).key; \
+	fi
+endef
+
+.PHONY: slice-synth top-synth slice-floorplan slice-pdn slice-global slice-place slice-cts slice-route slice-eco \
+        slice-views slice-checks eqcheck-slice eqcheck-slice-route ci-flow early check-floorplan check-floorplan-fault slice-image
+
+# SYNTHESIS
+slice-synth:
+	$(call stage,synth,$(SLICE_DIR),$(RTL_FILES) $(SLICE_CONSTRAINTS) tools/synth.tcl,,$(call synthesize,spu_slice,$(SLICE_DIR)/synth))
+	@grep -m1 "cells$$" $(SLICE_DIR)/synth/cells.rpt
+
+top-synth:
+	$(call stage,synth,$(TOP_DIR),$(RTL_FILES) $(TOP_CONSTRAINTS) tools/synth.tcl,,$(call synthesize,spu_top,$(TOP_DIR)/synth))
+	@grep -m1 "cells$$" $(TOP_DIR)/synth/cells.rpt
+
+# LAYOUT STAGES
+slice-floorplan: slice-synth
+	$(call stage,2_floorplan,$(SLICE_DIR),$(SLICE_SETUP) flow/spu_slice/floorplan.tcl,$(SLICE_DIR)/synth.key,$(call layout,flow/spu_slice/floorplan.tcl))
+
+slice-pdn: slice-floorplan
+	$(call stage,3_pdn,$(SLICE_DIR),$(SLICE_SETUP) flow/spu_slice/pdn.tcl,$(SLICE_DIR)/2_floorplan.key,$(call layout,flow/spu_slice/pdn.tcl))
+
+slice-global: slice-pdn
+	$(call stage,4_1_global,$(SLICE_DIR),$(SLICE_SETUP) flow/spu_slice/place.tcl,$(SLICE_DIR)/3_pdn.key,env PLACE_STEP=global $(call layout,flow/spu_slice/place.tcl))
+
+slice-place: slice-global
+	$(call stage,4_2_place,$(SLICE_DIR),$(SLICE_SETUP) flow/spu_slice/place.tcl $(SLICE_CONSTRAINTS),$(SLICE_DIR)/4_1_global.key,env PLACE_STEP=timing $(call layout,flow/spu_slice/place.tcl))
+	@tail -1 $(SLICE_DIR)/reports/summary.txt
+
+slice-cts: slice-place
+	$(call stage,5_cts,$(SLICE_DIR),$(SLICE_SETUP) flow/spu_slice/cts.tcl $(SLICE_CONSTRAINTS),$(SLICE_DIR)/4_2_place.key,$(call layout,flow/spu_slice/cts.tcl))
+	@tail -1 $(SLICE_DIR)/reports/summary.txt
+
+slice-route: slice-cts
+	$(call stage,6_route,$(SLICE_DIR),$(SLICE_SETUP) flow/spu_slice/route.tcl $(SLICE_CONSTRAINTS),$(SLICE_DIR)/5_cts.key,$(call layout,flow/spu_slice/route.tcl))
+	@tail -1 $(SLICE_DIR)/reports/summary.txt
+
+slice-eco: slice-route
+	$(call stage,7_eco,$(SLICE_DIR),$(SLICE_SETUP) flow/spu_slice/eco.tcl $(SLICE_CONSTRAINTS),$(SLICE_DIR)/6_route.key,$(call layout,flow/spu_slice/eco.tcl))
+	@tail -1 $(SLICE_DIR)/reports/summary.txt
+
+# VIEWS FOR THE TOP
+slice-views: slice-route
+	$(call stage,views_ss,$(SLICE_DIR),$(SLICE_SETUP) flow/spu_slice/views.tcl $(SLICE_CONSTRAINTS),$(SLICE_DIR)/6_route.key,env VIEW_CORNER=SS $(call layout,flow/spu_slice/views.tcl))
+	$(call stage,views_tt,$(SLICE_DIR),$(SLICE_SETUP) flow/spu_slice/views.tcl $(SLICE_CONSTRAINTS),$(SLICE_DIR)/6_route.key,env VIEW_CORNER=TT $(call layout,flow/spu_slice/views.tcl))
+	$(call stage,views_ff,$(SLICE_DIR),$(SLICE_SETUP) flow/spu_slice/views.tcl $(SLICE_CONSTRAINTS),$(SLICE_DIR)/6_route.key,env VIEW_CORNER=FF $(call layout,flow/spu_slice/views.tcl))
+
+# CI
+# The flow checks fail on an unconstrained endpoint, a constraint that names nothing, a misplaced macro or a loose supply pin
+slice-checks: slice-place
+	@env CHECK_STAGE=$(CI_STAGE) $(call layout,flow/spu_slice/check.tcl) > $(SLICE_DIR)/logs/checks.log 2>&1 || { grep -E "^(constraints|macro|supply|Error)" $(SLICE_DIR)/logs/checks.log; exit 1; }
+	@! grep -E "^\[WARNING STA-[0-9]+\] .* not found" $(SLICE_DIR)/logs/checks.log || { echo "constraints name objects that do not exist"; exit 1; }
+	@tail -1 $(SLICE_DIR)/logs/checks.log
+
+eqcheck-slice: slice-place
+	$(call stage,eqcheck,$(SLICE_DIR),$(RTL_FILES) tools/equivalence.sh tools/strip_ports.py,$(SLICE_DIR)/$(CI_STAGE).key,$(call prove,spu_slice,$(SLICE_DIR)/$(CI_STAGE).v,$(SLICE_DIR)/synth/stages,$(SLICE_DIR)/eqcheck))
+
+eqcheck-slice-route: slice-route
+	$(call stage,eqcheck_route,$(SLICE_DIR),$(RTL_FILES) tools/equivalence.sh tools/strip_ports.py,$(SLICE_DIR)/6_route.key,$(call prove,spu_slice,$(SLICE_DIR)/6_route.v,$(SLICE_DIR)/synth/stages,$(SLICE_DIR)/eqcheck_route))
+
+ci-flow: slice-checks check-floorplan eqcheck-slice
+
+# EARLY SIGN-OFF
+early: slice-place top-synth
+	signoff run signoff/spu_slice.toml --early $(SLICE_DIR)/$(CI_STAGE).def
+	signoff run signoff/spu_top.toml --early $(TOP_DIR)/synth/synth.v
+
+# FLOORPLAN TARGETS
+KIT_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram_256x64.lef asap7sc7p5t_28_R_1x_220121a.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)
+check_floorplan = python3 scripts/check_floorplan.py --def $(1) --settings $(2) --chains $(3) $(addprefix --lef ,$(KIT_LEFS))
+
+check-floorplan: slice-place
+	$(call check_floorplan,$(SLICE_DIR)/$(CI_STAGE).def,flow/spu_slice/setup.tcl,$(SLICE_DIR)/scan_chains.txt)
+
+# Each case plants one fault in a copy of the placed slice, its settings or its chain list, and the check must name it
+check-floorplan-fault: slice-place
+	@cases=$(SLICE_DIR)/floorplan_cases; rm -rf $$cases; mkdir -p $$cases; \
+	for edit in tests/cases/floorplan/*.sed; do \
+	  name=$$(basename $$edit .sed); \
+	  cp $(SLICE_DIR)/$(CI_STAGE).def $$cases/$$name.def; \
+	  cp flow/spu_slice/setup.tcl $$cases/$$name.tcl; \
+	  cp $(SLICE_DIR)/scan_chains.txt $$cases/$$name.txt; \
+	  case $$name in def_*) target=$$cases/$$name.def;; settings_*) target=$$cases/$$name.tcl;; *) target=$$cases/$$name.txt;; esac; \
+	  sed -E -i -f $$edit $$target; \
+	  if $(call check_floorplan,$$cases/$$name.def,$$cases/$$name.tcl,$$cases/$$name.txt) > $$cases/$$name.out 2>&1; then \
+	    echo "$$name: fault not caught"; exit 1; \
+	  fi; \
+	  grep -qF -f tests/cases/floorplan/$$name.expected $$cases/$$name.out || { echo "$$name: wrong finding"; cat $$cases/$$name.out; exit 1; }; \
+	  echo "$$name: caught, $$(grep -m1 -F -f tests/cases/floorplan/$$name.expected $$cases/$$name.out)"; \
+	done
+
+# PICTURE
+slice-image: slice-place
+	@mkdir -p doc/images
+	PICTURE_DEF=$(SLICE_DIR)/$(CI_STAGE).def PICTURE_PNG=doc/images/spu_slice_placed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/common/picture.tcl > $(SLICE_DIR)/logs/picture.log 2>&1 || { tail -20 $(SLICE_DIR)/logs/picture.log; exit 1; }

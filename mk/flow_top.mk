@@ -1,0 +1,40 @@
+# TOP LAYOUT FLOW
+# The stages key on their inputs as the slice's do. The slice's abstract and timing view count among
+# the floorplan's inputs, so a new slice layout places the top again.
+
+SLICE_VIEWS ?= $(SLICE_DIR)/views
+export TOP_BUILD := $(TOP_DIR)
+export SLICE_VIEWS
+TOP_SETUP := flow/spu_top/setup.tcl $(FLOW_COMMON) flow/common/checks.tcl
+TOP_VIEWS := $(SLICE_VIEWS)/spu_slice.lef $(SLICE_VIEWS)/spu_slice_ss.lib
+
+.PHONY: top-floorplan top-pdn top-place top-cts top-route top-eco top-image
+
+top-floorplan: top-synth
+	$(call stage,2_floorplan,$(TOP_DIR),$(TOP_SETUP) $(TOP_VIEWS) flow/spu_top/floorplan.tcl,$(TOP_DIR)/synth.key,$(call layout,flow/spu_top/floorplan.tcl))
+
+top-pdn: top-floorplan
+	$(call stage,3_pdn,$(TOP_DIR),$(TOP_SETUP) flow/spu_top/pdn.tcl,$(TOP_DIR)/2_floorplan.key,$(call layout,flow/spu_top/pdn.tcl))
+	@grep -h "^bumps:" $(TOP_DIR)/logs/3_pdn.log || true
+
+top-place: top-pdn
+	$(call stage,4_2_place,$(TOP_DIR),$(TOP_SETUP) flow/spu_top/place.tcl $(TOP_CONSTRAINTS),$(TOP_DIR)/3_pdn.key,$(call layout,flow/spu_top/place.tcl))
+	@grep "^4_2_place" $(TOP_DIR)/reports/summary.txt | tail -1
+
+top-cts: top-place
+	$(call stage,5_cts,$(TOP_DIR),$(TOP_SETUP) flow/spu_top/cts.tcl $(TOP_CONSTRAINTS),$(TOP_DIR)/4_2_place.key,$(call layout,flow/spu_top/cts.tcl))
+	@grep "^5_cts" $(TOP_DIR)/reports/summary.txt | tail -1
+
+top-route: top-cts
+	$(call stage,6_route,$(TOP_DIR),$(TOP_SETUP) flow/spu_top/route.tcl $(TOP_CONSTRAINTS),$(TOP_DIR)/5_cts.key,$(call layout,flow/spu_top/route.tcl))
+	@grep "^6_route" $(TOP_DIR)/reports/summary.txt | tail -1
+
+top-eco: top-route
+	$(call stage,7_eco,$(TOP_DIR),$(TOP_SETUP) flow/spu_top/eco.tcl $(TOP_CONSTRAINTS),$(TOP_DIR)/6_route.key,$(call layout,flow/spu_top/eco.tcl))
+	@grep "^7_eco" $(TOP_DIR)/reports/summary.txt | tail -1
+
+# PICTURE
+top-image: top-place
+	@mkdir -p doc/images $(TOP_DIR)/logs
+	IMAGE_STAGE=4_2_place IMAGE=doc/images/spu_top_placed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/spu_top/image.tcl > $(TOP_DIR)/logs/image.log 2>&1 || { tail -20 $(TOP_DIR)/logs/image.log; exit 1; }
