@@ -231,8 +231,9 @@ Entries at or beyond the half's entry count are masked.
   second compare cycle of a two-cycle seed. Each further step costs a wait
   cycle.
 - A second pointer aligns the first seed of the next record. It starts at that
-  record's first correlation entry in the first compare cycle of the current
-  record, and takes one step every cycle until it is aligned. When the current
+  record's first correlation entry and takes its first step in the first
+  compare cycle of the current record, then one step every cycle until it is
+  aligned. When the current
   record's last seed is done, the next record's first seed is compared at
   once if that pointer is aligned; otherwise each further step costs a wait
   cycle.
@@ -255,11 +256,11 @@ every seed. Of two entries at one address, which only an order error can give,
 the lower buffer index wins.
 
 The nearest select is pipelined: a stub leaves the correlator 3 cycles after
-its seed's last compare cycle, and the crossing's finish 3 cycles after the
-last compare, after cycle 1 for a crossing with no seeds, or after the next
-hand-over. So the finish of a crossing cut by the deadline trails the next
-hand-over by 4 cycles, and the formatter keeps each crossing's number, flags
-and counts until its finish.
+its seed's last compare cycle. The crossing's finish follows 4 cycles after
+its last compare cycle, in cycle 4 for a crossing with no seeds, and 4 cycles
+after the next hand-over pulse for a crossing cut by the deadline. The
+formatter therefore keeps each crossing's number, flags and counts until its
+finish.
 
 Formatter and deskew memory
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
