@@ -115,6 +115,7 @@ meeting                                             outcome
 SRAM read and write in the same cycle               the read wins; the write waits in the queue
 header read and header write of one slot            the read returns the slot not valid; the header is
                                                     written after it and the slot is valid again
+stub or header write to the slot being read         the write waits until word 12 of the slot is read
 counter increment and clearing write, same cycle    the write wins; the counter reads 0
 configuration write and a crossing in flight        the crossing keeps the old setting (see the
                                                     specification, Configuration timing)

@@ -270,27 +270,30 @@ full, and the last odd stub with the header. The header is queued after the
 last stub word, when the correlator has finished the crossing. Stubs beyond 24
 are dropped and flagged.
 
-The write queue holds 8 words. A read from the read port always has the SRAM;
-a write that meets it waits in the queue. The formatter produces at most one
-word every two cycles, plus a last odd stub word and the header, and reads
-take at most 13 cycles of a slot. The worst case seen fills all 8 entries: the
-previous crossing's odd word and header around a hand-over, the next
-crossing's stubs one a cycle, and 13 reads holding the queue's head. It fits
-because a full queue still takes a word in the cycle in which its head is
+The write queue holds 10 words. A read from the read port always has the
+SRAM; a write that meets it waits in the queue. A write to the slot that the
+sequencer is reading also waits, from the read of word 0 until word 12 has
+been read, so a slice that runs ahead of the timebase can never put a new
+crossing's stubs under an old header. The worst case fills 10 entries: a
+crossing cut by the deadline queues its odd last word and its header just as
+the next crossing's stubs arrive one a cycle, while 13 reads hold the queue's
+head. A full queue still takes a word in the cycle in which its head is
 written. An assertion in the RTL checks that no word is lost.
 
 Crossing C uses the SRAM of parity C[0] at address ``{C[4:1], word[3:0]}``.
 Each of the 32 slots has a valid flag:
 
 - cleared by the core reset;
-- cleared by the slot's first stub word write;
-- set by its header write (a header with no stubs before it sets it too);
+- cleared when a crossing's first word (its first stub word, or its header
+  when it has no stubs) enters the write queue;
+- set when its header is written into the SRAM;
 - cleared by a read of word 0 of the slot from the read port.
 
 ``rd_slot_valid`` returns beside ``rd_data`` and gives the flag as it stood
 when the read reached the SRAM, before that read cleared it. When a read and
 the header write of the same slot meet, the read wins, the header waits and the
-read returns the flag clear. A crossing that is only partly written therefore
+read returns the flag clear, also for a crossing with no stubs, whose queued
+header has already cleared the flag. A crossing that is only partly written therefore
 reads as not valid, and a slot whose header was already read once reads as
 not valid until it is written again.
 
