@@ -2,6 +2,7 @@
 SYNTH_TOOL ?= gatesyn
 LAYOUT_TOOL ?= laypnr
 THREADS ?= 8
+SIM ?= poppy sim --build-threads 2
 RTL_DIR ?= rtl
 
 # $(call synthesize,TOP,OUT_DIR)
