@@ -103,7 +103,7 @@ Refused accesses end with ``apb_pslverr`` and change nothing:
 - any address not listed above;
 - a write to ID or STATUS;
 - a write of L below 3 to LATENCY;
-- a write of W with ``2W + 1 > 2 CANDIDATES`` to WINDOW (W of 8 or more with 8
+- a write of W with ``2W + 1 > 2 CANDIDATES`` to WINDOW (W of 12 or more with 12
   candidates).
 
 Where requests meet

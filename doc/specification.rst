@@ -32,7 +32,7 @@ A crossing is a run of words with one crossing number on ``in_tuser``, ended by
    each of two halves. The unpacker fills one half while the correlator reads
    the other; the halves swap at the hand-over.
 #. ``spu_correlator`` takes one seed a cycle and compares it with
-   ``CANDIDATES`` (8) correlation entries.
+   ``CANDIDATES`` (12) correlation entries.
 #. ``spu_formatter`` packs the stubs two to a word and writes them, then the
    header, through a write queue.
 #. ``spu_deskew`` holds 32 crossings in two 256x64 SRAMs split by crossing
@@ -211,7 +211,9 @@ lower address wins. The bend is ``addr(e) - addr(s)``. A seed with no eligible
 entry forms no stub.
 
 The hardware finds this entry with a window pointer into the correlation
-buffer and a view of ``CANDIDATES`` (C = 8) consecutive entries from it.
+buffer and a view of ``CANDIDATES`` (C = 12) consecutive entries from it.
+The plan allowed 6 to 12 candidates; 12 brings the slice nearest its planned
+size (the trial synthesis is recorded in the run table).
 Entries at or beyond the half's entry count are masked.
 
 - An entry of the view is below seed s when it belongs to s's record and its
@@ -243,8 +245,8 @@ Entries at or beyond the half's entry count are masked.
 
 Pointers never move back within a record, and a record's entries are passed
 once by one of the two pointers. So the steps with a count of C number at most
-32 / C = 4 in a crossing, and a crossing of 24 one-cycle seeds needs at most
-1 + 24 + 4 = 29 cycles. With at most three full steps it fits in 28. The
+32 / C, two at 12 candidates, in a crossing, and a crossing of 24 one-cycle
+seeds needs at most 1 + 24 + 2 = 27 cycles, so it always fits in 28. The
 sustained case (every seed matched at seed + 1) needs 25.
 
 The correlator stops at the next hand-over. A compare in the cycle of the
@@ -341,7 +343,9 @@ Timebase and alignment
 
 The timebase holds a slot counter (0 to 27) and a 12-bit crossing counter T.
 After the core reset it waits for the first crossing that any slice completes.
-Let that be crossing C0, with its last word accepted at edge E0.
+Let that be crossing C0, with its last word accepted at edge E0. When several
+slices complete a first crossing at the same edge, the lowest-numbered slice
+gives C0; the aligned T is the same either way.
 
 - The ``crossing_done`` pulse reaches the row stage at E0+2. At edge E0+3 the
   timebase starts slot ``T = C0 + 1`` with the slot counter at 0. Slot S
@@ -403,7 +407,8 @@ For each slot the link sends:
 A crossing whose ``rd_slot_valid`` is low, or whose header number is not M, is
 sent as a missing header: crossing M, the bank number, bit 27 set, all other
 fields zero, with ``out_tvalid`` and ``out_tlast`` high, and no stub words.
-``out_tdata`` is zero and ``out_tvalid`` low in every other cycle.
+``out_tdata`` is zero and ``out_tvalid`` and ``out_tlast`` are low in every
+other cycle.
 
 Configuration timing
 ~~~~~~~~~~~~~~~~~~~~
@@ -459,7 +464,8 @@ The core reset alone:
   are idle until the sequencer reads again;
 - leaves the core half of the bridge unarmed until it has seen the request
   low. A transfer in flight ends with ``apb_pslverr`` once the core half is
-  armed again, and ``apb_pready`` stays low meanwhile. A transfer already
+  armed again, and ``apb_pready`` stays low meanwhile. A transfer that ends
+  with ``apb_pslverr`` this way has changed nothing. A transfer already
   acknowledged before the reset completes normally.
 
 The APB reset alone:

@@ -1,0 +1,163 @@
+Design review
+=============
+
+The plan was reviewed by reading before any design work, in two rounds. Each
+row below is a case that broke the plan, its severity, the fix now in the
+specification, and the bench run or flow run that covers it. Bench runs are
+named by their plusargs (``+test=NAME``); the runs are listed in the
+testbench's own notes (Arowana-SPU verification, Runs).
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The window pointer lagged one seed behind, so a sparse seed far up the
+       strip saw only entries below its window and lost its partner; a view
+       that started at the previous seed's window also gave a wrong bend
+       (seed 130, view 100 to 128, partner 130).
+     - high
+     - The pointer runs one seed ahead and steps by the entries below the next
+       seed's window; a full view of entries below costs a wait cycle.
+     - ``correlator`` run: sparse seeds among dense unmatched correlation
+       clusters, the wrong-bend case; ``sustained`` for throughput
+   * - 2
+     - Records keyed on the module number alone left the pointer on an earlier
+       module's entries, so only 11 of 24 stubs came out in the sustained case.
+     - high
+     - Entries carry the record number; each record's first correlation index
+       is kept, and the pointer is loaded from it when the record changes.
+     - ``sustained``; ``records`` run (seedless record, record without
+       correlation clusters, split record)
+   * - 3
+     - No deadline at the hand-over: wide windows or 32 seeds overran the slot
+       and paired seeds with the next crossing's clusters.
+     - high
+     - The correlator stops at the hand-over and flags the seeds not reached;
+       windows wider than twice the candidates are refused.
+     - ``wide`` run: wide windows and 32 seeds, flag and counter checked
+   * - 4
+     - Stale entries beyond the current count still held an older crossing
+       and could win with a wrong bend.
+     - medium
+     - The view is masked to the half's entry count latched at the hand-over.
+     - ``records`` run: a full crossing followed by a sparse one on the same
+       strips
+   * - 5
+     - Slots were trusted on the 12-bit header number alone, so a silent
+       slice's old crossings matched again after 4096 crossings, and unwritten
+       words read unknown after power-up.
+     - high
+     - A valid flag per slot, cleared by the core reset and the first stub
+       write, set by the header write, cleared by the header read.
+     - ``silent`` run; four-state reset simulation; runs from a random start
+   * - 6
+     - The timebase restarted at 0 after a core reset in mid-traffic, so every
+       crossing went out missing.
+     - high
+     - After the core reset the timebase aligns to the first completed
+       crossing.
+     - ``reset_core`` run: core reset alone in mid-traffic, access in the
+       first cycle after it
+   * - 7
+     - A read latency of 2 read the header before it was written.
+     - medium
+     - L runs from 3 to 31, derived in the specification; 2 is refused.
+     - ``sustained`` at L = 3 with no missing crossing; ``registers`` run
+   * - 8
+     - Configuration written in mid-crossing mixed two crossings.
+     - medium
+     - L is sampled at the slot start, a link's bank select at its header, the
+       windows at the hand-over.
+     - ``config`` run: writes of each kind in every cycle of a slot
+   * - 9
+     - A crossing ended only on ``in_tlast``, so a stream that resumed with a
+       new number put old stubs under the new header.
+     - medium
+     - A change of ``in_tuser`` ends the crossing, flagged truncated.
+     - ``records`` run: a missing ``in_tlast``
+   * - 10
+     - Row-stage registers on the top's tap were clocked far earlier than the
+       slice flops behind their own tree, 120 to 200 ps of skew.
+     - high
+     - The top's registers are balanced to the slices' internal registers
+       through the slice clock pin's latency from its timing view.
+     - flat insertion and skew script in all eight positions; flat timing
+   * - 11
+     - Port budgets counted from the clock pin left the output links 226 ps
+       short.
+     - high
+     - Budgets count from the mean clock arrival at the registers, and port
+       registers stay within the port skew window of that mean.
+     - sign-off's ``sdc`` and ``clocks`` checks at the top; flat timing
+   * - 12
+     - The SRAM band's power density would take the top's drop to 2.4 to 2.9%
+       against its 2%.
+     - medium
+     - Feed over 16 um bump-pad footprints on the M9 straps at a 50 um pitch,
+       with denser straps over the SRAM band.
+     - sign-off's ``ir`` check at both levels; own check that the two drops
+       add to at most 3%
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 13
+     - A one-word crossing right after a full one swapped the buffers after
+       one cycle of correlation, and about 23 seeds of the full crossing were
+       lost.
+     - high
+     - Each hand-over waits at least 28 cycles after the previous one;
+       crossings arrive one a slot.
+     - ``handover`` run: a full crossing followed by a one-word crossing
+   * - 14
+     - The timebase could align to a lagging slice, and a leading slice's data
+       was then overwritten before it was read.
+     - high
+     - The timebase collects completions for two slots and aligns to the most
+       advanced slice; the upper limit of L is derived.
+     - ``align`` run: both completion orders with a skewed slice
+   * - 15
+     - The first seed of a record started at the record's first entry, not at
+       its window, and could miss a nearer partner beyond the view.
+     - high
+     - A second pointer and view align the next record's first seed while the
+       current record is compared; the cycle bound is recomputed.
+     - ``correlator`` run: correlation 10 to 100 with first seed 100
+   * - 16
+     - Other records' entries counted as below the window, so the pointer ran
+       through them and waits exceeded four.
+     - high
+     - Only entries of the seed's own record count as below, so the pointer
+       stops at the record's end.
+     - ``correlator`` run: seven records with a far seed each
+   * - 17
+     - After a core reset in mid-crossing, the rest of the crossing was sent
+       as complete.
+     - high
+     - After a reset the ingress discards words up to the first crossing end.
+     - ``reset_core`` run: reset in mid-crossing
+   * - 18
+     - Repeated records overflowed the record number and corrupted a good
+       module's stubs.
+     - medium
+     - At most seven records are kept; further records are dropped and
+       flagged.
+     - ``records`` run: two repeated records after seven good ones
