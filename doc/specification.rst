@@ -355,7 +355,10 @@ gives C0; the aligned T is the same either way.
   completions of all slices. A completion of crossing C whose ``crossing_done``
   reaches the row stage in slot S leads by ``C - S``, taken as a signed 12-bit
   difference. The first completion counts as seen in slot C0, since it reaches
-  the row stage at E0+2, just before slot C0+1 begins. At edge B(C0+3) the
+  the row stage at E0+2, just before slot C0+1 begins. Completions that reach
+  the row stage after edge B(C0+2) + 22 are not counted, which leaves the
+  lead's compare pipeline time to finish. Every running slice completes a
+  crossing in slot C0+1, so no lead is lost by this. At edge B(C0+3) the
   timebase adds the largest positive lead to T, so it aligns to the most
   advanced slice. It then counts on and never realigns before the next core
   reset.
