@@ -287,15 +287,17 @@ Each of the 32 slots has a valid flag:
 
 - cleared by the core reset;
 - cleared when a crossing's first word (its first stub word, or its header
-  when it has no stubs) enters the write queue;
+  when it has no stubs) enters the write queue, and again when its first stub
+  word is written, which covers an older header of the same slot still in the
+  queue after a forward jump of 32 crossings;
 - set when its header is written into the SRAM;
 - cleared by a read of word 0 of the slot from the read port.
 
 ``rd_slot_valid`` returns beside ``rd_data`` and gives the flag as it stood
 when the read reached the SRAM, before that read cleared it. When a read and
 the header write of the same slot meet, the read wins, the header waits and the
-read returns the flag clear, also for a crossing with no stubs, whose queued
-header has already cleared the flag. A crossing that is only partly written therefore
+read returns the flag clear, or an older header that fails the link's number
+check. A crossing that is only partly written therefore
 reads as not valid, and a slot whose header was already read once reads as
 not valid until it is written again.
 

@@ -6,10 +6,14 @@ const
   LMIN   : 1;     -- read latency range, in slots
   LMAX   : 2;
   LAG    : 1;     -- slots a slice may trail its own write window
-  LEAD   : 0;     -- slots a slice may run ahead of the timebase
+  LEAD   : 1;     -- slots a slice may run ahead of the timebase
   FLOOR  : -2;    -- oldest crossing that can still be written or read
   OLD    : FLOOR - 1;
   RESETS : 1;
+
+-- RULES
+  QUEUE_CLEARS : true;  -- first queued word clears the flag, else the first stub write
+  READ_HOLDS   : true;  -- writes to the slot under read wait for its last read
 
 -- Crossing numbers are held as offsets from the timebase's slot T, and slot
 -- indices as (crossing - T) mod SLOTS, so a slot tick shifts and rotates the
@@ -64,6 +68,7 @@ var
   whole  : array [Slot] of boolean;   -- words 1..count are the header's own
 
   -- READ PORT
+  reading : boolean;        -- slot -latency read from word 0, last word still due
   request : record
     busy : boolean;
     word : Index;
@@ -123,8 +128,18 @@ begin
   undefine linkCount;
 end;
 
+procedure ClearFlag(r : Slot);
+begin
+  valid[r] := false;
+  undefine whole[r];
+end;
+
 procedure Push(kind : EntryKind; x : Crossing; index : Index);
 begin
+  if QUEUE_CLEARS
+     & ((kind = StubWord & index = 1) | (kind = HeaderWord & index = 0)) then
+    ClearFlag(SlotOf(x));
+  end;
   queue[queued].kind := kind;
   queue[queued].crossing := x;
   queue[queued].index := index;
@@ -149,6 +164,7 @@ begin
       end;
     end;
   end;
+  reading := false;
   ClearRequest();
   undefine response;
   ClearLink();
@@ -239,10 +255,21 @@ ruleset next : Latency do
 end;
 
 -- FORMATTER
+-- A crossing a lap after one whose words are still queued is not handed
+-- over. Its first queued word would clear the flag before the older header
+-- sets it again, leaving the new stub words under the old header.
+function SlotBusy(x : Crossing) : boolean;
+begin
+  return exists i : 0..QUEUE-1 do
+           i < queued & SlotOf(queue[i].crossing) = SlotOf(x)
+         end;
+end;
+
 ruleset x : Crossing; total : Index do
   rule "hand-over"
     !fmt.active & x != OLD & x >= -1 - LAG & x <= LEAD
     & (lastCrossing = OLD | x > lastCrossing)
+    & !SlotBusy(x)
   ==>
   begin
     fmt.active := true;
@@ -283,6 +310,7 @@ end;
 -- A pending read always has the SRAM, so the queue head waits.
 rule "queue head written"
   queued > 0 & !request.busy
+  & !(READ_HOLDS & reading & SlotOf(queue[0].crossing) = SlotOf(-latency))
 ==>
 var
   head : Entry;
@@ -299,9 +327,8 @@ begin
       if word[r][head.index - 1] != head.crossing then
         error "stub word written before the word below it";
       end;
-    else
-      valid[r] := false;
-      undefine whole[r];
+    elsif !QUEUE_CLEARS then
+      ClearFlag(r);
     end;
     if valid[r] & head.index <= header[r].count then
       whole[r] := false;
@@ -401,17 +428,11 @@ begin
   response.word := request.word;
   response.flag := valid[r];
   if request.word = 0 then
-    -- A header read that meets its own header write can still find the flag
-    -- set, by an older header that was never read. That header then fails
-    -- the link's number check.
     if response.flag
        & (exists i : 0..QUEUE-1 do
-            i < queued
-            & queue[i].kind = HeaderWord
-            & queue[i].crossing = -latency
-          end)
-       & header[r].number = -latency then
-      error "header read meeting its own header write found it valid";
+            i < queued & queue[i].crossing = -latency
+          end) then
+      error "header read overtaking its own queued crossing found the flag set";
     end;
     if isundefined(header[r].number) then
       undefine response.number;
@@ -420,8 +441,8 @@ begin
       response.number := header[r].number;
       response.count := header[r].count;
     end;
-    valid[r] := false;
-    undefine whole[r];
+    ClearFlag(r);
+    reading := true;
   else
     if isundefined(word[r][request.word]) then
       undefine response.number;
@@ -429,6 +450,9 @@ begin
       response.number := word[r][request.word];
     end;
     undefine response.count;
+  end;
+  if request.word = WORDS then
+    reading := false;
   end;
   ClearRequest();
   LinkTakes();

@@ -15,6 +15,10 @@ const
   OLD     : FLOOR - 1;
   RESETS  : 1;
 
+-- RULES
+  QUEUE_CLEARS : true;  -- first queued word clears the flag, else the first stub write
+  READ_HOLDS   : true;  -- writes to the slot under read wait for its last read
+
 -- Crossing numbers are offsets from the timebase's slot T and slot indices
 -- are (crossing - T) mod SLOTS, as in the message model. One rule firing is
 -- one clock edge.
@@ -62,6 +66,8 @@ var
     count    : Index;
     flag     : boolean;
   end;
+  reading  : boolean;           -- slot under read, word 0 done, last word due
+  readSlot : Crossing;
 
   -- CORRELATOR AND FORMATTER
   corr : record
@@ -116,8 +122,18 @@ begin
   undefine linkCount;
 end;
 
+procedure ClearFlag(r : Slot);
+begin
+  valid[r] := false;
+  undefine whole[r];
+end;
+
 procedure Push(kind : EntryKind; x : Crossing; index : Index);
 begin
+  if QUEUE_CLEARS
+     & ((kind = StubWord & index = 1) | (kind = HeaderWord & index = 0)) then
+    ClearFlag(SlotOf(x));
+  end;
   if queued = QUEUE then
     error "write queue overflow";
   end;
@@ -134,6 +150,8 @@ begin
   undefine port.crossing;
   undefine data;
   data.valid := false;
+  reading := false;
+  undefine readSlot;
 
   corr.active := false;
   undefine corr.crossing;
@@ -252,26 +270,27 @@ begin
   undefine data.count;
 
   if port.word = 0 then
-    -- A header read that meets the header write of its own crossing can still
-    -- find the flag set, by an older header that was never read. That header
-    -- then fails the link's number check.
     if valid[r]
-       & queued > 0
-       & queue[0].kind = HeaderWord
-       & queue[0].crossing = port.crossing
-       & header[r].number = port.crossing then
-      error "header read meeting its own header write found it valid";
+       & (exists i : 0..QUEUE-1 do
+            i < queued & queue[i].crossing = port.crossing
+          end) then
+      error "header read overtaking its own queued crossing found the flag set";
     end;
     if !isundefined(header[r].number) then
       data.number := header[r].number;
       data.count := header[r].count;
     end;
-    valid[r] := false;
-    undefine whole[r];
+    ClearFlag(r);
+    reading := true;
+    readSlot := port.crossing;
   else
     if !isundefined(word[r][port.word]) then
       data.number := word[r][port.word];
     end;
+  end;
+  if port.word = WORDS then
+    reading := false;
+    undefine readSlot;
   end;
 end;
 
@@ -294,9 +313,8 @@ begin
       if word[r][head.index - 1] != head.crossing then
         error "stub word written before the word below it";
       end;
-    else
-      valid[r] := false;
-      undefine whole[r];
+    elsif !QUEUE_CLEARS then
+      ClearFlag(r);
     end;
     if valid[r] & head.index <= header[r].count then
       whole[r] := false;
@@ -413,7 +431,8 @@ ruleset event : Event; x : Crossing; delay : Delay do
     else
       undefine data;
       data.valid := false;
-      if queued > 0 then
+      if queued > 0
+         & !(READ_HOLDS & reading & SlotOf(queue[0].crossing) = SlotOf(readSlot)) then
         WriteSram();
       end;
     end;
@@ -501,6 +520,9 @@ ruleset event : Event; x : Crossing; delay : Delay do
       end;
       if ending.active then
         ending.crossing := Older(ending.crossing);
+      end;
+      if reading then
+        readSlot := Older(readSlot);
       end;
       if data.valid then
         data.crossing := Older(data.crossing);
