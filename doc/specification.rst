@@ -286,8 +286,8 @@ Crossing C uses the SRAM of parity C[0] at address ``{C[4:1], word[3:0]}``.
 Each of the 32 slots has a valid flag:
 
 - cleared by the core reset;
-- cleared when a crossing's first word (its first stub word, or its header
-  when it has no stubs) enters the write queue, and again when its first stub
+- cleared when a crossing's first stub word or its header enters the write
+  queue, and again when its first stub
   word is written, which covers an older header of the same slot still in the
   queue after a forward jump of 32 crossings;
 - set when its header is written into the SRAM;
