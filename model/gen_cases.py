@@ -324,12 +324,14 @@ def findings(rng):
     """Correlator, unpacker and ingress cases, one kind on each slice."""
     run = Run("findings")
     windows = [3] * 56
-    windows[7 * 1 + 2] = 5
-    windows[7 * 1 + 4] = 7
+    windows[7 * 1 + 2] = 6
+    windows[7 * 1 + 3] = 5
+    windows[7 * 1 + 4] = 11
     windows[7 * 1 + 5] = 0
     windows[7 * 1 + 6] = 1
-    windows[7 * 3:7 * 3 + 7] = [7, 7, 7, 7, 4, 3, 0]
-    windows[7 * 7:7 * 7 + 7] = [0, 1, 2, 3, 5, 6, 7]
+    windows[7 * 3:7 * 3 + 7] = [11, 9, 7, 6, 5, 3, 0]
+    windows[7 * 7:7 * 7 + 7] = [0, 2, 5, 6, 8, 10, 11]
+    assert all(not m.window_refused(w) for w in windows) and max(windows) == 11
     phase = Phase(windows=windows)
     base = 0x200
     slots = 24
@@ -341,9 +343,26 @@ def findings(rng):
     for s in range(m.SLICES):
         add(s, idle_crossing(), 0, offset=20)
 
-    # slice 0: pointer lag among dense unmatched correlation clusters
+    # slice 0: pointer lag among dense unmatched correlation clusters, at 8 and at 12 candidates
     add(0, record_words(0, interleaved([12, 118], list(range(10, 121, 10)))), 1)
-    for slot in range(2, slots):
+    add(0, record_words(0, interleaved([12, 158], list(range(10, 161, 10)))), 2)
+
+    # two full look-ahead steps before the first of 24 seeds
+    worst_seeds = [500 + 10 * k for k in range(24)]
+    worst_corrs = list(range(100, 340, 10)) + [a + 1 for a in worst_seeds[:8]]
+    add(0, record_words(1, interleaved(worst_seeds, worst_corrs)), 3)
+
+    # the look-ahead pointer's first step, and a far seed in each of seven records
+    add(0, record_words(0, interleaved([100], list(range(10, 101, 10)))), 4)
+    add(0, record_words(0, interleaved([150, 153], list(range(10, 151, 10)))), 5)
+    add(0, sum((record_words(k, interleaved([900 + k], list(range(10 + k, 22, 4)) + [902 + k]))
+                for k in range(7)), []), 6)
+
+    # the next record's first seed waits for the look-ahead pointer, and a seed waits two cycles
+    add(0, record_words(0, interleaved([500], [501]))
+        + record_words(1, interleaved([800], list(range(10, 270, 10)) + [801])), 7)
+    add(0, record_words(2, interleaved([100, 400], [101] + list(range(110, 360, 10)) + [401])), 8)
+    for slot in range(9, slots):
         seeds = []
         corrs = sorted(rng.sample(range(0, 1000, 3), 24))
         modules = rng.sample(range(7), 3)
@@ -364,7 +383,8 @@ def findings(rng):
     add(1, record_words(0, interleaved([103, 130], list(range(100, 129, 4)) + [130])), 1)
     add(1, record_words(2, interleaved([103, 130], list(range(100, 129, 4)) + [130])), 2)
     add(1, record_words(4, interleaved([50, 300, 310], [44, 57, 290, 303, 316, 317])), 3)
-    for slot in range(4, slots):
+    add(1, record_words(3, interleaved([50, 300], [44, 56, 295, 306])), 4)
+    for slot in range(5, slots):
         add(1, random_crossing(rng, max_seeds=16, max_corrs=20), slot)
 
     # slice 2: records keyed by arrival, seedless and clusterless records, a split record
@@ -414,8 +434,9 @@ def findings(rng):
         + record_words(3, interleaved([500], [501])) + record_words(0, interleaved([600], [601])), 3)
     add(5, sum((record_words(k, interleaved([100 + k], [101 + k])) for k in range(7)), [])
         + record_words(5, interleaved([500], [501])), 4)
-    add(5, record_words(4, interleaved([10, 20], [9, 19, 31, 30])), 5)
-    for slot in range(6, slots):
+    add(5, record_words(4, [(0, 10, 1), (1, 9, 2), (1, 31, 2), (1, 30, 3), (0, 20, 1), (1, 19, 1)]), 5)
+    add(5, record_words(3, interleaved(list(range(100, 440, 10)), [111, 201])), 6)
+    for slot in range(7, slots):
         add(5, random_crossing(rng), slot)
 
     # slice 6: ingress cases
@@ -442,6 +463,19 @@ def findings(rng):
     # the worked cases of the plan review
     result = {s: [decoded(words) for _, words in phase_contents(phase, s)] for s in range(m.SLICES)}
     assert result[0][0] == (2, 0, [(0, 12, -2), (0, 118, 2)])
+    assert result[0][1] == (2, 0, [(0, 12, -2), (0, 158, 2)])
+    assert result[0][2][:2] == (8, 0)
+    assert result[0][3][2] == [(0, 100, 0)]
+    assert result[0][6][:3] == (2, 0, [(0, 500, 1), (1, 800, 1)])
+    assert result[0][7][:3] == (2, 0, [(2, 100, 1), (2, 400, 1)])
+    assert result[5][4][1] == m.FLAG_ORDER_ERROR
+    assert result[5][5][1] == m.FLAG_CLUSTER_OVERFLOW | m.FLAG_SEEDS_NOT_REACHED
+    assert result[0][4][2] == [(0, 150, 0), (0, 153, -3)]
+    assert result[0][5][:2] == (7, 0) and all(stub[2] == 2 for stub in result[0][5][2])
+    worst = m.unpack(record_words(1, interleaved(worst_seeds, worst_corrs)))
+    assert m.cycles_needed(worst, windows[0:7]) == m.SLOT_CYCLES - 1
+    assert result[1][2][2] == [(4, 50, -6), (4, 300, 3), (4, 310, 6)]
+    assert result[1][3][2] == [(3, 300, -5)]
     assert result[1][0][2] == [(0, 103, 1), (0, 130, 0)]
     assert result[2][0][:2] == (24, 0)
     assert result[2][1][2] == [(1, 50, 1), (1, 60, 1), (2, 55, 1)]
@@ -533,12 +567,95 @@ def timebase(rng):
     run.phases.append(phase)
 
     # after the reads of crossings from before the first completion, nothing goes missing
-    for number, phase in enumerate(run.phases):
+    for number, phase in enumerate(run.phases[:4]):
         slots = top_slots(phase)
         behind = 28 if number == 3 else 6 if number == 2 else 2
         wanted = [slot[0] for slot in slots]
         assert missing_after(slots[phase.latency + behind:len(slots) - phase.latency - 2], 0) == 0, number
+
+    # slice 3 leads by one at the last counted cycle of the collection, slice 5 by two a cycle
+    # later, and slice 4 by one from the first collection slot
+    phase = Phase()
+    for s in range(m.SLICES):
+        if s == 4:
+            fill_stream(rng, phase, s, 0x700 + 2, 0, 44, offsets=[10])
+        elif s == 3:
+            fill_stream(rng, phase, s, 0x700 + 3, 1, 43, offsets=[23])
+        elif s == 5:
+            fill_stream(rng, phase, s, 0x700 + 4, 1, 43, offsets=[24])
+        else:
+            fill_stream(rng, phase, s, 0x700, 0, 44, offsets=[0 if s == 0 else 10])
+    run.phases.append(phase)
+    assert top_slots(phase)[0][0] == 0x700 + 1 + 1 + 3 - 8
+
+    run.phases += [late_empty(rng), leading(rng, 26), leading(rng, 27), queue_worst_case()]
     return run
+
+
+def late_empty(rng):
+    """Slice 7 seven slots behind at L = 8 with empty crossings, so that their header writes meet
+    the header reads and each slot still holds the unread header of the lap before."""
+    phase = Phase()
+    base = 0x300
+    span = 90
+    for s in range(m.SLICES - 1):
+        fill_stream(rng, phase, s, base, 0, span, offsets=[5])
+    for slot in range(1, span):
+        if slot % m.SLOT_CYCLES:
+            phase.add(7, idle_crossing(), base - 7 + slot, slot, offset=slot % m.SLOT_CYCLES)
+    return phase
+
+
+def leading(rng, jump):
+    """Slice 0 jumps from crossing X to X + jump, so it writes into the slot under read at L = 8.
+
+    Crossing X ends early in slot X + 1 of the timebase, so jumps of 26 and 27 give the leads of
+    32 - L and 33 - L slots at which the stub writes meet the slot's reads.
+    """
+    phase = Phase()
+    base = 0xA00
+    span = 56
+    turn = 11
+    for s in range(m.SLICES):
+        phase.add(s, idle_crossing(), base - 1, 0, offset=20)
+        for slot in range(1, span):
+            number = base + slot - 1
+            offset = rng.randrange(0, 14)
+            if s == 0 and slot >= turn:
+                # Every other slot is left empty, so that each hand-over follows its own crossing's
+                # end and the end sweeps the slot under read in steps of 5 cycles.
+                if (slot - turn) % 2:
+                    continue
+                number += jump - 1
+                offset = (slot - turn) // 2 * 5 % m.SLOT_CYCLES
+            phase.add(s, sustained_crossing(rng), number, slot, offset=offset)
+    return phase
+
+
+def queue_worst_case():
+    """Crossing A cut by B's hand-over with its only stub from the last compare, then B with 13
+    matched seeds, over every phase of B's hand-over against the slot's reads."""
+    phase = Phase()
+    base = 0x5E0
+    first_end = 20
+    seeds = [10 + 10 * k for k in range(32)]
+    cut = record_words(2, interleaved(seeds, [seeds[26] + 1]))
+    partners = [600 + 10 * k for k in range(13)]
+    full = record_words(4, interleaved(partners, [a + 1 for a in partners]))
+    for s in range(m.SLICES):
+        phase.add(s, idle_crossing(), base - 1, 0, offset=first_end)
+        for k in range(4):
+            slot = 3 + 3 * k
+            end = m.SLOT_CYCLES * slot + first_end + (4 * s + k) % m.SLOT_CYCLES
+            phase.add(s, cut, base + slot - 2, 0, offset=end - m.SLOT_CYCLES - len(cut) + 1)
+            phase.add(s, full, base + slot - 1, 0, offset=end - len(full) + 1)
+
+    for s in range(m.SLICES):
+        stored = [decoded(words) for _, words in phase_contents(phase, s)]
+        assert len(stored) == 8, s
+        assert all(result[:2] == (1, m.FLAG_SEEDS_NOT_REACHED) for result in stored[0::2]), s
+        assert all(result[:2] == (13, 0) for result in stored[1::2]), s
+    return phase
 
 
 def config(rng):
@@ -548,7 +665,7 @@ def config(rng):
     windows = [3] * 56
     windows[module] = 2
     phase = Phase(windows=windows)
-    phase.alternate = (module, 5)
+    phase.alternate = (module, 8)
     slots = 380
     base = 0x9A0
     for s in range(m.SLICES):

@@ -1,8 +1,9 @@
 from dataclasses import dataclass, field
 
 # SIZES
-CANDIDATES = 8
+CANDIDATES = 12
 SLOT_CYCLES = 28
+LAST_COUNTED = 22         # last slot cycle of slot C0+2 whose completions count at alignment
 BUFFER_ENTRIES = 32
 MAX_RECORDS = 7
 MAX_STUBS = 24
@@ -145,8 +146,12 @@ def ideal_match(seed, corrs, window):
     return best
 
 
+def window_refused(window):
+    return 2 * window + 1 > 2 * CANDIDATES
+
+
 def compare_cycles(window):
-    assert 0 <= window <= 7
+    assert 0 <= window < 16 and not window_refused(window)
     return 1 if 2 * window + 1 <= CANDIDATES else 2
 
 
@@ -365,7 +370,7 @@ class Top:
         if self.first_edge is None:
             self.first_edge = edge
             self.first_number = number
-        if edge + 2 < self.slot_begin(2):
+        if edge + 2 <= self.slot_begin(1) + LAST_COUNTED:
             slot = self.first_number + (edge + 2 - self.slot_begin(0)) // SLOT_CYCLES + 1
             lead = (number - slot) & 0xFFF
             if lead >= 0x800:

@@ -28,7 +28,7 @@ bench-cases:
 
 $(BENCH_DIR)/obj/spu_tb: $(BENCH_SOURCES)
 	@mkdir -p $(BENCH_DIR)
-	verilator --binary --timing -j $(BENCH_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	verilator --binary --timing --assert -j $(BENCH_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module spu_tb -Mdir $(BENCH_DIR)/obj -o spu_tb $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
 	  || (tail -40 $(BENCH_DIR)/build.log; false)
 
@@ -60,7 +60,7 @@ bench-sim: $(BENCH_SOURCES)
 	  name="$$(echo $$run | tr -d '+' | tr ',' '_' | tr '=' '-')"; \
 	  $(SIM) --timescale 1ns/1ps --top spu_tb --threads 1 $(BENCH_SOURCES) $$args $(BENCH_PERIOD) \
 	    > $(BENCH_DIR)/sim/$$name.log 2>&1; \
-	  if [ "$$(tail -1 $(BENCH_DIR)/sim/$$name.log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|^ERROR\|AssertFail" $(BENCH_DIR)/sim/$$name.log; then \
+	  if [ "$$(grep -v "^poppy: " $(BENCH_DIR)/sim/$$name.log | tail -1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|^ERROR\|AssertFail" $(BENCH_DIR)/sim/$$name.log; then \
 	    echo "pass  $$args"; \
 	  else \
 	    echo "FAIL  $$args  ($(BENCH_DIR)/sim/$$name.log)"; status=1; \

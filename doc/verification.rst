@@ -1,0 +1,231 @@
+Arowana-SPU verification
+========================
+
+The top-level testbench ``tb/spu_tb.sv`` drives the ports of ``spu_top`` and
+checks every output link word against the Python reference model. It sees only
+the ports. The stimulus and the expected crossing contents come from
+``model/gen_cases.py``, which builds each case from ``model/spu_model.py`` and
+writes it to ``tests/cases/bench/``. The generated files are committed with the
+generator and are rebuilt with ``make bench-cases``.
+
+How the bench checks
+--------------------
+
+Each case file holds the input words of every slice, with the cycle at which
+each is offered, and the stored contents (header without its number, stub
+words) of every crossing that the model completes. The bench itself follows
+the parts that depend on its own timing:
+
+- the ingress rules (discard after a reset, crossing ends, truncation), which
+  give the completion edge and number of every crossing;
+- the timebase alignment to the first completion and the largest lead among
+  the completions that reach the row stage by edge B(C0+2) + 22;
+- the slot valid flags of every bank, the sequencer's reads and the links'
+  routing, so each link slot has one expected word sequence or a short list of
+  allowed ones;
+- the configuration writes, whose effect may land anywhere between the setup
+  phase and the end of the transfer, so both the old and the new setting are
+  allowed for a crossing in flight (for the window under test the last four
+  writes are kept, because a crossing's hand-over can come before a later
+  write starts);
+- the ERRORS and MISSING counters, read back through APB.
+
+A link word must match one allowed sequence in ``tvalid``, ``tlast`` and
+``tdata``. Outside a crossing's words ``tvalid`` and ``tlast`` must be low and
+``tdata`` zero, in idle cycles too.
+
+Reads that meet writes
+~~~~~~~~~~~~~~~~~~~~~~
+
+The bench keeps two crossings per slot: the newest one that completed, and the
+one before it. We take the bounds below from the specification (Correlator,
+Formatter and deskew memory, Sequencer), counting from the crossing's own
+hand-over H and the hand-over that ends its correlation:
+
+- no word of the crossing enters the write queue before edge H + 5;
+- its header is in the SRAM by the next hand-over plus 27 cycles (at most
+  H + 72 + 27 when no crossing follows);
+- the header read of slot T reaches the SRAM at edge B(T) + 4.
+
+A read before the first bound finds the previous crossing, one after the
+second finds the newest, and one between them may give the previous crossing,
+the newest or a missing header. The bench allows exactly those, and then takes
+the slot's state from what the link sent: a missing header or the previous
+crossing means that the newest header is written after the read, so its slot
+reads as valid later. The count of such reads is printed at the end of each
+run. Everything else is a single expected sequence.
+
+Runs
+----
+
+The nine runs are listed in ``tb/bench.mk`` and in ``design.json``. Each ends
+with ``BENCH PASS`` or ``BENCH FAIL``, and a watchdog ends a run that hangs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - run
+     - case
+     - covers
+   * - ``+test=sustained``
+     - sustained
+     - 24 matched seeds a crossing on every slice at L = 3, every bank routed
+       to every link in turn, a refused write of L = 2; bank latency and
+       stubs a crossing are measured here
+   * - ``+test=findings``
+     - findings
+     - pointer lag among dense unmatched clusters (at 8 and at 12 candidates),
+       wrong bend, two full look-ahead steps before a 24-seed crossing, a
+       record's first seed waiting for the look-ahead pointer, a seed waiting
+       two cycles, the look-ahead pointer's first step, a far seed in each of
+       seven records,
+       one- and two-cycle windows from 0 to 11 (W = 5 and W = 6 on either
+       side of the limit), records keyed by arrival, seedless and
+       clusterless records, a split record, wide windows with 32 seeds
+       (seeds-not-reached and stubs-dropped flags, ERRORS counter), stale
+       entries after a full crossing, order errors in both layers, 34 seeds
+       (cluster overflow), record flags,
+       ingress cases (missing ``tlast``, idle words, 28-word crossing,
+       spaced words)
+   * - ``+test=timebase``
+     - timebase
+     - nine phases, each after a core reset: alignment with both completion
+       orders, a slice 6 slots behind at L = 9 and one 28 slots behind at
+       L = 31 with numbers wrapping, leads seen at the last counted cycle of
+       the collection (B(C0+2) + 22) and one cycle after it; then the deskew
+       protocol cases below
+   * - ``+test=config``
+     - config
+     - writes of L, the routing table and a window (2 and 8, so one- and
+       two-cycle) in every cycle of a slot during traffic; MISSING counters
+       cleared under traffic
+   * - ``+test=silent``
+     - silent
+     - slice 7 stops after 40 crossings while the others run for 4,256 slots,
+       so its old slots never match again
+   * - ``+test=registers``
+     - registers
+     - reset values, unmapped addresses, writes to read-only registers,
+       refused L (0 to 2) and refused windows (12 to 15, with 11 accepted),
+       unlisted bits, byte addresses, ERRORS and MISSING under traffic
+   * - ``+test=core_reset +seed=11``
+     - reset
+     - core reset alone in mid-traffic and in mid-crossing, with the first
+       access after each reset
+   * - ``+test=apb_reset +seed=12``
+     - reset
+     - APB reset alone during window writes and during a held access phase
+   * - ``+test=reset_min +seed=13``
+     - reset
+     - both resets at their least length, alone and together, in each of 72
+       cycles of a write transfer; a write ended with ``apb_pslverr`` by the
+       core reset must leave the register at its reset value
+
+The design review (Arowana-SPU design review) names its covering runs by
+subject. They are parts of the runs above:
+
+======================================================  ==========================
+design review                                           run
+======================================================  ==========================
+``correlator``, ``wide``, ``records``, ``handover``     ``+test=findings``
+``align``                                               ``+test=timebase``
+``reset_core``                                          ``+test=core_reset``
+``sustained``, ``config``, ``registers``, ``silent``    the runs of the same name
+======================================================  ==========================
+
+Deskew protocol cases
+~~~~~~~~~~~~~~~~~~~~~
+
+The counterexamples of the deskew memory model (Arowana-SPU deskew memory
+model, Counterexamples) are phases 5 to 8 of the timebase run, all at L = 8.
+
+- Late empty crossings. Slice 7 runs 7 slots behind with crossings of no
+  clusters, whose end moves one cycle a slot. Each slot still holds the
+  unread header of the lap before when the next header read comes, and the
+  read meets the new header write in a few slots of each sweep. The link must
+  send the crossing as missing, or as complete only when its header was
+  already written.
+- A slice ahead of the timebase. Slice 0 jumps from crossing X to X + 26 (phase
+  6) and X + 27 (phase 7). Crossing X ends early in slot X + 1, so these are
+  leads of 32 - L and 33 - L slots at completion. Slice 0 then sends every
+  other slot, with the end moved by 5 cycles each time, so that its stub
+  writes sweep the 13 reads of the slot. A link word sequence that mixes two
+  crossings matches no allowed sequence.
+- Write queue worst case. On every slice, crossing A (32 seeds, one partner
+  at the 27th) is cut by the hand-over of crossing B (13 matched seeds) 28
+  cycles later, over all 28 phases of B's hand-over against the slot's reads.
+  The generator checks that A stores one stub with the seeds-not-reached
+  flag. The bench is built with assertions on (``--assert``), so the queue's
+  own check of a lost word stops the run.
+
+Figures
+-------
+
+The sustained run prints the figures of the requirements:
+
+====================================  ======  ==========================
+figure                                value   limit
+====================================  ======  ==========================
+``FIGURE stubs_per_crossing``         24      24
+``FIGURE bank_latency_cycles``        7       10
+``FIGURE bank_latency_spread``        0       0
+====================================  ======  ==========================
+
+Every run also prints one summary line (cycles, slots read, complete and
+missing headers, link checks, crossings cut by a reset) and the number of
+reads that met their crossing's writes. The timebase run prints its errors by
+phase. ``reset_min`` prints how many writes the core reset ended with
+``apb_pslverr``, and fails if there were none.
+
+Results
+-------
+
+All runs pass on the RTL with 12 candidates, in Verilator (``make bench``) and
+in the four-state simulator (``make bench-sim``). Times are the Verilator
+runs on one thread, after a build of about 50 s.
+
+===========================  ===========  =======================
+run                          Verilator    four-state simulator
+===========================  ===========  =======================
+``sustained``                0.2 s        pass
+``findings``                 0.2 s        pass
+``timebase``                 1.6 s        pass
+``config``                   0.8 s        pass
+``silent``                   8.2 s        pass
+``registers``                2.6 s        pass
+``core_reset +seed=11``      0.4 s        pass
+``apb_reset +seed=12``       0.3 s        pass
+``reset_min +seed=13``       6.3 s        pass
+total                        20.6 s
+===========================  ===========  =======================
+
+The sign-off's coverage over all runs is 100% of lines (943 of 943) and 99.5%
+of branches (404 of 406). The two branches left are:
+
+- the saturation of the 16-bit ERRORS and MISSING counters
+  (``spu_apb_regs``), which needs 65,535 events, about 1.8 million cycles of
+  missing crossings on one link;
+- the reset bypass in ``test_mode`` (``spu_reset_sync``), which belongs to
+  scan shift and is held at 0 in ``func``.
+
+What is not checked
+-------------------
+
+- The ports of the slice. In particular the cycle in which a header read meets
+  a header write, and ``rd_slot_valid`` itself, are seen only through the
+  links, where both readings of an empty crossing give a missing header.
+- The write queue's depth. Only its assertion and the link contents show an
+  overflow.
+- Stub words mixed from two crossings cannot be produced at the links by
+  this design, because the 13 reads of a slot hold its SRAM for 13
+  consecutive cycles. The hold of writes to the slot under read is therefore
+  not observable at the ports, and neither is the moment at which a queued
+  word clears the slot's flag, as long as the flag is cleared before the
+  word is written.
+- ``status_valid`` and ``status_flags`` of the slices, other than through
+  the ERRORS counters.
+- Scan shift and ``test_mode``. They are held at 0.
+- A crossing whose ``in_tuser`` changes on a word that also carries
+  ``in_tlast`` (a known weakness in the specification), and a front end that
+  sends crossing C + 2 before the hand-over of C + 1.
