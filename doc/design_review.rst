@@ -27,7 +27,7 @@ First round
      - high
      - The pointer runs one seed ahead and steps by the entries below the next
        seed's window; a full view of entries below costs a wait cycle.
-     - ``correlator`` run: sparse seeds among dense unmatched correlation
+     - ``findings`` run: sparse seeds among dense unmatched correlation
        clusters, the wrong-bend case; ``sustained`` for throughput
    * - 2
      - Records keyed on the module number alone left the pointer on an earlier
@@ -35,7 +35,7 @@ First round
      - high
      - Entries carry the record number; each record's first correlation index
        is kept, and the pointer is loaded from it when the record changes.
-     - ``sustained``; ``records`` run (seedless record, record without
+     - ``sustained``; ``findings`` run (seedless record, record without
        correlation clusters, split record)
    * - 3
      - No deadline at the hand-over: wide windows or 32 seeds overran the slot
@@ -43,13 +43,13 @@ First round
      - high
      - The correlator stops at the hand-over and flags the seeds not reached;
        windows wider than twice the candidates are refused.
-     - ``wide`` run: wide windows and 32 seeds, flag and counter checked
+     - ``findings`` run: wide windows and 32 seeds, flag and counter checked
    * - 4
      - Stale entries beyond the current count still held an older crossing
        and could win with a wrong bend.
      - medium
      - The view is masked to the half's entry count latched at the hand-over.
-     - ``records`` run: a full crossing followed by a sparse one on the same
+     - ``findings`` run: a full crossing followed by a sparse one on the same
        strips
    * - 5
      - Slots were trusted on the 12-bit header number alone, so a silent
@@ -65,7 +65,7 @@ First round
      - high
      - After the core reset the timebase aligns to the first completed
        crossing.
-     - ``reset_core`` run: core reset alone in mid-traffic, access in the
+     - ``core_reset`` run: core reset alone in mid-traffic, access in the
        first cycle after it
    * - 7
      - A read latency of 2 read the header before it was written.
@@ -83,7 +83,7 @@ First round
        new number put old stubs under the new header.
      - medium
      - A change of ``in_tuser`` ends the crossing, flagged truncated.
-     - ``records`` run: a missing ``in_tlast``
+     - ``findings`` run: a missing ``in_tlast``
    * - 10
      - Row-stage registers on the top's tap were clocked far earlier than the
        slice flops behind their own tree, 120 to 200 ps of skew.
@@ -126,38 +126,38 @@ Second round
      - high
      - Each hand-over waits at least 28 cycles after the previous one;
        crossings arrive one a slot.
-     - ``handover`` run: a full crossing followed by a one-word crossing
+     - ``findings`` run: a full crossing followed by a one-word crossing
    * - 14
      - The timebase could align to a lagging slice, and a leading slice's data
        was then overwritten before it was read.
      - high
      - The timebase collects completions for two slots and aligns to the most
        advanced slice; the upper limit of L is derived.
-     - ``align`` run: both completion orders with a skewed slice
+     - ``timebase`` run: both completion orders with a skewed slice
    * - 15
      - The first seed of a record started at the record's first entry, not at
        its window, and could miss a nearer partner beyond the view.
      - high
      - A second pointer and view align the next record's first seed while the
        current record is compared; the cycle bound is recomputed.
-     - ``correlator`` run: correlation 10 to 100 with first seed 100
+     - ``findings`` run: correlation 10 to 100 with first seed 100
    * - 16
      - Other records' entries counted as below the window, so the pointer ran
        through them and waits exceeded four.
      - high
      - Only entries of the seed's own record count as below, so the pointer
        stops at the record's end.
-     - ``correlator`` run: seven records with a far seed each
+     - ``findings`` run: seven records with a far seed each
    * - 17
      - After a core reset in mid-crossing, the rest of the crossing was sent
        as complete.
      - high
      - After a reset the ingress discards words up to the first crossing end.
-     - ``reset_core`` run: reset in mid-crossing
+     - ``core_reset`` run: reset in mid-crossing
    * - 18
      - Repeated records overflowed the record number and corrupted a good
        module's stubs.
      - medium
      - At most seven records are kept; further records are dropped and
        flagged.
-     - ``records`` run: two repeated records after seven good ones
+     - ``findings`` run: two repeated records after seven good ones
