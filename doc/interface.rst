@@ -42,7 +42,12 @@ port                       dir  width  edge   meaning
 =========================  ===  =====  =====  ====================================================
 
 In ``func`` mode ``scan_en`` and ``test_mode`` are held at 0; in ``shift`` mode
-both are held at 1 and both clocks run at 10 ns.
+both are held at 1 and ``clk`` and ``pclk`` run at 10 ns, driven in phase from
+one tester clock. Chains 0 to 31 run through the slices, four each, and pass
+one plain flop by the north pins on the way in and one on the way out. Chains
+32 to 34 hold the top's ``clk`` flops and chain 35 its ``pclk`` flops. The
+kit's scan flop has only an inverted output, so the data inverts at every scan
+flop but not at the two port flops.
 
 Slice ports
 -----------
