@@ -1,0 +1,49 @@
+# Arowana-SPU build: RTL checks, layout of both levels, hand-off views and sign-off.
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := handoff
+export THREADS ?= 8
+
+include tools/tools.mk
+include tb/bench.mk
+include mk/model.mk
+include mk/flow.mk
+include mk/flow_top.mk
+-include mk/checks.mk
+-include mk/scan_checks.mk
+
+SIGNOFF_JOBS ?= 8
+HANDOFF := build/handoff
+
+.PHONY: test signoff signoff-slice signoff-top own-checks handoff clean
+
+# CI
+# The checks that every landing runs; the README names this target.
+test:
+	bash scripts/ci_checks.sh
+
+# SIGN-OFF
+# Both levels from a clean checkout to GDS, the sign-off command at each level, then the project's own checks.
+signoff-slice: slice-final slice-views
+	signoff run signoff/spu_slice.toml -j $(SIGNOFF_JOBS)
+
+signoff-top: signoff-slice top-gds
+	signoff run signoff/spu_top.toml -j $(SIGNOFF_JOBS)
+
+own-checks: slice-clock-report slice-vt-report clock-report flat-timing drop-sum vt-share scan-sim-slice scan-sim-top xsim
+
+signoff: signoff-top own-checks
+
+# HAND-OFF VIEWS
+handoff: slice-views top-gds
+	@mkdir -p $(HANDOFF)
+	cp build/spu_slice/8_final.gds build/spu_top/8_final.gds $(HANDOFF)/
+	cp build/spu_slice/views/* $(HANDOFF)/
+	cp build/spu_slice/8_final.v $(HANDOFF)/spu_slice.v
+	cp build/spu_top/8_final.v $(HANDOFF)/spu_top.v
+	cp constraints/*.sdc $(HANDOFF)/
+	-cp build/signoff/spu_slice/parasitics/*.spef $(HANDOFF)/ 2>/dev/null
+	@ls $(HANDOFF)
+
+clean:
+	rm -rf build/*

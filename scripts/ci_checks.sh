@@ -1,0 +1,46 @@
+#!/usr/bin/env bash
+# CI checks, in order; each is counted, and the last line gives the totals.
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+check() {
+  local name=$1
+  shift
+  echo "=== $name"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "--- pass: $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "--- FAIL: $name ($((SECONDS - start)) s)"
+  fi
+}
+
+# Only --only runs are made here, each in its own folder, so no whole sign-off is disturbed.
+# The command exits 1 on FAIL and 0 on PARTIAL, OPEN or PASS.
+signoff_only() {
+  local level=$1 checks=$2
+  signoff run "signoff/$level.toml" --only "$checks" --out "build/signoff/ci.$level" -j 4 > "build/ci.$level.log" 2>&1
+  local status=$?
+  tail -25 "build/ci.$level.log"
+  return $status
+}
+
+check "slice: lock, design, bench, mutants" signoff_only spu_slice lock,design,bench,mutants
+check "top: lock, design, bench, mutants" signoff_only spu_top lock,design,bench,mutants
+check "slice flow to global placement, flow checks, equivalence" make -s ci-flow
+check "floorplan check fails on planted faults" make -s check-floorplan-fault
+check "early sign-off of both levels" make -s early
+
+echo
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
