@@ -467,8 +467,11 @@ The core reset alone:
 - clears every slot valid flag, so no old crossing is sent afterwards;
 - restarts the timebase, which waits for a new first completion. The links
   are idle until the sequencer reads again;
-- leaves the core half of the bridge unarmed until it has seen the request
-  low. A transfer in flight ends with ``apb_pslverr`` once the core half is
+- leaves the core half of the bridge unarmed for 64 ``clk`` cycles after the
+  reset, and until it has seen the request low, so that the APB half always
+  sees the reset however short it was. An access that starts just after a
+  short core reset may therefore end with ``apb_pslverr``, having changed
+  nothing. A transfer in flight ends with ``apb_pslverr`` once the core half is
   armed again, and ``apb_pready`` stays low meanwhile. A transfer that ends
   with ``apb_pslverr`` this way has changed nothing. A transfer already
   acknowledged before the reset completes normally.
@@ -481,7 +484,9 @@ The APB reset alone:
   request dropped takes effect; one it had not seen does not. The order is
   free.
 - after the reset, an access phase whose setup phase the slave did not see is
-  ended with ``apb_pslverr`` once the bridge is idle. New transfers wait
+  ended with ``apb_pslverr`` once the bridge is idle. A setup phase in the two
+  ``pclk`` cycles after ``presetn`` rises counts as seen, through two flops
+  that follow the pins without a reset, so that access is served normally. New transfers wait
   (``apb_pready`` low) until the acknowledge from before the reset has
   dropped.
 
