@@ -280,7 +280,10 @@ crossing's stubs under an old header. The worst case fills 10 entries: a
 crossing cut by the deadline queues its odd last word and its header just as
 the next crossing's stubs arrive one a cycle, while 13 reads hold the queue's
 head. A full queue still takes a word in the cycle in which its head is
-written. An assertion in the RTL checks that no word is lost.
+written. A lost word would show at the links as a wrong crossing. The RTL
+carries no assertions, because sign-off's gate-level runs start the other
+level's RTL from random states, where an invariant check would fire before
+the reset has acted.
 
 Crossing C uses the SRAM of parity C[0] at address ``{C[4:1], word[3:0]}``.
 Each of the 32 slots has a valid flag:
@@ -446,8 +449,10 @@ Resets
 ------
 
 Both resets are active low and are synchronized in their own domain by
-``spu_reset_sync``. Every flop resets synchronously, because the scan flops of
-the kit have no asynchronous reset. In shift mode ``test_mode`` takes the
+``spu_reset_sync``. Control flops reset synchronously, because the scan flops
+of the kit have no asynchronous reset; data flops whose contents are
+qualified by a reset flag, the synchronizers and the scan port stages have no
+reset. In shift mode ``test_mode`` takes the
 synchronizer outputs straight from the pins.
 
 =================  ================  ==============================================
