@@ -8,6 +8,8 @@ export SLICE_BUILD := $(SLICE_DIR)
 FLOW_COMMON := flow/common/platform.tcl flow/common/stage.tcl flow/common/scan.tcl
 SLICE_SETUP := flow/spu_slice/setup.tcl $(FLOW_COMMON)
 RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
+# The slice keys on its own sources only, so that a change of the top's RTL leaves its layout alone
+SLICE_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/spu_slice.json"))["files"]))')
 SLICE_CONSTRAINTS := constraints/spu_slice_func.sdc constraints/spu_environment.sdc
 TOP_CONSTRAINTS := constraints/spu_top_func.sdc constraints/spu_environment.sdc
 TIMED := /usr/bin/time -f "%e s, %M kB"
@@ -29,11 +31,11 @@ define stage
 endef
 
 .PHONY: slice-synth top-synth slice-floorplan slice-pdn slice-global slice-place slice-cts slice-route slice-eco \
-        slice-views slice-checks eqcheck-slice eqcheck-slice-route ci-flow early check-floorplan check-floorplan-fault slice-image
+        slice-final slice-clock-report slice-vt-report slice-report-faults slice-views slice-checks eqcheck-slice eqcheck-slice-route ci-flow early check-floorplan check-floorplan-fault slice-image slice-picture
 
 # SYNTHESIS
 slice-synth:
-	$(call stage,synth,$(SLICE_DIR),$(RTL_FILES) $(SLICE_CONSTRAINTS) tools/synth.tcl,,$(call synthesize,spu_slice,$(SLICE_DIR)/synth))
+	$(call stage,synth,$(SLICE_DIR),$(SLICE_RTL_FILES) $(SLICE_CONSTRAINTS) tools/synth.tcl,,$(call synthesize,spu_slice,$(SLICE_DIR)/synth))
 	@grep -m1 "cells$$" $(SLICE_DIR)/synth/cells.rpt
 
 top-synth:
@@ -66,11 +68,49 @@ slice-eco: slice-route
 	$(call stage,7_eco,$(SLICE_DIR),$(SLICE_SETUP) flow/spu_slice/eco.tcl $(SLICE_CONSTRAINTS),$(SLICE_DIR)/6_route.key,$(call layout,flow/spu_slice/eco.tcl))
 	@tail -1 $(SLICE_DIR)/reports/summary.txt
 
+# FINAL LAYOUT
+slice-final: slice-eco
+	$(call stage,8_final,$(SLICE_DIR),$(SLICE_SETUP) flow/spu_slice/final.tcl,$(SLICE_DIR)/7_eco.key,$(call layout,flow/spu_slice/final.tcl))
+	$(call stage,8_gds,$(SLICE_DIR),scripts/merge_gds.py $(KLAYOUT_TECH) $(CELL_GDS),$(SLICE_DIR)/8_final.key,$(call merge_gds,$(SLICE_DIR)/8_final.def,$(SLICE_DIR)/8_final.gds))
+	@ls -l $(SLICE_DIR)/8_final.gds | awk '{print "8_final.gds: " $$5 " bytes"}'
+
+# CLOCK AND THRESHOLD REPORTS
+# Insertion from clk to every flop and SRAM clock pin and its skew, at each corner, on the final layout
+CLOCK_CORNERS := SS TT FF
+# $(call clock_report,DEF,REPORT)
+clock_report = rm -f $(2); status=0; \
+  for corner in $(CLOCK_CORNERS); do \
+    CLOCK_DEF=$(1) CLOCK_CORNER=$$corner CLOCK_REPORT=$(2) $(call layout,scripts/clock_report.tcl) > $(2).$$corner.log 2>&1 || status=1; \
+    grep -q "^corner $$corner" $(2) || { echo "clock report: corner $$corner did not run"; tail -5 $(2).$$corner.log; status=1; }; \
+  done; cat $(2); exit $$status
+
+slice-clock-report: slice-final
+	@mkdir -p $(SLICE_DIR)/reports
+	@$(call clock_report,$(SLICE_DIR)/8_final.def,$(SLICE_DIR)/reports/clock.rpt)
+
+slice-vt-report: slice-final
+	@mkdir -p $(SLICE_DIR)/reports
+	@python3 scripts/vt_report.py $(SLICE_DIR)/8_final.v --report $(SLICE_DIR)/reports/vt.rpt
+
+# Each case plants one fault in a copy of the final layout or netlist, and the report must fail on it
+slice-report-faults: slice-final
+	@cases=$(SLICE_DIR)/report_cases; rm -rf $$cases; mkdir -p $$cases; \
+	sed -E -f tests/cases/clock/weak_tree.sed $(SLICE_DIR)/8_final.def > $$cases/weak_tree.def; \
+	if ( $(call clock_report,$$cases/weak_tree.def,$$cases/weak_tree.rpt) ) > $$cases/weak_tree.out 2>&1; then \
+	  echo "weak_tree: fault not caught"; exit 1; fi; \
+	grep -qF -f tests/cases/clock/weak_tree.expected $$cases/weak_tree.out || { echo "weak_tree: wrong finding"; cat $$cases/weak_tree.out; exit 1; }; \
+	echo "weak_tree: caught, $$(grep -m1 -F -f tests/cases/clock/weak_tree.expected $$cases/weak_tree.out)"; \
+	sed -E -f tests/cases/vt/all_slvt.sed $(SLICE_DIR)/8_final.v > $$cases/all_slvt.v; \
+	if python3 scripts/vt_report.py $$cases/all_slvt.v > $$cases/all_slvt.out 2>&1; then \
+	  echo "all_slvt: fault not caught"; exit 1; fi; \
+	grep -qF -f tests/cases/vt/all_slvt.expected $$cases/all_slvt.out || { echo "all_slvt: wrong finding"; cat $$cases/all_slvt.out; exit 1; }; \
+	echo "all_slvt: caught, $$(grep -m1 -F -f tests/cases/vt/all_slvt.expected $$cases/all_slvt.out)"
+
 # VIEWS FOR THE TOP
-slice-views: slice-route
-	$(call stage,views_ss,$(SLICE_DIR),$(SLICE_SETUP) flow/spu_slice/views.tcl $(SLICE_CONSTRAINTS),$(SLICE_DIR)/6_route.key,env VIEW_CORNER=SS $(call layout,flow/spu_slice/views.tcl))
-	$(call stage,views_tt,$(SLICE_DIR),$(SLICE_SETUP) flow/spu_slice/views.tcl $(SLICE_CONSTRAINTS),$(SLICE_DIR)/6_route.key,env VIEW_CORNER=TT $(call layout,flow/spu_slice/views.tcl))
-	$(call stage,views_ff,$(SLICE_DIR),$(SLICE_SETUP) flow/spu_slice/views.tcl $(SLICE_CONSTRAINTS),$(SLICE_DIR)/6_route.key,env VIEW_CORNER=FF $(call layout,flow/spu_slice/views.tcl))
+slice-views: slice-final
+	$(call stage,views_ss,$(SLICE_DIR),$(SLICE_SETUP) flow/spu_slice/views.tcl $(SLICE_CONSTRAINTS),$(SLICE_DIR)/8_final.key,env VIEW_CORNER=SS $(call layout,flow/spu_slice/views.tcl))
+	$(call stage,views_tt,$(SLICE_DIR),$(SLICE_SETUP) flow/spu_slice/views.tcl $(SLICE_CONSTRAINTS),$(SLICE_DIR)/8_final.key,env VIEW_CORNER=TT $(call layout,flow/spu_slice/views.tcl))
+	$(call stage,views_ff,$(SLICE_DIR),$(SLICE_SETUP) flow/spu_slice/views.tcl $(SLICE_CONSTRAINTS),$(SLICE_DIR)/8_final.key,env VIEW_CORNER=FF $(call layout,flow/spu_slice/views.tcl))
 
 # CI
 # The flow checks fail on an unconstrained endpoint, a constraint that names nothing, a misplaced macro or a loose supply pin
@@ -80,10 +120,10 @@ slice-checks: slice-place
 	@tail -1 $(SLICE_DIR)/logs/checks.log
 
 eqcheck-slice: slice-place
-	$(call stage,eqcheck,$(SLICE_DIR),$(RTL_FILES) tools/equivalence.sh tools/strip_ports.py,$(SLICE_DIR)/$(CI_STAGE).key,$(call prove,spu_slice,$(SLICE_DIR)/$(CI_STAGE).v,$(SLICE_DIR)/synth/stages,$(SLICE_DIR)/eqcheck))
+	$(call stage,eqcheck,$(SLICE_DIR),$(SLICE_RTL_FILES) tools/equivalence.sh tools/strip_ports.py,$(SLICE_DIR)/$(CI_STAGE).key,$(call prove,spu_slice,$(SLICE_DIR)/$(CI_STAGE).v,$(SLICE_DIR)/synth/stages,$(SLICE_DIR)/eqcheck))
 
 eqcheck-slice-route: slice-route
-	$(call stage,eqcheck_route,$(SLICE_DIR),$(RTL_FILES) tools/equivalence.sh tools/strip_ports.py,$(SLICE_DIR)/6_route.key,$(call prove,spu_slice,$(SLICE_DIR)/6_route.v,$(SLICE_DIR)/synth/stages,$(SLICE_DIR)/eqcheck_route))
+	$(call stage,eqcheck_route,$(SLICE_DIR),$(SLICE_RTL_FILES) tools/equivalence.sh tools/strip_ports.py,$(SLICE_DIR)/6_route.key,$(call prove,spu_slice,$(SLICE_DIR)/6_route.v,$(SLICE_DIR)/synth/stages,$(SLICE_DIR)/eqcheck_route))
 
 ci-flow: slice-checks check-floorplan eqcheck-slice
 
@@ -91,6 +131,15 @@ ci-flow: slice-checks check-floorplan eqcheck-slice
 early: slice-place top-synth
 	signoff run signoff/spu_slice.toml --early $(SLICE_DIR)/$(CI_STAGE).def
 	signoff run signoff/spu_top.toml --early $(TOP_DIR)/synth/synth.v
+
+# GDS MERGE
+KLAYOUT_TECH := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+CELL_GDS := $(addprefix $(FLOW_HOME)/platforms/asap7/gds/,asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_L_220121a.gds \
+  asap7sc7p5t_28_SL_220121a.gds)
+# $(call merge_gds,DEF,GDS)
+merge_gds = klayout -zz -r scripts/merge_gds.py -rd routed=$(1) -rd out=$(2) -rd tech=$(KLAYOUT_TECH) \
+  -rd lefs="$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(KIT_LEFS)" -rd gds="$(CELL_GDS)" \
+  -rd black_boxes="fakeram_*"
 
 # FLOORPLAN TARGETS
 KIT_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram_256x64.lef asap7sc7p5t_28_R_1x_220121a.lef \
@@ -122,3 +171,8 @@ slice-image: slice-place
 	@mkdir -p doc/images
 	PICTURE_DEF=$(SLICE_DIR)/$(CI_STAGE).def PICTURE_PNG=doc/images/spu_slice_placed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/common/picture.tcl > $(SLICE_DIR)/logs/picture.log 2>&1 || { tail -20 $(SLICE_DIR)/logs/picture.log; exit 1; }
+
+slice-picture: slice-final
+	@mkdir -p doc/images
+	PICTURE_DEF=$(SLICE_DIR)/8_final.def PICTURE_PNG=doc/images/spu_slice.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/common/picture.tcl > $(SLICE_DIR)/logs/picture_final.log 2>&1 || { tail -20 $(SLICE_DIR)/logs/picture_final.log; exit 1; }

@@ -6,8 +6,10 @@ apply_wire_rc
 unset_case_analysis [get_ports {scan_en test_mode}]
 
 # SRAM CLOCKS
-# The SRAM clock pins are taken off the clock net while the tree is built and then hung on the leaf net of
-# the nearest flop, so that the SRAMs are balanced with the registers that read and write them
+# The SRAM clock pins are taken off the clock net while the tree is built. Each SRAM then gets a buffer of its
+# own, a twin of the leaf buffer of the nearest flop fed from the same net, so that it is balanced with the
+# registers that read and write it. Hung on that leaf net itself, the SRAM pin pushed the leaf's slew at TT
+# over the kit's 60 ps clock slew limit.
 set block [ord::get_db_block]
 set rams {}
 foreach inst [$block getInsts] {
@@ -22,6 +24,7 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
 set_propagated_clock [all_clocks]
 
+set index 0
 foreach {ram net} $rams {
   lassign [[$ram findITerm clk] getAvgXY] found x y
   set nearest ""
@@ -32,7 +35,19 @@ foreach {ram net} $rams {
     set distance [expr {abs($fx - $x) + abs($fy - $y)}]
     if {$distance < $best} { set best $distance; set nearest $inst }
   }
-  [$ram findITerm clk] connect [[$nearest findITerm CLK] getNet]
+  set leaf_net [[$nearest findITerm CLK] getNet]
+  foreach iterm [$leaf_net getITerms] {
+    if {[$iterm isOutputSignal]} { set leaf_buffer [$iterm getInst] }
+  }
+  set twin [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_ram_$index]
+  set ram_net [odb::dbNet_create $block clknet_ram_$index]
+  $ram_net setSigType CLOCK
+  [$twin findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+  [$twin findITerm Y] connect $ram_net
+  [$ram findITerm clk] connect $ram_net
+  $twin setLocation [expr {$x - 2 * [[$twin getMaster] getWidth]}] [expr {$y - [[$twin getMaster] getHeight] / 2}]
+  $twin setPlacementStatus PLACED
+  incr index
 }
 
 # REPAIR

@@ -53,7 +53,7 @@ set tap_distance 25
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 30
-set hold_margin 5
+set hold_margin 12                  ;# sign-off read 7 ps less than the flow at FF, and flat timing reads a few ps less again
 
 # ROUTE
 set routing_adjustment 0.25

@@ -2,7 +2,7 @@
 # because with several corners loaded the fast view takes the slow clock-to-output
 set flow_corners [list $::env(VIEW_CORNER)]
 source flow/spu_slice/setup.tcl
-load_stage 6_route
+load_stage 8_final
 set ::clock_tree_built 1
 
 # The top drives every pin itself, so the input drivers of the slice's constraints are left out while

@@ -1,0 +1,16 @@
+name,figure,value
+spu_slice,bench_bank_latency_cycles,7
+spu_slice,bench_bank_latency_spread,0
+spu_slice,bench_stubs_per_crossing,24
+spu_slice,cell_area_um2,3587.79
+spu_slice,core_area_um2,9325.13
+spu_slice,die_area_um2,9772.33
+spu_slice,excepted_endpoints,0
+spu_slice,exceptions,4
+spu_slice,hold_slack_ns,0.0122
+spu_slice,period_ns,0.8928
+spu_slice,power_mw,18.9163
+spu_slice,setup_slack_ns,0.027085
+spu_slice,synth_cells,18681
+spu_slice,timed_endpoints,17862
+spu_slice,wire_length_um,147728

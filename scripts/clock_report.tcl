@@ -1,0 +1,105 @@
+source flow/common/platform.tcl
+
+# INPUTS
+set corner $::env(CLOCK_CORNER)
+set report $::env(CLOCK_REPORT)
+set skew_limit 100.0
+
+# Flat across both levels when the top's netlist is given, else the slice alone from its layout
+if {[info exists ::env(FLAT_TOP_NETLIST)]} {
+  set ::env(FLAT_CORNER) $corner
+  source scripts/flat_design.tcl
+  set insertion_limit 600.0
+  set insertion_bound "limit"
+  set ::clock_tree_built 1
+  read_sdc constraints/spu_top_func.sdc
+  set_propagated_clock [all_clocks]
+} else {
+  set slice_names {}
+  set insertion_limit 230.0          ;# the slice's share of the 600 ps from the top's clock pin
+  set insertion_bound "slice budget"
+  read_kit_lefs
+  read_kit_liberty [list $corner]
+  read_def $::env(CLOCK_DEF)
+  read_sdc constraints/spu_slice_func.sdc
+  set_propagated_clock [all_clocks]
+  apply_wire_rc
+  set_extraction_rules_file $platform_dir/rcx_patterns.rules
+  extract_parasitics -for_timing
+}
+
+# SINKS
+# Every flop clock pin and every SRAM clock pin of clk, at every level
+set sinks {}
+foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
+  dict set sinks [get_full_name $pin] $pin
+}
+foreach ram $ram_cells {
+  foreach inst [get_cells -quiet -hierarchical -filter "ref_name == $ram" *] {
+    set pin [get_pins [get_full_name $inst]/clk]
+    dict set sinks [get_full_name $pin] $pin
+  }
+}
+
+# INSERTION AND SKEW
+# Insertion is the late arrival of the rising edge with the SDC's derates, from the clk port
+set latest -1e9
+set earliest 1e9
+set earliest_early 1e9
+set positions {}
+dict for {name pin} $sinks {
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  if {$late > $latest} { set latest $late; set latest_pin $name }
+  if {$late < $earliest} { set earliest $late; set earliest_pin $name }
+  if {$early < $earliest_early} { set earliest_early $early }
+  set position [lindex [split $name /] 0]
+  if {$position ni $slice_names} { set position top }
+  dict lappend positions $position $late
+}
+set skew [expr {$latest - $earliest}]
+
+set lines {}
+lappend lines [format "corner %s: %d sinks" $corner [dict size $sinks]]
+if {[llength $slice_names]} {
+  lappend lines [format "  %-9s %7s %15s %15s %11s" position sinks "insertion min" "insertion max" spread]
+  foreach position [concat $slice_names top] {
+    if {![dict exists $positions $position]} {
+      lappend lines [format "  %-9s %7d" $position 0]
+      continue
+    }
+    set times [dict get $positions $position]
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    lappend lines [format "  %-9s %7d %12.1f ps %12.1f ps %8.1f ps" $position [llength $times] $low $high [expr {$high - $low}]]
+  }
+}
+lappend lines [format "  insertion max %.1f ps at %s" $latest $latest_pin]
+lappend lines [format "  insertion min %.1f ps at %s" $earliest $earliest_pin]
+lappend lines [format "  skew %.1f ps (%.1f ps from the early arrival of the nearest sink)" $skew [expr {$latest - $earliest_early}]]
+set faults 0
+if {$latest > $insertion_limit} {
+  lappend lines [format "  FAIL insertion %.1f ps is over the %s of %.0f ps" $latest $insertion_bound $insertion_limit]
+  incr faults
+}
+if {$skew > $skew_limit} {
+  lappend lines [format "  FAIL skew %.1f ps is over the limit of %.0f ps" $skew $skew_limit]
+  incr faults
+}
+if {[dict size $sinks] == 0} {
+  lappend lines "  FAIL no clock sinks found"
+  incr faults
+}
+foreach position $slice_names {
+  if {![dict exists $positions $position]} {
+    lappend lines "  FAIL no clock sinks found in $position"
+    incr faults
+  }
+}
+set stream [open $report a]
+foreach line $lines {
+  puts $line
+  puts $stream $line
+}
+close $stream
+if {$faults} { exit 1 }
