@@ -25,15 +25,17 @@ check() {
 # Only --only runs are made here, each in its own folder, so no whole sign-off is disturbed.
 # The command exits 1 on FAIL and 0 on PARTIAL, OPEN or PASS.
 signoff_only() {
-  local level=$1 checks=$2
-  signoff run "signoff/$level.toml" --only "$checks" --out "build/signoff/ci.$level" -j 4 > "build/ci.$level.log" 2>&1
+  local level=$1 checks=$2 cores=$3
+  signoff run "signoff/$level.toml" --only "$checks" --out "build/signoff/ci.$level" -j "$cores" > "build/ci.$level.log" 2>&1
   local status=$?
   tail -25 "build/ci.$level.log"
   return $status
 }
 
-check "slice: lock, design, bench, mutants" signoff_only spu_slice lock,design,bench,mutants
-check "top: lock, design, bench, mutants" signoff_only spu_top lock,design,bench,mutants
+# The top's design holds every RTL module, so its mutant draw covers the slice's units too; the slice's
+# own draw runs in its whole sign-off.
+check "slice: lock, design, bench" signoff_only spu_slice lock,design,bench 4
+check "top: lock, design, bench, mutants" signoff_only spu_top lock,design,bench,mutants 8
 check "slice flow to global placement, flow checks, equivalence" make -s ci-flow
 check "floorplan check fails on planted faults" make -s check-floorplan-fault
 check "early sign-off of both levels" make -s early
