@@ -1,0 +1,1 @@
+/\\u_deskew\.rd_data\[/ s/\.CLK\([^)]*\)/.CLK(clk)/
