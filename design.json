@@ -73,7 +73,8 @@
   "spec": "doc/specification.rst",
   "model": "model/spu_model.py",
   "macros": [
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "spu_slice"
   ],
   "platform": "asap7",
   "flow": {
