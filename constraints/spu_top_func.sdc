@@ -34,12 +34,21 @@ set_output_delay {*}$bus -max 4000 [get_ports {apb_prdata* apb_pready apb_pslver
 set_output_delay {*}$bus -min 0 [get_ports {apb_prdata* apb_pready apb_pslverr}]
 
 # resets, scan and test
-set_input_delay {*}$core -max 357.12 [get_ports {rst_n scan_en test_mode scan_in*}]
-set_input_delay {*}$core -min 0 [get_ports {rst_n scan_en test_mode scan_in*}]
-set_output_delay {*}$core -max 357.12 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
-set_input_delay {*}$bus -max 4000 [get_ports presetn]
-set_input_delay {*}$bus -min 0 [get_ports presetn]
+# Chain 35 holds the pclk flops, so its two ports are timed against pclk and the other chains against clk
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 35} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$core -max 357.12 [get_ports [concat rst_n scan_en test_mode $core_scan_in]]
+set_input_delay {*}$core -min 0 [get_ports [concat rst_n scan_en test_mode $core_scan_in]]
+set_output_delay {*}$core -max 357.12 [get_ports $core_scan_out]
+set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
+set_input_delay {*}$bus -max 4000 [get_ports {presetn scan_in[35]}]
+set_input_delay {*}$bus -min 0 [get_ports {presetn scan_in[35]}]
+set_output_delay {*}$bus -max 4000 [get_ports {scan_out[35]}]
+set_output_delay {*}$bus -min 0 [get_ports {scan_out[35]}]
 
 # CLOCK CROSSINGS
 # The APB bridge hands requests and acknowledges between pclk and clk through two-flop synchronizers,

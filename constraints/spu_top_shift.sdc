@@ -17,17 +17,25 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set bus [at_mean_arrival pclk]
 
-# APB
-set_input_delay {*}$bus -max 4000 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* presetn}]
-set_input_delay {*}$bus -min 0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* presetn}]
-set_output_delay {*}$bus -max 4000 [get_ports {apb_prdata* apb_pready apb_pslverr}]
-set_output_delay {*}$bus -min 0 [get_ports {apb_prdata* apb_pready apb_pslverr}]
+# APB, and chain 35, which holds the pclk flops
+set_input_delay {*}$bus -max 4000 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* presetn scan_in[35]}]
+set_input_delay {*}$bus -min 0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* presetn scan_in[35]}]
+set_output_delay {*}$bus -max 4000 [get_ports {apb_prdata* apb_pready apb_pslverr scan_out[35]}]
+set_output_delay {*}$bus -min 0 [get_ports {apb_prdata* apb_pready apb_pslverr scan_out[35]}]
 
 # every other port
-set_input_delay {*}$core -max 4000 [get_ports {rst_n in*_tdata* in*_tvalid in*_tlast in*_tuser* scan_en test_mode scan_in*}]
-set_input_delay {*}$core -min 0 [get_ports {rst_n in*_tdata* in*_tvalid in*_tlast in*_tuser* scan_en test_mode scan_in*}]
-set_output_delay {*}$core -max 4000 [get_ports {in*_tready out* scan_out*}]
-set_output_delay {*}$core -min 0 [get_ports {in*_tready out* scan_out*}]
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 35} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set core_inputs [concat [get_ports {rst_n in*_tdata* in*_tvalid in*_tlast in*_tuser* scan_en test_mode}] [get_ports $core_scan_in]]
+set core_outputs [concat [get_ports {in*_tready out*}] [get_ports $core_scan_out]]
+set_input_delay {*}$core -max 4000 $core_inputs
+set_input_delay {*}$core -min 0 $core_inputs
+set_output_delay {*}$core -max 4000 $core_outputs
+set_output_delay {*}$core -min 0 $core_outputs
 
 # CLOCK CROSSINGS
 # The two clocks stay unrelated in shift, so the bridge's synchronizer crossings keep their functional bound

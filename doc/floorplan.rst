@@ -8,10 +8,11 @@ edge, with its SRAMs and its read port, towards the spine. Row k is slice k and
 slice k+4. A strip of standard-cell rows outside each column holds the buffers of
 the stream ports. The spine holds all of the top's own logic.
 
-.. image:: images/spu_top_placed.png
+.. image:: images/spu_top.png
    :width: 300
 
-The picture is drawn from the placed top by ``make top-image``.
+The picture is drawn from the routed top by ``make top-picture`` (``make top-image``
+draws the placed top).
 
 Sizes
 -----
@@ -29,55 +30,44 @@ the site (0.054 um) across and to the grid up the die.
 - The die is 2 strips, 2 slices and the spine across, and three row pitches and one
   slice up.
 
-With the slice's planned outline of 64.044 x 130.14 um:
+With the slice's outline from its own layout, 70.416 x 138.78 um:
 
 =====================  =================================================  ==========
 quantity               derivation                                         value
 =====================  =================================================  ==========
 west column at         4.0 rounded up to 75 sites                         4.050 um
-spine                  108.108 - 68.094, rounded up to sites              40.014 um
-east column at         4.050 + 64.044 + 40.0, rounded up                  108.108 um
-die width              108.108 + 64.044 + 4.050                           176.202 um
-row pitch              130.14 + 10.0, rounded up to 2.16 um               140.40 um
-channel                140.40 - 130.14                                    10.26 um
-die height             3 x 140.40 + 130.14                                551.34 um
+spine                  114.480 - 74.466                                   40.014 um
+east column at         4.050 + 70.416 + 40.0, rounded up to sites         114.480 um
+die width              114.480 + 70.416 + 4.0, rounded up to sites        188.946 um
+row pitch              138.78 + 10.0, rounded up to 2.16 um               149.04 um
+channel                149.04 - 138.78                                    10.26 um
+die height             3 x 149.04 + 138.78                                585.90 um
 =====================  =================================================  ==========
 
-So the die is 176.202 x 551.34 um against about 176 x 550 um in the
-specification; the 1.34 um of height is the rounding of the three channels to the
-grid. Rows in the channels stop 0.27 um short of each slice, so that no supply rail
-lies on a slice's edge.
+So the die is 188.946 x 585.90 um, against about 176 x 550 um in the
+specification. The difference is the slice, which came out 6.4 um wider and
+8.6 um taller than its planned 64 x 130 um; strips, spine and channels are as
+planned. Rows in the channels stop 0.27 um short of each slice, so that no
+supply rail lies on a slice's edge. The bottom row of slices sits on the die's
+south edge and the top row on its north edge.
 
 Spine
 -----
 
-The spine carries eight 64-bit read buses south and one request bus north, so we lay
-its logic out along that flow. We first place the registers in bands of the spine's
-height by placement regions, found by instance name; the logic between them follows
-by connectivity. From the south:
+The spine carries eight 64-bit read buses south and one request bus north. Its
+logic is placed by connectivity alone: the link pins on the south edge draw the
+links and the crossbar south, the APB pins draw the bridge north, and each row
+stage goes to the clock and read-port pins of its two slices. Soft blockages
+over the strips and over the channels across the slice columns keep the logic
+out of them during global placement; port buffers, repeaters and the clock
+trunk may still go there.
 
-=================  ======================================  ============================
-band               registers                               height
-=================  ======================================  ============================
-links              ``u_link*``, ``u_crossbar``             0 to 0.40 H, by the link pins
-sequencer          ``u_sequencer``, ``u_timebase``,        0.40 H to 0.55 H
-                   ``u_core_reset_sync``
-row k              ``u_row<k>`` and the windows of         beside row k (row 0 above
-                   slices k and k+4                        the sequencer band)
-bridge             ``u_apb_bridge``, the core side of      top 0.30 H, by the APB pins
-                   ``u_apb_regs``, ``u_apb_reset_sync``
-=================  ======================================  ============================
-
-The other settings and the counters of ``u_apb_regs`` are left to the placer, which
-draws them towards the links and the sequencer that read them.
-
-The regions hold through global placement, timing-driven placement included, and are
-dropped before repair and legalization. The legalizer moves every cell that is not
-in a region's group out of the region, and the regions cover the spine, so with
-them in place it put the spine's logic into the strips and channels (worst setup
-slack -1977 ps in that trial). Soft blockages over the strips and over the channels
-across the slice columns keep the logic out of them during global placement; port
-buffers, repeaters and the clock trunk may still go there.
+We first held the registers in bands of the spine's height by placement regions
+(links, sequencer, one band a row, bridge). With the slice's own views the
+regions covered the whole spine, so the placer left every cell outside their
+groups only the spine's share of the channels, 1,228 um2 for 1,015 um2 of
+logic, and repair then tripled the cell area (worst setup slack -5.4 ns). The
+regions were dropped (run record "Top placement with spine regions").
 
 Pins
 ----
@@ -90,12 +80,15 @@ ports                                    edge                                   
 ``out<N>_*``                             south, within the spine                M5, M7
 ``apb_*``, ``scan_*``, ``test_mode``,    north, within the spine                M5, M7
 ``pclk``, ``presetn``, ``rst_n``
-``clk``                                  west, at mid-height (275.67 um)        M4
+``clk``                                  west, at mid-height (292.95 um)        M4
 =======================================  =====================================  ============
 
-The 528 link pins need two vertical layers: 40 um of spine gives 416 places on M5
-and 312 on M7 at two tracks apart. Pins are placed once at the floorplan and again
-after global placement, so that each link's pins face its own registers.
+The 528 link pins need two vertical layers. The north and south pins keep 1 um
+clear of the slice corners, since the top and bottom rows of slices reach the
+die's edges and a pin beside a slice corner broke the M4 and M6 spacing to it.
+That leaves 38 um of spine, about 395 places on M5 and 296 on M7 at two tracks
+apart. Pins are placed once at the floorplan and again after global placement, so
+that each link's pins face its own registers.
 
 Power
 -----
@@ -108,8 +101,8 @@ layer  width (um)   pitch per rail (um)  where
 =====  ===========  ===================  ====================================================
 M1 M2  0.018        0.54                 rails of the top's rows
 M5     0.12         5.4                  spine, channels and strips
-M6     0.288        row pitch / 26       spine, channels and strips; the pitch divides the
-                    (5.4)                row pitch, so each channel gets whole straps
+M6     0.288        row pitch / 28       spine, channels and strips; the pitch divides the
+                    (5.323)              row pitch, so each channel gets whole straps
 M7     0.544        10.8                 over the slices' logic
 M7     0.544        2.7                  over the SRAM bands, the 20 um of each slice at
                                          the spine edge
@@ -132,21 +125,21 @@ Bumps
 ~~~~~
 
 Each rail has a 16 um pad every 50 um. The pads stand in four columns, at the die's
-centre line plus and minus 25 and 75 um (13.1, 63.1, 113.1 and 163.1 um). Up each
+centre line plus and minus 25 and 75 um (19.5, 69.5, 119.5 and 169.5 um). Up each
 column VDD and VSS alternate every 25 um, VDD from y = 25 um and VSS from y = 50 um,
-so each rail has a pad every 50 um both across and up the die: 44 VDD and 40 VSS
+so each rail has a pad every 50 um both across and up the die: 48 VDD and 44 VSS
 pads.
 
 The M9 straps are laid out from the pad columns: each column has VDD straps 2.5 um
 to its west and 7.5 um to its east, and VSS straps 2.5 um to its east and 7.5 um to
 its west, repeating every 10 um. So every pad covers two straps of its own rail,
-one near its middle and one at its edge. The inner columns at 63.1 and 113.1 um
-fall on the SRAM bands, which sit in their pads' footprints.
+one near its middle and one at its edge.
 
 The sign-off takes each pad as three points on each M9 strap of its rail under the
-pad, at the pad's middle and 6 um above and below it. The pdn stage writes the list
-to ``build/spu_top/power_sources.toml`` and the pad centres to
-``build/spu_top/bumps_VDD.csv`` and ``bumps_VSS.csv``.
+pad, at the pad's middle and 6 um above and below it: 288 points on VDD and 264
+on VSS. The pdn stage writes the list to ``build/spu_top/power_sources.toml`` and
+the pad centres to ``build/spu_top/bumps_VDD.csv`` and ``bumps_VSS.csv``;
+``make top-power-sources`` copies the list into the sign-off configuration.
 
 The top's share of the static drop is 2% of the supply, 14 mV at 0.7 V.
 
@@ -160,8 +153,8 @@ Two trunk cells are placed by hand, and the tree builder does the rest:
 cell                     place                                drives
 =======================  ===================================  ==============================
 ``clock_trunk_west``     channel between rows 1 and 2,        ``clock_trunk_centre``
-                         halfway to the spine (44.1, 275.67)
-``clock_trunk_centre``   spine centre (88.1, 275.67)          every sink of ``clk``
+                         halfway to the spine (47.2, 292.95)
+``clock_trunk_centre``   spine centre (94.5, 292.95)          every sink of ``clk``
 =======================  ===================================  ==============================
 
 All sinks of the clock pin are moved to the centre's net before the tree is built,
@@ -175,7 +168,8 @@ clock pin counts with the latency of the slice's tree from its timing view (its
 ``max_clock_tree_path`` and ``min_clock_tree_path``), so a register of the top is
 clocked with the registers inside the slice, not with the slice's pin. Clock gates
 are balanced inside the same tree. After detailed routing the tree is evened out
-again on extracted wires.
+again on extracted wires. From the tree on, repair works at SS and FF together,
+each corner with the slice's timing view of that corner, so hold is mended at FF.
 
 The budget is 330 ps from ``clk`` to a slice pin and 230 ps inside the slice, 560 ps
 of the 600 ps limit, with 100 ps of skew across both levels. The tree builder gets
@@ -186,47 +180,61 @@ the middle of each row, with each tap's tree built on its own. Clock gates then 
 trees of their own that were not balanced against the taps, and registers behind
 them came up to 337 ps late. So the trunk now stops at the centre.
 
+Scan
+----
+
+The top's own flops form chains 32 to 35, stitched after global placement. Chains 32 to 34 take the ``clk`` flops, about a thousand each, and
+chain 35 the 83 ``pclk`` flops of the APB half of the bridge and its reset
+synchronizer, so no chain crosses between the clocks. Within a clock the flops
+are shared out by height and ordered in a serpentine over columns of 10.8 um.
+No chain ends on a synchronizer's first stage, whose output would otherwise
+reach a scan port. The 64 port stages (``scan_in_stage``, ``scan_out_stage``)
+stay plain flops outside every chain, because they stand in series with the
+slice chains. The chain order is written to ``build/spu_top/scan_chains.txt``,
+and the place stage traces every chain from port to port. The ports of
+chain 35 are timed against ``pclk`` in both modes.
+
+``scan_en`` reaches 3,136 scan flop and clock gate enables and the eight slices
+through a buffer tree that repair builds, 895 buffers at most 15 deep, with a
+fanout of 24 at most.
+
 Results
 -------
 
-These figures were taken with a stand-in abstract and timing view of the slice at
-its planned outline (pins on its edges as planned, 230 ps of internal clock latency,
-no power), with the top's netlist from synthesis. They are estimates until the slice's
-own views are read; ``make top-route`` repeats them.
+Figures from the routed top with the slice's own views, after the ECO stage,
+in the flow's own estimate at SS and FF:
 
-===================================  ==========  ===========  ===========
-figure at SS, func mode              placed      clock tree   routed
-===================================  ==========  ===========  ===========
-worst setup slack                    -450 ps     -457 ps      -495 ps
-total negative setup slack           -148 ns     -90 ns       -184 ns
-worst hold slack                     (ideal)     15.4 ps      6.3 ps
-cell area, taps and fill excluded    3501 um2    3919 um2     4350 um2
-clock latency, top and slice regs                399-498 ps   413-582 ps
-register skew, derates included                  100 ps       120 ps
-router violations                                             0
-run time on 4 threads                43 s        14 s         105 s
-===================================  ==========  ===========  ===========
+===================================  ==========  ===========  ==========  ==========
+figure                               placed      clock tree   routed      ECO
+===================================  ==========  ===========  ==========  ==========
+worst setup slack                    -124.5 ps   -137.9 ps    -113.0 ps   0.1 ps
+total negative setup slack           -8.3 ns     -26.1 ns     -3.3 ns     0
+worst hold slack                     (ideal)     10.0 ps      1.6 ps      13.7 ps
+cell area, taps and fill excluded    2944 um2    2852 um2     3201 um2    3282 um2
+router violations                                             0           0
+run time on 4 threads                24 s        20 s         43 s        12 s
+===================================  ==========  ===========  ==========  ==========
 
-The netlist has 12,033 cells before placement.
+The netlist has 11,695 cells after synthesis and 27,068 in the final layout, of
+which 8,027 are timing repair buffers, 3,451 slew repair buffers, 2,483 hold
+buffers and 750 port buffers. Sign-off's timing of the final layout (the slice
+by its timing views) gives 7.8 ps of setup slack and 13.4 ps of hold slack.
 
-The static drop was estimated by the router's own analysis, fed at the bump points,
-with the top's own power and 14 mW in each slice (138 mW in all). It reads 8.6 mV on
-VDD and 10.3 mV on VSS, 1.2% and 1.5% of 0.7 V against the top's 2%. The worst point
-is a crowd of repeaters in the spine where it crosses the channel between rows 0 and
-1, fed by rails between M5 straps. The slices' current enters evenly over their pins
-in that estimate, so the SRAM bands are not weighted, and M8 and M9 were taken at
-0.34 and 0.36 ohm a square where the sign-off takes 0.40.
+Clock arrival at SS on the routed top, with extracted wires:
 
-The setup misses are paths that cross the spine or fan out to all eight links in one
-cycle:
+=====================================  ================
+sinks                                  arrival
+=====================================  ================
+slice clock pins                       257.8 to 267.8 ps
+slice registers (pin plus the view's   408 to 464 ps
+150 to 196 ps of internal latency)
+top ``clk`` registers                  451.7 to 478.3 ps
+=====================================  ================
 
-- ``u_timebase`` into ``u_sequencer`` and within ``u_timebase`` (the lead over all
-  rows), and ``u_row<k>.number`` into ``u_timebase`` from the far rows;
-- ``u_crossbar`` and ``u_sequencer`` into every ``u_link<n>``: a header bit and the
-  link controls fan out to eight links, and the missing-header choice to 64 bits, so
-  most of these paths are buffer trees (600 to 800 ps of buffers over 10 to 40 um);
-- ``u_apb_regs`` settings into the links, 370 um from where the register storage
-  settles between the bridge and the links;
-- ``u_core_reset_sync`` to the row stages 350 um north;
-- ``scan_in`` and ``scan_out`` of slices 0 and 4, 540 um from the north edge, at
-  40% of the period in func mode.
+So the insertion delay is at most 478 ps against 600 ps, and the skew across both
+levels about 70 ps against 100 ps. These rest on the slice's timing view; flat
+timing over both netlists is to confirm them.
+
+The router's own drop analysis, fed at the bump points, reads 4.2 mV on VDD and
+4.7 mV on VSS. Sign-off, with the slices at the power of their own run, reads
+7.07 mV on VDD and 7.9 mV on VSS, 1.01% and 1.13% of 0.7 V against the top's 2%.

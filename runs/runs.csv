@@ -6,3 +6,9 @@ slice_signoff_4,2026-12-25,spu_slice,8_final,26.9,0,8.5,0,0,3336.4,21001,whole s
 slice_signoff_5,2026-12-25,spu_slice,8_final,22.7,0,11.9,0,0,3584.4,22806,whole sign-off FAIL in bench coverage mutants gatesim only: RTL bench and model changed during the run; layout checks all pass
 slice_signoff_6,2026-12-25,spu_slice,8_final,27.1,0,12.2,0,0,3587.8,22445,whole sign-off FAIL in gatesim (top spu_link_out assertion at time 0) and mutants (20/30 and 13/20); every layout timing and deck check passes
 slice_pending,2026-12-25,spu_slice,8_final,,,,,,3587.8,22445,gatesim only with signoff/pending: PARTIAL with gatesim open; every failing item is covered by a row
+top_regions,2026-12-25,spu_top,4_2_place,-5406.1,-3661337.9,16.7,,,11156.3,,placement regions over the whole spine left 1228 um2 outside them for 1015 um2 of logic and repair tripled the area; regions dropped (-95.8 ps and 2947 um2 without them)
+top_route_1,2026-12-25,spu_top,8_final,-54.0,-2920.8,12.9,0,3,3266.8,,first route on the slice's views: scan_in[35] timed against clk into the pclk chain; 3 spacing violations at north pins beside slice corners
+top_route_2,2026-12-25,spu_top,8_final,0.1,0,13.7,0,0,3282.2,27068,chain 35 ports against pclk and 1 um pin clearance at the slice corners; sign-off slack 7.8 ps setup and 13.4 ps hold with --only
+top_signoff_1,2026-12-25,spu_top,8_final,7.8,0,13.4,0,,3282.2,27068,whole sign-off stopped in drc: lvs found the mirrored slices 70.4 um west in the GDS (slice abstract not read by the merge); design lacks spu_slice under macros; gatesim on RTL assertions removed during the run
+top_signoff_2,2026-12-25,spu_top,8_final,7.8,0,13.4,0,0,3282.2,27068,whole sign-off FAIL: 26 passed; design (spu_slice not under macros in the design file then), mutants 20 of 30, levels (slice run FAIL and its RTL changed since); drop 1.13% of 2%
+top_test_controls,2026-12-25,spu_top,7_eco,52.7,0,13.4,0,0,3151.2,25953,trial: scan_en and test_mode held at 0 in the flow as in func; 52 ps more setup margin than with them free; not signed off

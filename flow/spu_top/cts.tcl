@@ -1,3 +1,4 @@
+set flow_corners {SS FF}
 source flow/spu_top/setup.tcl
 load_stage 4_2_place
 read_sdc $func_constraints

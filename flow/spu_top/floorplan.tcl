@@ -5,7 +5,7 @@ read_verilog $netlist
 link_design $design
 
 # SCAN SWAP
-scan_swap_flops $scan_enable
+scan_swap_flops $scan_enable $scan_plain_flops
 
 # SIZES
 # The die is built around the slice outline: strip, west column, spine, east column, strip across,

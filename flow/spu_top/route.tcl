@@ -1,3 +1,4 @@
+set flow_corners {SS FF}
 source flow/spu_top/setup.tcl
 load_stage 5_cts
 set ::clock_tree_built 1

@@ -14,14 +14,23 @@ source flow/common/checks.tcl
 # SLICE VIEWS
 set slice_views [expr {[info exists ::env(SLICE_VIEWS)] ? $::env(SLICE_VIEWS) : "build/spu_slice/views"}]
 set slice_lef $slice_views/spu_slice.lef
-set slice_liberty $slice_views/spu_slice_ss.lib
 set slice_master spu_slice
 
 # LIBRARIES
+# SS alone until the tree, SS and FF from there on for hold. The slice's timing view of each corner
+# joins the kit's.
 read_kit_lefs
 read_lef $slice_lef
-read_kit_liberty SS
-read_liberty $slice_liberty
+if {![info exists flow_corners]} { set flow_corners SS }
+read_kit_liberty $flow_corners
+foreach corner $flow_corners {
+  set slice_liberty $slice_views/spu_slice_[string tolower $corner].lib
+  if {[llength $flow_corners] == 1} {
+    read_liberty $slice_liberty
+  } else {
+    read_liberty -corner [string tolower $corner] $slice_liberty
+  }
+}
 set_dont_use $flow_dont_use
 
 # FLOORPLAN
@@ -37,6 +46,7 @@ set tap_distance 25
 # PINS
 set pin_layer_horizontal M4
 set pin_layers_vertical {M5 M7}
+set pin_corner_clearance 1.0
 set clock_port clk
 set north_ports {apb_* scan_* test_mode pclk presetn rst_n}
 
@@ -60,17 +70,19 @@ proc constrain_pins {} {
     set high($slice) [expr {[$box yMax] / $units}]
     set edge($slice) [expr {[$inst getOrient] eq "R0" ? "left" : "right"}]
   }
+  # The top and bottom rows reach the die's edges, so pins there keep clear of the slice corners
+  set spine_north_south [expr {$spine_left + $::pin_corner_clearance}]-[expr {$spine_right - $::pin_corner_clearance}]
   foreach slice [lsort -integer [array names low]] {
     set_io_pin_constraint -pin_names [lmap port [get_ports in${slice}_*] { get_name $port }] \
       -region $edge($slice):$low($slice)-$high($slice)
     set_io_pin_constraint -pin_names [lmap port [get_ports out${slice}_*] { get_name $port }] \
-      -region bottom:$spine_left-$spine_right
+      -region bottom:$spine_north_south
   }
   set north {}
   foreach pattern $::north_ports {
     foreach port [get_ports $pattern] { lappend north [get_name $port] }
   }
-  set_io_pin_constraint -pin_names $north -region top:$spine_left-$spine_right
+  set_io_pin_constraint -pin_names $north -region top:$spine_north_south
 }
 
 # ROUTING LAYERS
@@ -78,17 +90,20 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 
 # SCAN
+# Chains 32 to 34 take the clk flops and chain 35 the pclk flops, so no chain crosses between the clocks
 set scan_inputs {scan_in[32] scan_in[33] scan_in[34] scan_in[35]}
 set scan_outputs {scan_out[32] scan_out[33] scan_out[34] scan_out[35]}
+set scan_domains {clk clk clk pclk}
 set scan_enable scan_en
+# The port stages stand in series with the slice chains, so they stay plain flops outside every chain
+set scan_plain_flops {scan_in_stage* scan_out_stage*}
+# A chain that ended on a synchronizer's first stage would take that stage out to a port
+set scan_no_tail {*_sync.stage1*}
 set scan_column_width 10.8
 set scan_order_file $build_dir/scan_chains.txt
 
 # PLACEMENT
 set place_density 0.65
-set link_band 0.4                  ;# shares of a slice height up the spine's south end
-set sequencer_band 0.15
-set bridge_band 0.3                ;# at the north end
 
 # POWER GRID
 set sram_band_width 20.0           ;# the slice's SRAM column and its halo, at the spine edge
