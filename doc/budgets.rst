@@ -96,3 +96,25 @@ chains of equal length (``scan_in[3:0]`` to ``scan_out[3:0]``), each ordered
 in a serpentine over 10.8 um columns. The scan flops drive QN only, so the
 shifted data inverts at every stage. The chain order is written to
 ``build/spu_slice/scan_chains.txt`` for the shift simulation.
+
+Revision from flat timing
+-------------------------
+
+The budget set was revised once, from the flat run over both levels with the
+sign-off extractions of both (run record "Flat checks"). The worst slack of
+the paths that cross the slice's boundary, over all eight positions, was:
+
+=============  ===========  ============  ===========  ============
+corner         setup in     setup out     hold in      hold out
+=============  ===========  ============  ===========  ============
+SS, func       140.0 ps     125.3 ps      75.2 ps      73.4 ps
+FF, func       311.5 ps     318.9 ps      23.0 ps      43.8 ps
+=============  ===========  ============  ===========  ============
+
+The weakest positions are ``u_slice3`` and ``u_slice7`` (the north row) for
+setup and ``u_slice4`` for hold. Every crossing path keeps at least 125 ps of
+setup and 23 ps of hold margin, so the first set of budgets holds in all
+eight positions and both orientations as derived. The revision therefore
+changes no value: tightening the outputs by the margin seen would only move
+slack from the top to the slice, which meets its own budgets with 27 ps to
+spare. The set above is final, and later layouts are held to it.
