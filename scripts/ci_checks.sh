@@ -35,7 +35,7 @@ signoff_only() {
 # The top's design holds every RTL module, so its mutant draw covers the slice's units too; the slice's
 # own draw runs in its whole sign-off.
 check "slice: lock, design, bench" signoff_only spu_slice lock,design,bench 4
-check "top: lock, design, bench, mutants" signoff_only spu_top lock,design,bench,mutants 8
+check "top: lock, design, bench, coverage, mutants" signoff_only spu_top lock,design,bench,coverage,mutants 8
 check "slice flow to global placement, flow checks, equivalence" make -s ci-flow
 check "floorplan check fails on planted faults" make -s check-floorplan-fault
 check "early sign-off of both levels" make -s early
