@@ -55,7 +55,8 @@
       "+test=registers",
       "+test=core_reset +seed=11",
       "+test=apb_reset +seed=12",
-      "+test=reset_min +seed=13"
+      "+test=reset_min +seed=13",
+      "+test=mixed"
     ],
     "instance": "dut.u_slice0"
   },

@@ -25,9 +25,11 @@ the parts that depend on its own timing:
   allowed ones;
 - the configuration writes, whose effect may land anywhere between the setup
   phase and the end of the transfer, so both the old and the new setting are
-  allowed for a crossing in flight (for the window under test the last four
-  writes are kept, because a crossing's hand-over can come before a later
-  write starts);
+  allowed for a crossing in flight. For the window under test the last four
+  writes are kept, and a crossing may take the new value only if the write
+  can land by its own hand-over. A write lands no earlier than 8 cycles after
+  its setup phase starts (the pclk edge that samples it, the two request
+  flops and the register);
 - the ERRORS and MISSING counters, read back through APB.
 
 A link word must match one allowed sequence in ``tvalid``, ``tlast`` and
@@ -45,7 +47,9 @@ hand-over H and the hand-over that ends its correlation:
 - no word of the crossing enters the write queue before edge H + 5;
 - its header is in the SRAM by the next hand-over plus 27 cycles (at most
   H + 72 + 27 when no crossing follows);
-- the header read of slot T reaches the SRAM at edge B(T) + 4.
+- the header read of slot T reaches the SRAM at edge B(T) + 4;
+- a crossing without seeds has queued its header, and so cleared its slot's
+  flag, by H + 7.
 
 A read before the first bound finds the previous crossing, one after the
 second finds the newest, and one between them may give the previous crossing,
@@ -58,7 +62,7 @@ run. Everything else is a single expected sequence.
 Runs
 ----
 
-The nine runs are listed in ``tb/bench.mk`` and in ``design.json``. Each ends
+The ten runs are listed in ``tb/bench.mk`` and in ``design.json``. Each ends
 with ``BENCH PASS`` or ``BENCH FAIL``, and a watchdog ends a run that hangs.
 
 .. list-table::
@@ -109,6 +113,21 @@ with ``BENCH PASS`` or ``BENCH FAIL``, and a watchdog ends a run that hangs.
      - reset values, unmapped addresses, writes to read-only registers,
        refused L (0 to 2) and refused windows (12 to 15, with 11 accepted),
        unlisted bits, byte addresses, ERRORS and MISSING under traffic
+   * - ``+test=mixed``
+     - mixed
+     - nine phases, each after a core reset. In phases 0 to 7 every slice
+       gets random traffic of every kind, with random windows, latency and
+       routing: full halves in both layers, dense and out-of-order
+       correlation clusters (ties, bends from -11 to +11, the nearest entry
+       at any place of the view), long runs below the first seed for the
+       look-ahead pointer, order and record errors, empty and split
+       crossings, and a slot left empty after a full crossing so that its
+       last seeds are compared. Unused slots, the reserved bit, slot counts
+       above 4 and the inputs while ``tvalid`` is low are random. Phase n
+       rewrites one window of slice n a few cycles before its hand-overs.
+       Phase 8 makes every slice jump 26 crossings ahead and then send
+       crossings without seeds, whose headers meet the reads of the lap
+       before. ERRORS and MISSING are read after every phase
    * - ``+test=core_reset +seed=11``
      - reset
      - core reset alone in mid-traffic and in mid-crossing, with the first
@@ -190,18 +209,19 @@ run                          Verilator    four-state simulator
 ===========================  ===========  =======================
 ``sustained``                0.2 s        pass
 ``findings``                 0.2 s        pass
-``timebase``                 1.6 s        pass
-``config``                   0.8 s        pass
+``timebase``                 1.9 s        pass
+``config``                   0.9 s        pass
 ``silent``                   8.2 s        pass
-``registers``                2.6 s        pass
-``core_reset +seed=11``      0.4 s        pass
+``registers``                2.0 s        pass
+``core_reset +seed=11``      0.5 s        pass
 ``apb_reset +seed=12``       0.3 s        pass
-``reset_min +seed=13``       6.3 s        pass
-total                        20.6 s
+``reset_min +seed=13``       5.1 s        pass
+``mixed``                    3.8 s        pass
+total                        23.1 s
 ===========================  ===========  =======================
 
-The sign-off's coverage over all runs is 100% of lines (943 of 943) and 99.5%
-of branches (404 of 406). The two branches left are:
+The sign-off's coverage over all runs is 100% of lines (915 of 915) and 99.5%
+of branches (388 of 390). The two branches left are:
 
 - the saturation of the 16-bit ERRORS and MISSING counters
   (``spu_apb_regs``), which needs 65,535 events, about 1.8 million cycles of
@@ -225,6 +245,12 @@ What is not checked
   word is written.
 - ``status_valid`` and ``status_flags`` of the slices, other than through
   the ERRORS counters.
+- The clear of a slot's flag when the header of a crossing without stubs
+  enters the write queue. The header is written one cycle after it is
+  queued unless a read holds the SRAM, so the clear shows at the links only
+  for a header read in that one cycle. The specification bounds the queueing
+  by H + 7 and does not fix its cycle, so the bench allows both outcomes
+  there.
 - Scan shift and ``test_mode``. They are held at 0.
 - A crossing whose ``in_tuser`` changes on a word that also carries
   ``in_tlast`` (a known weakness in the specification), and a front end that

@@ -714,11 +714,267 @@ def registers(rng):
     return run
 
 
+# MIXED TRAFFIC
+
+def noisy_word(rng, module, clusters, last):
+    """A word with the unused slots, the reserved bit and a slot count above 4 set at random."""
+    word = m.input_word(module, clusters, last)
+    for slot in range(len(clusters), 4):
+        word |= rng.getrandbits(14) << (14 * slot)
+    if len(clusters) == 4 and rng.random() < 0.3:
+        word = (word & ~(7 << 58)) | (rng.randint(5, 7) << 58)
+    if rng.random() < 0.3:
+        word |= 1 << 56
+    return word
+
+
+def noisy_idle(rng):
+    return (m.IDLE_MODULE << 61) | rng.getrandbits(61)
+
+
+def mixed_record(rng, window, seeds, tie_share=0.3, far=3):
+    """Clusters of one record: each seed with partners inside and just outside its window."""
+    limit = 1024 - seeds
+    start = rng.randrange(0, max(1, limit - 24 * seeds))
+    addresses = []
+    for _ in range(seeds):
+        start += rng.randint(1, 24)
+        addresses.append(min(start, 1023))
+    addresses = sorted(set(addresses))
+    corrs = set()
+    for seed in addresses:
+        reach = window + far
+        for _ in range(rng.randint(0, 3)):
+            corrs.add(seed + rng.randint(-reach, reach))
+        if rng.random() < tie_share:
+            distance = rng.randint(0, window + 1)
+            corrs.update((seed - distance, seed + distance))
+    corrs = sorted(a for a in corrs if 0 <= a < 1024)
+    return addresses, corrs
+
+
+def dense_record(rng, window, seeds, below=0):
+    """Seeds with up to twelve entries around each, after a run of entries below the first window."""
+    addresses = []
+    corrs = set()
+    start = rng.randrange(40, 200)
+    low = start - window - 1
+    corrs.update(low - 2 * k - rng.randint(0, 1) for k in range(below))
+    for _ in range(seeds):
+        addresses.append(start)
+        reach = window + 2
+        around = range(start - reach, start + reach + 1)
+        corrs.update(rng.sample(around, rng.randint(2, min(12, len(around)))))
+        start += rng.randint(1, 2 * window + 6)
+    corrs = sorted(a for a in corrs if 0 <= a < 1024)
+    return [a for a in addresses if a < 1024], corrs
+
+
+def record_clusters(rng, seeds, corrs, disorder):
+    """Clusters in address order, with a few swapped for an order error."""
+    clusters = [(a, 0, rng.randrange(8)) for a in seeds] + [(a, 1, rng.randrange(8)) for a in corrs]
+    rng.shuffle(clusters)
+    clusters.sort(key=lambda c: c[0])
+    clusters = [(layer, a, w) for a, layer, w in clusters]
+    if disorder and len(clusters) > 2:
+        k = rng.randrange(len(clusters) - 1)
+        clusters[k], clusters[k + 1] = clusters[k + 1], clusters[k]
+    return clusters
+
+
+def chunked(rng, module, clusters, close=True):
+    """Words of one to four clusters."""
+    words = []
+    position = 0
+    while position < len(clusters) or not words:
+        size = rng.choice([4, 4, 4, 3, 2, 1])
+        chunk = clusters[position:position + size]
+        position += size
+        words.append(noisy_word(rng, module, chunk, close and position >= len(clusters)))
+    return words
+
+
+def mixed_crossing(rng, windows, kind, last_module=None, alternate=None):
+    """One crossing of the mixed run; windows are the slice's seven half-widths."""
+    modules = rng.sample(range(7), 7)
+    if last_module is not None:
+        modules.remove(last_module)
+        modules.append(last_module)
+    if kind == "empty":
+        return rng.choice([[noisy_idle(rng)], [noisy_word(rng, modules[0], [], True)],
+                           [noisy_idle(rng), noisy_idle(rng)]])
+    if kind == "full":
+        # both layers of the half filled, with a seed near the last correlation entries
+        module = modules[0]
+        seeds = sorted(rng.sample(range(0, 1000, 2), 32 + rng.randint(0, 2)))
+        corrs = sorted(set(min(1023, max(0, a + rng.choice([-1, 1, 2, -3]))) for a in seeds))[:32]
+        while len(corrs) < 32:
+            corrs = sorted(set(corrs + [rng.randrange(1024)]))
+        clusters = record_clusters(rng, seeds, corrs, rng.random() < 0.2)
+        words = []
+        for k in range(0, len(clusters), 4):
+            words.append(noisy_word(rng, module, clusters[k:k + 4], k + 4 >= len(clusters)))
+        return words
+    if kind == "tail":
+        # every entry of the seed half, with partners only for the last seeds, which the
+        # correlator reaches because no crossing follows in the next slot
+        module = min(modules, key=lambda k: windows[k])
+        seeds = sorted(rng.sample(range(0, 1000, 3), rng.randint(28, 32)))
+        corrs = [a + 1 for a in seeds[22:]]
+        clusters = record_clusters(rng, seeds, corrs, False)
+        return [noisy_word(rng, module, clusters[k:k + 4], k + 4 >= len(clusters)) for k in range(0, len(clusters), 4)]
+    if kind in ("dense", "lookahead"):
+        while True:
+            words = []
+            total = 0
+            for module in modules[-rng.randint(1, 3):]:
+                below = rng.randint(0, 14) if kind == "lookahead" else 0
+                seeds, corrs = dense_record(rng, windows[module], rng.randint(1, 3), below)
+                total += len(corrs)
+                words += chunked(rng, module, record_clusters(rng, seeds, corrs, False))
+            if total <= 32 and len(words) <= 24:
+                return words
+    if kind == "shuffled":
+        # entries out of order, so that any place of the view can hold the nearest one
+        words = []
+        for module in modules[-rng.randint(1, 2):]:
+            window = windows[module]
+            seed = rng.randrange(40, 980)
+            around = range(seed - window - 3, seed + window + 4)
+            corrs = rng.sample(around, rng.randint(min(8, len(around)), min(20, len(around))))
+            if window >= 2 and len(corrs) > 11 and rng.random() < 0.5:
+                # the nearest entry, at an odd distance, eleventh in the view
+                corrs = [a for a in corrs if abs(a - seed) >= 2][:10] + [seed + rng.choice([-1, 1])]
+                corrs += rng.sample(range(seed + 2, seed + window + 4), min(4, window + 2))
+            clusters = [(0, seed, rng.randrange(8))] + [(1, a, rng.randrange(8)) for a in corrs]
+            words += chunked(rng, module, clusters)
+        return words
+    if kind == "late":
+        # many seeds ahead of the last record, whose seeds are compared at the end of the slot
+        while True:
+            words = late_crossing(rng, windows, modules)
+            data = m.unpack(words)
+            other = list(windows)
+            other[modules[-1]] = alternate
+            if 24 <= m.cycles_needed(data, windows) <= 27 and m.cycles_needed(data, other) <= 27:
+                return words
+    while True:
+        count = rng.randint(1, 7) if kind != "records" else rng.randint(8, 9)
+        chosen = [modules[k % 7] for k in range(count)] if kind == "records" else modules[-count:]
+        words = []
+        for index, module in enumerate(chosen):
+            seeds, corrs = mixed_record(rng, windows[module], rng.randint(0, 5))
+            clusters = record_clusters(rng, seeds, corrs, kind == "order" and rng.random() < 0.5)
+            close = not (kind == "split" and index == 0)
+            words += chunked(rng, module, clusters, close)
+        if kind == "repeat":
+            module = chosen[0]
+            seeds, corrs = mixed_record(rng, windows[module], 2)
+            words += chunked(rng, module, record_clusters(rng, seeds, corrs, False))
+        if rng.random() < 0.2:
+            words.insert(rng.randrange(len(words) + 1), noisy_idle(rng))
+        if len(words) <= 24:
+            return words
+
+
+def late_crossing(rng, windows, modules):
+    words = []
+    for module in modules[:-1][:rng.randint(2, 5)]:
+        count = rng.randint(2, 6) if windows[module] < 6 else rng.randint(1, 3)
+        seeds = sorted(rng.sample(range(0, 1000, 4), count))
+        words += chunked(rng, module, record_clusters(rng, seeds, [a + 1 for a in seeds], False))
+    seeds = sorted(rng.sample(range(30, 990, 30), 3))
+    corrs = [a + rng.choice([-1, 1]) * rng.randint(4, 9) for a in seeds]
+    return words + chunked(rng, modules[-1], record_clusters(rng, seeds, corrs, False))
+
+
+MIXED_KINDS = (["plain"] * 4 + ["dense"] * 4 + ["lookahead"] * 3 + ["shuffled"] * 3
+               + ["full", "full", "empty", "order", "records", "split", "repeat"])
+
+
+def mixed(rng):
+    """Random traffic of every kind on every slice, a phase for each slice's window writes."""
+    run = Run("mixed")
+    slots = 36
+    for number in range(m.SLICES):
+        windows = [rng.randrange(12) for _ in range(56)]
+        module = 7 * number + rng.randrange(7)
+        primary = rng.choice([1, 2, 3, 4])
+        alternate = rng.choice([7, 8, 9, 10, 11])
+        windows[module] = primary
+        route = 0
+        for link in range(m.SLICES):
+            route |= rng.randrange(m.SLICES) << (3 * link)
+        phase = Phase(latency=rng.choice([3, 3, 4, 5, 7]), route=route, windows=windows)
+        phase.alternate = (module, alternate)
+        base = rng.randrange(4096)
+        for s in range(m.SLICES):
+            own = windows[7 * s:7 * s + 7]
+            other = list(own)
+            other[module % 7] = alternate
+            phase.add(s, [noisy_idle(rng)], base - 1, 0, offset=27)
+            for k in range(slots):
+                if k in (11, 15):
+                    continue
+                while True:
+                    kind = rng.choice(MIXED_KINDS) if k < slots - 1 else "empty"
+                    if k in (10, 14):
+                        kind = "tail"
+                    if s == number and k % 2:
+                        kind = "late"
+                    late = s == number and kind in ("plain", "late")
+                    words = mixed_crossing(rng, own, kind, module % 7 if late else None, alternate)
+                    if s != number:
+                        break
+                    # ERRORS counts the primary contents, so both windows must agree on the flags
+                    data = m.unpack(words)
+                    agree = True
+                    for budget in (m.SLOT_CYCLES, m.SLOT_CYCLES + 6, 2 * m.SLOT_CYCLES, None):
+                        flags = [m.correlate(data, w, budget)[2] | data.flags for w in (own, other)]
+                        agree = agree and (flags[0] != 0) == (flags[1] != 0)
+                    if agree:
+                        break
+                spacing = None
+                room = 27 - len(words)
+                if room > 4 and rng.random() < 0.3:
+                    spacing = [1 + (rng.random() < 0.3) for _ in words]
+                    while sum(spacing) > 27:
+                        spacing[spacing.index(2)] = 1
+                    room = 27 - sum(spacing)
+                phase.add(s, words, base + k, k + 1, offset=rng.randint(0, max(0, room)), spacing=spacing)
+        run.phases.append(phase)
+    run.phases.append(leading_empty(rng))
+    return run
+
+
+def leading_empty(rng):
+    """Every slice jumps 26 crossings ahead and then sends crossings without seeds, so that each
+    header is queued while the slot still holds the unread crossing of the lap before."""
+    phase = Phase()
+    base = rng.randrange(4096)
+    turn = 11
+    for s in range(m.SLICES):
+        phase.add(s, [noisy_idle(rng)], base - 1, 0, offset=20)
+        for slot in range(1, 40):
+            number = base + slot - 1
+            if slot < turn:
+                phase.add(s, sustained_crossing(rng), number, slot, offset=rng.randrange(0, 14))
+            elif (slot - turn) % 2 == 0:
+                corrs = sorted(rng.sample(range(1024), rng.randint(0, 4)))
+                words = rng.choice([[noisy_idle(rng)],
+                                    chunked(rng, rng.randrange(7), [(1, a, 2) for a in corrs])])
+                # the header is queued within a cycle or two of the header read of the lap before
+                offset = 7 + (slot - turn) // 2
+                phase.add(s, words, number + 25, slot, offset=offset)
+    return phase
+
+
 def main():
     rng = random.Random(20261225)
     for build in (sustained, findings, timebase, config, silent, registers):
         write_run(build(rng))
     write_run(reset_traffic(rng, "reset", 2600))
+    write_run(mixed(random.Random(20261226)))
 
 
 if __name__ == "__main__":

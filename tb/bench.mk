@@ -19,7 +19,8 @@ BENCH_RUNS := \
   +test=registers \
   +test=core_reset,+seed=11 \
   +test=apb_reset,+seed=12 \
-  +test=reset_min,+seed=13
+  +test=reset_min,+seed=13 \
+  +test=mixed
 
 .PHONY: bench bench-build bench-sim bench-cases
 
