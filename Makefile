@@ -36,13 +36,19 @@ signoff: signoff-top own-checks
 
 # HAND-OFF VIEWS
 handoff: slice-views top-gds
+	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)
-	cp build/spu_slice/8_final.gds build/spu_top/8_final.gds $(HANDOFF)/
+	cp build/spu_slice/8_final.gds $(HANDOFF)/spu_slice.gds
+	cp build/spu_top/8_final.gds $(HANDOFF)/spu_top.gds
 	cp build/spu_slice/views/* $(HANDOFF)/
 	cp build/spu_slice/8_final.v $(HANDOFF)/spu_slice.v
 	cp build/spu_top/8_final.v $(HANDOFF)/spu_top.v
 	cp constraints/*.sdc $(HANDOFF)/
-	-cp build/signoff/spu_slice/parasitics/*.spef $(HANDOFF)/ 2>/dev/null
+	for level in spu_slice spu_top; do \
+	  for corner in SS FF; do \
+	    cp build/signoff/$$level/parasitics/$$corner.spef $(HANDOFF)/$$level.$$corner.spef || exit 1; \
+	  done; \
+	done
 	@ls $(HANDOFF)
 
 clean:
