@@ -13,3 +13,4 @@ top_signoff_1,2026-12-25,spu_top,8_final,7.8,0,13.4,0,,3282.2,27068,whole sign-o
 top_signoff_2,2026-12-25,spu_top,8_final,7.8,0,13.4,0,0,3282.2,27068,whole sign-off FAIL: 26 passed; design (spu_slice not under macros in the design file then), mutants 20 of 30, levels (slice run FAIL and its RTL changed since); drop 1.13% of 2%
 top_test_controls,2026-12-25,spu_top,7_eco,52.7,0,13.4,0,0,3151.2,25953,trial: scan_en and test_mode held at 0 in the flow as in func; 52 ps more setup margin than with them free; not signed off
 flat_checks,2026-12-25,both,8_final,2.9,0,12.2,,,,206628,flat func and shift at SS and FF over both levels; insertion 488 ps and skew 48.4 ps; drop sum 1.37%; SLVT 8.1%
+slice_signoff_7,2026-12-25,spu_slice,8_final,29.6,0,12.3,0,0,3617.3,22852,whole sign-off OPEN: every check passes but mutants (25 of 30; control passes); gatesim passes after the assertions were removed

@@ -2,18 +2,18 @@ name,figure,value
 spu_slice,bench_bank_latency_cycles,7
 spu_slice,bench_bank_latency_spread,0
 spu_slice,bench_stubs_per_crossing,24
-spu_slice,cell_area_um2,3587.79
-spu_slice,core_area_um2,9325.13
-spu_slice,die_area_um2,9772.33
+spu_slice,cell_area_um2,3617.34
+spu_slice,core_area_um2,9258.88
+spu_slice,die_area_um2,9704.45
 spu_slice,excepted_endpoints,0
 spu_slice,exceptions,4
-spu_slice,hold_slack_ns,0.0122
+spu_slice,hold_slack_ns,0.012343
 spu_slice,period_ns,0.8928
-spu_slice,power_mw,18.9163
-spu_slice,setup_slack_ns,0.027085
-spu_slice,synth_cells,18681
+spu_slice,power_mw,18.9542
+spu_slice,setup_slack_ns,0.029645
+spu_slice,synth_cells,18375
 spu_slice,timed_endpoints,17862
-spu_slice,wire_length_um,147728
+spu_slice,wire_length_um,149067
 spu_top,bench_bank_latency_cycles,7
 spu_top,bench_bank_latency_spread,0
 spu_top,bench_stubs_per_crossing,24
