@@ -65,19 +65,23 @@ take 12%.
 The core is twice as tall as it is wide, rounded up to whole sites
 (0.054 um) and rows (0.27 um), with a 1.08 um margin (four rows) to the die
 edge for the pins. The outline follows the netlist until the RTL is frozen.
-With the present netlist (16,209 cells after synthesis, 4,036 of them flops):
+With the frozen netlist (18,375 cells after synthesis, 12 candidates), in run
+``slice_signoff_7``:
 
 ===========================  =========================================
 quantity                     value
 ===========================  =========================================
-standard cells after scan    2,885.3 um2
+standard cells after scan    3,205.7 um2
 SRAMs (2 x 16.72 x 42.0 um)  1,404.5 um2
-core area needed             8,585 um2
-core                         65.56 x 131.22 um (1,214 sites, 486 rows)
-die                          67.72 x 133.38 um
-utilization after placement  51.1%
-utilization after routing    52.9%
+core area needed             9,259 um2
+core                         68.04 x 136.08 um (1,260 sites, 504 rows)
+die                          70.20 x 138.24 um
+utilization after placement  51.2%
+utilization after routing    54.7% (sign-off, taps included)
 ===========================  =========================================
+
+The growth from the scan netlist to routing came out at 13%, against the 12%
+taken, so the routed figure lands 0.7 points over the 54% target.
 
 The two SRAMs stand stacked against the spine (east) edge in R0, centred on
 its height, so their pins face west into the logic. The stack starts on a
