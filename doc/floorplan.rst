@@ -30,23 +30,24 @@ the site (0.054 um) across and to the grid up the die.
 - The die is 2 strips, 2 slices and the spine across, and three row pitches and one
   slice up.
 
-With the slice's outline from its own layout, 70.416 x 138.78 um:
+With the slice's outline from its own layout (run ``slice_signoff_7``),
+70.20 x 138.24 um:
 
 =====================  =================================================  ==========
 quantity               derivation                                         value
 =====================  =================================================  ==========
 west column at         4.0 rounded up to 75 sites                         4.050 um
-spine                  114.480 - 74.466                                   40.014 um
-east column at         4.050 + 70.416 + 40.0, rounded up to sites         114.480 um
-die width              114.480 + 70.416 + 4.0, rounded up to sites        188.946 um
-row pitch              138.78 + 10.0, rounded up to 2.16 um               149.04 um
-channel                149.04 - 138.78                                    10.26 um
-die height             3 x 149.04 + 138.78                                585.90 um
+spine                  114.264 - 74.250                                   40.014 um
+east column at         4.050 + 70.20 + 40.0, rounded up to sites          114.264 um
+die width              114.264 + 70.20 + 4.0, rounded up to sites         188.514 um
+row pitch              138.24 + 10.0, rounded up to 2.16 um               149.04 um
+channel                149.04 - 138.24                                    10.80 um
+die height             3 x 149.04 + 138.24                                585.36 um
 =====================  =================================================  ==========
 
-So the die is 188.946 x 585.90 um, against about 176 x 550 um in the
-specification. The difference is the slice, which came out 6.4 um wider and
-8.6 um taller than its planned 64 x 130 um; strips, spine and channels are as
+So the die is 188.514 x 585.36 um, against about 176 x 550 um in the
+specification. The difference is the slice, which came out 6.2 um wider and
+8.2 um taller than its planned 64 x 130 um; strips, spine and channels are as
 planned. Rows in the channels stop 0.27 um short of each slice, so that no
 supply rail lies on a slice's edge. The bottom row of slices sits on the die's
 south edge and the top row on its north edge.
