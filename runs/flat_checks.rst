@@ -36,3 +36,23 @@ checks failed with setup -450 ps and 141.9 ps of skew.
 Not checked here: the timer of the sign-off command itself is not run flat;
 port paths in OpenSTA differ from OpenROAD's by up to 51 ps, because the
 mean-arrival reference register is chosen differently.
+
+Second run
+----------
+
+The same checks on the final layouts of runs ``slice_signoff_7`` and
+``top_signoff_3``, after the deskew memory's RTL change (run
+``flat_checks_2``, 51 s in all):
+
+=================  ============  ===========
+mode and corner    setup WNS     hold WNS
+=================  ============  ===========
+func, SS           +5.5 ps       +30.1 ps
+shift, SS          +570.3 ps     +30.1 ps
+func, FF           +238.7 ps     +12.3 ps
+shift, FF          +738.7 ps     +12.3 ps
+=================  ============  ===========
+
+Clock at SS: insertion 438.4 to 480.7 ps over all slice positions and the
+top's registers, skew 42.3 ps; at FF at most 281.4 ps with 48.0 ps of skew.
+Summed drop: VDD 1.27%, VSS 1.36%. SLVT: 15,132 of 209,215 cells, 7.2%.

@@ -15,3 +15,5 @@ top_test_controls,2026-12-25,spu_top,7_eco,52.7,0,13.4,0,0,3151.2,25953,trial: s
 flat_checks,2026-12-25,both,8_final,2.9,0,12.2,,,,206628,flat func and shift at SS and FF over both levels; insertion 488 ps and skew 48.4 ps; drop sum 1.37%; SLVT 8.1%
 slice_signoff_7,2026-12-25,spu_slice,8_final,29.6,0,12.3,0,0,3617.3,22852,whole sign-off OPEN: every check passes but mutants (25 of 30; control passes); gatesim passes after the assertions were removed
 ci_top_mutants,2026-12-25,spu_top,rtl,,,,,,,,CI on a fresh clone: 5 passed 0 failed in 10.5 min; top mutants 29 of 30 and 20 of 20; coverage passes
+top_signoff_3,2026-12-25,spu_top,8_final,9.4,0,12.3,0,0,3241.3,26399,whole sign-off OPEN: 28 checks pass; levels open on the slice's mutant draw
+flat_checks_2,2026-12-25,both,8_final,5.5,0,12.3,,,,209215,flat over slice_signoff_7 and top_signoff_3: func SS +5.5 ps; insertion 480.7 ps and skew 42.3 ps at SS; drop sum 1.36%; SLVT 7.2%

@@ -17,16 +17,16 @@ spu_slice,wire_length_um,149067
 spu_top,bench_bank_latency_cycles,7
 spu_top,bench_bank_latency_spread,0
 spu_top,bench_stubs_per_crossing,24
-spu_top,cell_area_um2,3282.25
-spu_top,core_area_um2,110703
-spu_top,die_area_um2,110703
+spu_top,cell_area_um2,3241.34
+spu_top,core_area_um2,110349
+spu_top,die_area_um2,110349
 spu_top,excepted_endpoints,284
 spu_top,exceptions,12
-spu_top,hold_slack_ns,0.013408
+spu_top,hold_slack_ns,0.01231
 spu_top,max_delays_ns,0.8928
 spu_top,period_ns,0.8928
-spu_top,power_mw,156.746
-spu_top,setup_slack_ns,0.007848
+spu_top,power_mw,156.987
+spu_top,setup_slack_ns,0.009378
 spu_top,synth_cells,11695
 spu_top,timed_endpoints,15684
-spu_top,wire_length_um,343045
+spu_top,wire_length_um,341152
