@@ -455,15 +455,15 @@ qualified by a reset flag, the synchronizers and the scan port stages have no
 reset. In shift mode ``test_mode`` takes the
 synchronizer outputs straight from the pins.
 
-=================  ================  ==============================================
-reset              minimum length    clears
-=================  ================  ==============================================
-``rst_n``          8 ``clk`` cycles  slices (then 2 more cycles through the row
-                                     stage and slice port), timebase, sequencer,
-                                     links, register storage, counters and the
-                                     core half of the APB bridge
-``presetn``        4 ``pclk`` cycles the APB half of the bridge only
-=================  ================  ==============================================
+=================  =================  ==============================================
+reset              minimum length     clears
+=================  =================  ==============================================
+``rst_n``          8 ``clk`` cycles   slices (then 2 more cycles through the row
+                                      stage and slice port), timebase, sequencer,
+                                      links, register storage, counters and the
+                                      core half of the APB bridge
+``presetn``        4 ``pclk`` cycles  the APB half of the bridge only
+=================  =================  ==============================================
 
 The core reset alone:
 

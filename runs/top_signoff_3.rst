@@ -23,18 +23,18 @@ mutant draw passes (29 of 30 and 20 of 20 in the CI run of the same RTL and
 bench); the only item open is the slice's own verdict, which is open on its
 mutant draw.
 
-=========================  ===============  ===============
-figure                     run 2            run 3
-=========================  ===============  ===============
-setup slack (SS)           7.8 ps           9.4 ps
-hold slack (FF)            13.4 ps          12.3 ps
-mean clock latency (SS)    n/a              434 ps
-clock skew (own registers) n/a              29.8 ps
-static drop                1.13%            1.13%
-power                      156.7 mW         157.0 mW
-die                        188.9 x 585.9    188.5 x 585.4
-checks passed              26               28
-=========================  ===============  ===============
+==========================  ===============  ===============
+figure                      run 2            run 3
+==========================  ===============  ===============
+setup slack (SS)            7.8 ps           9.4 ps
+hold slack (FF)             13.4 ps          12.3 ps
+mean clock latency (SS)     n/a              434 ps
+clock skew (own registers)  n/a              29.8 ps
+static drop                 1.13%            1.13%
+power                       156.7 mW         157.0 mW
+die                         188.9 x 585.9    188.5 x 585.4
+checks passed               26               28
+==========================  ===============  ===============
 
 The DRC deck ran on a sample of the die's windows, as the command does for a
-die of this size; the rest is unchecked.
+die                         of this size; the rest is unchecked.
