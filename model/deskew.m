@@ -87,7 +87,7 @@ var
   delivered : boolean;      -- a complete crossing went out in this slot
   lastSent  : Crossing;     -- last crossing that went out complete
 
--- HELPERS
+-- FUNCTIONS
 function SlotOf(x : Crossing) : Slot;
 begin
   return (x - OLD) % SLOTS;

@@ -101,7 +101,7 @@ var
   delivered : boolean;
   lastSent  : Crossing;
 
--- HELPERS
+-- FUNCTIONS
 function SlotOf(x : Crossing) : Slot;
 begin
   return (x - OLD) % SLOTS;

@@ -5,7 +5,7 @@ set report $::env(FLAT_REPORT)
 set paths $::env(FLAT_PATHS)
 
 # CONSTRAINTS
-# The port budgets count from the mean arrival of the built tree, which the SDC's helper measures only with this set
+# The port budgets count from the mean arrival of the built tree, which the sign-off SDC procedure measures only with this set
 set ::clock_tree_built 1
 read_sdc constraints/spu_top_$mode.sdc
 set_propagated_clock [all_clocks]
