@@ -3,6 +3,9 @@ SYNTH_TOOL ?= gatesyn
 LAYOUT_TOOL ?= laypnr
 THREADS ?= 8
 SIM ?= poppy sim --build-threads 2
+# the simulator's own log lines, and its error and assertion messages
+SIM_LOG_NOTES ?= ^poppy:
+SIM_LOG_ERRORS ?= ^ERROR\|AssertFail
 RTL_DIR ?= rtl
 
 # $(call synthesize,TOP,OUT_DIR)
