@@ -31,7 +31,7 @@ define stage
 endef
 
 .PHONY: slice-synth top-synth slice-floorplan slice-pdn slice-global slice-place slice-cts slice-route slice-eco \
-        slice-final slice-clock-report slice-vt-report slice-report-faults slice-views slice-checks eqcheck-slice eqcheck-slice-route ci-flow early check-floorplan check-floorplan-fault slice-image slice-picture
+        slice-final slice-clock-report slice-vt-report slice-report-faults slice-views slice-checks equivalence-slice equivalence-slice-route ci-flow early check-floorplan check-floorplan-fault slice-image slice-picture
 
 # SYNTHESIS
 slice-synth:
@@ -119,13 +119,13 @@ slice-checks: slice-place
 	@! grep -E "^\[WARNING STA-[0-9]+\] .* not found" $(SLICE_DIR)/logs/checks.log || { echo "constraints name objects that do not exist"; exit 1; }
 	@tail -1 $(SLICE_DIR)/logs/checks.log
 
-eqcheck-slice: slice-place
-	$(call stage,eqcheck,$(SLICE_DIR),$(SLICE_RTL_FILES) tools/equivalence.sh tools/strip_ports.py,$(SLICE_DIR)/$(CI_STAGE).key,$(call prove,spu_slice,$(SLICE_DIR)/$(CI_STAGE).v,$(SLICE_DIR)/synth/stages,$(SLICE_DIR)/eqcheck))
+equivalence-slice: slice-place
+	$(call stage,equivalence,$(SLICE_DIR),$(SLICE_RTL_FILES) tools/equivalence.sh tools/strip_ports.py,$(SLICE_DIR)/$(CI_STAGE).key,$(call prove,spu_slice,$(SLICE_DIR)/$(CI_STAGE).v,$(SLICE_DIR)/synth/stages,$(SLICE_DIR)/equivalence))
 
-eqcheck-slice-route: slice-route
-	$(call stage,eqcheck_route,$(SLICE_DIR),$(SLICE_RTL_FILES) tools/equivalence.sh tools/strip_ports.py,$(SLICE_DIR)/6_route.key,$(call prove,spu_slice,$(SLICE_DIR)/6_route.v,$(SLICE_DIR)/synth/stages,$(SLICE_DIR)/eqcheck_route))
+equivalence-slice-route: slice-route
+	$(call stage,equivalence_route,$(SLICE_DIR),$(SLICE_RTL_FILES) tools/equivalence.sh tools/strip_ports.py,$(SLICE_DIR)/6_route.key,$(call prove,spu_slice,$(SLICE_DIR)/6_route.v,$(SLICE_DIR)/synth/stages,$(SLICE_DIR)/equivalence_route))
 
-ci-flow: slice-checks check-floorplan eqcheck-slice
+ci-flow: slice-checks check-floorplan equivalence-slice
 
 # EARLY SIGN-OFF
 early: slice-place top-synth

@@ -61,7 +61,7 @@ bench-sim: $(BENCH_SOURCES)
 	  name="$$(echo $$run | tr -d '+' | tr ',' '_' | tr '=' '-')"; \
 	  $(SIM) --timescale 1ns/1ps --top spu_tb --threads 1 $(BENCH_SOURCES) $$args $(BENCH_PERIOD) \
 	    > $(BENCH_DIR)/sim/$$name.log 2>&1; \
-	  if [ "$$(grep -v "^poppy: " $(BENCH_DIR)/sim/$$name.log | tail -1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|^ERROR\|AssertFail" $(BENCH_DIR)/sim/$$name.log; then \
+	  if [ "$$(grep -v "$(SIM_LOG_NOTES)" $(BENCH_DIR)/sim/$$name.log | tail -1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|$(SIM_LOG_ERRORS)" $(BENCH_DIR)/sim/$$name.log; then \
 	    echo "pass  $$args"; \
 	  else \
 	    echo "FAIL  $$args  ($(BENCH_DIR)/sim/$$name.log)"; status=1; \
