@@ -7,11 +7,12 @@ TOP_DIR ?= build/spu_top
 export SLICE_BUILD := $(SLICE_DIR)
 FLOW_COMMON := flow/common/platform.tcl flow/common/stage.tcl flow/common/scan.tcl
 SLICE_SETUP := flow/spu_slice/setup.tcl $(FLOW_COMMON)
+SLICE_PIN_ORDER := flow/spu_slice/pin_order.csv
 RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
 # The slice keys on its own sources only, so that a change of the top's RTL leaves its layout alone
 SLICE_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/spu_slice.json"))["files"]))')
-SLICE_CONSTRAINTS := constraints/spu_slice_func.sdc constraints/spu_environment.sdc
-TOP_CONSTRAINTS := constraints/spu_top_func.sdc constraints/spu_environment.sdc
+SLICE_CONSTRAINTS := constraints/spu_slice_func.sdc constraints/spu_slice_shift.sdc constraints/spu_environment.sdc
+TOP_CONSTRAINTS := constraints/spu_top_func.sdc constraints/spu_top_shift.sdc constraints/spu_environment.sdc
 TIMED := /usr/bin/time -f "%e s, %M kB"
 CI_STAGE := 4_2_place
 
@@ -30,8 +31,8 @@ define stage
 	fi
 endef
 
-.PHONY: slice-synth top-synth slice-floorplan slice-pdn slice-global slice-place slice-cts slice-route slice-eco \
-        slice-final slice-clock-report slice-vt-report slice-report-faults slice-views slice-checks equivalence-slice equivalence-slice-route ci-flow early check-floorplan check-floorplan-fault slice-image slice-picture
+.PHONY: pin-order slice-synth top-synth slice-floorplan slice-pdn slice-global slice-place slice-cts slice-route slice-eco \
+        slice-final slice-clock-report slice-vt-report slice-report-faults slice-views slice-checks equivalence-slice equivalence-slice-route ci-flow early check-floorplan check-floorplan-fault slice-outline-fault slice-image slice-picture
 
 # SYNTHESIS
 slice-synth:
@@ -42,9 +43,14 @@ top-synth:
 	$(call stage,synth,$(TOP_DIR),$(RTL_FILES) $(TOP_CONSTRAINTS) tools/synth.tcl,,$(call synthesize,spu_top,$(TOP_DIR)/synth))
 	@grep -m1 "cells$$" $(TOP_DIR)/synth/cells.rpt
 
+# PIN ORDER
+# The committed pin order is generated from its groups; the slice height and corner keep-out are the frozen ones
+pin-order:
+	python3 scripts/pin_order.py flow/spu_slice/pin_groups.csv --height 138.24 --keepout 4.32 --out $(SLICE_PIN_ORDER)
+
 # LAYOUT STAGES
 slice-floorplan: slice-synth
-	$(call stage,2_floorplan,$(SLICE_DIR),$(SLICE_SETUP) flow/spu_slice/floorplan.tcl,$(SLICE_DIR)/synth.key,$(call layout,flow/spu_slice/floorplan.tcl))
+	$(call stage,2_floorplan,$(SLICE_DIR),$(SLICE_SETUP) $(SLICE_PIN_ORDER) flow/spu_slice/floorplan.tcl,$(SLICE_DIR)/synth.key,$(call layout,flow/spu_slice/floorplan.tcl))
 
 slice-pdn: slice-floorplan
 	$(call stage,3_pdn,$(SLICE_DIR),$(SLICE_SETUP) flow/spu_slice/pdn.tcl,$(SLICE_DIR)/2_floorplan.key,$(call layout,flow/spu_slice/pdn.tcl))
@@ -165,6 +171,16 @@ check-floorplan-fault: slice-place
 	  grep -qF -f tests/cases/floorplan/$$name.expected $$cases/$$name.out || { echo "$$name: wrong finding"; cat $$cases/$$name.out; exit 1; }; \
 	  echo "$$name: caught, $$(grep -m1 -F -f tests/cases/floorplan/$$name.expected $$cases/$$name.out)"; \
 	done
+
+# The floorplan must stop on a netlist that has outgrown the frozen outline: here every INVx1 of the
+# synthesized netlist is swapped for an INVx2
+slice-outline-fault: slice-synth
+	@cases=$(SLICE_DIR)/outline_case; rm -rf $$cases; mkdir -p $$cases/synth; \
+	sed -E 's/\bINVx1_ASAP7_75t_R\b/INVx2_ASAP7_75t_R/' $(SLICE_DIR)/synth/synth.v > $$cases/synth/synth.v; \
+	if SLICE_BUILD=$$cases $(call layout,flow/spu_slice/floorplan.tcl) > $$cases/floorplan.log 2>&1; then \
+	  echo "grown netlist: fault not caught"; exit 1; fi; \
+	grep -q "more than the frozen" $$cases/floorplan.log || { echo "grown netlist: wrong finding"; tail -5 $$cases/floorplan.log; exit 1; }; \
+	echo "grown netlist: caught, $$(grep -m1 -o 'the netlist needs.*' $$cases/floorplan.log)"
 
 # PICTURE
 slice-image: slice-place

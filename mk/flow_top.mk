@@ -5,7 +5,7 @@
 SLICE_VIEWS ?= $(SLICE_DIR)/views
 export TOP_BUILD := $(TOP_DIR)
 export SLICE_VIEWS
-TOP_SETUP := flow/spu_top/setup.tcl $(FLOW_COMMON) flow/common/checks.tcl
+TOP_SETUP := flow/spu_top/setup.tcl $(FLOW_COMMON) flow/common/checks.tcl $(SLICE_PIN_ORDER)
 TOP_VIEWS := $(SLICE_VIEWS)/spu_slice.lef $(SLICE_VIEWS)/spu_slice_ss.lib $(SLICE_VIEWS)/spu_slice_ff.lib
 SLICE_GDS ?= $(SLICE_DIR)/8_final.gds
 

@@ -38,6 +38,7 @@ check "slice: lock, design, bench" signoff_only spu_slice lock,design,bench 4
 check "top: lock, design, bench, coverage, mutants" signoff_only spu_top lock,design,bench,coverage,mutants 8
 check "slice flow to global placement, flow checks, equivalence" make -s ci-flow
 check "floorplan check fails on planted faults" make -s check-floorplan-fault
+check "floorplan stops on a netlist over the frozen outline" make -s slice-outline-fault
 check "early sign-off of both levels" make -s early
 
 echo

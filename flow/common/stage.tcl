@@ -13,6 +13,18 @@ proc save_stage {name} {
   write_verilog [stage_path $name v]
 }
 
+# SHIFT-MODE HOLD REPAIR
+# Functional repair keeps scan_en and test_mode at 0, as the functional constraints do. The shift constraints
+# (both at 1, 100 MHz) are then read over them for a hold repair of their own, and the functional ones read back.
+# Read this way, the shift port budgets can stand beside the functional ones, which only adds hold margin.
+proc repair_shift_hold {margin} {
+  read_sdc $::shift_constraints
+  set_propagated_clock [all_clocks]
+  repair_timing -hold -hold_margin $margin
+  read_sdc $::func_constraints
+  set_propagated_clock [all_clocks]
+}
+
 # TIMING REPORTS
 proc report_stage {name} {
   set report [file join $::build_dir reports $name.rpt]

@@ -3,7 +3,6 @@ source flow/spu_slice/setup.tcl
 load_stage 4_2_place
 read_sdc $func_constraints
 apply_wire_rc
-unset_case_analysis [get_ports {scan_en test_mode}]
 
 # SRAM CLOCKS
 # The SRAM clock pins are taken off the clock net while the tree is built. Each SRAM then gets a buffer of its
@@ -54,17 +53,17 @@ foreach {ram net} $rams {
 # Port budgets follow the built tree, so the constraints are read again before repair
 set ::clock_tree_built 1
 read_sdc $func_constraints
-unset_case_analysis [get_ports {scan_en test_mode}]
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+repair_shift_hold $hold_margin
 detailed_placement
 global_connect
 check_placement
 save_stage 5_cts
 
 # FUNCTIONAL REPORT
-set_case_analysis 0 [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 report_clock_skew > [file join $build_dir reports 5_cts_skew.rpt]
 puts [format "clock latency to registers: %.1f ps at SS, %.1f ps at FF" [mean_clock_arrival clk ss] [mean_clock_arrival clk ff]]

@@ -6,7 +6,6 @@ read_sdc $func_constraints
 set_propagated_clock [all_clocks]
 apply_wire_rc
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
-unset_case_analysis [get_ports {scan_en test_mode}]
 
 # TIMING REPAIR ON THE ROUTED SLICE
 # Unchanged cells are locked so that only new and resized cells move
@@ -20,8 +19,9 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 global_route -start_incremental
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+repair_shift_hold $hold_margin
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -36,6 +36,5 @@ check_placement
 save_stage 7_eco
 
 # FUNCTIONAL REPORT
-set_case_analysis 0 [get_ports {scan_en test_mode}]
 extract_parasitics -for_timing
 report_stage 7_eco

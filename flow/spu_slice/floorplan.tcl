@@ -8,7 +8,7 @@ link_design $design
 scan_swap_flops $scan_enable
 
 # CORE SIZE
-# The scan netlist grows by repair and the clock tree, and cells plus SRAMs are to fill the core to the target once routed
+# The scan netlist grows by repair and the clock tree, and cells plus SRAMs are to fill the frozen core to the target once routed
 set block [ord::get_db_block]
 set units [expr {double([$block getDbUnitsPerMicron])}]
 foreach library [[ord::get_db] getLibs] {
@@ -19,12 +19,16 @@ set site_width [expr {[$site getWidth] / $units}]
 set row_height [expr {[$site getHeight] / $units}]
 set cell_area [design_cell_area]
 set ram_area [expr {[design_cell_area 1] - $cell_area}]
-set core_area [expr {($cell_area * $routed_growth + $ram_area) / $target_utilization}]
-set sites [expr {int(ceil(sqrt($core_area / $aspect_ratio) / $site_width))}]
-set rows [expr {int(ceil($core_area / ($sites * $site_width) / $row_height))}]
-puts [format "core: %d sites x %d rows for %.1f um2 of scan cells and %.1f um2 of SRAM" $sites $rows $cell_area $ram_area]
+set needed_area [expr {($cell_area * $routed_growth + $ram_area) / $target_utilization}]
+set frozen_area [expr {$core_sites * $site_width * $core_rows * $row_height}]
+puts [format "core: %d sites x %d rows, %.1f um2, for %.1f um2 of scan cells and %.1f um2 of SRAM (%.1f um2 needed)" \
+  $core_sites $core_rows $frozen_area $cell_area $ram_area $needed_area]
+if {$needed_area > $frozen_area} {
+  error [format "the netlist needs %.1f um2 of core at %.0f%%, more than the frozen %.1f um2" \
+    $needed_area [expr {100 * $target_utilization}] $frozen_area]
+}
 
-initialize_floorplan -site $site_name -sites $sites -rows $rows -core_space $core_margin
+initialize_floorplan -site $site_name -sites $core_sites -rows $core_rows -core_space $core_margin
 source $platform_dir/openRoad/make_tracks.tcl
 align_tracks
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -59,25 +63,26 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
   -halo_width_x $ram_halo -halo_width_y $ram_halo
 
 # PINS
+# Every signal pin goes where the frozen pin order puts it, and stays there
 set die [$block getDieArea]
-set die_right [expr {[$die xMax] / $units}]
-set die_middle [expr {([$die yMin] + [$die yMax]) / 2.0 / $units}]
-place_pin -pin_name $clock_port -layer $pin_layer_horizontal -location [list $die_right $die_middle] -force_to_die_boundary
-
-set outer {}
-set spine {}
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {[$bterm getSigType] in {POWER GROUND} || $name eq $clock_port} continue
-  set on_outer 0
-  foreach pattern $outer_ports {
-    if {[string match $pattern $name]} { set on_outer 1 }
-  }
-  if {$on_outer} { lappend outer $name } else { lappend spine $name }
+set edge_x(west) [expr {[$die xMin] / $units}]
+set edge_x(east) [expr {[$die xMax] / $units}]
+set stream [open $pin_order_file]
+set placed 0
+while {[gets $stream line] >= 0} {
+  if {[string match #* $line] || [string match pin,* $line]} continue
+  lassign [split $line ,] name edge layer offset
+  if {[$block findBTerm $name] eq "NULL"} { error "pin order names $name, which the netlist lacks" }
+  place_pin -pin_name $name -layer $layer -location [list $edge_x($edge) $offset] -force_to_die_boundary
+  incr placed
 }
-set_io_pin_constraint -pin_names $outer -region $outer_edge:*
-set_io_pin_constraint -pin_names $spine -region $spine_edge:*
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks \
-  -corner_avoidance $pin_corner_keepout
+close $stream
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set bpins [$bterm getBPins]
+  if {![llength $bpins]} { error "[$bterm getName] has no place in the pin order" }
+  foreach bpin $bpins { $bpin setPlacementStatus FIRM }
+}
+puts "pins: $placed placed from $pin_order_file"
 
 save_stage 2_floorplan

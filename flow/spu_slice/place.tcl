@@ -6,14 +6,8 @@ load_stage [expr {$step eq "timing" ? "4_1_global" : "3_pdn"}]
 read_sdc $func_constraints
 apply_wire_rc
 
-# Repair is to see the shift paths too, so the test controls stay free until the report
-unset_case_analysis [get_ports {scan_en test_mode}]
-
 if {$step ne "timing"} {
   # GLOBAL PLACEMENT
-  global_placement -skip_io -density $place_density
-  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks \
-    -corner_avoidance $pin_corner_keepout
   global_placement -density $place_density
 
   # SCAN STITCH
@@ -28,7 +22,7 @@ if {$step ne "global"} {
   global_placement -incremental -timing_driven -density $place_density
   estimate_parasitics -placement
   repair_design
-  repair_timing -setup -setup_margin 10
+  repair_timing -setup -setup_margin $setup_margin
   detailed_placement
   improve_placement
   global_connect
@@ -36,7 +30,6 @@ if {$step ne "global"} {
   save_stage 4_2_place
 
   # FUNCTIONAL REPORT
-  set_case_analysis 0 [get_ports {scan_en test_mode}]
   estimate_parasitics -placement
   report_stage 4_2_place
 }

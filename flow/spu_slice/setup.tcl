@@ -3,6 +3,7 @@ set design spu_slice
 set build_dir [expr {[info exists ::env(SLICE_BUILD)] ? $::env(SLICE_BUILD) : "build/spu_slice"}]
 set netlist $build_dir/synth/synth.v
 set func_constraints constraints/spu_slice_func.sdc
+set shift_constraints constraints/spu_slice_shift.sdc
 set threads [expr {[info exists ::env(THREADS)] ? min($::env(THREADS), 8) : 8}]
 set_thread_count $threads
 
@@ -18,10 +19,14 @@ read_kit_liberty $flow_corners
 set_dont_use $flow_dont_use
 
 # FLOORPLAN
+# The outline was frozen at RTL freeze (budget notes): a core of 1260 sites by 504 rows and a margin of four rows,
+# so a die of 70.20 x 138.24 um. The floorplan stops if the netlist no longer fits it at the target utilization.
+set core_sites 1260
+set core_rows 504
+set core_margin 1.08               ;# four rows, also room for the pins
 set target_utilization 0.54
 set routed_growth 1.12             ;# scan netlist to routed cell area
 set aspect_ratio 2.0               ;# core height over width, long side along the spine
-set core_margin 1.08               ;# four rows, also room for the pins
 set ram_halo 2.16
 set ram_gap 2.16                   ;# between the stacked SRAMs, so that pins at the seam keep their spacing
 set spine_edge right
@@ -31,6 +36,8 @@ set clock_port clk
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set pin_corner_keepout 4.32
+# Frozen pin order, generated from pin_groups.csv by scripts/pin_order.py; the top reads it too
+set pin_order_file flow/spu_slice/pin_order.csv
 
 # ROUTING
 set signal_layers M2-M6
@@ -53,6 +60,7 @@ set tap_distance 25
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 30
+set setup_margin 25                 ;# flat timing read the correlator's pointer paths 10 to 15 ps worse than the slice alone
 set hold_margin 12                  ;# sign-off read 7 ps less than the flow at FF, and flat timing reads a few ps less again
 
 # ROUTE

@@ -3,7 +3,6 @@ source flow/spu_top/setup.tcl
 load_stage 4_2_place
 read_sdc $func_constraints
 apply_wire_rc
-unset_case_analysis [get_ports {scan_en test_mode}]
 
 # TRUNK
 # The clock runs east from its pin along the channel between rows 1 and 2 to the spine's centre. Every
@@ -60,19 +59,18 @@ set_propagated_clock [all_clocks]
 # Port budgets follow the built tree, so the constraints are read again
 set ::clock_tree_built 1
 read_sdc $func_constraints
-unset_case_analysis [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin $hold_margin
+repair_shift_hold $hold_margin
 detailed_placement
 global_connect
 check_placement
 save_stage 5_cts
 
 # REPORT
-set_case_analysis 0 [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 report_stage 5_cts
 set report [file join $build_dir reports 5_cts_clock.rpt]

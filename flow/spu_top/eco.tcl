@@ -28,6 +28,7 @@ foreach inst [$block getInsts] {
 }
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin
+repair_shift_hold $hold_margin
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -49,5 +50,4 @@ save_stage 7_eco
 # REPORT
 set_extraction_rules_file $extraction_rules
 extract_parasitics -for_timing -ext_model_file $extraction_rules
-set_case_analysis 0 [get_ports {scan_en test_mode}]
 report_stage 7_eco

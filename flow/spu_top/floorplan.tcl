@@ -60,6 +60,7 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 # The clock enters at mid-height, in the channel between rows 1 and 2 where its trunk runs east
 place_pin -pin_name $clock_port -layer $pin_layer_horizontal -location [list 0 [expr {$die_height / 2.0}]] \
   -force_to_die_boundary
+place_stream_pins
 constrain_pins
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layers_vertical -min_distance 2 -min_distance_in_tracks
 

@@ -3,9 +3,6 @@ load_stage 3_pdn
 read_sdc $func_constraints
 apply_wire_rc
 
-# Repair is to see the shift paths too, so the test controls stay free until the report
-unset_case_analysis [get_ports {scan_en test_mode}]
-
 # SPINE EDGES
 # The spine's logic is placed by connectivity alone: the link pins draw the links south, the APB pins draw
 # the bridge north, and each row stage goes to its two slices. Placement regions over bands of the spine
@@ -76,6 +73,5 @@ check_placement
 save_stage 4_2_place
 
 # REPORT
-set_case_analysis 0 [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 report_stage 4_2_place

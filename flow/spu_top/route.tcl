@@ -8,7 +8,6 @@ apply_wire_rc
 foreach {layer resistance} $power_layer_resistance {
   set_layer_rc -layer $layer -resistance $resistance -capacitance 0.15
 }
-unset_case_analysis [get_ports {scan_en test_mode}]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # GLOBAL ROUTE
@@ -22,6 +21,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin $hold_margin
+repair_shift_hold $hold_margin
 detailed_placement
 global_route -end_incremental
 
@@ -38,7 +38,6 @@ save_stage 6_route
 # REPORT
 set_extraction_rules_file $extraction_rules
 extract_parasitics -for_timing -ext_model_file $extraction_rules
-set_case_analysis 0 [get_ports {scan_en test_mode}]
 report_stage 6_route
 set report [file join $build_dir reports 6_route_clock.rpt]
 report_clock_latency -include_internal_latency > $report

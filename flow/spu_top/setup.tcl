@@ -3,6 +3,7 @@ set design spu_top
 set build_dir [expr {[info exists ::env(TOP_BUILD)] ? $::env(TOP_BUILD) : "build/spu_top"}]
 set netlist [expr {[info exists ::env(TOP_NETLIST)] ? $::env(TOP_NETLIST) : "$build_dir/synth/synth.v"}]
 set func_constraints constraints/spu_top_func.sdc
+set shift_constraints constraints/spu_top_shift.sdc
 set threads [expr {[info exists ::env(THREADS)] ? min($::env(THREADS), 4) : 4}]
 set_thread_count $threads
 
@@ -73,8 +74,6 @@ proc constrain_pins {} {
   # The top and bottom rows reach the die's edges, so pins there keep clear of the slice corners
   set spine_north_south [expr {$spine_left + $::pin_corner_clearance}]-[expr {$spine_right - $::pin_corner_clearance}]
   foreach slice [lsort -integer [array names low]] {
-    set_io_pin_constraint -pin_names [lmap port [get_ports in${slice}_*] { get_name $port }] \
-      -region $edge($slice):$low($slice)-$high($slice)
     set_io_pin_constraint -pin_names [lmap port [get_ports out${slice}_*] { get_name $port }] \
       -region bottom:$spine_north_south
   }
@@ -83,6 +82,38 @@ proc constrain_pins {} {
     foreach port [get_ports $pattern] { lappend north [get_name $port] }
   }
   set_io_pin_constraint -pin_names $north -region top:$spine_north_south
+}
+
+# Each stream port faces its slice's own pin across the strip, at the offset of the slice's frozen pin order
+set slice_pin_order flow/spu_slice/pin_order.csv
+proc place_stream_pins {} {
+  set block [ord::get_db_block]
+  set units [expr {double([$block getDbUnitsPerMicron])}]
+  set die_right [expr {[[$block getDieArea] xMax] / $units}]
+  set stream [open $::slice_pin_order]
+  set outer {}
+  while {[gets $stream line] >= 0} {
+    if {[string match #* $line] || [string match pin,* $line]} continue
+    lassign [split $line ,] name edge layer offset
+    if {$edge eq "west"} { lappend outer $name $layer $offset }
+  }
+  close $stream
+  set placed 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::slice_master} continue
+    regexp {(\d+)$} [$inst getName] -> slice
+    set bottom [expr {[[$inst getBBox] yMin] / $units}]
+    set x [expr {[$inst getOrient] eq "R0" ? 0 : $die_right}]
+    foreach {name layer offset} $outer {
+      set port [regsub {^in_} $name in${slice}_]
+      set bterm [$block findBTerm $port]
+      if {$bterm eq "NULL"} { error "slice pin $name has no top port $port" }
+      place_pin -pin_name $port -layer $layer -location [list $x [expr {$bottom + $offset}]] -force_to_die_boundary
+      foreach bpin [$bterm getBPins] { $bpin setPlacementStatus FIRM }
+      incr placed
+    }
+  }
+  puts "stream pins: $placed placed from $::slice_pin_order"
 }
 
 # ROUTING LAYERS

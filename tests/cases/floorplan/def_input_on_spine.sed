@@ -1,1 +1,1 @@
-/^    - in_tvalid /,/;/ s/PLACED \( -?[0-9]+ /PLACED ( 999999 /
+/^    - in_tvalid /,/;/ s/(PLACED|FIXED) \( -?[0-9]+ /\1 ( 999999 /
