@@ -9,7 +9,7 @@ TOP_SETUP := flow/spu_top/setup.tcl $(FLOW_COMMON) flow/common/checks.tcl $(SLIC
 TOP_VIEWS := $(SLICE_VIEWS)/spu_slice.lef $(SLICE_VIEWS)/spu_slice_ss.lib $(SLICE_VIEWS)/spu_slice_ff.lib
 SLICE_GDS ?= $(SLICE_DIR)/8_final.gds
 
-.PHONY: top-floorplan top-pdn top-place top-cts top-route top-eco top-final top-gds top-image top-picture top-power-sources
+.PHONY: top-south-picture top-floorplan top-pdn top-place top-cts top-route top-eco top-final top-gds top-image top-picture top-power-sources
 
 top-floorplan: top-synth
 	$(call stage,2_floorplan,$(TOP_DIR),$(TOP_SETUP) $(TOP_VIEWS) flow/spu_top/floorplan.tcl,$(TOP_DIR)/synth.key,$(call layout,flow/spu_top/floorplan.tcl))
@@ -62,3 +62,9 @@ top-picture: top-final
 # SIGN-OFF FEED POINTS
 top-power-sources: top-pdn
 	python3 scripts/top_power_sources.py $(TOP_DIR)/power_sources.toml signoff/spu_top.toml
+
+# The spine's south end, where the eight read buses meet the crossbar and the links leave
+top-south-picture: top-final
+	@mkdir -p doc/images $(TOP_DIR)/logs
+	IMAGE_STAGE=8_final IMAGE=doc/images/spu_top_south.png IMAGE_AREA="54 0 134 160" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/spu_top/image.tcl > $(TOP_DIR)/logs/picture_south.log 2>&1 || { tail -20 $(TOP_DIR)/logs/picture_south.log; exit 1; }

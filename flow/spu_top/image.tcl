@@ -8,4 +8,10 @@ read_def $build_dir/$::env(IMAGE_STAGE).def
 
 # placed cells, slices and pins, with the M8 and M9 mesh faint over them
 file mkdir [file dirname $::env(IMAGE)]
-save_image -resolution 0.2 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)
+if {[info exists ::env(IMAGE_AREA)]} {
+  # a window of the die in um (x0 y0 x1 y1), drawn finer
+  save_image -area $::env(IMAGE_AREA) -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    $::env(IMAGE)
+} else {
+  save_image -resolution 0.2 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)
+}
