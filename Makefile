@@ -30,7 +30,7 @@ signoff-slice: slice-final slice-views
 signoff-top: signoff-slice top-gds
 	signoff run signoff/spu_top.toml -j $(SIGNOFF_JOBS)
 
-own-checks: slice-clock-report slice-vt-report clock-report flat-timing drop-sum vt-share scan-sim-slice scan-sim-top xsim
+own-checks: slice-clock-report slice-vt-report clock-report flat-timing drop-sum vt-share utilization scan-sim-slice scan-sim-top xsim
 
 signoff: signoff-top own-checks
 
