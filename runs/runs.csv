@@ -17,3 +17,6 @@ slice_signoff_7,2026-12-25,spu_slice,8_final,29.6,0,12.3,0,0,3617.3,22852,whole 
 ci_top_mutants,2026-12-25,spu_top,rtl,,,,,,,,CI on a fresh clone: 5 passed 0 failed in 10.5 min; top mutants 29 of 30 and 20 of 20; coverage passes
 top_signoff_3,2026-12-25,spu_top,8_final,9.4,0,12.3,0,0,3241.3,26399,whole sign-off OPEN: 28 checks pass; levels open on the slice's mutant draw
 flat_checks_2,2026-12-25,both,8_final,5.5,0,12.3,,,,209215,flat over slice_signoff_7 and top_signoff_3: func SS +5.5 ps; insertion 480.7 ps and skew 42.3 ps at SS; drop sum 1.36%; SLVT 7.2%
+flow_controls,2026-12-25,spu_slice,8_final,18.6,0,13.6,,0,3616.8,,trial: test controls held at 0 in functional repair with a shift-mode hold pass; slice only
+flow_freeze,2026-12-25,both,8_final,16.6,0,14.9,,0,3617.4,,trial: frozen slice outline and pin order; top stream ports level with the slice pins; flat func SS +13.2 ps on the slice's pointer path
+flow_margin,2026-12-25,both,8_final,32.7,0,14.8,1,0,3620.7,,trial: slice repair margin 25 ps; flat func SS +28.7 ps and hold FF +12.9 ps; top one gcell over capacity at global route
