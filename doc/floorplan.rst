@@ -84,6 +84,10 @@ ports                                    edge                                   
 ``clk``                                  west, at mid-height (292.95 um)        M4
 =======================================  =====================================  ============
 
+Each stream port stands on the die edge exactly level with its slice pin, at the
+offset that the slice's pin order gives (budget notes, Pin order), so the strip's
+port buffer sits on a straight M4 wire between them.
+
 The 528 link pins need two vertical layers. The north and south pins keep 1 um
 clear of the slice corners, since the top and bottom rows of slices reach the
 die's edges and a pin beside a slice corner broke the M4 and M6 spacing to it.
