@@ -101,7 +101,8 @@ address. A cluster whose address is not above the previous one of its record
 and layer is stored, may miss its partner, and sets the order error flag.
 
 A 33rd cluster of one layer in a crossing is dropped and sets the cluster
-overflow flag.
+overflow flag. A dropped cluster sets that flag alone: it is not compared
+with the cluster before it, so it never sets the order error flag.
 
 Stub
 ~~~~

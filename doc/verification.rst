@@ -91,7 +91,8 @@ with ``BENCH PASS`` or ``BENCH FAIL``, and a watchdog ends a run that hangs.
        entries after a full crossing, order errors in both layers, 34 seeds
        (cluster overflow), record flags,
        ingress cases (missing ``tlast``, idle words, 28-word crossing,
-       spaced words)
+       spaced words); after the random traffic, the directed cases of the
+       mutant survivors below (slots 24 to 26)
    * - ``+test=timebase``
      - timebase
      - nine phases, each after a core reset: alignment with both completion
@@ -175,8 +176,8 @@ model, Counterexamples) are phases 5 to 8 of the timebase run, all at L = 8.
   at the 27th) is cut by the hand-over of crossing B (13 matched seeds) 28
   cycles later, over all 28 phases of B's hand-over against the slot's reads.
   The generator checks that A stores one stub with the seeds-not-reached
-  flag. The bench is built with assertions on (``--assert``), so the queue's
-  own check of a lost word stops the run.
+  flag. The RTL carries no assertions, so a lost word shows only at the
+  links, as a wrong crossing.
 
 Figures
 -------
@@ -209,15 +210,15 @@ run                          Verilator    four-state simulator
 ===========================  ===========  =======================
 ``sustained``                0.2 s        pass
 ``findings``                 0.2 s        pass
-``timebase``                 1.9 s        pass
-``config``                   0.9 s        pass
-``silent``                   8.2 s        pass
-``registers``                2.0 s        pass
-``core_reset +seed=11``      0.5 s        pass
+``timebase``                 1.6 s        pass
+``config``                   0.8 s        pass
+``silent``                   9.5 s        pass
+``registers``                3.0 s        pass
+``core_reset +seed=11``      0.6 s        pass
 ``apb_reset +seed=12``       0.3 s        pass
-``reset_min +seed=13``       5.1 s        pass
-``mixed``                    3.8 s        pass
-total                        23.1 s
+``reset_min +seed=13``       4.4 s        pass
+``mixed``                    3.9 s        pass
+total                        24.5 s
 ===========================  ===========  =======================
 
 The sign-off's coverage over all runs is 100% of lines (915 of 915) and 99.5%
@@ -229,20 +230,108 @@ of branches (388 of 390). The two branches left are:
 - the reset bypass in ``test_mode`` (``spu_reset_sync``), which belongs to
   scan shift and is held at 0 in ``func``.
 
+Mutant survivors
+----------------
+
+The slice's draw in sign-off run 7 caught 25 of 30 mutants over all modules
+(26 needed) and 17 of 20 in control logic. Four of the five survivors over
+all modules now have directed cases in the findings run, in slots 24 to 26
+after its random traffic. Each case was first run against a copy of the RTL
+with its mutant written in by hand. The findings run fails there and passes
+on the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 50 26
+
+   * - survivor
+     - case
+     - specification rule
+   * - ``spu_correlator``: bit 10 of address plus window lost in the main
+       pointer's below test of entry 28
+     - Slice 7, slot 25. One record of 32 entries at W = 11 with seeds 980,
+       1016 and 1022. The step for 1016 passes the 11 entries below its
+       window (970 to 990) and must stop at entry 28 (1014, bend -2).
+       The mutant takes 1014 + 11 = 1025 as 1, so the entry counts as below
+       and the seed pairs with 1019 (+3). Slot 24 holds the same edge at
+       entries 2 to 11, in four records at W = 5, 11, 8 and 2 with seeds
+       from 1010 to 1023 and candidates on both sides.
+     - Correlator: the below rule and eligibility within W, with no wrap
+       at 1023
+   * - ``spu_correlator``: record and count test of entry 25 lost in the
+       main pointer's below test
+     - Slice 2, slot 24. 26 seeds, compared in cycles 2 to 27. The step for
+       seed 400 passes 11 entries below its window and stops at entry 25,
+       the first entry of the next record (address 50). The mutant counts
+       that entry too, takes a full step and a wait cycle, and the last seed
+       (560, partner 561) falls after the next hand-over.
+     - Correlator: only entries of the seed's record count as below, a full
+       step costs a cycle, and cycle 27 is the last usable one
+   * - ``spu_correlator``: entry 25 taken as present in the view
+     - Slice 4, slots 24 to 26. Crossing A (32 entries) leaves entry 25 at
+       501 in record 0. Crossing C, two later and so in the same half, has 17
+       entries and seed 500, whose view starts at entry 16 (497). The mutant
+       pairs the seed with the stale 501 (+1) in place of 497 (-3).
+     - Correlator: entries at or beyond the half's entry count are masked
+   * - ``spu_unpacker``: the fullness test of a word's fourth correlation
+       cluster made with the third one's index
+     - Slice 5, slot 24. 29 correlation clusters stored, then a word of four
+       correlation clusters whose fourth (405 after 410) is the 33rd. It is
+       dropped, so the header has the cluster overflow flag and no order
+       error. Slot 25 repeats this in the seed layer.
+     - Records: the order rule and the 33rd cluster
+
+We note three points on these cases:
+
+- The entry-25 survivor of the below test cannot give a wrong stub. The
+  mutant counts entry 25 as below only when its address lies below the
+  seed's window, so it is never nearer than the seed's own candidate, and a
+  step still stops at the first entry that is not below. All it can do is
+  turn a step of 11 entries into a full one, and the case shows that cycle
+  at the deadline.
+- We take the Records rules so that a dropped cluster sets the cluster
+  overflow flag alone and is not compared with the cluster before it. The
+  model and the RTL agree on this.
+- Each survivor is one instance of an unrolled loop (entry 25, entry 28, the
+  fourth cluster), so a case must put its critical entry at that index.
+
+One survivor is left. ``rd_data[51]`` stuck at 1 while no read is issued
+(``spu_deskew``) breaks the Read port rule that ``rd_data`` holds its value
+between reads. No top port shows it, because the row stage loads the read
+data only in the cycles in which a read returns, and the sequencer reads the
+13 words of a slot in consecutive cycles. A monitor of ``rd_data`` at the
+slice's port caught the mutant in a trial, but the sign-off refuses a bench
+that reaches inside the design, so that check needs a bench of the slice
+itself. The three control survivors belong to the hold of writes to the slot
+under read, which no port shows either (see below).
+
+The figures after the change come from a run of the bench and mutant checks
+alone, on the same draw.
+
+=============================  ===========  ===========
+draw                           run 7        after
+=============================  ===========  ===========
+all modules (26 of 30 needed)  25 of 30     29 of 30
+control logic (14 of 20)       17 of 20     17 of 20
+=============================  ===========  ===========
+
 What is not checked
 -------------------
 
 - The ports of the slice. In particular the cycle in which a header read meets
   a header write, and ``rd_slot_valid`` itself, are seen only through the
   links, where both readings of an empty crossing give a missing header.
-- The write queue's depth. Only its assertion and the link contents show an
-  overflow.
+  ``rd_data`` between reads is not seen at all, since the links never take
+  it.
+- The write queue's depth. Only the link contents show an overflow.
 - Stub words mixed from two crossings cannot be produced at the links by
   this design, because the 13 reads of a slot hold its SRAM for 13
-  consecutive cycles. The hold of writes to the slot under read is therefore
-  not observable at the ports, and neither is the moment at which a queued
-  word clears the slot's flag, as long as the flag is cleared before the
-  word is written.
+  consecutive cycles. The hold of writes to the slot under read acts only in
+  cycles in which such a read already keeps the write from the SRAM, or in
+  the two cycles before a core reset reaches the slice and clears every
+  slot's flag. It is therefore not observable at the ports, and neither is
+  the moment at which a queued word clears the slot's flag, as long as the
+  flag is cleared before the word is written.
 - ``status_valid`` and ``status_flags`` of the slices, other than through
   the ERRORS counters.
 - The clear of a slot's flag when the header of a crossing without stubs

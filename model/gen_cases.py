@@ -403,6 +403,13 @@ def findings(rng):
     for slot in range(6, slots):
         add(2, sustained_crossing(rng, rng.sample(range(7), 7)), slot)
 
+    # The step for seed 400 ends just before another record's entry 25, which lies below its
+    # window, in a crossing that needs every cycle up to the next hand-over.
+    deadline = (record_words(0, interleaved([240] + list(range(400, 580, 10)), list(range(100, 341, 10))))
+                + record_words(1, interleaved(list(range(500, 570, 10)), [50, 501, 511, 521, 531, 541, 561])))
+    add(2, deadline, slots)
+    add(2, record_words(2, interleaved([30], [31])), slots + 1)
+
     # slice 3: wide windows with 32 seeds, and 32 stubs when time allows
     def wide(module, count, pitch=20):
         seeds = [10 + pitch * k for k in range(count)]
@@ -427,6 +434,11 @@ def findings(rng):
     for slot in range(7, slots):
         add(4, random_crossing(rng), slot)
 
+    # stale entry 25 (record 0, address 501) left by the crossing two before, nearer than 497
+    add(4, record_words(0, interleaved([480, 490, 500], list(range(476, 508)))), slots)
+    add(4, record_words(1, interleaved([10], [11])), slots + 1)
+    add(4, record_words(2, interleaved([500], list(range(100, 251, 10)) + [497])), slots + 2)
+
     # slice 5: order, cluster and record flags, two repeated records after seven good ones
     add(5, record_words(2, [(0, 300, 1), (1, 99, 2), (1, 301, 3), (0, 100, 4)]), 1)
     add(5, record_words(1, interleaved([40, 50, 60, 70], list(range(20, 86, 2)))), 2)
@@ -438,6 +450,18 @@ def findings(rng):
     add(5, record_words(3, interleaved(list(range(100, 440, 10)), [111, 201])), 6)
     for slot in range(7, slots):
         add(5, random_crossing(rng), slot)
+
+    # The word that fills a layer's half holds four clusters of that layer, and its fourth, the one
+    # dropped, is out of order. Only stored clusters count for the order flag.
+    def filling(layer, partners):
+        words = [m.input_word(1, [(layer, 100 + 40 * k + 10 * j, 1 + layer) for j in range(4)], False)
+                 for k in range(7)]
+        words.append(m.input_word(1, [(layer, 380, 1 + layer)] + partners, False))
+        words.append(m.input_word(1, [(layer, a, 1 + layer) for a in (390, 400, 410, 405)], True))
+        return words
+
+    add(5, filling(1, [(0, 382, 1), (0, 402, 1), (0, 409, 1)]), slots)
+    add(5, filling(0, [(1, 381, 2), (1, 401, 2), (1, 411, 2)]), slots + 1)
 
     # slice 6: ingress cases
     add(6, random_crossing(rng), 1, tlast=False)
@@ -457,6 +481,17 @@ def findings(rng):
     # slice 7: random traffic over every window width
     for slot in range(1, slots):
         add(7, random_crossing(rng, max_seeds=20, max_corrs=24), slot)
+
+    # seeds at the top of the address range, where address plus window passes 1023
+    add(7, record_words(2, interleaved([1010, 1015, 1021], [1008, 1014, 1019, 1023]))
+        + record_words(6, interleaved([1011, 1017, 1022], [1002, 1014, 1019, 1023]))
+        + record_words(4, interleaved([1012, 1020], [1005, 1016, 1023]))
+        + record_words(1, interleaved([1021, 1023], [1022])), slots)
+
+    # The same at buffer entry 28. The step for seed 1016 passes the 11 entries below its window,
+    # and its nearest candidate, 1014 at entry 28, must stop it.
+    top_entries = list(range(100, 901, 50)) + list(range(970, 991, 2)) + [1014, 1019, 1021, 1023]
+    add(7, record_words(6, interleaved([980, 1016, 1022], top_entries)), slots + 1)
 
     run.phases.append(phase)
 
@@ -490,6 +525,13 @@ def findings(rng):
     assert result[5][2][1] == m.FLAG_RECORD_ERROR | m.FLAG_RECORD_OVERFLOW and result[5][2][0] == 7
     assert result[6][0][1] == m.FLAG_TRUNCATED
     assert result[6][2][:2] == (24, 0)
+    assert result[2][-2][:2] == (7, 0) and result[2][-2][2][-1] == (1, 560, 1)
+    assert result[4][-1][2] == [(2, 500, -3)]
+    assert result[5][-2][:2] == (3, m.FLAG_CLUSTER_OVERFLOW) and result[5][-1][:2] == (3, m.FLAG_CLUSTER_OVERFLOW)
+    assert result[7][-1][2] == [(6, 980, 0), (6, 1016, -2), (6, 1022, -1)]
+    assert result[7][-2][2] == [(2, 1010, -2), (2, 1015, -1), (2, 1021, -2), (6, 1011, 3), (6, 1017, 2),
+                                (6, 1022, 1), (4, 1012, 4), (4, 1020, 3), (1, 1021, 1), (1, 1023, -1)]
+    assert m.cycles_needed(m.unpack(deadline), windows[14:21]) == m.SLOT_CYCLES
     return run
 
 
