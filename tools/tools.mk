@@ -7,6 +7,9 @@ SIM ?= poppy sim --build-threads 2
 SIM_LOG_NOTES ?= ^poppy:
 SIM_LOG_ERRORS ?= ^ERROR\|AssertFail
 RTL_DIR ?= rtl
+# Settings under which the layout tool's timer agrees with the sign-off timer, for timing views, flat timing and
+# the hand-off checks
+export LAYOUT_SIGNOFF_TIMING ?= tools/signoff_timing.tcl
 
 # $(call synthesize,TOP,OUT_DIR)
 synthesize = $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(THREADS) $(RTL_DIR)
