@@ -11,11 +11,11 @@ include mk/flow.mk
 include mk/flow_top.mk
 -include mk/checks.mk
 -include mk/scan_checks.mk
+include mk/handoff.mk
 
 SIGNOFF_JOBS ?= 8
-HANDOFF := build/handoff
 
-.PHONY: test signoff signoff-slice signoff-top own-checks handoff clean
+.PHONY: test signoff signoff-slice signoff-top own-checks clean
 
 # CI
 # The checks that every landing runs; the README names this target.
@@ -33,23 +33,6 @@ signoff-top: signoff-slice top-gds
 own-checks: slice-clock-report slice-vt-report clock-report flat-timing drop-sum vt-share utilization scan-sim-slice scan-sim-top xsim
 
 signoff: signoff-top own-checks
-
-# HAND-OFF VIEWS
-handoff: slice-views top-gds
-	@rm -rf $(HANDOFF)
-	@mkdir -p $(HANDOFF)
-	cp build/spu_slice/8_final.gds $(HANDOFF)/spu_slice.gds
-	cp build/spu_top/8_final.gds $(HANDOFF)/spu_top.gds
-	cp build/spu_slice/views/* $(HANDOFF)/
-	cp build/spu_slice/8_final.v $(HANDOFF)/spu_slice.v
-	cp build/spu_top/8_final.v $(HANDOFF)/spu_top.v
-	cp constraints/*.sdc $(HANDOFF)/
-	for level in spu_slice spu_top; do \
-	  for corner in SS FF; do \
-	    cp build/signoff/$$level/parasitics/$$corner.spef $(HANDOFF)/$$level.$$corner.spef || exit 1; \
-	  done; \
-	done
-	@ls $(HANDOFF)
 
 clean:
 	rm -rf build/*

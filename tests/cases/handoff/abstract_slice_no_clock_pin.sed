@@ -1,0 +1,1 @@
+/^  PIN clk$/,/^  END clk$/d

@@ -1,0 +1,1 @@
+/^  PIN VDD$/,/^  END VDD$/s/LAYER M9 ;/LAYER M8 ;/
