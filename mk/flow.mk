@@ -114,9 +114,9 @@ slice-report-faults: slice-final
 
 # VIEWS FOR THE TOP
 slice-views: slice-final
-	$(call stage,views_ss,$(SLICE_DIR),$(SLICE_SETUP) flow/spu_slice/views.tcl $(SLICE_CONSTRAINTS),$(SLICE_DIR)/8_final.key,env VIEW_CORNER=SS $(call layout,flow/spu_slice/views.tcl))
-	$(call stage,views_tt,$(SLICE_DIR),$(SLICE_SETUP) flow/spu_slice/views.tcl $(SLICE_CONSTRAINTS),$(SLICE_DIR)/8_final.key,env VIEW_CORNER=TT $(call layout,flow/spu_slice/views.tcl))
-	$(call stage,views_ff,$(SLICE_DIR),$(SLICE_SETUP) flow/spu_slice/views.tcl $(SLICE_CONSTRAINTS),$(SLICE_DIR)/8_final.key,env VIEW_CORNER=FF $(call layout,flow/spu_slice/views.tcl))
+	$(call stage,views_ss,$(SLICE_DIR),$(SLICE_SETUP) flow/spu_slice/views.tcl $(LAYOUT_SIGNOFF_TIMING) $(SLICE_CONSTRAINTS),$(SLICE_DIR)/8_final.key,env VIEW_CORNER=SS $(call layout,flow/spu_slice/views.tcl))
+	$(call stage,views_tt,$(SLICE_DIR),$(SLICE_SETUP) flow/spu_slice/views.tcl $(LAYOUT_SIGNOFF_TIMING) $(SLICE_CONSTRAINTS),$(SLICE_DIR)/8_final.key,env VIEW_CORNER=TT $(call layout,flow/spu_slice/views.tcl))
+	$(call stage,views_ff,$(SLICE_DIR),$(SLICE_SETUP) flow/spu_slice/views.tcl $(LAYOUT_SIGNOFF_TIMING) $(SLICE_CONSTRAINTS),$(SLICE_DIR)/8_final.key,env VIEW_CORNER=FF $(call layout,flow/spu_slice/views.tcl))
 
 # CI
 # The flow checks fail on an unconstrained endpoint, a constraint that names nothing, a misplaced macro or a loose supply pin

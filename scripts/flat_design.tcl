@@ -4,6 +4,8 @@ source flow/common/platform.tcl
 set corner $::env(FLAT_CORNER)
 set threads [expr {[info exists ::env(THREADS)] ? min($::env(THREADS), 4) : 4}]
 sta::set_thread_count $threads
+# Timer settings that agree with the sign-off timer; the tool include names the file
+source $::env(LAYOUT_SIGNOFF_TIMING)
 
 # NETLISTS
 # The top's netlist holds the slices as instances of spu_slice, which the slice's own netlist defines

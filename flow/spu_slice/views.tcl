@@ -3,6 +3,8 @@
 set flow_corners [list $::env(VIEW_CORNER)]
 source flow/spu_slice/setup.tcl
 load_stage 8_final
+# Timer settings that agree with the sign-off timer, which times the top on these views; the tool include names the file
+source $::env(LAYOUT_SIGNOFF_TIMING)
 set ::clock_tree_built 1
 
 # The top drives every pin itself, so the input drivers of the slice's constraints are left out while
