@@ -20,3 +20,5 @@ flat_checks_2,2026-12-25,both,8_final,5.5,0,12.3,,,,209215,flat over slice_signo
 flow_controls,2026-12-25,spu_slice,8_final,18.6,0,13.6,,0,3616.8,,trial: test controls held at 0 in functional repair with a shift-mode hold pass; slice only
 flow_freeze,2026-12-25,both,8_final,16.6,0,14.9,,0,3617.4,,trial: frozen slice outline and pin order; top stream ports level with the slice pins; flat func SS +13.2 ps on the slice's pointer path
 flow_margin,2026-12-25,both,8_final,32.7,0,14.8,1,0,3620.7,,trial: slice repair margin 25 ps; flat func SS +28.7 ps and hold FF +12.9 ps; top one gcell over capacity at global route
+slice_signoff_8,2026-12-25,spu_slice,8_final,40.1,0,13.6,0,0,3620.7,22907,whole sign-off PASS from a clean checkout (4b3c729): 29 passed; mutants 29 of 30 and 17 of 20; DRC on 36 of 112 windows
+top_signoff_4,2026-12-25,spu_top,8_final,59.5,0,12.7,0,0,3186.8,26039,whole sign-off FAIL on record only (setup 59.5 ps against the recorded 9.4 ps); levels passes; own checks not run
