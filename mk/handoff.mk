@@ -81,6 +81,16 @@ define handoff_copies
 	done
 endef
 
+# PIN ORDER
+# Both levels' pins as placed; the slice's must match its committed pin order exactly
+define handoff_pins
+	@python3 scripts/pin_list.py $(HANDOFF_LAYOUTS)/spu_slice/8_final.def --out $(HANDOFF)/spu_slice_pins.csv \
+	  --order $(SLICE_PIN_ORDER) | tee $(HANDOFF)/checks/pins.rpt
+	@python3 scripts/pin_list.py $(HANDOFF_LAYOUTS)/spu_top/8_final.def --out $(HANDOFF)/spu_top_pins.csv \
+	  | tee -a $(HANDOFF)/checks/pins.rpt
+
+endef
+
 # ABSTRACTS
 # The slice's is the one that the top was laid out with; the top's is written here with its supplies on the
 # straps of its highest layer. Each is read back against the netlist's ports and the die.
@@ -154,6 +164,7 @@ handoff: slice-views top-gds
 	@mkdir -p $(HANDOFF)/checks $(HANDOFF_WORK)/logs
 	$(handoff_kit)
 	$(handoff_copies)
+	$(handoff_pins)
 	$(handoff_abstracts)
 	$(handoff_models)
 	$(handoff_constraints)
@@ -164,7 +175,8 @@ handoff: slice-views top-gds
 # Each case plants one fault in a copy of one hand-off file, and the check that reads that file must fail with
 # the finding that its .expected file names. abstract_slice_* and abstract_top_* edit a level's abstract,
 # model_* the slice's SS model and constraints_* the slice's functional SDC, read at SS. A signoff_* case
-# takes away the sign-off files that its .omit lists, or edits the top's report by its .sed.
+# takes away the sign-off files that its .omit lists, or edits the top's report by its .sed. pins_order_moved
+# moves one pin of a copy of the slice's committed pin order by its .edit.
 HANDOFF_CASES = $(HANDOFF_WORK)/cases
 
 # $(call handoff_expect,NAME,COMMAND,EXPECTED,OUT)
@@ -200,6 +212,10 @@ handoff-faults:
 	  esac; \
 	  $(call handoff_expect,$$name,check,tests/cases/handoff/$$name.expected,$$case.out); \
 	done
+	@name=pins_order_moved; mkdir -p $(HANDOFF_CASES)/$$name; \
+	sed -E -f tests/cases/handoff/$$name.edit $(SLICE_PIN_ORDER) > $(HANDOFF_CASES)/$$name/pin_order.csv; \
+	$(call handoff_expect,$$name,python3 scripts/pin_list.py $(HANDOFF_LAYOUTS)/spu_slice/8_final.def \
+	  --out $(HANDOFF_CASES)/$$name/pins.csv --order $(HANDOFF_CASES)/$$name/pin_order.csv,tests/cases/handoff/$$name.expected,$(HANDOFF_CASES)/$$name.out)
 	@for expected in tests/cases/handoff/signoff_*.expected; do \
 	  name=$$(basename $$expected .expected); signoff=$(HANDOFF_CASES)/$$name; \
 	  for level in $(HANDOFF_LEVELS); do \
