@@ -306,7 +306,8 @@ itself. The three control survivors belong to the hold of writes to the slot
 under read, which no port shows either (see below).
 
 The figures after the change come from a run of the bench and mutant checks
-alone, on the same draw.
+alone, on the same draw, and the slice's whole run 8 (``slice_signoff_8``)
+gave the same.
 
 =============================  ===========  ===========
 draw                           run 7        after

@@ -1,0 +1,217 @@
+Arowana-SPU integration notes
+=============================
+
+Arowana-SPU is delivered as one hardened block, ``spu_top``, with its eight
+``spu_slice`` partitions placed inside it. The chip places the block, feeds it
+power through bumps on M9, a core clock, an APB clock, two resets, 56 module
+links (seven to each slice's stream) and the test controls, and takes eight
+64-bit output links from its south edge. These notes say what the chip must
+provide at each of these, and which hand-off file states it. Every figure
+names the run that made it (``runs/``).
+
+Outline and orientation
+-----------------------
+
+The block is 188.514 x 585.36 um (110,349 um2), placed in R0 with its long
+side north to south. It routes signals on M2 to M7 and uses M8 and M9 for
+power only, so the chip may route over it only on layers above M9. The die
+edge is the block's boundary, with no keep-out of its own; the pins sit on it.
+
+Inside, the slices stand in two columns of four either side of a 40 um spine,
+``u_slice0`` to ``u_slice3`` in R0 in the west column (slice 0 at the south)
+and ``u_slice4`` to ``u_slice7`` mirrored in the east column. Each slice is
+70.20 x 138.24 um. The floorplan notes give every position and size.
+
+Pins
+----
+
+=================================  =====================================  ============
+ports                              edge                                   layers
+=================================  =====================================  ============
+``in<N>_*``, N = 0 to 3            west, level with slice N's own pins    M4
+``in<N>_*``, N = 4 to 7            east, level with slice N's own pins    M4
+``out<N>_*``                       south, within the spine                M5, M7
+``apb_*``, ``pclk``, ``presetn``,  north, within the spine                M5, M7
+``rst_n``, ``scan_*``,
+``test_mode``
+``clk``                            west, at mid-height (292.67 um)        M4
+=================================  =====================================  ============
+
+The stream ports stand exactly level with their slice's pins, whose order is
+frozen (budget notes, Pin order): ``in<N>_tdata`` in bus order from 23.05 um
+to 113.77 um above the slice's south edge, then ``tlast``, ``tvalid``,
+``tready`` and ``tuser``. The front end should bring each module link group
+to its own slice's rows. The place of every pin, as edge, layer and offset
+from the die's south or west edge, is listed in ``spu_top_pins.csv``, and the
+slice's in ``spu_slice_pins.csv``, which ``make handoff`` holds to the slice's
+committed pin order. Port functions and widths are in the interface notes.
+
+Power
+-----
+
+The block has one supply, VDD at 0.7 V, and VSS. Both are pins on M9 only,
+19 straps each, 1.6 um wide (2.4 um over the SRAM bands), on a 10 um pitch,
+running the die's full height. The chip's bumps must land on them in the
+pattern that the static drop was computed for:
+
+- a 16 um pad every 50 um for each rail, in four columns at x = 19.5, 69.5,
+  119.5 and 169.5 um;
+- up each column VDD from y = 25 um and VSS from y = 50 um, alternating every
+  25 um, so 48 VDD pads and 44 VSS pads.
+
+With this pattern the static drop of the top is 1.13% of the supply, and
+1.43% with the slice's own 0.30% added, against 3% (runs ``top_signoff_5``,
+``flat_checks_3``). A sparser pattern must be checked again.
+
+The sign-off's power at TT over the sustained run's activity, which moves 24
+stubs per crossing through every slice, is 156.7 mW, SRAMs at 3 mW each
+included. That is 224 mA on each rail at 0.7 V (run ``top_signoff_5``).
+
+Clock
+-----
+
+``clk`` (1.12 GHz, period 892.8 ps) enters at the west edge at mid-height.
+The block's tree runs from that pin to every flop and SRAM of both levels.
+The chip must balance the front end and the output serializers to the same
+root, taking the block's insertion delay from the pin:
+
+=========  ====================  ====================  ==============
+corner     insertion, mean       insertion, largest    skew
+=========  ====================  ====================  ==============
+SS         see run               see run               see run
+=========  ====================  ====================  ==============
+
+The limit is 600 ps of insertion and 100 ps of skew across the hierarchy
+(run ``flat_checks_3``). ``pclk`` (100 MHz) enters on the north edge and is
+asynchronous to ``clk``. In scan shift both clocks run at 10 ns, in phase,
+from one tester clock.
+
+Resets
+------
+
+Both resets are active low and are synchronized inside the block, so the chip
+may assert and release them at any time:
+
+=============  ====================  ==============================================
+reset          minimum length        clears
+=============  ====================  ==============================================
+``rst_n``      8 ``clk`` cycles      slices, timebase, sequencer, links, register
+                                     storage and the core half of the APB bridge
+``presetn``    4 ``pclk`` cycles     the APB half of the bridge only
+=============  ====================  ==============================================
+
+``in<N>_tready`` stays low during the core reset and for 4 cycles after it.
+The first APB access after a short core reset can end with ``apb_pslverr``
+and change nothing, because the bridge's core half stays unarmed for 64
+``clk`` cycles. The specification (Resets) gives each reset alone and both
+together.
+
+Registers
+---------
+
+The APB register map (identifier, read latency, status, routing table,
+windows, error and missing-crossing counters) is in the interface notes,
+Registers. After the core reset the read latency is 8 slots and link n takes
+bank n. Windows must be written before the first crossing that they are to
+serve, since each slice takes them at its next hand-over.
+
+Scan
+----
+
+The block has 36 scan chains between ``scan_in[35:0]`` and
+``scan_out[35:0]`` on the north edge. Chains 0 to 31 run through the slices,
+four a slice, and 32 to 35 through the top's own flops (chain 35 holds the
+``pclk`` flops). Shift runs at 100 MHz with ``scan_en`` and ``test_mode`` at
+1; in functional operation both must be held at 0. The kit's scan flop has
+only an inverted output, so data inverts at every scan flop of a chain. The
+order of every chain is in ``spu_slice_scan_chains.txt`` and
+``spu_top_scan_chains.txt``. Every chain was shifted through in simulation
+on the routed netlists (``make scan-sim-slice scan-sim-top``, run
+``flat_checks_3``). No ATPG patterns are delivered.
+
+Timing views and corners
+------------------------
+
+Sign-off closed both levels at three corners of the kit, with 5% OCV derate
+and 25 ps of setup and 8 ps of hold uncertainty:
+
+======  ======================  ==========================================
+corner  use                     views
+======  ======================  ==========================================
+SS      setup, 0.63 V, 100 C    ``spu_slice_ss.lib``, ``spu_top_ss.lib``
+TT      power, 0.7 V            ``spu_slice_tt.lib``, ``spu_top_tt.lib``
+FF      hold                    ``spu_slice_ff.lib``, ``spu_top_ff.lib``
+======  ======================  ==========================================
+
+Each timing model was written in a session with its corner alone, from the
+sign-off run's extracted parasitics of that corner, and was held to the
+sign-off timer's own timing of the netlist at its ports. The constraints of
+each mode are delivered as plain SDC (``spu_top_func.sdc``,
+``spu_top_shift.sdc`` and the slice's), which read alone in a clean timer
+session with the netlist, Liberty and SPEF and give the sign-off slack. The
+port budgets in them count from the mean clock arrival at the registers, as
+a ``set_input_delay`` or ``set_output_delay`` against ``clk`` with a
+``-reference_pin`` on a register's clock pin.
+
+Slice budget set
+----------------
+
+The slice was closed to one budget set that holds in all eight positions and
+both orientations. It is derived in the budget notes and was revised once
+from flat timing, which changed no value. In ``func`` mode (892.8 ps), against
+the mean clock arrival at the slice's registers:
+
+========================================  =========  ============  ========
+ports                                     direction  max (ps)      min (ps)
+========================================  =========  ============  ========
+``in_tdata in_tvalid in_tlast in_tuser``  in         460           0
+``in_tready``                             out        460           0
+``rst_n rd_valid rd_addr``                in         300           0
+``cfg_window``                            in         400           0
+``rd_data rd_slot_valid``                 out        400           0
+``crossing_done crossing_number``         out        400           0
+``status_valid status_flags``             out        400           0
+``scan_en test_mode scan_in``             in         357.12        0
+``scan_out``                              out        357.12        0
+========================================  =========  ============  ========
+
+In ``shift`` mode (10 ns) every port takes 4,000 ps at most and 0 at least.
+Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output drives
+10 fF. ``constraints/spu_slice_func.sdc`` and ``spu_slice_shift.sdc`` state
+the set, and the hand-off's plain copies spell it out. Flat timing over both
+levels in all eight positions, at SS and FF in both modes, has no negative
+slack on any path across a slice's boundary (run ``flat_checks_3``).
+
+Hand-off files
+--------------
+
+``make signoff`` and then ``make handoff`` write the hand-off into
+``build/handoff``, with a manifest of every file and its checksum:
+
+=============================================  ==================================================
+file                                           contents
+=============================================  ==================================================
+``spu_top.gds``, ``spu_slice.gds``             layouts; the top's holds the slices
+``spu_top.lef``, ``spu_slice.lef``             abstracts: pins, obstructions by layer, supplies
+``spu_*_{ss,tt,ff}.lib``                       timing models at each corner
+``spu_top.v``, ``spu_slice.v``                 final netlists, fill and taps left out
+``spu_*_{ss,tt,ff}.spef``                      the sign-off runs' parasitics by corner
+``spu_*_{func,shift}.sdc``                     constraints by mode, plain SDC
+``spu_*_scan_chains.txt``                      the order of every scan chain
+``spu_*_pins.csv``                             every signal pin's edge, layer and offset
+``checks/*.rpt``                               the read-back checks of the views above
+=============================================  ==================================================
+
+Caveats
+-------
+
+- The SRAM (``fakeram_256x64``) has a typical timing view only. Its arcs carry
+  a 10% derate at every corner, and every figure that rests on them is an
+  estimate.
+- The sign-off command ran its DRC deck on a sample of windows: 36 of the
+  slice's 112 and 225 of the top's 1,121. The router reports no violation over
+  either whole die. The rest of the die is unchecked by the deck.
+- The power of the SRAMs is the 3 mW each that the specification assumes, not
+  a characterized figure.
+- ``rd_data`` of a slice between reads is not observed by any test at the
+  block's ports (verification notes).
