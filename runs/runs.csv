@@ -22,3 +22,5 @@ flow_freeze,2026-12-25,both,8_final,16.6,0,14.9,,0,3617.4,,trial: frozen slice o
 flow_margin,2026-12-25,both,8_final,32.7,0,14.8,1,0,3620.7,,trial: slice repair margin 25 ps; flat func SS +28.7 ps and hold FF +12.9 ps; top one gcell over capacity at global route
 slice_signoff_8,2026-12-25,spu_slice,8_final,40.1,0,13.6,0,0,3620.7,22907,whole sign-off PASS from a clean checkout (4b3c729): 29 passed; mutants 29 of 30 and 17 of 20; DRC on 36 of 112 windows
 top_signoff_4,2026-12-25,spu_top,8_final,59.5,0,12.7,0,0,3186.8,26039,whole sign-off FAIL on record only (setup 59.5 ps against the recorded 9.4 ps); levels passes; own checks not run
+top_signoff_5,2026-12-25,spu_top,8_final,59.2,0,12.7,0,0,3104.2,25034,whole sign-off PASS with --record (ae9971a): 29 passed; slice views under the sign-off timer settings; DRC on 225 of 1121 windows
+flat_checks_3,2026-12-25,both,8_final,40.0,0,12.7,,,,208290,own checks over slice_signoff_8 and top_signoff_5: all pass; flat func SS +40.0 ps; insertion 476.6 ps and skew 41.3 ps at SS; drop sum 1.43%; SLVT 6.0%
