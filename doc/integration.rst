@@ -64,7 +64,7 @@ With this pattern the static drop of the top is 1.13% of the supply, and
 ``flat_checks_3``). A sparser pattern must be checked again.
 
 The sign-off's power at TT over the sustained run's activity, which moves 24
-stubs per crossing through every slice, is 156.7 mW, SRAMs at 3 mW each
+stubs per crossing through every slice, is 156.6 mW, SRAMs at 3 mW each
 included. That is 224 mA on each rail at 0.7 V (run ``top_signoff_5``).
 
 Clock
@@ -75,14 +75,20 @@ The block's tree runs from that pin to every flop and SRAM of both levels.
 The chip must balance the front end and the output serializers to the same
 root, taking the block's insertion delay from the pin:
 
-=========  ====================  ====================  ==============
-corner     insertion, mean       insertion, largest    skew
-=========  ====================  ====================  ==============
-SS         see run               see run               see run
-=========  ====================  ====================  ==============
+======  ===============  ===============  ===============  ==========
+corner  mean at the      earliest sink    latest sink      skew
+        registers
+======  ===============  ===============  ===============  ==========
+SS      430.4 ps         435.2 ps         476.6 ps         41.3 ps
+TT      306.4 ps
+FF      236.7 ps         242.4 ps         277.3 ps         34.9 ps
+======  ===============  ===============  ===============  ==========
 
-The limit is 600 ps of insertion and 100 ps of skew across the hierarchy
-(run ``flat_checks_3``). ``pclk`` (100 MHz) enters on the north edge and is
+The mean is the sign-off's mean arrival at the top's registers, the slices
+taken through their timing views (run ``top_signoff_5``). The earliest and
+latest sinks and the skew come from flat timing over every flop and SRAM
+clock pin of both levels (run ``flat_checks_3``). The limits are 600 ps of
+insertion and 100 ps of skew across the hierarchy. ``pclk`` (100 MHz) enters on the north edge and is
 asynchronous to ``clk``. In scan shift both clocks run at 10 ns, in phase,
 from one tester clock.
 
