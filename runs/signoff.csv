@@ -2,31 +2,31 @@ name,figure,value
 spu_slice,bench_bank_latency_cycles,7
 spu_slice,bench_bank_latency_spread,0
 spu_slice,bench_stubs_per_crossing,24
-spu_slice,cell_area_um2,3617.34
+spu_slice,cell_area_um2,3620.71
 spu_slice,core_area_um2,9258.88
 spu_slice,die_area_um2,9704.45
 spu_slice,excepted_endpoints,0
 spu_slice,exceptions,4
-spu_slice,hold_slack_ns,0.012343
+spu_slice,hold_slack_ns,0.013565
 spu_slice,period_ns,0.8928
-spu_slice,power_mw,18.9542
-spu_slice,setup_slack_ns,0.029645
+spu_slice,power_mw,18.9417
+spu_slice,setup_slack_ns,0.040065
 spu_slice,synth_cells,18375
 spu_slice,timed_endpoints,17862
-spu_slice,wire_length_um,149067
+spu_slice,wire_length_um,148980
 spu_top,bench_bank_latency_cycles,7
 spu_top,bench_bank_latency_spread,0
 spu_top,bench_stubs_per_crossing,24
-spu_top,cell_area_um2,3241.34
+spu_top,cell_area_um2,3104.23
 spu_top,core_area_um2,110349
 spu_top,die_area_um2,110349
 spu_top,excepted_endpoints,284
 spu_top,exceptions,12
-spu_top,hold_slack_ns,0.01231
+spu_top,hold_slack_ns,0.012697
 spu_top,max_delays_ns,0.8928
 spu_top,period_ns,0.8928
-spu_top,power_mw,156.987
-spu_top,setup_slack_ns,0.009378
+spu_top,power_mw,156.609
+spu_top,setup_slack_ns,0.059177
 spu_top,synth_cells,11695
 spu_top,timed_endpoints,15684
-spu_top,wire_length_um,341152
+spu_top,wire_length_um,332514
