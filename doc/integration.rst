@@ -151,13 +151,17 @@ FF      hold                    ``spu_slice_ff.lib``, ``spu_top_ff.lib``
 
 Each timing model was written in a session with its corner alone, from the
 sign-off run's extracted parasitics of that corner, and was held to the
-sign-off timer's own timing of the netlist at its ports. The constraints of
-each mode are delivered as plain SDC (``spu_top_func.sdc``,
-``spu_top_shift.sdc`` and the slice's), which read alone in a clean timer
-session with the netlist, Liberty and SPEF and give the sign-off slack. The
-port budgets in them count from the mean clock arrival at the registers, as
-a ``set_input_delay`` or ``set_output_delay`` against ``clk`` with a
-``-reference_pin`` on a register's clock pin.
+sign-off timer's own timing of the netlist at its ports. The constraints are
+delivered as plain SDC, one file for each mode and corner
+(``spu_top_func_ss.sdc`` and so on, and the slice's), each of which reads
+alone in a clean timer session with the netlist, Liberty and SPEF of its
+corner and gives the sign-off slack. The port budgets in them count from the
+mean clock arrival at the registers, as a ``set_input_delay`` or
+``set_output_delay`` against ``clk`` with a ``-reference_pin`` on the clock
+pin of the register nearest that mean. That register can differ between
+corners, as it does in sign-off, which is why each corner has its own file.
+An integration flow that wants one file per mode can take the SS one; its
+port slack then differs from sign-off by a few ps at the other corners.
 
 Slice budget set
 ----------------
@@ -202,7 +206,7 @@ file                                           contents
 ``spu_*_{ss,tt,ff}.lib``                       timing models at each corner
 ``spu_top.v``, ``spu_slice.v``                 final netlists, fill and taps left out
 ``spu_*_{ss,tt,ff}.spef``                      the sign-off runs' parasitics by corner
-``spu_*_{func,shift}.sdc``                     constraints by mode, plain SDC
+``spu_*_{func,shift}_{ss,tt,ff}.sdc``          constraints by mode and corner, plain SDC
 ``spu_*_scan_chains.txt``                      the order of every scan chain
 ``spu_*_pins.csv``                             every signal pin's edge, layer and offset
 ``checks/*.rpt``                               the read-back checks of the views above

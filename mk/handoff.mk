@@ -125,8 +125,10 @@ define handoff_models
 endef
 
 # CONSTRAINTS
-# Each mode's SDC as the timer holds it after reading the project's, made plain, then read alone with the
-# hand-off views: setup at SS and hold at FF must match the sign-off report.
+# Each mode's SDC as the timer holds it after reading the project's at one corner, made plain, then read alone
+# with the hand-off views of that corner: setup and hold, inside and at the ports, must match the sign-off
+# report. The budgets count from the register nearest the mean clock arrival, which sign-off picks at each
+# corner, so each corner gets a file of its own.
 # $(call constraints_check,LEVEL,MODE,CORNER,HAND-OFF DIR,WORK DIR)
 constraints_check = $(call handoff_session,constraints_check_$(1)_$(2)_$(3),$(handoff_env) HANDOFF_LEVEL=$(1) \
   HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_DIR=$(4) HANDOFF_WORK=$(5) \
@@ -135,11 +137,12 @@ constraints_check = $(call handoff_session,constraints_check_$(1)_$(2)_$(3),$(ha
 define handoff_constraints
 	@for level in $(HANDOFF_LEVELS); do \
 	  for mode in $(HANDOFF_MODES); do \
-	    $(call handoff_session,constraints_$${level}_$$mode,$(handoff_env) HANDOFF_LEVEL=$$level HANDOFF_MODE=$$mode \
-	      $(call layout,flow/handoff/constraints.tcl),$(HANDOFF_WORK)); \
-	    python3 scripts/plain_sdc.py $(HANDOFF_WORK)/$${level}_$$mode.written.sdc $(HANDOFF)/$$level.v \
-	      $(HANDOFF)/$${level}_$$mode.sdc --source constraints/$${level}_$$mode.sdc || exit 1; \
-	    for corner in SS FF; do \
+	    for corner in $(HANDOFF_CORNERS); do \
+	      scenario=$${level}_$${mode}_$${corner,,}; \
+	      $(call handoff_session,constraints_$$scenario,$(handoff_env) HANDOFF_LEVEL=$$level HANDOFF_MODE=$$mode \
+	        HANDOFF_CORNER=$$corner $(call layout,flow/handoff/constraints.tcl),$(HANDOFF_WORK)); \
+	      python3 scripts/plain_sdc.py $(HANDOFF_WORK)/$$scenario.written.sdc $(HANDOFF)/$$level.v \
+	        $(HANDOFF)/$$scenario.sdc --source constraints/$${level}_$$mode.sdc || exit 1; \
 	      $(call constraints_check,$${level},$${mode},$${corner},$(HANDOFF),$(HANDOFF_WORK)); \
 	    done; \
 	  done; \
@@ -174,7 +177,7 @@ handoff: slice-views top-gds
 # FAULTS
 # Each case plants one fault in a copy of one hand-off file, and the check that reads that file must fail with
 # the finding that its .expected file names. abstract_slice_* and abstract_top_* edit a level's abstract,
-# model_* the slice's SS model and constraints_* the slice's functional SDC, read at SS. A signoff_* case
+# model_* the slice's SS model and constraints_* the slice's functional SDC of SS, read at SS. A signoff_* case
 # takes away the sign-off files that its .omit lists, or edits the top's report by its .sed. pins_order_moved
 # moves one pin of a copy of the slice's committed pin order by its .edit.
 HANDOFF_CASES = $(HANDOFF_WORK)/cases
@@ -201,7 +204,7 @@ handoff-faults:
 	    abstract_slice_*) level=spu_slice; target=spu_slice.lef;; \
 	    abstract_top_*) level=spu_top; target=spu_top.lef;; \
 	    model_*) level=spu_slice; target=spu_slice_ss.lib;; \
-	    constraints_*) level=spu_slice; target=spu_slice_func.sdc;; \
+	    constraints_*) level=spu_slice; target=spu_slice_func_ss.sdc;; \
 	    *) echo "$$name: no such kind of case"; exit 1;; \
 	  esac; \
 	  $(handoff_case); \

@@ -1,18 +1,14 @@
 source flow/handoff/common.tcl
 set_thread_count $threads
 set mode $::env(HANDOFF_MODE)
-set corners {SS TT FF}
+set corner $::env(HANDOFF_CORNER)
 
+# One corner a session: the budgets count from the register nearest the mean clock arrival, and that register
+# can differ from corner to corner, as it does in sign-off, so each corner gets a file of its own
 read_db $layout_dir/8_final.odb
-define_corners {*}[string tolower $corners]
-foreach corner $corners {
-  foreach file [level_liberty $corner] { read_liberty -corner [string tolower $corner] $file }
-}
-foreach corner $corners { read_spef -corner [string tolower $corner] [signoff_spef $corner] }
-
-# One file serves every corner, so each budget counts from the register nearest the mean clock arrival at all
-# three corners at once
+foreach file [level_liberty $corner] { read_liberty $file }
+read_spef [signoff_spef $corner]
 set ::clock_tree_built 1
 read_sdc constraints/${level}_$mode.sdc
 set_propagated_clock [all_clocks]
-write_sdc -digits 6 [file join $work_dir ${level}_$mode.written.sdc]
+write_sdc -digits 6 [file join $work_dir ${level}_${mode}_[string tolower $corner].written.sdc]

@@ -3,7 +3,7 @@ source flow/handoff/common.tcl
 set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
 set limit $::env(HANDOFF_SLACK_LIMIT)
-set sdc [file join $handoff_dir ${level}_$mode.sdc]
+set sdc [file join $handoff_dir ${level}_${mode}_[string tolower $corner].sdc]
 
 # A plain SDC reads nothing else
 set stream [open $sdc]
@@ -67,11 +67,15 @@ foreach item [dict get [json::json2dict [read $stream]] checks slack items] {
 }
 close $stream
 
-set side [dict get {SS max FF min} $corner]
-set check [dict get {max setup min hold} $side]
-set found [worst_slacks $side]
-foreach {kind name} [list inside $check/$mode/$corner port output_$check/$mode/$corner] {
-  set ours [dict get $found $kind]
+set checked {}
+foreach side {max min} {
+  set check [dict get {max setup min hold} $side]
+  set found [worst_slacks $side]
+  foreach {kind name} [list inside $check/$mode/$corner port output_$check/$mode/$corner] {
+    lappend checked $kind $name [dict get $found $kind]
+  }
+}
+foreach {kind name ours} $checked {
   set theirs ""
   if {[dict exists $items $name]} { set theirs [expr {1000.0 * [lindex [dict get $items $name] 0]}] }
   if {$ours eq "" && $theirs eq ""} continue
