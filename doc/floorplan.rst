@@ -81,7 +81,7 @@ ports                                    edge                                   
 ``out<N>_*``                             south, within the spine                M5, M7
 ``apb_*``, ``scan_*``, ``test_mode``,    north, within the spine                M5, M7
 ``pclk``, ``presetn``, ``rst_n``
-``clk``                                  west, at mid-height (292.95 um)        M4
+``clk``                                  west, at mid-height (292.67 um)        M4
 =======================================  =====================================  ============
 
 Each stream port stands on the die edge exactly level with its slice pin, at the
@@ -200,46 +200,47 @@ and the place stage traces every chain from port to port. The ports of
 chain 35 are timed against ``pclk`` in both modes.
 
 ``scan_en`` reaches 3,136 scan flop and clock gate enables and the eight slices
-through a buffer tree that repair builds, 895 buffers at most 15 deep, with a
-fanout of 24 at most.
+through a buffer tree that repair builds, 355 buffers at most 25 deep (layout
+of run ``top_signoff_5``). Functional repair holds ``scan_en`` at 0, as the
+functional constraints do, so the tree is built for slew and for hold in shift
+mode only.
 
 Results
 -------
 
 Figures from the routed top with the slice's own views, after the ECO stage,
-in the flow's own estimate at SS and FF:
+in the flow's own estimate at SS and FF (layout of run ``top_signoff_5``):
 
 ===================================  ==========  ===========  ==========  ==========
 figure                               placed      clock tree   routed      ECO
 ===================================  ==========  ===========  ==========  ==========
-worst setup slack                    -124.5 ps   -137.9 ps    -113.0 ps   0.1 ps
-total negative setup slack           -8.3 ns     -26.1 ns     -3.3 ns     0
-worst hold slack                     (ideal)     10.0 ps      1.6 ps      13.7 ps
-cell area, taps and fill excluded    2944 um2    2852 um2     3201 um2    3282 um2
+worst setup slack                    61.0 ps     38.9 ps      48.7 ps     48.6 ps
+total negative setup slack           0           0            0           0
+worst hold slack                     (ideal)     10.0 ps      11.0 ps     12.8 ps
+cell area, taps and fill excluded    2866 um2    2706 um2     3031 um2    3104 um2
 router violations                                             0           0
-run time on 4 threads                24 s        20 s         43 s        12 s
+run time on 4 threads                13 s        11 s         25 s        8 s
 ===================================  ==========  ===========  ==========  ==========
 
-The netlist has 11,695 cells after synthesis and 27,068 in the final layout, of
-which 8,027 are timing repair buffers, 3,451 slew repair buffers, 2,483 hold
-buffers and 750 port buffers. Sign-off's timing of the final layout (the slice
-by its timing views) gives 7.8 ps of setup slack and 13.4 ps of hold slack.
+The netlist has 11,695 cells after synthesis and 25,034 in the final layout, of
+which 6,344 are timing repair buffers, 3,510 slew repair buffers, 2,313 hold
+buffers and 746 port buffers. Sign-off's timing of the final layout (the slice
+by its timing views) gives 59.2 ps of setup slack and 12.7 ps of hold slack.
 
-Clock arrival at SS on the routed top, with extracted wires:
+Flat timing over both netlists and the sign-off parasitics (run
+``flat_checks_3``) gives the clock's insertion from the ``clk`` pin to every
+flop and SRAM clock pin of both levels:
 
-=====================================  ================
-sinks                                  arrival
-=====================================  ================
-slice clock pins                       257.8 to 267.8 ps
-slice registers (pin plus the view's   408 to 464 ps
-150 to 196 ps of internal latency)
-top ``clk`` registers                  451.7 to 478.3 ps
-=====================================  ================
+======  ==============  ==============  ==========
+corner  earliest sink   latest sink     skew
+======  ==============  ==============  ==========
+SS      435.2 ps        476.6 ps        41.3 ps
+FF      242.4 ps        277.3 ps        34.9 ps
+======  ==============  ==============  ==========
 
-So the insertion delay is at most 478 ps against 600 ps, and the skew across both
-levels about 70 ps against 100 ps. These rest on the slice's timing view; flat
-timing over both netlists is to confirm them.
+So the insertion delay is at most 477 ps against 600 ps, and the skew across
+both levels 41 ps against 100 ps.
 
-The router's own drop analysis, fed at the bump points, reads 4.2 mV on VDD and
-4.7 mV on VSS. Sign-off, with the slices at the power of their own run, reads
-7.07 mV on VDD and 7.9 mV on VSS, 1.01% and 1.13% of 0.7 V against the top's 2%.
+The router's own drop analysis, fed at the bump points, reads the top's share
+only. Sign-off, with the slices at the power of their own run, reads 1.01% on
+VDD and 1.13% on VSS of 0.7 V against the top's 2% (run ``top_signoff_5``).
