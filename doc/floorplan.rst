@@ -70,6 +70,20 @@ groups only the spine's share of the channels, 1,228 um2 for 1,015 um2 of
 logic, and repair then tripled the cell area (worst setup slack -5.4 ns). The
 regions were dropped (run record "Top placement with spine regions").
 
+The eight read buses run south on M5 and M3 through the whole spine and meet
+the crossbar between about 50 and 110 um above the south edge, where the
+crossbar and the links form the densest logic of the spine.
+
+.. image:: images/spu_top_south.png
+   :width: 200
+
+The picture shows the spine's south end from 0 to 160 um (``make
+top-south-picture``). On the final layout global routing reports no gcell
+over capacity, and detailed routing ends with no violation. In one trial of
+the interface freeze a single gcell beside the crossbar, at (92.3, 53.0) um,
+was over by one track (run record "Test controls, interface freeze and slice
+setup margin").
+
 Pins
 ----
 
