@@ -185,10 +185,19 @@ ports                                     direction  max (ps)      min (ps)
 ``scan_out``                              out        357.12        0
 ========================================  =========  ============  ========
 
-In ``shift`` mode (10 ns) every port takes 4,000 ps at most and 0 at least.
-Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output drives
-10 fF. ``constraints/spu_slice_func.sdc`` and ``spu_slice_shift.sdc`` state
-the set, and the hand-off's plain copies spell it out. Flat timing over both
+In ``shift`` mode (10 ns), against the same reference:
+
+========================================  =========  ============  ========
+ports                                     direction  max (ps)      min (ps)
+========================================  =========  ============  ========
+every input but ``clk``                   in         4000          0
+every output                              out        4000          0
+========================================  =========  ============  ========
+
+In both modes every input is driven by a ``BUFx4_ASAP7_75t_R`` and every
+output drives 10 fF. ``constraints/spu_slice_func.sdc`` and
+``spu_slice_shift.sdc`` state the set, and the hand-off's plain copies spell
+it out. Flat timing over both
 levels in all eight positions, at SS and FF in both modes, has no negative
 slack on any path across a slice's boundary (run ``flat_checks_3``).
 
