@@ -3,9 +3,9 @@ Arowana-SPU release 1.0
 
 Release 1.0 is the first hand-off of Arowana-SPU to chip integration: the
 block ``spu_top`` with its eight ``spu_slice`` partitions, signed off at both
-levels. It is built by ``make signoff`` and ``make handoff`` from a clean
-checkout of the release commit, in run ``release_1``, whose record names the
-commit.
+levels, at commit f232e48. It is built by ``make signoff`` and
+``make handoff`` from a clean checkout of that commit, as in run
+``release_1`` (53 minutes, both passing).
 
 Contents
 --------
