@@ -15,9 +15,10 @@ STA ?= sta
 # A model's arc may differ from the netlist's timing by 2 ps at most. Its tables interpolate between slews and
 # loads, which costs up to about 1.2 ps here, and 2 ps is a quarter of the hold uncertainty.
 HANDOFF_MODEL_LIMIT := 2
-# The plain SDC's slack may differ from the sign-off report's by 2 ps at most. One file serves all corners, so
-# its budgets count from the register nearest the mean arrival at the three corners at once, where sign-off
-# takes the nearest at each corner alone. On the paths to and from ports that moves slack by up to about 1.2 ps.
+# The plain SDC's slack may differ from the sign-off report's by 2 ps at most. Each file is written at its own
+# corner, but in the layout tool's session, which can take another register within a ps or two of the mean
+# arrival as the reference than the sign-off timer takes. On the paths to and from ports that moved slack by up
+# to 1.9 ps in release run 1, and 2 ps is a quarter of the hold uncertainty.
 HANDOFF_SLACK_LIMIT := 2
 # Settings of the layout tool under which its timer agrees with the sign-off timer; the tool include names them
 HANDOFF_TIMING ?= $(LAYOUT_SIGNOFF_TIMING)
@@ -142,7 +143,7 @@ define handoff_constraints
 	      $(call handoff_session,constraints_$$scenario,$(handoff_env) HANDOFF_LEVEL=$$level HANDOFF_MODE=$$mode \
 	        HANDOFF_CORNER=$$corner $(call layout,flow/handoff/constraints.tcl),$(HANDOFF_WORK)); \
 	      python3 scripts/plain_sdc.py $(HANDOFF_WORK)/$$scenario.written.sdc $(HANDOFF)/$$level.v \
-	        $(HANDOFF)/$$scenario.sdc --source constraints/$${level}_$$mode.sdc || exit 1; \
+	        $(HANDOFF)/$$scenario.sdc --source constraints/$${level}_$$mode.sdc --corners $$corner || exit 1; \
 	      $(call constraints_check,$${level},$${mode},$${corner},$(HANDOFF),$(HANDOFF_WORK)); \
 	    done; \
 	  done; \

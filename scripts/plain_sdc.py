@@ -227,7 +227,7 @@ def main():
     parser.add_argument("netlist", help="netlist whose module declares the ports")
     parser.add_argument("out", help="plain SDC to write")
     parser.add_argument("--source", required=True, help="the project's SDC that the timer read")
-    parser.add_argument("--corners", default="SS, TT and FF")
+    parser.add_argument("--corners", required=True, help="the corner or corners whose clock arrival the budgets count from")
     arguments = parser.parse_args()
 
     with open(arguments.written) as stream:
