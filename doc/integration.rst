@@ -232,5 +232,8 @@ Caveats
   either whole die. The rest of the die is unchecked by the deck.
 - The power of the SRAMs is the 3 mW each that the specification assumes, not
   a characterized figure.
+- The three SPEF files of each level are one extraction, written once for
+  each corner, because the kit's extraction rules have a single corner. The
+  corners differ in their cell delays only.
 - ``rd_data`` of a slice between reads is not observed by any test at the
   block's ports (verification notes).
