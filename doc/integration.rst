@@ -228,8 +228,10 @@ Caveats
   a 10% derate at every corner, and every figure that rests on them is an
   estimate.
 - The sign-off command ran its DRC deck on a sample of windows: 36 of the
-  slice's 112 and 225 of the top's 1,121. The router reports no violation over
-  either whole die. The rest of the die is unchecked by the deck.
+  slice's 112 and 225 of the top's 1,121. Two more draws on the slice and one
+  on the top passed too, so at most 108 and 450 windows have been checked
+  (run ``drc_samples``). The router reports no violation over either whole
+  die. The rest of the die is unchecked by the deck.
 - The power of the SRAMs is the 3 mW each that the specification assumes, not
   a characterized figure.
 - The three SPEF files of each level are one extraction, written once for

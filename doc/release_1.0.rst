@@ -57,8 +57,10 @@ Open and known weaknesses
 -------------------------
 
 - DRC ran on the sign-off command's sample of windows, 36 of the slice's 112
-  and 225 of the top's 1,121. The router found no violation over either whole
-  die; the rest is not checked by the deck.
+  and 225 of the top's 1,121. Two more draws on the slice and one on the top
+  passed too (run ``drc_samples``), so at most 108 and 450 windows have been
+  checked. The router found no violation over either whole die; the rest is
+  not checked by the deck.
 - The SRAM has a typical timing view only. Its arcs carry a 10% derate at
   every corner, so figures that rest on them are estimates, and its power is
   the specification's 3 mW.
