@@ -3,9 +3,9 @@ Arowana-SPU release 1.0
 
 Release 1.0 is the first hand-off of Arowana-SPU to chip integration: the
 block ``spu_top`` with its eight ``spu_slice`` partitions, signed off at both
-levels, at commit f232e48. It is built by ``make signoff`` and
+levels, at commit e63d9fd. It is built by ``make signoff`` and
 ``make handoff`` from a clean checkout of that commit, as in run
-``release_1`` (53 minutes, both passing).
+``release_2`` (55 minutes, both passing).
 
 Contents
 --------
@@ -34,8 +34,10 @@ pin lists of both levels                 the slice's held to its committed pin o
 Runs behind it
 --------------
 
-- ``release_1``: ``make signoff`` and ``make handoff`` from a clean checkout
-  of the release commit, with its verdicts and duration.
+- ``release_2``: ``make signoff`` and ``make handoff`` from a clean checkout
+  of the release commit, with its verdicts and duration. ``release_1`` was
+  the same run on the commit before, repeated for a wrong header line in the
+  plain SDC files.
 - ``slice_signoff_8``, ``top_signoff_5`` and ``flat_checks_3``: the runs on
   the same layouts from which the sign-off record was written.
 - The run record "Test controls, interface freeze and slice setup margin"

@@ -84,3 +84,8 @@ manifest and read each back:
 
 Not checked: the DRC deck's other windows (76 of the slice's 112 and 896 of
 the top's 1,121), and SRAM timing beyond its typical view.
+
+The plain SDC files of this run said in their header that the budgets count
+from the mean clock arrival over all three corners, although each file holds
+one corner. The header was corrected and the release run repeated as release
+run 2, on commit e63d9fd.

@@ -26,3 +26,4 @@ top_signoff_5,2026-12-25,spu_top,8_final,59.2,0,12.7,0,0,3104.2,25034,whole sign
 flat_checks_3,2026-12-25,both,8_final,40.0,0,12.7,,,,208290,own checks over slice_signoff_8 and top_signoff_5: all pass; flat func SS +40.0 ps; insertion 476.6 ps and skew 41.3 ps at SS; drop sum 1.43%; SLVT 6.0%
 release_1,2026-12-25,both,8_final,40.1,0,12.7,0,0,,208290,make signoff and make handoff from a clean checkout of f232e48 in 3198 s: SIGNOFF PASS on spu_slice and spu_top; every own check and every hand-off read-back passes
 drc_samples,2026-12-25,both,8_final,,,,,0,,,DRC alone with more seeds on the release_1 layouts: slice seeds 2 and 3 and top seed 2 pass; at most 108 of 112 and 450 of 1121 windows checked in all
+release_2,2026-12-25,both,8_final,40.1,0,12.7,0,0,,208290,make signoff and make handoff from a clean checkout of e63d9fd in 3308 s: SIGNOFF PASS on spu_slice and spu_top; every own check and hand-off read-back passes; same figures as release_1
