@@ -14,8 +14,9 @@ Outline and orientation
 
 The block is 188.514 x 585.36 um (110,349 um2), placed in R0 with its long
 side north to south. It routes signals on M2 to M7 and uses M8 and M9 for
-power only, so the chip may route over it only on layers above M9. The die
-edge is the block's boundary, with no keep-out of its own; the pins sit on it.
+power only. Its abstract obstructs M1 to M9 over the whole block, so the chip
+routes no signal across it. The die edge is the block's boundary, with no
+keep-out of its own; the pins sit on it.
 
 Inside, the slices stand in two columns of four either side of a 40 um spine,
 ``u_slice0`` to ``u_slice3`` in R0 in the west column (slice 0 at the south)
@@ -88,9 +89,10 @@ The mean is the sign-off's mean arrival at the top's registers, the slices
 taken through their timing views (run ``top_signoff_5``). The earliest and
 latest sinks and the skew come from flat timing over every flop and SRAM
 clock pin of both levels (run ``flat_checks_3``). The limits are 600 ps of
-insertion and 100 ps of skew across the hierarchy. ``pclk`` (100 MHz) enters on the north edge and is
-asynchronous to ``clk``. In scan shift both clocks run at 10 ns, in phase,
-from one tester clock.
+insertion and 100 ps of skew across the hierarchy.
+
+``pclk`` (100 MHz) enters on the north edge and is asynchronous to ``clk``.
+In scan shift both clocks run at 10 ns, in phase, from one tester clock.
 
 Resets
 ------
