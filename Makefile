@@ -12,10 +12,11 @@ include mk/flow_top.mk
 -include mk/checks.mk
 -include mk/scan_checks.mk
 include mk/handoff.mk
+include mk/eco.mk
 
 SIGNOFF_JOBS ?= 8
 
-.PHONY: test signoff signoff-slice signoff-top own-checks clean
+.PHONY: test signoff signoff-slice signoff-top signoff-eco own-checks clean
 
 # CI
 # The checks that every landing runs; the README names this target.
@@ -23,7 +24,8 @@ test:
 	bash scripts/ci_checks.sh
 
 # SIGN-OFF
-# Both levels from a clean checkout to GDS, the sign-off command at each level, then the project's own checks.
+# Both levels of 1.0 from a clean checkout to GDS, the sign-off command at each level and the project's own checks,
+# then the ECO of 1.1 on the 1.0 top, its sign-off and the own checks on it.
 signoff-slice: slice-final slice-views
 	signoff run signoff/spu_slice.toml -j $(SIGNOFF_JOBS)
 
@@ -32,7 +34,11 @@ signoff-top: signoff-slice top-gds
 
 own-checks: slice-clock-report slice-vt-report clock-report flat-timing drop-sum vt-share utilization scan-sim-slice scan-sim-top xsim
 
-signoff: signoff-top own-checks
+# Release 1.1: the ECO on the routed 1.0 top, after 1.0 is signed off
+signoff-eco: signoff-top eco-gds eco-equivalence
+	signoff run signoff/spu_top_eco1.toml -j $(SIGNOFF_JOBS)
+
+signoff: signoff-top own-checks signoff-eco eco-checks
 
 clean:
 	rm -rf build/*
