@@ -61,7 +61,7 @@ top-picture: top-final
 
 # SIGN-OFF FEED POINTS
 top-power-sources: top-pdn
-	python3 scripts/top_power_sources.py $(TOP_DIR)/power_sources.toml signoff/spu_top.toml
+	python3 scripts/top_power_sources.py $(TOP_DIR)/power_sources.toml signoff/spu_top.layout.toml
 
 # The spine's south end, where the eight read buses meet the crossbar and the links leave
 top-south-picture: top-final
