@@ -1,7 +1,8 @@
 Design review
 =============
 
-The plan was reviewed by reading before any design work, in two rounds. Each
+The plan was reviewed by reading before any design work, in two rounds. The
+link enable of release 1.1 had one review of its own, by reading. Each
 row below is a case that broke the plan, its severity, the fix now in the
 specification, and the bench run or flow run that covers it. Bench runs are
 named by their plusargs (``+test=NAME``); the runs are listed in the
@@ -161,3 +162,43 @@ Second round
      - At most seven records are kept; further records are dropped and
        flagged.
      - ``findings`` run: two repeated records after seven good ones
+
+Link enable, release 1.1
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - New flops put on the nearest clock-tree leaf land behind clock gates,
+       which clock 577 of the 589 register-block flops and 64 of the 74 flops
+       in each link. A link's sampled enable behind the data register's gate
+       never loads 0 when LINK_ENABLE = 0xF7 is written, so from the next
+       header link 3 sends stub words without their header, every slot.
+       LINK_ENABLE behind a gate whose enable lacks its write ignores the
+       write without ``apb_pslverr``. Behind the response gate the core reset
+       does not set it, so ``out*_tvalid`` is unknown after reset.
+     - medium
+     - The ECO names each new flop's clock leaf: each link's sampled enable
+       on the ungated clock of ``bank``, ``words`` and ``tvalid``, and
+       LINK_ENABLE behind the settings gate, with its write in that gate's
+       enable.
+     - equivalence of the ECO netlist with the patched RTL; bench runs on the
+       ECO netlist: disable (bench case: TBD), re-enable (bench case: TBD)
+       and a write in the header cycle (bench case: TBD); four-state reset
+       simulation on the ECO netlist
+   * - E2
+     - A core reset alone in mid-traffic restores LINK_ENABLE to 0xFF, so a
+       disabled link sends missing headers and then crossings from slot C0+3
+       (edges 75 to 129 after the reset ends), before software can write the
+       register again (about edge 90 at the earliest).
+     - low
+     - Specified, no change of function: a core reset enables every link
+       again, as it restores ROUTE.
+     - core reset alone in mid-traffic with a link disabled (bench case: TBD)

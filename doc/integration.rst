@@ -91,6 +91,21 @@ latest sinks and the skew come from flat timing over every flop and SRAM
 clock pin of both levels (run ``flat_checks_3``). The limits are 600 ps of
 insertion and 100 ps of skew across the hierarchy.
 
+The earliest and latest sinks in the table are late arrivals of the rising
+edge, with the 5% late derate on every sink alike, and the skew is the latest
+less the earliest. The 100 ps limit is held to this figure, because skew is the
+difference between the times at which one clock edge reaches two sinks, and
+only a figure that times every sink the same way measures that. The clock
+report (``make clock-report``) also prints an arrival window with OCV
+derates, 103.8 ps at SS in run ``release_2``: the latest late arrival less
+the earliest early arrival. It is not a skew and has no limit. It puts the
+early derate on one sink and the late derate on another over their whole
+insertion, the trunk that every sink shares included, and it holds the gap
+between a single pin's own early and late arrival. The derates between two
+registers are judged in flat timing instead, whose setup and hold checks
+derate the launch and capture clocks and remove the pessimism of their
+common path.
+
 ``pclk`` (100 MHz) enters on the north edge and is asynchronous to ``clk``.
 In scan shift both clocks run at 10 ns, in phase, from one tester clock.
 

@@ -95,6 +95,8 @@ address      name            access  reset           fields
 0x004        LATENCY         RW      8               [4:0] read latency L in slots, 3 to 31
 0x008        STATUS          RO      0               [0] timebase aligned, [27:16] crossing counter T
 0x00C        ROUTE           RW      0xFAC688        [3n+2:3n] bank sent on link n; link n takes bank n
+0x010        LINK_ENABLE     RW      0xFF            [7:0] bit n enables output link n
+                                                     (added in 1.1)
 0x100+4m     WINDOW[m]       RW      3               [3:0] half-width W of module m = 7 s + k
                                                      (slice s, module k), m = 0..55
 0x200+4s     ERRORS[s]       RW      0               [15:0] crossings of slice s whose header had any
@@ -110,6 +112,10 @@ Refused accesses end with ``apb_pslverr`` and change nothing:
 - a write of L below 3 to LATENCY;
 - a write of W with ``2W + 1 > 2 CANDIDATES`` to WINDOW (W of 12 or more with 12
   candidates).
+
+LINK_ENABLE (added in 1.1) is never refused: every value written is taken,
+with bits 31:8 ignored. In release 1.0 the address 0x010 is not mapped, so
+an access to it is refused.
 
 Where requests meet
 -------------------
@@ -131,4 +137,16 @@ APB transfer and APB reset                          the transfer is dropped; a w
                                                     had seen takes effect, one it had not does not
 stream word and core reset                          ``in*_tready`` low; the word is not taken
 two links and one bank                              both send the same crossing
+LINK_ENABLE write as a header reaches the link      the header sees the old value; the write takes
+                                                    effect at the next header, so the link sends
+                                                    the crossing whole or not at all
+LINK_ENABLE write and a ROUTE change                each takes effect at the first header after its
+                                                    own write; a link enabled again sends its first
+                                                    crossing whole, from the bank that ROUTE gives
+                                                    at that header
+LINK_ENABLE and core reset                          the register returns to 0xFF, so a disabled link
+                                                    sends again from slot C0+3 until software writes
+                                                    it (see the specification, Resets)
 ==================================================  =================================================
+
+The three LINK_ENABLE rows are added in 1.1.

@@ -18,6 +18,10 @@ floorplan and clocking. Port and register tables are in the interface notes
 (Arowana-SPU interface). The Python reference model in ``model/`` follows this
 document.
 
+Release 1.1 adds one function to the top, a link enable. Each addition is
+marked as added in 1.1. Without those passages the text describes release 1.0,
+which has no link enable.
+
 Data flow
 ---------
 
@@ -419,6 +423,31 @@ fields zero, with ``out_tvalid`` and ``out_tlast`` high, and no stub words.
 ``out_tdata`` is zero and ``out_tvalid`` and ``out_tlast`` are low in every
 other cycle.
 
+Link enable (added in 1.1). Release 1.0 sends on every link in every slot as
+above. Release 1.1 adds the register LINK_ENABLE, whose bit n enables link n.
+It resets to 0xFF, so with every bit left at 1 the links behave as in 1.0.
+
+The enable is sampled like the bank select, when a header reaches the link
+register, so a link starts and stops only at a crossing boundary and never
+sends part of a crossing. The header word is gated by the register bit itself,
+as the bank select takes ROUTE directly, and the crossing's stub words by the
+bit sampled at that header. A write of LINK_ENABLE in the cycle in which a
+header reaches the link register takes effect at the next header, because the
+register changes at the end of the write cycle and the header sees the old
+value.
+
+A link whose header finds its bit at 0 sends nothing for that crossing:
+
+- ``out_tvalid`` and ``out_tlast`` stay low and ``out_tdata`` stays zero. The
+  link's output data register holds the zero that it took after the last word
+  sent, and its clock gate stays closed.
+- A crossing that would have gone out as a missing header is not counted in
+  MISSING[n].
+
+The sequencer, the slices and the other links run on unchanged. Two links
+that take the same bank are independent, so disabling one leaves the other's
+crossings whole.
+
 Configuration timing
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -428,6 +457,8 @@ setting            takes effect
 read latency L     at the start of the next slot
 routing table      at the next header that reaches the link register
 window             at the slice's next hand-over
+link enable        at the next header that reaches the link register
+                   (added in 1.1)
 =================  ===================================================
 
 A write is done in the ``clk`` domain when the bridge hands it over, so a
@@ -473,6 +504,13 @@ The core reset alone:
 - clears every slot valid flag, so no old crossing is sent afterwards;
 - restarts the timebase, which waits for a new first completion. The links
   are idle until the sequencer reads again;
+- restores LINK_ENABLE to 0xFF like every other register (added in 1.1), so
+  every link sends again from slot C0+3 until software writes LINK_ENABLE. A
+  link that was disabled before the reset sends missing headers and then
+  crossings from slot C0+3, which begins 75 to 129 edges after the reset
+  ends. The first write of the register can land at about edge 90 at the
+  earliest, so software cannot keep a link quiet through a core reset
+  (Arowana-SPU design review, E2);
 - leaves the core half of the bridge unarmed for 64 ``clk`` cycles after the
   reset, and until it has seen the request low, so that the APB half always
   sees the reset however short it was. An access that starts just after a

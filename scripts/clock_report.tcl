@@ -52,7 +52,7 @@ dict for {name pin} $sinks {
   set early [get_property $pin arrival_min_rise]
   if {$late > $latest} { set latest $late; set latest_pin $name }
   if {$late < $earliest} { set earliest $late; set earliest_pin $name }
-  if {$early < $earliest_early} { set earliest_early $early }
+  if {$early < $earliest_early} { set earliest_early $early; set earliest_early_pin $name }
   set position [lindex [split $name /] 0]
   if {$position ni $slice_names} { set position top }
   dict lappend positions $position $late
@@ -76,7 +76,10 @@ if {[llength $slice_names]} {
 }
 lappend lines [format "  insertion max %.1f ps at %s" $latest $latest_pin]
 lappend lines [format "  insertion min %.1f ps at %s" $earliest $earliest_pin]
-lappend lines [format "  skew %.1f ps (%.1f ps from the early arrival of the nearest sink)" $skew [expr {$latest - $earliest_early}]]
+lappend lines [format "  skew %.1f ps (insertion max less insertion min, limit %.0f ps)" $skew $skew_limit]
+# The window also holds the gap between one pin's own early and late arrival, so it is no skew and has no limit
+lappend lines [format "  arrival window with OCV derates %.1f ps (insertion max less the earliest early arrival, %.1f ps at %s), not a skew" \
+  [expr {$latest - $earliest_early}] $earliest_early $earliest_early_pin]
 set faults 0
 if {$latest > $insertion_limit} {
   lappend lines [format "  FAIL insertion %.1f ps is over the %s of %.0f ps" $latest $insertion_bound $insertion_limit]
