@@ -6,6 +6,7 @@ set base_stage 8_final
 set eco_netlist $build_dir/synth/synth.v
 set target_netlist $build_dir/target.v
 set base_flops_file $build_dir/base_flops.txt
+file mkdir $build_dir/reports
 
 # NEW FLOPS
 # Each new flop names the flop whose clock leaf it joins and the flop after which it is stitched into that
