@@ -68,7 +68,9 @@
       "+test=core_reset +seed=11",
       "+test=apb_reset +seed=12",
       "+test=reset_min +seed=13",
-      "+test=mixed"
+      "+test=mixed",
+      "+test=enable_cycles+enable_header+enable_route",
+      "+test=enable_shared+enable_missing+enable_reset+enable_register"
     ]
   },
   "spec": "doc/specification.rst",
