@@ -345,3 +345,418 @@ What is not checked
 - A crossing whose ``in_tuser`` changes on a word that also carries
   ``in_tlast`` (a known weakness in the specification), and a front end that
   sends crossing C + 2 before the hand-over of C + 1.
+
+Release 1.1: link enable
+------------------------
+
+Release 1.1 adds LINK_ENABLE (specification, Output links and Resets). The
+testbench, the model and the new cases are patches in ``eco/`` (``tb.patch``
+and ``model.patch``), which ``make eco-sources`` applies with the RTL patch to
+a copy in ``build/spu_top_eco1/src/``. The patched bench reads its cases from
+that copy, so it runs from the project root like the 1.0 bench. The patches
+are made from the released files and a working copy by
+``scripts/make_patch.sh``.
+
+=========================  ===================================================
+target                     runs
+=========================  ===================================================
+``make eco-bench``         the ten released runs and the seven link enable
+                           runs below on the patched copy, in Verilator, built
+                           in ``build/spu_top_eco1/bench``
+``make eco-bench-sim``     the same runs in the four-state simulator
+=========================  ===================================================
+
+How the bench follows the enable
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench keeps the last eight LINK_ENABLE writes, each with the edges at
+which it can land. A header at edge H sees a write that changed the register
+at H - 1 or earlier, so a write in the header's own cycle is seen at the next
+header. Each link slot then has its outcomes as before, plus one for a
+disabled link: ``tvalid`` and ``tlast`` low and ``tdata`` zero in all 28
+cycles, and no missing crossing counted for MISSING[n]. A header without its
+stub words, or stub words without their header, matches no outcome.
+
+For this rule to be checked cycle by cycle, the bench must know the edge at
+which each write lands. In the link enable runs ``pclk`` runs at exactly 13
+core cycles (11.6 ns, 86 MHz) with its edges a third of a core cycle after
+those of ``clk``, so a write on an idle bridge lands a fixed number of cycles
+after the bench drives its setup phase. Each run finds that number first from
+ROUTE writes: the bank select follows the same rule (specification, Output
+links), so a header that takes the new bank shows that the write landed
+before its edge. Six ROUTE writes fix it at 24 cycles. From then on every
+LINK_ENABLE write has one landing edge, and every slot of every link has one
+expected outcome. Because 13 and 28 share no factor, successive ``pclk``
+edges reach each cycle of a slot.
+
+Two kinds of write keep a window of edges instead, and a header inside it
+may take either value: the writes of the register run, which follow each
+other without a pause, and the first write after a core reset, which waits
+for the bridge to be armed.
+
+The released runs keep their 10 ns ``pclk`` and are unchanged, except
+``registers``. It used 0x010 as an unmapped address, which is LINK_ENABLE in
+1.1, and takes 0x018 in its place. The unchanged run fails on the patched RTL
+with ``APB read 010: pslverr 0, expected 1``.
+
+Model and cases
+~~~~~~~~~~~~~~~
+
+The model gains the register map (``Registers``: reset values, refused
+accesses and read-back, with LINK_ENABLE at 0x010, reset 0xFF, bits 7:0, the
+other bits read as zero, never refused), the header rule
+(``link_enable_at``), and the enable in ``Top.read_slot``: a link whose
+header finds its bit at 0 sends nothing and counts no missing crossing.
+
+The generator writes two new cases, after the released ones and from their
+own seed:
+
+- ``link``: 240 slots. Banks 0 to 5 send one-record crossings of 0 to 24
+  matched seeds (1 to 13 link words), banks 6 and 7 one-word crossings with
+  one left out every third slot (bank 6) and every other slot (bank 7), so
+  that they send missing headers. The generator checks with the top model
+  that only banks 6 and 7 send missing headers, and that link 7 disabled for
+  20 slots sends nothing there and counts 10 missing crossings fewer.
+- ``link_access.hex``: 75 accesses with the read data and ``apb_pslverr``
+  that the model's register map gives.
+
+The released case files that the patched generator writes are byte-identical
+to the 24 files in ``tests/cases/bench``.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run
+     - covers
+   * - ``+test=enable_cycles``
+     - writes of 0x55 and 0xAA in turn, each disabling four links and
+       enabling the other four, until every link has been disabled and
+       enabled by a write that lands in each of the 28 cycles after a header
+       edge (58 writes; the traffic restarts once after a core reset)
+   * - ``+test=enable_header``
+     - writes that land in a header's own cycle, each disabling one link and
+       enabling the one before, so every link is disabled and enabled in that
+       cycle; the header of that cycle must keep the old value and the next
+       one take the new. Writes of 0x00 and 0xFF that land in the cycle before
+       a header (taken at that header) and the cycle after (taken a slot later)
+   * - ``+test=enable_route``
+     - link 2 disabled while ROUTE changes twice, once in a header's cycle,
+       then enabled in a header's cycle with the bank of the live ROUTE; links
+       2 and 6 disabled while every link takes bank 5; a ROUTE change a slot
+       before the link is enabled again
+   * - ``+test=enable_shared``
+     - links 1, 3 and 6 on bank 3 and links 0 and 7 on bank 7; each link of a
+       pair disabled alone and both together, every link disabled, then all
+       enabled
+   * - ``+test=enable_missing``
+     - links 3 and 7 on bank 7; with link 7 disabled MISSING[7] reads the same
+       value after ten slots while MISSING[3] counts on, a clearing write
+       gives 0 and it stays 0, and once enabled it counts again (at least 3 in
+       eight slots); both links disabled, both counts frozen
+   * - ``+test=enable_reset``
+     - finding E2: a core reset alone in the middle of a crossing with
+       LINK_ENABLE = 0x5A. Every link sends a header in each of the first six
+       slots read after the reset, and LINK_ENABLE reads 0xFF. A second round
+       with 0x7E writes the register again at the first chance after the
+       reset
+   * - ``+test=enable_register``
+     - from ``link_access.hex``: the reset value at 0x010 to 0x013; writes of
+       0xFFFFFFxx for 24 values (each bit set alone and cleared alone, 0x00,
+       0xFF, 0x55, 0xAA and four random ones) at byte addresses 0x010 to
+       0x013, each read back as 0x000000xx; bit 8 alone and random upper
+       bits; writes to ROUTE, STATUS, 0x014 and 0x018 leave it alone. No
+       access to it ends with ``apb_pslverr``, and the links follow each
+       value written
+
+Each run ends by reading every MISSING counter against the bench's count.
+The sign-off allows twelve runs, so ``designs/spu_top_eco1.json`` runs the
+seven as two chains, ``+test=enable_cycles+enable_header+enable_route`` and
+``+test=enable_shared+enable_missing+enable_reset+enable_register``. In a
+chain each test starts after a core reset with its own traffic.
+
+The design review's findings of 1.1 are covered as follows:
+
+======  ===================================================================
+review  run
+======  ===================================================================
+E1      ``+test=enable_cycles`` (disable and enable again),
+        ``+test=enable_header`` (write in the header cycle); on the ECO
+        netlist these are the sign-off's gate-level runs of the two chains
+E2      ``+test=enable_reset``
+======  ===================================================================
+
+Broken copies
+~~~~~~~~~~~~~
+
+Each run ran once on eleven copies of the patched RTL, each with one fault
+written in by hand. The copies are not kept. Every run fails on at least nine
+of them. The last copy breaks only the core reset rule of finding E2, and
+fails only the two runs that reset the core in traffic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 34 14 32
+
+   * - copy
+     - change
+     - runs that fail
+     - first failure
+   * - enable not sampled
+     - the stub words and ``tlast`` gated by the live bit, not by the bit
+       sampled at the header
+     - 5 of 7 (not ``missing``, ``reset``)
+     - ``enable_cycles``: link 0 word 8 of the slot for crossing fb1: got
+       0/0/b1700900b0d00900, expected 1/0/b1700900b0d00900
+   * - header sampled
+     - the header gated by the bit sampled at the previous header
+     - 7 of 7
+     - ``enable_header``: link 0 word 0 of the slot for crossing faf: got
+       1/0/faf60030c0000000, expected 0/0/0000000000000000 (link disabled)
+   * - write refused
+     - LINK_ENABLE left out of the register map, so its accesses are refused
+     - 7 of 7
+     - ``enable_register``: access 0 to 010: pslverr 1, expected 0
+   * - write ignored (E1)
+     - the settings gate's enable without the LINK_ENABLE write
+     - 7 of 7
+     - ``enable_register``: link 0 word 0 of the slot for crossing f92: got
+       1/0/f925802cb0000000, expected 0/0/0000000000000000 (link disabled)
+   * - reset to 0x00
+     - reset value 0x00
+     - 7 of 7, and the released runs
+     - ``enable_register``: access 0: 010 reads 00000000, expected 000000ff
+   * - sampled bit behind the data gate (E1)
+     - each link's sampled enable clocked through its data register's gate
+     - 7 of 7
+     - ``enable_cycles``: link 1 word 1 of the slot for crossing fad: got
+       1/0/63130c0060930c00, expected 0/0/0000000000000000 (link disabled),
+       a stub word without its header
+   * - LINK_ENABLE behind the response gate (E1)
+     - the register clocked through the response gate, whose enable lacks the
+       reset, so it starts at 0 in this simulator
+     - 7 of 7, and the released runs
+     - ``enable_reset``: link 0 word 0 of the slot for crossing f8b: got
+       0/0/0000000000000000, expected 1/1/f8b0000008000000 (missing header)
+   * - write through
+     - the links take a written value in the cycle of the write
+     - 5 of 7 (not ``reset``, ``register``)
+     - ``enable_header``: link 0 word 0 of the slot for crossing fae: got
+       0/0/0000000000000000, expected 1/0/fae1800c30000000
+   * - missing counted
+     - MISSING[n] counts the missing crossings of a disabled link
+     - 7 of 7
+     - ``enable_missing``: MISSING[7] reads 16, expected 10 to 12
+   * - links 2 and 3 swapped
+     - link 2 takes bit 3 and link 3 bit 2
+     - 6 of 7 (not ``shared``)
+     - ``enable_header``: link 2 word 0 of the slot for crossing fc9: got
+       1/0/fc92001042000000, expected 0/0/0000000000000000 (link disabled)
+   * - kept through a core reset (E2)
+     - LINK_ENABLE set to 0xFF only at power-up, not by the core reset
+     - ``cycles`` and ``reset``
+     - ``enable_reset``: link 0 word 0 of the slot for crossing fb8: got
+       0/0/0000000000000000, expected 1/1/fb80000008000000 (missing header)
+
+Results
+~~~~~~~
+
+All seventeen runs pass on the patched RTL in Verilator (``make eco-bench``)
+and in the four-state simulator (``make eco-bench-sim``). Times are the
+Verilator runs on one thread, after a build of 69 s on two threads; the whole
+``make eco-bench`` took 1 min 40 s, and ``make eco-bench-sim`` 38 s.
+
+===========================  ===========  =======================
+run                          Verilator    four-state simulator
+===========================  ===========  =======================
+ten released runs            25.7 s       pass
+``enable_cycles``            1.0 s        pass
+``enable_header``            0.6 s        pass
+``enable_route``             0.4 s        pass
+``enable_shared``            0.5 s        pass
+``enable_missing``           0.6 s        pass
+``enable_reset``             0.4 s        pass
+``enable_register``          0.7 s        pass
+===========================  ===========  =======================
+
+The runs print what they found:
+
+- ``bridge: a write lands 24 cycles after its setup phase is driven (6 ROUTE
+  writes)``, in every run that times the bridge.
+- ``enable_cycles: 58 writes``.
+- ``core reset with LINK_ENABLE = 5a: slot C0+3 begins at edge 75 after the
+  reset, every link sends its header``, counted from the last edge at which
+  the reset was low. This is the earliest case of the specification's 75 to
+  129 edges.
+
+The sign-off's bench and mutant checks ran alone on the patched copy, each
+into its own folder:
+
+::
+
+    PASS  bench        16 of 16 items passed, 67 s
+    PASS  mutants      2 of 2 items passed, 673 s
+            note: survivor 24 (all): rtl/spu_deskew.sv:158: 'push_address[3:1] == 3'd0' stuck at 0 ...
+
+The bench check found ``pclk`` at 10.0 and 11.6 ns and both chains passing.
+The draw over all modules caught 29 of 30 (3 more proved equivalent) and the
+control draw 20 of 20, at ``-j 4``. One mutant fell in the new logic, the
+``!header`` term of link 6's data gate enable inverted, and the first chain
+caught it. The survivor is that of 1.0 (Top mutant draw in CI), the
+queue-time clear of a header with no stubs.
+
+What is not checked in 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- LINK_ENABLE writes with the 10 ns ``pclk``. The link enable runs use a
+  ``pclk`` of 13 core cycles so that each write lands at a known edge; the
+  released runs keep 10 ns and do not write LINK_ENABLE.
+- A LINK_ENABLE write cut by an APB reset.
+- The landing of the first write after a core reset. The bench sees it only
+  as a window (from 30 to 162 edges after the reset in ``enable_reset``), in
+  which a header may take either value, so the specification's edge 90 is
+  not measured.
+- The gate-level runs on the ECO netlist. They belong to the ECO's whole
+  sign-off run, which is not part of this note.
+
+Release 1.1: own checks on the ECO
+----------------------------------
+
+Release 1.1 changes only the top, so the project's own checks run again on
+the ECO's layout of ``spu_top`` together with the 1.0 slice. The 1.0 targets
+do the work. They take the top's layout folder (``CHECK_TOP_DIR``), its
+sign-off run (``TOP_SIGNOFF``) and their output folders (``CHECKS_DIR``,
+``SCAN_DIR``, ``XSIM_DIR``) as settings, and the targets below set these to
+the ECO's folders. With their defaults the 1.0 targets print the same commands
+as before, and pointed at the sign-off runs of release run 2 they give its
+figures again.
+
+============================  ====================================================
+target                        runs
+============================  ====================================================
+``make eco-checks``           flat timing in ``func`` and ``shift`` at SS and FF,
+                              clock insertion and skew, the summed drop, the SLVT
+                              share, utilization, the scan shift through the 36
+                              chains of the top and the four-state reset
+                              simulation, with results in
+                              ``build/spu_top_eco1/checks/``
+``make eco-scan-sim``         the scan shift alone
+``make eco-xsim``             the four-state reset simulation alone
+``make eco-checks-faults``    the planted faults below
+============================  ====================================================
+
+Until a sign-off run of the ECO has read its layout, flat timing and the
+clock report extract the top's parasitics in their own session, as they do
+for 1.0, and the session line of each report names the file. The drop sum
+cannot be made then, and fails.
+
+Four-state reset on the netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-xsim`` runs ``tests/xsim_tb.sv`` on the ECO's final netlist and
+the slice's final netlist. The kit's cell models are prepared as for the scan
+run (every threshold flavour on the RVT models, no timing checks), and the
+SRAM and clock gate take the bench's models in ``tb/models``. Every flop
+starts unknown. From the first edge after each reset, no ``in*_tready``,
+``out*_tvalid``, ``out*_tlast``, ``apb_pready`` or ``apb_pslverr`` may be
+unknown, and no word may go out with unknown data.
+
+The plusarg ``+link_enable`` adds the checks of release 1.1. Without it the
+bench is that of 1.0, which ``make xsim`` runs on the RTL.
+
+- LINK_ENABLE reads 0x000000FF, without ``apb_pslverr``, after power-up and
+  after the core reset in mid-traffic.
+- A write of 0xFFFFFFF7 reads back as 0x000000F7.
+- From one slot after that write, link 3 sends nothing for four slots
+  (``out3_tvalid`` and ``out3_tlast`` low, ``out3_tdata`` zero).
+- After 0xFF is written again, link 3 sends headers again.
+
+Planted faults
+~~~~~~~~~~~~~~
+
+``make eco-checks-faults`` runs the cases of ``make checks-faults`` with the
+ECO's top (a slice read register on the early clock, every cell SLVT, wide
+rows, and two drop reports) and three edits of a copy of the ECO's netlist.
+The edits in ``tests/cases/xsim/`` see the netlist as one piece, so that an
+edit can take a net from another cell. Each must fail with the line of its
+``.expected`` file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - case
+     - edit
+     - first finding
+   * - ``link_enable_response_leaf``
+     - LINK_ENABLE bit 3 on the clock leaf of the APB response gate, whose
+       enable lacks the reset (design review, E1)
+     - ``out3_tvalid is x`` at 136.5 ns, the first header after power-up
+   * - ``link_enable_unknown_input``
+     - the D input of LINK_ENABLE bit 3 tied to X
+     - ``out3_tvalid is x`` at 136.5 ns
+   * - ``link_enable_sampled_behind_data_gate``
+     - link 3's sampled enable on the leaf of its data register's gate (E1)
+     - ``out3 sent while disabled`` at 972.3 ns, a stub word with ``tlast``
+       in the quiet slots
+
+Results
+~~~~~~~
+
+The figures come from ``make -o slice-final -o eco-final eco-checks
+THREADS=4`` on the ECO layout whose ``8_final.def`` has the SHA-256
+``78da776e...d0c1695`` (netlist ``fbe8d371...``, chain list
+``ef846050...``), as ``make eco-final`` built it before the ECO's sign-off.
+``SLICE_SIGNOFF`` named the slice's sign-off run of release run 2, and
+``ECO_SIGNOFF`` a sign-off run of this layout limited to the logic, timing and
+layout groups, so both levels' parasitics are the sign-off's. The ``-o``
+options keep the layouts as they were. The ECO layout may still change, and
+its checks must then run again.
+
+===================================  ====================  ====================
+check                                release 1.0           ECO
+===================================  ====================  ====================
+setup WNS, ``func``, SS              +40.0 ps              +12.2 ps
+hold WNS, ``func``, SS               +30.8 ps              +30.8 ps
+setup WNS, ``shift``, SS             +432.0 ps             +430.0 ps
+setup WNS, ``func``, FF              +273.5 ps             +261.8 ps
+hold WNS, FF (both modes)            +12.7 ps              +12.7 ps
+least setup across the boundary      109.7 ps              113.2 ps
+least hold across the boundary       21.8 ps               23.2 ps
+insertion at SS, min to max          435.2 to 476.6 ps     436.3 to 481.1 ps
+skew at SS                           41.3 ps               44.8 ps
+insertion at FF, min to max          242.4 to 277.3 ps     242.1 to 277.2 ps
+skew at FF                           34.9 ps               35.1 ps
+SLVT share (limit 32%)               12,555 of 208,290,    12,586 of 208,524,
+                                     6.0%                  6.0%
+top utilization                      73.2%                 73.2%
+scan shift, 36 chains                37,398 stages         37,414 stages
+four-state reset                     pass (RTL, netlist)   pass (netlist)
+summed drop (limit 3%)               1.27% VDD, 1.43% VSS  open
+===================================  ====================  ====================
+
+We note the following on these results:
+
+- The worst setup path at SS is new. It runs from LINK_ENABLE bit 1 to the
+  enable of link 1's data gate, with +12.2 ps. With the top's parasitics from
+  the layout tool's own extraction, which is what ``make eco-checks`` uses
+  until the ECO has a sign-off run, the same path has +1.7 ps.
+- The four-state run on the ECO's netlist sent 365 headers (225 of them
+  missing) and 140 stub words. Link 3 sent nothing in its four quiet slots,
+  and 12 headers after it was enabled again.
+- The scan shift covers 36 chains: 32 that pass through a slice and the
+  top's own four, which hold the 16 new scan flops. The slice's own run of
+  its four chains is that of 1.0.
+- The summed drop is open. The partial sign-off run counted no power in the
+  slices (0 mW of macro power, against 151.5 mW in release run 2), so its top
+  drop of 0.44% on VDD and 0.42% on VSS leaves them out. ``drop_sum.py`` now
+  fails a top report whose macro power is zero, and the figure waits for the
+  ECO's whole sign-off run.
+- All nine planted faults were caught.
+- The 1.0 targets (``make checks``, ``make scan-sim-top``, ``make xsim``,
+  ``make checks-faults``) print the same commands as before. Pointed at the
+  sign-off runs of release run 2, ``make checks`` gave its reports again,
+  figure for figure.

@@ -1,13 +1,15 @@
 # CHECKS ACROSS BOTH LEVELS
 # The sign-off command judges each level alone. These read both levels' final layouts and sign-off runs together.
 
+# The top's layout folder and sign-off run are settings, so that an ECO's top is checked the same way
 CHECKS_DIR ?= build/checks
+CHECK_TOP_DIR ?= $(TOP_DIR)
 SLICE_SIGNOFF ?= build/signoff/spu_slice
 TOP_SIGNOFF ?= build/signoff/spu_top
 FLAT_SLICE_NETLIST ?= $(SLICE_DIR)/8_final.v
-FLAT_TOP_NETLIST ?= $(TOP_DIR)/8_final.v
+FLAT_TOP_NETLIST ?= $(CHECK_TOP_DIR)/8_final.v
 FLAT_SLICE_DEF ?= $(SLICE_DIR)/8_final.def
-FLAT_TOP_DEF ?= $(TOP_DIR)/8_final.def
+FLAT_TOP_DEF ?= $(CHECK_TOP_DIR)/8_final.def
 FLAT_SLICE_LEF ?= $(SLICE_VIEWS)/spu_slice.lef
 FLAT_SLICE_SPEF ?=
 FLAT_TOP_SPEF ?=

@@ -28,6 +28,12 @@ def rail_drops(path, layout):
     return drops
 
 
+def block_power(path):
+    """Power that a run counts in its hardened blocks, if it gives the figure."""
+    with open(path) as stream:
+        return json.load(stream).get("figures", {}).get("macro_power_mw")
+
+
 parser = argparse.ArgumentParser(description="static drop of the two levels added up per rail")
 parser.add_argument("--slice", required=True, help="the slice's sign-off report.json")
 parser.add_argument("--top", required=True, help="the top's sign-off report.json")
@@ -48,6 +54,8 @@ for level, path, layout in (("slice", arguments.slice, arguments.slice_def), ("t
         continue
     if not levels[level]:
         faults.append(f"{level}: {path} has no ir_drop_pct figure")
+    elif level == "top" and block_power(path) == 0.0:
+        faults.append(f"top: {path} counts no power in the slices (macro_power_mw 0), so its drop leaves them out")
 
 lines = [f"{'rail':<6} {'slice':>8} {'top':>8} {'sum':>8}"]
 rails = sorted(set(levels["slice"]) | set(levels["top"]))

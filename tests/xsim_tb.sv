@@ -11,6 +11,9 @@ module xsim_tb;
   localparam int  SLOT = 28;
   localparam int  CROSSINGS = 24;
   localparam logic [31:0] ID = 32'h5350_0001;
+  localparam logic [11:0] LINK_ENABLE_ADDRESS = 12'h010;
+  localparam int  QUIET_LINK = 3;
+  localparam int  QUIET_SLOTS = 4;
 
   // CLOCKS AND RESETS
   logic clk = 1'b0;
@@ -64,6 +67,16 @@ module xsim_tb;
     .scan_en(1'b0), .test_mode(1'b0), .scan_in(36'd0), .scan_out(scan_out)
   );
 
+  // RELEASE 1.1
+  // With +link_enable the design has LINK_ENABLE. Its reset value is read after power-up, and in the last
+  // traffic link 3 is disabled for a few slots, in which it must send nothing, and then enabled again.
+  bit link_enable_checked;
+  bit link_quiet = 1'b0;
+  int link_headers [LINKS] = '{default: 0};
+  int headers_at_enable = -1;
+
+  initial link_enable_checked = $test$plusargs("link_enable");
+
   // UNKNOWN OUTPUTS
   // Each domain is checked from the first edge after its reset pin rises, on the falling edge.
   bit core_checked = 1'b0;
@@ -89,6 +102,10 @@ module xsim_tb;
         end
       end
     end
+    if (link_quiet && (out_tvalid[QUIET_LINK] !== 1'b0 || out_tlast[QUIET_LINK] !== 1'b0 || out_tdata[QUIET_LINK] !== '0)) begin
+      fail($sformatf("out%0d sent while disabled: tvalid %b, tlast %b, tdata %h", QUIET_LINK,
+                     out_tvalid[QUIET_LINK], out_tlast[QUIET_LINK], out_tdata[QUIET_LINK]));
+    end
   end
 
   always @(negedge pclk) begin
@@ -107,6 +124,7 @@ module xsim_tb;
       if (out_tvalid[link] === 1'b1) begin
         if (!in_crossing[link]) begin
           headers++;
+          link_headers[link]++;
           if (out_tdata[link][27] === 1'b1) missing_headers++;
         end else begin
           stub_words++;
@@ -201,6 +219,38 @@ module xsim_tb;
     if (error !== 1'b0) fail($sformatf("LATENCY write ended with error %b", error));
     apb_access(1'b0, 12'hFFC, 32'd0, read_data, error);
     if (error !== 1'b1) fail($sformatf("unmapped read ended with error %b", error));
+    if (link_enable_checked) begin
+      apb_access(1'b0, LINK_ENABLE_ADDRESS, 32'd0, read_data, error);
+      if (read_data !== 32'h0000_00FF || error !== 1'b0) begin
+        fail($sformatf("LINK_ENABLE read gave %h, error %b, after power-up", read_data, error));
+      end
+    end
+  endtask
+
+  // Link 3 is disabled by a write with bits 31:8 set, which read back as zero
+  task automatic link_enable_checks();
+    logic [31:0] read_data;
+    logic        error;
+    apb_access(1'b0, LINK_ENABLE_ADDRESS, 32'd0, read_data, error);
+    if (read_data !== 32'h0000_00FF || error !== 1'b0) begin
+      fail($sformatf("LINK_ENABLE read gave %h, error %b, after the core reset", read_data, error));
+    end
+    apb_access(1'b1, LINK_ENABLE_ADDRESS, ~(32'd1 << QUIET_LINK), read_data, error);
+    if (error !== 1'b0) fail($sformatf("LINK_ENABLE write ended with error %b", error));
+    apb_access(1'b0, LINK_ENABLE_ADDRESS, 32'd0, read_data, error);
+    if (read_data !== (32'h0000_00FF & ~(32'd1 << QUIET_LINK)) || error !== 1'b0) begin
+      fail($sformatf("LINK_ENABLE read gave %h, error %b, after the write", read_data, error));
+    end
+
+    // The crossing whose header came before the write may still send its stub words
+    repeat (SLOT) @(posedge clk);
+    link_quiet = 1'b1;
+    repeat (QUIET_SLOTS * SLOT) @(posedge clk);
+    link_quiet = 1'b0;
+
+    apb_access(1'b1, LINK_ENABLE_ADDRESS, 32'h0000_00FF, read_data, error);
+    if (error !== 1'b0) fail($sformatf("LINK_ENABLE write ended with error %b", error));
+    headers_at_enable = link_headers[QUIET_LINK];
   endtask
 
   // SEQUENCE
@@ -228,11 +278,21 @@ module xsim_tb;
     join
     in_tvalid <= '0;
     repeat (12) @(posedge clk);
-    traffic(CROSSINGS + 2, CROSSINGS);
+    fork
+      traffic(CROSSINGS + 2, CROSSINGS);
+      if (link_enable_checked) link_enable_checks();
+    join
     repeat (4 * SLOT) @(posedge clk);
 
     $display("XSIM headers %0d, missing %0d, stub words %0d", headers, missing_headers, stub_words);
     if (headers == 0 || missing_headers == 0 || stub_words == 0) fail("the links sent no data, so the data check proves nothing");
+    if (link_enable_checked) begin
+      $display("XSIM link %0d headers %0d, %0d of them after LINK_ENABLE was set again", QUIET_LINK,
+               link_headers[QUIET_LINK], link_headers[QUIET_LINK] - headers_at_enable);
+      if (headers_at_enable < 0 || link_headers[QUIET_LINK] == headers_at_enable) begin
+        fail($sformatf("link %0d sent no header after LINK_ENABLE was set again", QUIET_LINK));
+      end
+    end
     if (errors == 0) $display("XSIM PASS");
     else $display("XSIM FAIL %0d findings", errors);
     $finish;
