@@ -189,10 +189,15 @@ Link enable, release 1.1
        on the ungated clock of ``bank``, ``words`` and ``tvalid``, and
        LINK_ENABLE behind the settings gate, with its write in that gate's
        enable.
-     - equivalence of the ECO netlist with the patched RTL; bench runs on the
-       ECO netlist: disable (bench case: TBD), re-enable (bench case: TBD)
-       and a write in the header cycle (bench case: TBD); four-state reset
-       simulation on the ECO netlist
+     - equivalence of the ECO netlist with the patched RTL (``make
+       eco-equivalence`` and the sign-off's ``equiv`` and ``rtl``); bench runs
+       on the ECO netlist in the sign-off's gate-level check: disable and
+       re-enable in every cycle of a slot (``+test=enable_cycles``) and a
+       write in the header cycle (``+test=enable_header``); the four-state
+       reset simulation on the ECO netlist (``make eco-xsim``), which fails
+       on two of this finding's placements planted in a copy of the netlist,
+       the sampled enable behind the data gate and LINK_ENABLE on the
+       response gate's leaf (``make eco-checks-faults``)
    * - E2
      - A core reset alone in mid-traffic restores LINK_ENABLE to 0xFF, so a
        disabled link sends missing headers and then crossings from slot C0+3
@@ -201,4 +206,5 @@ Link enable, release 1.1
      - low
      - Specified, no change of function: a core reset enables every link
        again, as it restores ROUTE.
-     - core reset alone in mid-traffic with a link disabled (bench case: TBD)
+     - core reset alone in mid-traffic with a link disabled
+       (``+test=enable_reset``)
