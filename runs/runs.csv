@@ -27,3 +27,7 @@ flat_checks_3,2026-12-25,both,8_final,40.0,0,12.7,,,,208290,own checks over slic
 release_1,2026-12-25,both,8_final,40.1,0,12.7,0,0,,208290,make signoff and make handoff from a clean checkout of f232e48 in 3198 s: SIGNOFF PASS on spu_slice and spu_top; every own check and every hand-off read-back passes
 drc_samples,2026-12-25,both,8_final,,,,,0,,,DRC alone with more seeds on the release_1 layouts: slice seeds 2 and 3 and top seed 2 pass; at most 108 of 112 and 450 of 1121 windows checked in all
 release_2,2026-12-25,both,8_final,40.1,0,12.7,0,0,,208290,make signoff and make handoff from a clean checkout of e63d9fd in 3308 s: SIGNOFF PASS on spu_slice and spu_top; every own check and hand-off read-back passes; same figures as release_1
+eco_1,2026-12-26,spu_top_eco1,8_final,9.6,0,12.8,0,0,3126.9,25268,ECO 1 stages on the release_2 top: 308 cells in and 257 out by the netlist update; 175 repair and 8 hold buffers; no 1.0 cell moved; 1435 nets rerouted; layout 25 s against 78 s for the whole top
+eco_signoff_1,2026-12-26,spu_top_eco1,8_final,12.2,0,12.7,0,0,3126.9,25268,whole ECO sign-off FAIL on levels alone: the build's slice GDS was streamed after its sign-off run; slice power not counted (5.1 mW recorded and withdrawn)
+eco_signoff_2,2026-12-26,spu_top_eco1,8_final,12.2,0,12.7,0,0,3126.9,25268,whole ECO sign-off PASS with --record: 30 passed; frozen and goals pass; DRC on 225 of 1121 windows
+eco_checks_1,2026-12-26,both,8_final,12.2,0,12.7,,,,208524,own checks on the ECO with eco_signoff_2 and the release_2 slice run: all pass; flat func SS +12.2 ps; insertion 481.1 ps and skew 44.8 ps at SS; drop sum 1.43%; SLVT 6.0%; 36 top chains shifted; four-state reset on the netlist passes

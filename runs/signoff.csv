@@ -30,3 +30,19 @@ spu_top,setup_slack_ns,0.059177
 spu_top,synth_cells,11695
 spu_top,timed_endpoints,15684
 spu_top,wire_length_um,332514
+spu_top_eco1,bench_bank_latency_cycles,7
+spu_top_eco1,bench_bank_latency_spread,0
+spu_top_eco1,bench_stubs_per_crossing,24
+spu_top_eco1,cell_area_um2,3126.86
+spu_top_eco1,core_area_um2,110349
+spu_top_eco1,die_area_um2,110349
+spu_top_eco1,excepted_endpoints,284
+spu_top_eco1,exceptions,12
+spu_top_eco1,hold_slack_ns,0.012693
+spu_top_eco1,max_delays_ns,0.8928
+spu_top_eco1,period_ns,0.8928
+spu_top_eco1,power_mw,156.636
+spu_top_eco1,setup_slack_ns,0.012171
+spu_top_eco1,synth_cells,11811
+spu_top_eco1,timed_endpoints,15748
+spu_top_eco1,wire_length_um,341643
