@@ -706,15 +706,10 @@ edit can take a net from another cell. Each must fail with the line of its
 Results
 ~~~~~~~
 
-The figures come from ``make -o slice-final -o eco-final eco-checks
-THREADS=4`` on the ECO layout whose ``8_final.def`` has the SHA-256
-``78da776e...d0c1695`` (netlist ``fbe8d371...``, chain list
-``ef846050...``), as ``make eco-final`` built it before the ECO's sign-off.
-``SLICE_SIGNOFF`` named the slice's sign-off run of release run 2, and
-``ECO_SIGNOFF`` a sign-off run of this layout limited to the logic, timing and
-layout groups, so both levels' parasitics are the sign-off's. The ``-o``
-options keep the layouts as they were. The ECO layout may still change, and
-its checks must then run again.
+The figures come from run ``eco_checks_1``: ``make eco-checks THREADS=4`` on
+the ECO layout that run ``eco_signoff_2`` signed off (``8_final.def`` with
+the SHA-256 ``78da776e...d0c1695``), with that run's parasitics for the top
+and the slice's sign-off run of release run 2 for the slice.
 
 ===================================  ====================  ====================
 check                                release 1.0           ECO
@@ -735,7 +730,7 @@ SLVT share (limit 32%)               12,555 of 208,290,    12,586 of 208,524,
 top utilization                      73.2%                 73.2%
 scan shift, 36 chains                37,398 stages         37,414 stages
 four-state reset                     pass (RTL, netlist)   pass (netlist)
-summed drop (limit 3%)               1.27% VDD, 1.43% VSS  open
+summed drop (limit 3%)               1.27% VDD, 1.43% VSS  1.27% VDD, 1.43% VSS
 ===================================  ====================  ====================
 
 We note the following on these results:
@@ -750,11 +745,9 @@ We note the following on these results:
 - The scan shift covers 36 chains: 32 that pass through a slice and the
   top's own four, which hold the 16 new scan flops. The slice's own run of
   its four chains is that of 1.0.
-- The summed drop is open. The partial sign-off run counted no power in the
-  slices (0 mW of macro power, against 151.5 mW in release run 2), so its top
-  drop of 0.44% on VDD and 0.42% on VSS leaves them out. ``drop_sum.py`` now
-  fails a top report whose macro power is zero, and the figure waits for the
-  ECO's whole sign-off run.
+- A sign-off run that had not judged the slice's GDS counted no power in the
+  slices (run record ``eco_signoff_1``), and its top drop of 0.44% left them
+  out. ``drop_sum.py`` now fails a top report whose macro power is zero.
 - All nine planted faults were caught.
 - The 1.0 targets (``make checks``, ``make scan-sim-top``, ``make xsim``,
   ``make checks-faults``) print the same commands as before. Pointed at the
