@@ -238,6 +238,50 @@ file                                           contents
 ``checks/*.rpt``                               the read-back checks of the views above
 =============================================  ==================================================
 
+Release 1.1 views
+-----------------
+
+Release 1.1 adds the link enable to the top (specification, Link enable). It
+was made as an ECO on the routed 1.0 top, so the block keeps its outline, its
+pins and its slices, and only the top's own logic and wiring changed.
+``make handoff`` writes the 1.1 views into ``build/handoff/1.1``, with a
+manifest of their own, after the 1.0 views in ``build/handoff``. The folder
+holds the same file names as 1.0's and reads the same way.
+
+Software sees one new register, LINK_ENABLE at 0x010 (interface notes,
+Registers). It resets to 0xFF, so software that never writes it sees the links
+of 1.0. The chip must take these files again:
+
+===============================================  =============================================
+file                                             change from 1.0
+===============================================  =============================================
+``spu_top.v``                                    the new register, one sampled enable flop in
+                                                 each link and their gates
+``spu_top_{ss,tt,ff}.lib``                       written again from the ECO's sign-off
+                                                 parasitics; same ports and arcs, with the
+                                                 figures of the changed logic
+``spu_top_{ss,tt,ff}.spef``                      the ECO's own extraction
+``spu_top_{func,shift}_{ss,tt,ff}.sdc``          the same constraints, written again on the
+                                                 ECO's layout; the budgets count from the
+                                                 register that the ECO's sign-off took at each
+                                                 mode and corner
+``spu_top_scan_chains.txt``                      the 16 new flops are on the top's ``clk``
+                                                 chains, which are longer and in another order
+``spu_top.gds``                                  the ECO's layout, with the slices merged
+===============================================  =============================================
+
+These did not change, and ``make handoff`` fails if they do:
+
+- The outline (188.514 x 585.36 um) and every pin, supplies included. The
+  1.1 abstract (``spu_top.lef``) is compared with 1.0's pin by pin (name,
+  direction, layer, shape and place), and the 1.1 pin list is held to 1.0's.
+  The chip's routing to the block and its bump pattern stand as they are.
+- The slice's views. The 17 ``spu_slice*`` files in ``build/handoff/1.1``
+  are copies of 1.0's, each checked against the 1.0 manifest, so a chip that
+  holds the 1.0 slice views needs none of them again.
+- The scan ports, and with them the 36 chains. Only the order within the
+  top's own ``clk`` chains changed.
+
 Caveats
 -------
 

@@ -7,7 +7,11 @@ HANDOFF ?= build/handoff
 HANDOFF_LAYOUTS ?= build
 HANDOFF_SIGNOFF ?= build/signoff
 HANDOFF_WORK = $(HANDOFF)/work
-HANDOFF_LEVELS := spu_slice spu_top
+# Each level's final layout and the sign-off run that read it
+HANDOFF_SLICE_LAYOUT ?= $(HANDOFF_LAYOUTS)/spu_slice
+HANDOFF_SLICE_RUN ?= $(HANDOFF_SIGNOFF)/spu_slice
+HANDOFF_TOP_LAYOUT ?= $(HANDOFF_LAYOUTS)/spu_top
+HANDOFF_TOP_RUN ?= $(HANDOFF_SIGNOFF)/spu_top
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 HANDOFF_THREADS := 4
@@ -23,13 +27,23 @@ HANDOFF_SLACK_LIMIT := 2
 # Settings of the layout tool under which its timer agrees with the sign-off timer; the tool include names them
 HANDOFF_TIMING ?= $(LAYOUT_SIGNOFF_TIMING)
 
+# RELEASE 1.1
+# The top of the ECO database and its own sign-off run, in a folder of their own. The slice is release 1.0's,
+# so its files come from the 1.0 hand-off named here, which also gives the pins that the top must keep.
+HANDOFF_ECO ?= $(HANDOFF)/1.1
+HANDOFF_ECO_WORK = $(HANDOFF_ECO)/work
+HANDOFF_ECO_LAYOUT ?= $(HANDOFF_LAYOUTS)/spu_top_eco1
+HANDOFF_ECO_RUN ?= $(HANDOFF_SIGNOFF)/spu_top_eco1
+HANDOFF_BASE ?= $(HANDOFF)
+
 KIT_SEQ_LIBERTY := $(foreach flavour,R L SL,$(foreach corner,$(HANDOFF_CORNERS), \
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(flavour)VT_$(corner)_nldm_220123.lib))
 
-.PHONY: handoff handoff-inputs handoff-faults
+.PHONY: handoff handoff-eco handoff-inputs handoff-faults
 
-handoff_env = env HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_LAYOUTS=$(HANDOFF_LAYOUTS) \
-  HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF) HANDOFF_TIMING=$(HANDOFF_TIMING) HANDOFF_MODEL_LIMIT=$(HANDOFF_MODEL_LIMIT) \
+# $(call handoff_env,LEVEL,LAYOUT,SIGN-OFF RUN,HAND-OFF DIR,WORK DIR)
+handoff_env = env HANDOFF_LEVEL=$(1) HANDOFF_LAYOUT=$(2) HANDOFF_RUN=$(3) HANDOFF_DIR=$(4) HANDOFF_WORK=$(5) \
+  HANDOFF_BASE=$(HANDOFF_BASE) HANDOFF_TIMING=$(HANDOFF_TIMING) HANDOFF_MODEL_LIMIT=$(HANDOFF_MODEL_LIMIT) \
   HANDOFF_SLACK_LIMIT=$(HANDOFF_SLACK_LIMIT) THREADS=$(HANDOFF_THREADS)
 timer = $(STA) -no_init -no_splash -exit -threads $(HANDOFF_THREADS) $(1)
 
@@ -42,26 +56,29 @@ handoff_session = log=$(3)/logs/$(1).log; \
   echo "$(1): $$(cat $(3)/logs/$(1).time)"
 
 # INPUTS
-# Each level's sign-off run must be there, and must have read the layouts, views and constraints that the
-# checkout and build/ hold now
+# The level's sign-off run must be there, must have read the level's final layout, and must have read the
+# layouts, views and constraints that the checkout and build/ hold now
+# $(call handoff_inputs,LEVEL,LAYOUT,SIGN-OFF RUN)
 define handoff_inputs
-	@for level in $(HANDOFF_LEVELS); do \
-	  for file in report.json $(foreach corner,$(HANDOFF_CORNERS),parasitics/$(corner).spef); do \
-	    [ -f $(HANDOFF_SIGNOFF)/$$level/$$file ] || { echo "handoff: $(HANDOFF_SIGNOFF)/$$level/$$file is missing; make signoff writes it"; exit 1; }; \
-	  done; \
-	  python3 -c 'import json, sys; [print(digest + "  " + path) for path, digest in json.load(open(sys.argv[1]))["inputs"].items() if path.startswith(("build/", "constraints/"))]' \
-	    $(HANDOFF_SIGNOFF)/$$level/report.json | sed 's|  build/|  $(HANDOFF_LAYOUTS)/|' | sha256sum --check --quiet > /dev/null 2>&1 || { \
-	    echo "handoff: the sign-off run of $$level read other layouts, views or constraints than there are now; make signoff runs it again"; exit 1; }; \
+	@for file in report.json $(foreach corner,$(HANDOFF_CORNERS),parasitics/$(corner).spef); do \
+	  [ -f $(3)/$$file ] || { echo "handoff: $(3)/$$file is missing; make signoff writes it"; exit 1; }; \
 	done
+	@inputs=$$(python3 -c 'import json, sys; [print(digest + "  " + path) for path, digest in json.load(open(sys.argv[1]))["inputs"].items() if path.startswith(("build/", "constraints/"))]' \
+	  $(3)/report.json | sed 's|  build/|  $(HANDOFF_LAYOUTS)/|'); \
+	awk -v layout=$(2)/8_final.def '$$2 == layout { found = 1 } END { exit !found }' <<< "$$inputs" || { \
+	  echo "handoff: the sign-off run in $(3) did not read $(2)/8_final.def"; exit 1; }; \
+	sha256sum --check --quiet <<< "$$inputs" > /dev/null 2>&1 || { \
+	  echo "handoff: the sign-off run of $(1) read other layouts, views or constraints than there are now ($(3)); make signoff runs it again"; exit 1; }
 endef
 
 # LIBERTY COPIES
 # The clock gates' gated-clock arc loses its condition, as in sign-off's own copies, since with it a gate whose
 # enable or test enable is held at 1 passes no rising edge and its registers go untimed
+# $(call handoff_kit,WORK DIR)
 define handoff_kit
-	@mkdir -p $(HANDOFF_WORK)/kit
+	@mkdir -p $(1)/kit
 	@for file in $(KIT_SEQ_LIBERTY); do \
-	  copy=$(HANDOFF_WORK)/kit/$$(basename $$file); \
+	  copy=$(1)/kit/$$(basename $$file); \
 	  sed -E '/timing_type : combinational_fall;/{n;s/^( *)when : "\(ENA\) \+ \(!ENA \* SE\)";$$/\1/}' $$file > $$copy; \
 	  ! cmp -s $$file $$copy || { echo "handoff: $$file has no gated-clock condition to drop"; exit 1; }; \
 	done
@@ -69,59 +86,63 @@ endef
 
 # LAYOUTS, NETLISTS, PARASITICS, SCAN ORDER
 # The top's GDS already holds the slices, merged by its final stage
+# $(call handoff_copies,LEVEL,LAYOUT,SIGN-OFF RUN,HAND-OFF DIR)
 define handoff_copies
-	@for level in $(HANDOFF_LEVELS); do \
-	  cp $(HANDOFF_LAYOUTS)/$$level/8_final.gds $(HANDOFF)/$$level.gds; \
-	  cp $(HANDOFF_LAYOUTS)/$$level/8_final.v $(HANDOFF)/$$level.v; \
-	  cp $(HANDOFF_LAYOUTS)/$$level/scan_chains.txt $(HANDOFF)/$${level}_scan_chains.txt; \
-	  for corner in $(HANDOFF_CORNERS); do \
-	    cp $(HANDOFF_SIGNOFF)/$$level/parasitics/$$corner.spef $(HANDOFF)/$${level}_$${corner,,}.spef; \
-	  done; \
-	  python3 -c 'import json, sys; print(sys.argv[2] + ": sign-off " + json.load(open(sys.argv[1]))["verdict"])' \
-	    $(HANDOFF_SIGNOFF)/$$level/report.json $$level >> $(HANDOFF)/checks/signoff.rpt; \
+	@cp $(2)/8_final.gds $(4)/$(1).gds
+	@cp $(2)/8_final.v $(4)/$(1).v
+	@cp $(2)/scan_chains.txt $(4)/$(1)_scan_chains.txt
+	@for corner in $(HANDOFF_CORNERS); do \
+	  cp $(3)/parasitics/$$corner.spef $(4)/$(1)_$${corner,,}.spef || exit 1; \
 	done
+	@python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); print(report["name"] + ": sign-off " + report["verdict"])' \
+	  $(3)/report.json >> $(4)/checks/signoff.rpt
 endef
 
 # PIN ORDER
 # Both levels' pins as placed; the slice's must match its committed pin order exactly
 define handoff_pins
-	@python3 scripts/pin_list.py $(HANDOFF_LAYOUTS)/spu_slice/8_final.def --out $(HANDOFF)/spu_slice_pins.csv \
+	@set -o pipefail; python3 scripts/pin_list.py $(HANDOFF_SLICE_LAYOUT)/8_final.def --out $(HANDOFF)/spu_slice_pins.csv \
 	  --order $(SLICE_PIN_ORDER) | tee $(HANDOFF)/checks/pins.rpt
-	@python3 scripts/pin_list.py $(HANDOFF_LAYOUTS)/spu_top/8_final.def --out $(HANDOFF)/spu_top_pins.csv \
+	@set -o pipefail; python3 scripts/pin_list.py $(HANDOFF_TOP_LAYOUT)/8_final.def --out $(HANDOFF)/spu_top_pins.csv \
 	  | tee -a $(HANDOFF)/checks/pins.rpt
-
 endef
 
 # ABSTRACTS
 # The slice's is the one that the top was laid out with; the top's is written here with its supplies on the
 # straps of its highest layer. Each is read back against the netlist's ports and the die.
-# $(call abstract_check,LEVEL,HAND-OFF DIR,WORK DIR)
-abstract_check = $(call handoff_session,abstract_check_$(1),$(handoff_env) HANDOFF_LEVEL=$(1) HANDOFF_DIR=$(2) \
-  HANDOFF_WORK=$(3) $(call layout,flow/handoff/abstract_check.tcl),$(3))
+# $(call abstract_write,LEVEL,LAYOUT,SIGN-OFF RUN,HAND-OFF DIR,WORK DIR)
+abstract_write = $(call handoff_session,abstract_$(1),$(call handoff_env,$(1),$(2),$(3),$(4),$(5)) \
+  $(call layout,flow/handoff/abstract.tcl),$(5))
+# $(call abstract_check,LEVEL,LAYOUT,SIGN-OFF RUN,HAND-OFF DIR,WORK DIR)
+abstract_check = $(call handoff_session,abstract_check_$(1),$(call handoff_env,$(1),$(2),$(3),$(4),$(5)) \
+  $(call layout,flow/handoff/abstract_check.tcl),$(5))
+# Every pin's name, direction, layer and shapes, and the size, against the abstract of the 1.0 hand-off
+# $(call abstract_compare,LEVEL,LAYOUT,SIGN-OFF RUN,HAND-OFF DIR,WORK DIR)
+abstract_compare = $(call handoff_session,abstract_compare_$(1),$(call handoff_env,$(1),$(2),$(3),$(4),$(5)) \
+  $(call layout,flow/handoff/abstract_compare.tcl),$(5))
 
 define handoff_abstracts
-	@cp $(HANDOFF_LAYOUTS)/spu_slice/views/spu_slice.lef $(HANDOFF)/spu_slice.lef
-	@$(call handoff_session,abstract_spu_top,$(handoff_env) HANDOFF_LEVEL=spu_top $(call layout,flow/handoff/abstract.tcl),$(HANDOFF_WORK))
-	@$(call abstract_check,spu_slice,$(HANDOFF),$(HANDOFF_WORK))
-	@$(call abstract_check,spu_top,$(HANDOFF),$(HANDOFF_WORK))
+	@cp $(HANDOFF_SLICE_LAYOUT)/views/spu_slice.lef $(HANDOFF)/spu_slice.lef
+	@$(call abstract_write,spu_top,$(HANDOFF_TOP_LAYOUT),$(HANDOFF_TOP_RUN),$(HANDOFF),$(HANDOFF_WORK))
+	@$(call abstract_check,spu_slice,$(HANDOFF_SLICE_LAYOUT),$(HANDOFF_SLICE_RUN),$(HANDOFF),$(HANDOFF_WORK))
+	@$(call abstract_check,spu_top,$(HANDOFF_TOP_LAYOUT),$(HANDOFF_TOP_RUN),$(HANDOFF),$(HANDOFF_WORK))
 endef
 
 # TIMING MODELS
 # One corner a session, the slice first, since the top reads the slice through its model. The model's arcs
 # are then held to the timer's on the netlist and the same parasitics, at the slews that the drivers give.
-# $(call model_check,LEVEL,CORNER,HAND-OFF DIR,WORK DIR)
-model_check = $(call handoff_session,model_check_$(1)_$(2),$(handoff_env) HANDOFF_LEVEL=$(1) HANDOFF_CORNER=$(2) \
-  HANDOFF_DIR=$(3) HANDOFF_WORK=$(4) $(call timer,flow/handoff/model_check.tcl),$(4))
+# $(call model_check,LEVEL,CORNER,LAYOUT,SIGN-OFF RUN,HAND-OFF DIR,WORK DIR)
+model_check = $(call handoff_session,model_check_$(1)_$(2),$(call handoff_env,$(1),$(3),$(4),$(5),$(6)) \
+  HANDOFF_CORNER=$(2) $(call timer,flow/handoff/model_check.tcl),$(6))
 
+# $(call handoff_models,LEVEL,LAYOUT,SIGN-OFF RUN,HAND-OFF DIR,WORK DIR)
 define handoff_models
-	@for level in $(HANDOFF_LEVELS); do \
-	  for corner in $(HANDOFF_CORNERS); do \
-	    $(call handoff_session,model_$${level}_$$corner,$(handoff_env) HANDOFF_LEVEL=$$level HANDOFF_CORNER=$$corner \
-	      $(call layout,flow/handoff/model.tcl),$(HANDOFF_WORK)); \
-	    $(call handoff_session,netlist_arcs_$${level}_$$corner,$(handoff_env) HANDOFF_LEVEL=$$level HANDOFF_CORNER=$$corner \
-	      $(call timer,flow/handoff/netlist_arcs.tcl),$(HANDOFF_WORK)); \
-	    $(call model_check,$${level},$${corner},$(HANDOFF),$(HANDOFF_WORK)); \
-	  done; \
+	@for corner in $(HANDOFF_CORNERS); do \
+	  $(call handoff_session,model_$(1)_$$corner,$(call handoff_env,$(1),$(2),$(3),$(4),$(5)) HANDOFF_CORNER=$$corner \
+	    $(call layout,flow/handoff/model.tcl),$(5)); \
+	  $(call handoff_session,netlist_arcs_$(1)_$$corner,$(call handoff_env,$(1),$(2),$(3),$(4),$(5)) HANDOFF_CORNER=$$corner \
+	    $(call timer,flow/handoff/netlist_arcs.tcl),$(5)); \
+	  $(call model_check,$(1),$$corner,$(2),$(3),$(4),$(5)); \
 	done
 endef
 
@@ -130,57 +151,107 @@ endef
 # with the hand-off views of that corner: setup and hold, inside and at the ports, must match the sign-off
 # report. The budgets count from the register nearest the mean clock arrival, which sign-off picks at each
 # corner, so each corner gets a file of its own.
-# $(call constraints_check,LEVEL,MODE,CORNER,HAND-OFF DIR,WORK DIR)
-constraints_check = $(call handoff_session,constraints_check_$(1)_$(2)_$(3),$(handoff_env) HANDOFF_LEVEL=$(1) \
-  HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_DIR=$(4) HANDOFF_WORK=$(5) \
-  $(call timer,flow/handoff/constraints_check.tcl),$(5))
+# $(call constraints_check,LEVEL,MODE,CORNER,LAYOUT,SIGN-OFF RUN,HAND-OFF DIR,WORK DIR)
+constraints_check = $(call handoff_session,constraints_check_$(1)_$(2)_$(3),$(call handoff_env,$(1),$(4),$(5),$(6),$(7)) \
+  HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) $(call timer,flow/handoff/constraints_check.tcl),$(7))
 
+# The register that a budget counts from is the layout tool's own pick (layout) or the sign-off run's (signoff).
+# Release 1.0's files were written with the layout tool's, within 1.9 ps of sign-off's port slack, and stay so.
+# On the ECO's layout the layout tool and the sign-off timer each pick another of two registers within 0.1 ps of
+# the mean arrival, whose early and late arrivals differ by 4.7 ps, so release 1.1 takes the sign-off run's.
+# $(call handoff_constraints,LEVEL,LAYOUT,SIGN-OFF RUN,HAND-OFF DIR,WORK DIR,REFERENCES)
 define handoff_constraints
-	@for level in $(HANDOFF_LEVELS); do \
-	  for mode in $(HANDOFF_MODES); do \
-	    for corner in $(HANDOFF_CORNERS); do \
-	      scenario=$${level}_$${mode}_$${corner,,}; \
-	      $(call handoff_session,constraints_$$scenario,$(handoff_env) HANDOFF_LEVEL=$$level HANDOFF_MODE=$$mode \
-	        HANDOFF_CORNER=$$corner $(call layout,flow/handoff/constraints.tcl),$(HANDOFF_WORK)); \
-	      python3 scripts/plain_sdc.py $(HANDOFF_WORK)/$$scenario.written.sdc $(HANDOFF)/$$level.v \
-	        $(HANDOFF)/$$scenario.sdc --source constraints/$${level}_$$mode.sdc --corners $$corner || exit 1; \
-	      $(call constraints_check,$${level},$${mode},$${corner},$(HANDOFF),$(HANDOFF_WORK)); \
-	    done; \
+	@for mode in $(HANDOFF_MODES); do \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    scenario=$(1)_$${mode}_$${corner,,}; \
+	    $(call handoff_session,constraints_$$scenario,$(call handoff_env,$(1),$(2),$(3),$(4),$(5)) HANDOFF_MODE=$$mode \
+	      HANDOFF_CORNER=$$corner HANDOFF_REFERENCES=$(6) $(call layout,flow/handoff/constraints.tcl),$(5)); \
+	    python3 scripts/plain_sdc.py $(5)/$$scenario.written.sdc $(4)/$(1).v \
+	      $(4)/$$scenario.sdc --source constraints/$(1)_$$mode.sdc --corners $$corner || exit 1; \
+	    $(call constraints_check,$(1),$$mode,$$corner,$(2),$(3),$(4),$(5)); \
 	  done; \
 	done
 endef
 
 # MANIFEST
+# The files of the hand-off folder and its checks; the work folder and a later release's folder stay out
+# $(call handoff_manifest,HAND-OFF DIR)
 define handoff_manifest
-	@cd $(HANDOFF) && find . -path ./work -prune -o -type f ! -name manifest.txt -print | sed 's|^\./||' | sort | \
+	@cd $(1) && find . -type f ! -name manifest.txt \( ! -path './*/*' -o -path './checks/*' \) | sed 's|^\./||' | sort | \
 	  while read -r file; do \
 	    printf "%s  %12d  %s\n" "$$(sha256sum < $$file | cut -c1-64)" "$$(stat -c %s $$file)" "$$file"; \
 	  done > manifest.txt
-	@echo "handoff: $$(grep -c . $(HANDOFF)/manifest.txt) files in $(HANDOFF), listed in $(HANDOFF)/manifest.txt"
+	@echo "handoff: $$(grep -c . $(1)/manifest.txt) files in $(1), listed in $(1)/manifest.txt"
+endef
+
+# RELEASE 1.1 VIEWS
+# The slice's files are copied from the 1.0 hand-off and must match its manifest line for line. The top's views
+# are made and read back as 1.0's are, and its pins are held to 1.0's abstract and pin list.
+define handoff_slice_copies
+	@[ -f $(HANDOFF_BASE)/manifest.txt ] || { echo "handoff: no 1.0 hand-off in $(HANDOFF_BASE); make handoff writes it"; exit 1; }
+	@lines=$$(awk '$$3 ~ /^spu_slice[._][^\/]*$$/' $(HANDOFF_BASE)/manifest.txt); \
+	[ -n "$$lines" ] || { echo "handoff: $(HANDOFF_BASE)/manifest.txt lists no file of the slice"; exit 1; }; \
+	for file in $$(awk '{ print $$3 }' <<< "$$lines"); do cp $(HANDOFF_BASE)/$$file $(HANDOFF_ECO)/ || exit 1; done; \
+	(cd $(HANDOFF_ECO) && awk '{ print $$1 "  " $$3 }' <<< "$$lines" | sha256sum --check --quiet) || { \
+	  echo "handoff: the slice's files differ from $(HANDOFF_BASE)/manifest.txt"; exit 1; }; \
+	echo "spu_slice: $$(grep -c . <<< "$$lines") files from $(HANDOFF_BASE), each equal to its line in that manifest" | \
+	  tee $(HANDOFF_ECO)/checks/slice.rpt
+endef
+
+define handoff_eco
+	@rm -rf $(HANDOFF_ECO)
+	@mkdir -p $(HANDOFF_ECO)/checks $(HANDOFF_ECO_WORK)/logs
+	$(handoff_slice_copies)
+	$(call handoff_kit,$(HANDOFF_ECO_WORK))
+	$(call handoff_copies,spu_top,$(HANDOFF_ECO_LAYOUT),$(HANDOFF_ECO_RUN),$(HANDOFF_ECO))
+	@set -o pipefail; python3 scripts/pin_list.py $(HANDOFF_ECO_LAYOUT)/8_final.def --out $(HANDOFF_ECO)/spu_top_pins.csv \
+	  --order $(HANDOFF_BASE)/spu_top_pins.csv | tee $(HANDOFF_ECO)/checks/pins.rpt
+	@$(call abstract_write,spu_top,$(HANDOFF_ECO_LAYOUT),$(HANDOFF_ECO_RUN),$(HANDOFF_ECO),$(HANDOFF_ECO_WORK))
+	@$(call abstract_check,spu_top,$(HANDOFF_ECO_LAYOUT),$(HANDOFF_ECO_RUN),$(HANDOFF_ECO),$(HANDOFF_ECO_WORK))
+	@$(call abstract_compare,spu_top,$(HANDOFF_ECO_LAYOUT),$(HANDOFF_ECO_RUN),$(HANDOFF_ECO),$(HANDOFF_ECO_WORK))
+	$(call handoff_models,spu_top,$(HANDOFF_ECO_LAYOUT),$(HANDOFF_ECO_RUN),$(HANDOFF_ECO),$(HANDOFF_ECO_WORK))
+	$(call handoff_constraints,spu_top,$(HANDOFF_ECO_LAYOUT),$(HANDOFF_ECO_RUN),$(HANDOFF_ECO),$(HANDOFF_ECO_WORK),signoff)
+	$(call handoff_manifest,$(HANDOFF_ECO))
 endef
 
 handoff-inputs:
-	$(handoff_inputs)
+	$(call handoff_inputs,spu_slice,$(HANDOFF_SLICE_LAYOUT),$(HANDOFF_SLICE_RUN))
+	$(call handoff_inputs,spu_top,$(HANDOFF_TOP_LAYOUT),$(HANDOFF_TOP_RUN))
 
-handoff: slice-views top-gds
-	$(handoff_inputs)
+# Both releases; every sign-off run is checked before anything is written
+handoff: slice-views top-gds eco-gds
+	$(call handoff_inputs,spu_slice,$(HANDOFF_SLICE_LAYOUT),$(HANDOFF_SLICE_RUN))
+	$(call handoff_inputs,spu_top,$(HANDOFF_TOP_LAYOUT),$(HANDOFF_TOP_RUN))
+	$(call handoff_inputs,spu_top,$(HANDOFF_ECO_LAYOUT),$(HANDOFF_ECO_RUN))
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)/checks $(HANDOFF_WORK)/logs
-	$(handoff_kit)
-	$(handoff_copies)
+	$(call handoff_kit,$(HANDOFF_WORK))
+	$(call handoff_copies,spu_slice,$(HANDOFF_SLICE_LAYOUT),$(HANDOFF_SLICE_RUN),$(HANDOFF))
+	$(call handoff_copies,spu_top,$(HANDOFF_TOP_LAYOUT),$(HANDOFF_TOP_RUN),$(HANDOFF))
 	$(handoff_pins)
 	$(handoff_abstracts)
-	$(handoff_models)
-	$(handoff_constraints)
-	$(handoff_manifest)
+	$(call handoff_models,spu_slice,$(HANDOFF_SLICE_LAYOUT),$(HANDOFF_SLICE_RUN),$(HANDOFF),$(HANDOFF_WORK))
+	$(call handoff_models,spu_top,$(HANDOFF_TOP_LAYOUT),$(HANDOFF_TOP_RUN),$(HANDOFF),$(HANDOFF_WORK))
+	$(call handoff_constraints,spu_slice,$(HANDOFF_SLICE_LAYOUT),$(HANDOFF_SLICE_RUN),$(HANDOFF),$(HANDOFF_WORK),layout)
+	$(call handoff_constraints,spu_top,$(HANDOFF_TOP_LAYOUT),$(HANDOFF_TOP_RUN),$(HANDOFF),$(HANDOFF_WORK),layout)
+	$(call handoff_manifest,$(HANDOFF))
 	@cat $(HANDOFF)/checks/*.rpt
+	$(handoff_eco)
+	@cat $(HANDOFF_ECO)/checks/*.rpt
+
+# Release 1.1 alone, on a 1.0 hand-off that is already there
+handoff-eco: eco-gds
+	$(call handoff_inputs,spu_top,$(HANDOFF_ECO_LAYOUT),$(HANDOFF_ECO_RUN))
+	$(handoff_eco)
+	@cat $(HANDOFF_ECO)/checks/*.rpt
 
 # FAULTS
 # Each case plants one fault in a copy of one hand-off file, and the check that reads that file must fail with
 # the finding that its .expected file names. abstract_slice_* and abstract_top_* edit a level's abstract,
-# model_* the slice's SS model and constraints_* the slice's functional SDC of SS, read at SS. A signoff_* case
-# takes away the sign-off files that its .omit lists, or edits the top's report by its .sed. pins_order_moved
-# moves one pin of a copy of the slice's committed pin order by its .edit.
+# model_* the slice's SS model and constraints_* the slice's functional SDC of SS, read at SS. abstract_eco_*
+# edit the 1.1 top's abstract, which is then compared with 1.0's. A signoff_* case takes away the sign-off
+# files that its .omit lists, or edits the top's report by its .sed. pins_order_moved moves one pin of a copy
+# of the slice's committed pin order by its .edit.
 HANDOFF_CASES = $(HANDOFF_WORK)/cases
 
 # $(call handoff_expect,NAME,COMMAND,EXPECTED,OUT)
@@ -188,49 +259,58 @@ handoff_expect = if ( $(2) ) > $(4) 2>&1; then echo "$(1): fault not caught"; ex
   grep -qF -f $(3) $(4) || { echo "$(1): wrong finding"; tail -20 $(4); exit 1; }; \
   echo "$(1): caught, $$(grep -m1 -F -f $(3) $(4))"
 
-# A case folder links to every hand-off file and to the work files that the checks read, less the one edited
+# A case folder links to every file of its hand-off and to the work files that the checks read, less the one
+# edited
 handoff_case = case=$(HANDOFF_CASES)/$$name; mkdir -p $$case/checks $$case/work/logs; \
-  ln -s $(abspath $(HANDOFF))/*.* $$case/; ln -s $(abspath $(HANDOFF_WORK))/kit $$case/work/kit; \
-  for file in $(HANDOFF_WORK)/*.slews $(HANDOFF_WORK)/*.arcs.sdc $(HANDOFF_WORK)/*.netlist.arcs; do \
-    ln -s $(abspath $(HANDOFF_WORK))/$$(basename $$file) $$case/work/; \
+  find $$(realpath $$source) -maxdepth 1 -type f -exec ln -s {} $$case/ \; ; ln -s $$(realpath $$work)/kit $$case/work/kit; \
+  for file in $$work/*.slews $$work/*.arcs.sdc $$work/*.netlist.arcs; do \
+    ln -s $$(realpath $$file) $$case/work/; \
   done; \
-  rm $$case/$$target; sed -E -f $$edit $(HANDOFF)/$$target > $$case/$$target
+  rm $$case/$$target; sed -E -f $$edit $$source/$$target > $$case/$$target
 
 handoff-faults:
 	@[ -f $(HANDOFF)/manifest.txt ] || { echo "handoff-faults: no hand-off in $(HANDOFF); make handoff first"; exit 1; }
+	@[ -f $(HANDOFF_ECO)/manifest.txt ] || { echo "handoff-faults: no 1.1 hand-off in $(HANDOFF_ECO); make handoff first"; exit 1; }
 	@rm -rf $(HANDOFF_CASES); mkdir -p $(HANDOFF_CASES)
 	@for edit in $$(ls tests/cases/handoff/*.sed | grep -v /signoff_); do \
 	  name=$$(basename $$edit .sed); \
+	  source=$(HANDOFF); work=$(HANDOFF_WORK); \
+	  layout=$(HANDOFF_SLICE_LAYOUT); run=$(HANDOFF_SLICE_RUN); \
 	  case $$name in \
 	    abstract_slice_*) level=spu_slice; target=spu_slice.lef;; \
-	    abstract_top_*) level=spu_top; target=spu_top.lef;; \
+	    abstract_top_*) level=spu_top; target=spu_top.lef; layout=$(HANDOFF_TOP_LAYOUT); run=$(HANDOFF_TOP_RUN);; \
+	    abstract_eco_*) level=spu_top; target=spu_top.lef; layout=$(HANDOFF_ECO_LAYOUT); run=$(HANDOFF_ECO_RUN); \
+	      source=$(HANDOFF_ECO); work=$(HANDOFF_ECO_WORK);; \
 	    model_*) level=spu_slice; target=spu_slice_ss.lib;; \
 	    constraints_*) level=spu_slice; target=spu_slice_func_ss.sdc;; \
 	    *) echo "$$name: no such kind of case"; exit 1;; \
 	  esac; \
 	  $(handoff_case); \
 	  case $$name in \
-	    abstract_*) check() { $(call abstract_check,$${level},$${case},$${case}/work); };; \
-	    model_*) check() { $(call model_check,$${level},SS,$${case},$${case}/work); };; \
-	    constraints_*) check() { $(call constraints_check,$${level},func,SS,$${case},$${case}/work); };; \
+	    abstract_eco_*) check() { $(call abstract_compare,$${level},$${layout},$${run},$${case},$${case}/work); };; \
+	    abstract_*) check() { $(call abstract_check,$${level},$${layout},$${run},$${case},$${case}/work); };; \
+	    model_*) check() { $(call model_check,$${level},SS,$${layout},$${run},$${case},$${case}/work); };; \
+	    constraints_*) check() { $(call constraints_check,$${level},func,SS,$${layout},$${run},$${case},$${case}/work); };; \
 	  esac; \
 	  $(call handoff_expect,$$name,check,tests/cases/handoff/$$name.expected,$$case.out); \
 	done
 	@name=pins_order_moved; mkdir -p $(HANDOFF_CASES)/$$name; \
 	sed -E -f tests/cases/handoff/$$name.edit $(SLICE_PIN_ORDER) > $(HANDOFF_CASES)/$$name/pin_order.csv; \
-	$(call handoff_expect,$$name,python3 scripts/pin_list.py $(HANDOFF_LAYOUTS)/spu_slice/8_final.def \
+	$(call handoff_expect,$$name,python3 scripts/pin_list.py $(HANDOFF_SLICE_LAYOUT)/8_final.def \
 	  --out $(HANDOFF_CASES)/$$name/pins.csv --order $(HANDOFF_CASES)/$$name/pin_order.csv,tests/cases/handoff/$$name.expected,$(HANDOFF_CASES)/$$name.out)
 	@for expected in tests/cases/handoff/signoff_*.expected; do \
 	  name=$$(basename $$expected .expected); signoff=$(HANDOFF_CASES)/$$name; \
-	  for level in $(HANDOFF_LEVELS); do \
+	  for pair in spu_slice:$(HANDOFF_SLICE_RUN) spu_top:$(HANDOFF_TOP_RUN); do \
+	    level=$${pair%%:*}; run=$${pair#*:}; \
 	    mkdir -p $$signoff/$$level/parasitics; \
-	    ln -s $(abspath $(HANDOFF_SIGNOFF))/$$level/report.json $$signoff/$$level/; \
-	    ln -s $(abspath $(HANDOFF_SIGNOFF))/$$level/parasitics/*.spef $$signoff/$$level/parasitics/; \
+	    ln -s $$(realpath $$run)/report.json $$signoff/$$level/; \
+	    ln -s $$(realpath $$run)/parasitics/*.spef $$signoff/$$level/parasitics/; \
 	  done; \
 	  if [ -f tests/cases/handoff/$$name.omit ]; then (cd $$signoff && rm $$(cat $(abspath tests/cases/handoff)/$$name.omit)); fi; \
 	  if [ -f tests/cases/handoff/$$name.sed ]; then \
 	    rm $$signoff/spu_top/report.json; \
-	    sed -E -f tests/cases/handoff/$$name.sed $(HANDOFF_SIGNOFF)/spu_top/report.json > $$signoff/spu_top/report.json; \
+	    sed -E -f tests/cases/handoff/$$name.sed $(HANDOFF_TOP_RUN)/report.json > $$signoff/spu_top/report.json; \
 	  fi; \
-	  $(call handoff_expect,$$name,$(MAKE) --no-print-directory handoff-inputs HANDOFF_SIGNOFF=$$signoff,$$expected,$$signoff.log); \
+	  $(call handoff_expect,$$name,$(MAKE) --no-print-directory handoff-inputs HANDOFF_SLICE_RUN=$$signoff/spu_slice \
+	    HANDOFF_TOP_RUN=$$signoff/spu_top,$$expected,$$signoff.log); \
 	done

@@ -1,10 +1,10 @@
 source flow/common/platform.tcl
 
 set level $::env(HANDOFF_LEVEL)
-set layout_dir [file join $::env(HANDOFF_LAYOUTS) $level]
+set layout_dir $::env(HANDOFF_LAYOUT)
 set handoff_dir $::env(HANDOFF_DIR)
 set work_dir $::env(HANDOFF_WORK)
-set signoff_dir $::env(HANDOFF_SIGNOFF)
+set signoff_dir $::env(HANDOFF_RUN)
 set threads [expr {[info exists ::env(THREADS)] ? min($::env(THREADS), 4) : 4}]
 
 # LIBERTY
@@ -42,7 +42,7 @@ proc supply_layer {} {
 }
 
 proc signoff_spef {corner} {
-  file join $::signoff_dir $::level parasitics $corner.spef
+  file join $::signoff_dir parasitics $corner.spef
 }
 
 # PORTS

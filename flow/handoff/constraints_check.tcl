@@ -60,7 +60,7 @@ proc worst_slacks {side} {
   return $worst
 }
 
-set stream [open [file join $signoff_dir $level report.json]]
+set stream [open [file join $signoff_dir report.json]]
 set items {}
 foreach item [dict get [json::json2dict [read $stream]] checks slack items] {
   dict set items [dict get $item name] [dict get $item text]

@@ -1,0 +1,1 @@
+s/"build\/spu_top\/8_final\.def"/"build\/spu_top\/7_eco.def"/
