@@ -117,6 +117,15 @@ the length of the spine to the link, where the clock gate wants 56 ps of
 setup. The flow's repair reached +9.6 ps with the layout tool's own
 extraction; the sign-off reads +12.2 ps. Hold is unchanged.
 
+Equivalence
+-----------
+
+``make eco-equivalence`` proves the ECO's final netlist equal to the patched
+RTL in functional mode (``scan_en`` at 0, scan outputs left out), with the
+slices compared at their pins: the check ended EQUIVALENT in 5 s. The
+sign-off's own ``equiv`` (against the patched synthesis) and ``rtl`` checks
+passed as well.
+
 Time
 ----
 
@@ -128,7 +137,9 @@ layout (floorplan to fill, or target to fill)      78 s            25 s
 GDS merge                                          48 s            48 s
 =================================================  ==============  ==============
 
-The ECO's layout takes a third of a full top rebuild. Both are short next to
+The ECO's layout takes a third of a full top rebuild. The picture
+``doc/images/spu_top_eco1_south.png`` (``make eco-picture``) shows the spine's
+south end with the 491 new cells and their wires highlighted. Both are short next to
 the sign-off run (about 30 minutes at 8 jobs).
 
 Unchecked: the DRC deck ran on a sample of windows, as for 1.0.
