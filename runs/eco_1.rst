@@ -68,15 +68,15 @@ before the first run of the scripted stages: about twice its 308 cells and
 nets come on top, its 257 removed cells with some room, and no 1.0 cell moved
 or resized. Figures from the sign-off's frozen check (``eco_signoff_2``):
 
-=============================  ===========  ===========
-figure                         goal         ECO 1
-=============================  ===========  ===========
-cells added                    at most 600  491
-cells removed                  at most 300  257
-cells moved                    0            0
-cells resized                  0            0
-nets rerouted                  at most 2000 1,435
-=============================  ===========  ===========
+=============================  =============  ===========
+figure                         goal           ECO 1
+=============================  =============  ===========
+cells added                    at most 600    491
+cells removed                  at most 300    257
+cells moved                    0              0
+cells resized                  0              0
+nets rerouted                  at most 2,000  1,435
+=============================  =============  ===========
 
 The 491 cells are 308 from the netlist update (16 flops, 24 tie cells, 268
 gates), 175 repair buffers and 8 hold buffers. The 257 removed cells are the
