@@ -7,7 +7,7 @@ routed 1.0 top, which ``make`` still rebuilds from the frozen sources, and
 has a sign-off configuration of its own (``spu_top_eco1``) with the top's
 limits. The slices and their views are those of release 1.0. Release 1.1 is
 built by ``make signoff`` and ``make handoff`` from a clean checkout of the
-release commit, as in run (release run: TBD).
+release commit, as in run ``release_3``.
 
 Function
 --------
@@ -78,23 +78,28 @@ Open and known weaknesses
 Release run
 -----------
 
-The figures below are filled in from the release run.
+Release 1.1 is commit e371659. Run ``release_3`` built it from a clean
+checkout: ``make signoff`` (1.0 at both levels, then the ECO) and ``make
+handoff``, both passing.
 
-=============================================  ==============================
-figure                                         1.1
-=============================================  ==============================
-release commit                                 (release run: TBD)
-``make signoff`` and ``make handoff``          (release run: TBD)
-ECO sign-off verdict                           (release run: TBD)
-setup slack (SS), hold slack (FF)              (release run: TBD)
-cells added and removed by the ECO             (release run: TBD)
-equivalence with the patched RTL               (release run: TBD)
-testbench on the ECO netlist                   (release run: TBD)
-four-state reset simulation                    (release run: TBD)
-scan shift through every chain                 (release run: TBD)
-flat timing, clock insertion and skew          (release run: TBD)
-model arcs, largest difference (limit 2 ps)    (release run: TBD)
-plain SDC slack, largest difference            (release run: TBD)
-abstract and pin list against 1.0              (release run: TBD)
-hand-off faults caught                         (release run: TBD)
-=============================================  ==============================
+=============================================  =======================================
+figure                                         1.1 (run ``release_3``)
+=============================================  =======================================
+release commit                                 e371659
+``make signoff`` and ``make handoff``          4,466 s and 1,180 s, both pass
+sign-off verdicts                              PASS on ``spu_slice``, ``spu_top`` and
+                                               ``spu_top_eco1``
+setup slack (SS), hold slack (FF)              +12.2 ps, +12.7 ps
+cells added and removed by the ECO             491 and 257; none moved or resized;
+                                               1,435 nets rerouted
+equivalence with the patched RTL               proved (``make eco-equivalence``, and
+                                               the sign-off's ``equiv`` and ``rtl``)
+testbench on the ECO netlist                   16 bench and 24 gate-level items pass
+four-state reset simulation                    pass on the ECO netlist
+scan shift through every chain                 36 chains, 37,414 stages
+flat timing, clock insertion and skew          +12.2 ps (func SS), 481.1 ps, 44.8 ps
+model arcs, largest difference (limit 2 ps)    -1.10 ps (SS), -0.76 (TT), -0.71 (FF)
+plain SDC slack, largest difference            0.05 ps
+abstract and pin list against 1.0              0 differences over 1,321 pins
+hand-off faults caught                         13 of 13
+=============================================  =======================================

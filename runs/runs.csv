@@ -31,3 +31,4 @@ eco_1,2026-12-26,spu_top_eco1,8_final,9.6,0,12.8,0,0,3126.9,25268,ECO 1 stages o
 eco_signoff_1,2026-12-26,spu_top_eco1,8_final,12.2,0,12.7,0,0,3126.9,25268,whole ECO sign-off FAIL on levels alone: the build's slice GDS was streamed after its sign-off run; slice power not counted (5.1 mW recorded and withdrawn)
 eco_signoff_2,2026-12-26,spu_top_eco1,8_final,12.2,0,12.7,0,0,3126.9,25268,whole ECO sign-off PASS with --record: 30 passed; frozen and goals pass; DRC on 225 of 1121 windows
 eco_checks_1,2026-12-26,both,8_final,12.2,0,12.7,,,,208524,own checks on the ECO with eco_signoff_2 and the release_2 slice run: all pass; flat func SS +12.2 ps; insertion 481.1 ps and skew 44.8 ps at SS; drop sum 1.43%; SLVT 6.0%; 36 top chains shifted; four-state reset on the netlist passes
+release_3,2026-12-26,all,8_final,12.2,0,12.7,0,0,,208524,make signoff and make handoff from a clean checkout of e371659 in 5646 s: SIGNOFF PASS on spu_slice, spu_top and spu_top_eco1; every own check on both tops and every hand-off read-back passes; 1.1 LEF equal to 1.0's pin by pin
