@@ -1,12 +1,7 @@
 # MACROS
+# The slice's views are named by each configuration, since 1.2's top holds the spare slice
 [[macro]]
 name = "fakeram_256x64"
-
-[[macro]]
-name = "spu_slice"
-lef = "build/spu_slice/views/spu_slice.lef"
-gds = "build/spu_slice/8_final.gds"
-lib = { slow = "build/spu_slice/views/spu_slice_ss.lib", typical = "build/spu_slice/views/spu_slice_tt.lib", fast = "build/spu_slice/views/spu_slice_ff.lib" }
 
 # SCAN
 [[inserted]]
