@@ -1,11 +1,12 @@
 #!/bin/bash
 # Writes the unified diff of the released sources against a working copy, with the a/ and b/ paths
-# that scripts/apply_patches.sh applies with patch -p1.
-# Usage: scripts/make_patch.sh WORK PATH... > eco/NAME.patch
+# that scripts/apply_patches.sh applies with patch -p1. A later release's patch is taken against the earlier
+# release's patched copy, named by BASE.
+# Usage: [BASE=DIR] scripts/make_patch.sh WORK PATH... > eco/NAME.patch
 set -euo pipefail
 work=$(cd "$1" && pwd)
 shift
-root=$(cd "$(dirname "$0")/.." && pwd)
+root=$(cd "${BASE:-$(dirname "$0")/..}" && pwd)
 tmp=$(mktemp -d)
 trap 'rm -rf "$tmp"' EXIT
 
