@@ -13,6 +13,7 @@ include mk/flow_top.mk
 -include mk/scan_checks.mk
 include mk/handoff.mk
 include mk/eco.mk
+include mk/release12.mk
 
 SIGNOFF_JOBS ?= 8
 

@@ -14,6 +14,21 @@ spu_slice,setup_slack_ns,0.040065
 spu_slice,synth_cells,18375
 spu_slice,timed_endpoints,17862
 spu_slice,wire_length_um,148980
+spu_slice_spare,bench_bank_latency_cycles,7
+spu_slice_spare,bench_bank_latency_spread,0
+spu_slice_spare,bench_stubs_per_crossing,24
+spu_slice_spare,cell_area_um2,3667.21
+spu_slice_spare,core_area_um2,9258.88
+spu_slice_spare,die_area_um2,9704.45
+spu_slice_spare,excepted_endpoints,0
+spu_slice_spare,exceptions,4
+spu_slice_spare,hold_slack_ns,0.013596
+spu_slice_spare,period_ns,0.8928
+spu_slice_spare,power_mw,18.9828
+spu_slice_spare,setup_slack_ns,0.038778
+spu_slice_spare,synth_cells,18375
+spu_slice_spare,timed_endpoints,17862
+spu_slice_spare,wire_length_um,149469
 spu_top,bench_bank_latency_cycles,7
 spu_top,bench_bank_latency_spread,0
 spu_top,bench_stubs_per_crossing,24
