@@ -46,5 +46,8 @@ for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index():
         cell.prune_cell()
 
-layout.write(out)
+# No time stamps, so that the same layout streams to the same bytes and a sign-off run's GDS can be matched
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(out, save)
 print(f"gds merge: wrote {out}, {layout.cells()} cells")
