@@ -99,6 +99,120 @@ foreach position $slice_names {
     incr faults
   }
 }
+
+# SPARE FLOPS
+# CLOCK_SLICE_SPARES and CLOCK_TOP_SPARES name each level's spare list. A listed flop must be a sink on its
+# neighbour's clock net, with no clock gate above it and no clock gate, block clock pin or SRAM on that net, because
+# those pins arrive far ahead of the flops.
+proc spare_flops {path} {
+  set flops {}
+  set stream [open $path]
+  set columns [split [gets $stream] "\t"]
+  while {[gets $stream line] >= 0} {
+    set row {}
+    foreach column $columns value [split $line "\t"] { dict set row $column [string map {\\ {}} $value] }
+    if {[regexp {^(SDF|DFF)} [dict get $row type]]} { lappend flops $row }
+  }
+  close $stream
+  return $flops
+}
+
+# Drivers up the clock tree within one level, as far as the first cell with more than one input
+proc clock_drivers {pin} {
+  set cells {}
+  while {1} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} break
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} break
+    set cell [get_cells -of_objects $driver]
+    lappend cells $cell
+    set inputs [get_pins -quiet -of_objects $cell -filter "direction == input"]
+    if {[llength $inputs] != 1} break
+    set pin $inputs
+  }
+  return $cells
+}
+
+set spare_levels {}
+if {[info exists ::env(CLOCK_SLICE_SPARES)]} {
+  set prefixes [expr {[llength $slice_names] ? [lmap name $slice_names { string cat $name / }] : [list ""]}]
+  lappend spare_levels slice $::env(CLOCK_SLICE_SPARES) $prefixes
+}
+if {[info exists ::env(CLOCK_TOP_SPARES)]} {
+  lappend spare_levels top $::env(CLOCK_TOP_SPARES) [list ""]
+}
+set sink_cells {}
+if {[llength $spare_levels]} {
+  dict for {name pin} $sinks {
+    dict set sink_cells [string range $name 0 [expr {[string last / $name] - 1}]] $pin
+  }
+  lappend lines [format "  %-11s %7s %8s %15s %15s" "spare level" listed counted "insertion min" "insertion max"]
+}
+set spare_faults {}
+foreach {level path prefixes} $spare_levels {
+  if {![file exists $path]} {
+    lappend spare_faults "no spare list $path"
+    continue
+  }
+  set flops [spare_flops $path]
+  set counted 0
+  set times {}
+  foreach prefix $prefixes {
+    dict for {cell pin} $sink_cells {
+      if {[string match ${prefix}spare_* $cell] && [string first / $cell [string length $prefix]] < 0} { incr counted }
+    }
+    foreach row $flops {
+      set instance $prefix[dict get $row instance]
+      if {![dict exists $sink_cells $instance]} {
+        lappend spare_faults "spare flop $instance of $path is not among the clock sinks"
+        continue
+      }
+      set pin [dict get $sink_cells $instance]
+      lappend times [get_property $pin arrival_max_rise]
+      set net [get_full_name [get_nets -of_objects $pin]]
+      set listed_net $prefix[dict get $row clock_net]
+      if {$net ne $listed_net} {
+        lappend spare_faults "spare flop $instance is on clock net $net, the spare list names $listed_net"
+      }
+      set neighbour $prefix[dict get $row neighbour]
+      if {![dict exists $sink_cells $neighbour]} {
+        lappend spare_faults "neighbour $neighbour of spare flop $instance is not among the clock sinks"
+      } else {
+        set other [get_full_name [get_nets -of_objects [dict get $sink_cells $neighbour]]]
+        if {$other ne $net} {
+          lappend spare_faults "spare flop $instance is on clock net $net, its neighbour $neighbour on $other"
+        }
+      }
+      foreach cell [clock_drivers $pin] {
+        if {[string match ICG* [get_property $cell ref_name]]} {
+          lappend spare_faults "spare flop $instance is clocked through the clock gate [get_full_name $cell]"
+        }
+      }
+      foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+        set master [get_property [get_cells -of_objects $load] ref_name]
+        if {[string match ICG* $master] || $master eq "spu_slice" || $master in $ram_cells} {
+          lappend spare_faults "spare flop $instance shares clock net $net with [get_full_name $load]"
+        }
+      }
+    }
+  }
+  set listed [expr {[llength $flops] * [llength $prefixes]}]
+  if {[llength $times]} {
+    lappend lines [format "  %-11s %7d %8d %12.1f ps %12.1f ps" $level $listed $counted \
+      [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+  } else {
+    lappend lines [format "  %-11s %7d %8d" $level $listed $counted]
+  }
+  if {$counted != $listed} {
+    lappend spare_faults "$counted spare flops counted among the sinks of the $level level, $listed listed in $path"
+  }
+}
+foreach fault $spare_faults {
+  lappend lines "  FAIL $fault"
+  incr faults
+}
+
 set stream [open $report a]
 foreach line $lines {
   puts $line

@@ -55,6 +55,7 @@ parser.add_argument("--def", dest="layout", help="the level's final layout, read
 parser.add_argument("--lef", action="append", default=[])
 parser.add_argument("--block", action="append", default=[], help="a hardened block, counted as a macro")
 parser.add_argument("--floorplan", action="store_true", help="hold the figure to the floorplan check's window")
+parser.add_argument("--base-def", help="an earlier layout of the level, against which the change is given")
 arguments = parser.parse_args()
 
 found = None
@@ -78,6 +79,19 @@ if arguments.block:
 if signoff_pct is not None:
     line += f", sign-off's figure with taps {signoff_pct:.1f}%"
 print(line)
+
+# The change is taken between two DEF measurements, so that both figures are made the same way
+if arguments.base_def:
+    if not (arguments.layout and os.path.exists(arguments.layout) and os.path.exists(arguments.base_def)):
+        print(f"{arguments.name}: FAIL the change needs both layouts, {arguments.layout} and {arguments.base_def}")
+        sys.exit(1)
+    now = from_def(arguments.layout, arguments.lef)
+    base = from_def(arguments.base_def, arguments.lef)
+    now_share = 100.0 * (now[0] + now[1]) / now[2]
+    base_share = 100.0 * (base[0] + base[1]) / base[2]
+    print(f"{arguments.name}: change {now_share - base_share:+.2f} points, {now_share:.2f}% against {base_share:.2f}% "
+          f"of {arguments.base_def} ({now[0] - base[0]:+.0f} um2 of cells)")
+
 if not arguments.floorplan:
     sys.exit(0)
 low = 100.0 * (TARGET_UTILIZATION - PLACED_BELOW_TARGET)

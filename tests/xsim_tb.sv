@@ -11,6 +11,8 @@ module xsim_tb;
   localparam int  SLOT = 28;
   localparam int  CROSSINGS = 24;
   localparam logic [31:0] ID = 32'h5350_0001;
+  localparam logic [31:0] ID_12 = 32'h5350_0012;
+  localparam logic [11:0] STATUS_ADDRESS = 12'h008;
   localparam logic [11:0] LINK_ENABLE_ADDRESS = 12'h010;
   localparam int  QUIET_LINK = 3;
   localparam int  QUIET_SLOTS = 4;
@@ -76,6 +78,12 @@ module xsim_tb;
   int headers_at_enable = -1;
 
   initial link_enable_checked = $test$plusargs("link_enable");
+
+  // RELEASE 1.2
+  // With +status_bits, ID reads 0x5350_0012 and STATUS[15:8] the links' sampled enables while aligned: all
+  // set or all clear after power-up, and link 3's clear while it is disabled.
+  bit status_checked;
+  initial status_checked = $test$plusargs("status_bits");
 
   // UNKNOWN OUTPUTS
   // Each domain is checked from the first edge after its reset pin rises, on the falling edge.
@@ -214,7 +222,13 @@ module xsim_tb;
     logic [31:0] read_data;
     logic        error;
     apb_access(1'b0, 12'h000, 32'd0, read_data, error);
-    if (read_data !== ID || error !== 1'b0) fail($sformatf("ID read gave %h, error %b", read_data, error));
+    if (read_data !== (status_checked ? ID_12 : ID) || error !== 1'b0) fail($sformatf("ID read gave %h, error %b", read_data, error));
+    if (status_checked) begin
+      apb_access(1'b0, STATUS_ADDRESS, 32'd0, read_data, error);
+      if ($isunknown(read_data) || read_data[15:8] !== (read_data[0] ? 8'hFF : 8'h00) || error !== 1'b0) begin
+        fail($sformatf("STATUS read gave %h, error %b, after power-up", read_data, error));
+      end
+    end
     apb_access(1'b1, 12'h004, 32'd8, read_data, error);
     if (error !== 1'b0) fail($sformatf("LATENCY write ended with error %b", error));
     apb_access(1'b0, 12'hFFC, 32'd0, read_data, error);
@@ -245,6 +259,12 @@ module xsim_tb;
     // The crossing whose header came before the write may still send its stub words
     repeat (SLOT) @(posedge clk);
     link_quiet = 1'b1;
+    if (status_checked) begin
+      apb_access(1'b0, STATUS_ADDRESS, 32'd0, read_data, error);
+      if (read_data[15:8] !== (8'hFF & ~(8'd1 << QUIET_LINK)) || read_data[0] !== 1'b1 || error !== 1'b0) begin
+        fail($sformatf("STATUS read gave %h, error %b, with link %0d disabled", read_data, error, QUIET_LINK));
+      end
+    end
     repeat (QUIET_SLOTS * SLOT) @(posedge clk);
     link_quiet = 1'b0;
 

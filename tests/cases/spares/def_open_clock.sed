@@ -1,0 +1,1 @@
+0,/\( spare_[0-9]+_flop CLK \)/ s/ \( spare_[0-9]+_flop CLK \)//
