@@ -14,10 +14,12 @@ include mk/flow_top.mk
 include mk/handoff.mk
 include mk/eco.mk
 include mk/release12.mk
+-include mk/release12_checks.mk
+-include mk/eco2_bench.mk
 
 SIGNOFF_JOBS ?= 8
 
-.PHONY: test signoff signoff-slice signoff-top signoff-eco own-checks clean
+.PHONY: test signoff signoff-slice signoff-top signoff-eco signoff-spare-slice signoff-spare-top signoff-eco2 own-checks clean
 
 # CI
 # The checks that every landing runs; the README names this target.
@@ -26,7 +28,8 @@ test:
 
 # SIGN-OFF
 # Both levels of 1.0 from a clean checkout to GDS, the sign-off command at each level and the project's own checks,
-# then the ECO of 1.1 on the 1.0 top, its sign-off and the own checks on it.
+# then the ECO of 1.1 on the 1.0 top, its sign-off and the own checks on it, then release 1.2's spare levels and
+# ECO 2 with theirs.
 signoff-slice: slice-final slice-views
 	signoff run signoff/spu_slice.toml -j $(SIGNOFF_JOBS)
 
@@ -39,7 +42,17 @@ own-checks: slice-clock-report slice-vt-report clock-report flat-timing drop-sum
 signoff-eco: signoff-top eco-gds eco-equivalence
 	signoff run signoff/spu_top_eco1.toml -j $(SIGNOFF_JOBS)
 
-signoff: signoff-top own-checks signoff-eco eco-checks
+# Release 1.2: spare cells in the 1.0 slice and the 1.1 top, then ECO 2 in metal on the spare top
+signoff-spare-slice: signoff-slice spare-slice-views
+	signoff run signoff/spu_slice_spare.toml -j $(SIGNOFF_JOBS)
+
+signoff-spare-top: signoff-spare-slice spare-top-gds
+	signoff run signoff/spu_top_spare.toml -j $(SIGNOFF_JOBS)
+
+signoff-eco2: signoff-spare-top eco2-gds eco2-equivalence
+	signoff run signoff/spu_top_eco2.toml -j $(SIGNOFF_JOBS)
+
+signoff: signoff-top own-checks signoff-eco eco-checks signoff-eco2 spare-checks eco2-checks
 
 clean:
 	rm -rf build/*

@@ -95,3 +95,23 @@ eco2-gds: eco2-final spare-top-gds
 eco2-equivalence: eco2-final eco2-synth
 	$(call stage,equivalence,$(ECO2_DIR),tools/equivalence.sh tools/strip_ports.py,$(ECO2_DIR)/8_final.key $(ECO2_DIR)/synth.key,$(call prove_from,spu_top,$(ECO2_DIR)/8_final.v,$(ECO2_DIR)/synth/stages,$(ECO2_DIR)/equivalence,$(ECO2_SRC)/rtl))
 	@grep -ho "Verdict: [A-Z]* ([^)]*)" $(ECO2_DIR)/logs/equivalence.log
+
+# CHECK OF THE MIX
+# How many of ECO 1's netlist-update cells the top's spares would have served by function within 30 um
+.PHONY: spare-coverage
+spare-coverage: spare-top eco-edit
+	@mkdir -p $(SPARE_TOP_DIR)/reports
+	@python3 scripts/spare_coverage.py $(TOP_DIR)/8_final.def $(ECO_DIR)/1_edit.def $(SPARE_TOP_DIR)/spares.tsv \
+	  --reach 30 --report $(SPARE_TOP_DIR)/reports/coverage.txt
+
+# PICTURES
+# The spare top with every spare marked, and the spine after ECO 2 with its patch nets; drawn from the DEF
+.PHONY: spare-picture eco2-picture
+spare-picture: spare-top
+	@mkdir -p doc/images
+	@python3 scripts/draw_spares.py $(SPARE_TOP_DIR)/8_final.def $(SPARE_TOP_DIR)/spares.tsv doc/images/spu_top_spare.png --scale 2
+
+eco2-picture: eco2-final
+	@mkdir -p doc/images
+	@python3 scripts/draw_spares.py $(ECO2_DIR)/8_final.def $(SPARE_TOP_DIR)/spares.tsv doc/images/spu_top_eco2.png \
+	  --used $(ECO2_DIR)/spares_used.tsv --nets $(ECO2_DIR)/touched_nets.txt --area 54 0 134 380 --scale 3

@@ -32,9 +32,9 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
 reason = "ECO 2 maps its gates onto free spares and changes wires and vias alone"
 
 # SIZE OF THE CHANGE
-# Set from the mapping ahead of the first sign-off run: 33 gates on spares touch 81 nets (patch nets, the
-# flops' old D nets, the register outputs that the patch reads and the ties that the spares leave); the router
-# may move about as many neighbours again.
+# Set from the mapping ahead of the first sign-off run: 21 gates on spares and the eight inverters that
+# they replace touch 65 nets (patch nets, the flops' old D nets, the nets that the patch taps and the ties that
+# the spares leave); the router may move about as many neighbours again.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -53,4 +53,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 160
+max = 130

@@ -110,7 +110,8 @@ if {[llength $dense]} {
     if {$point ni $points} { lappend points $point }
   }
 }
-puts "spare grid: [llength $points] clusters at a pitch of [join $spare_pitch { x }] um, [join $spare_dense_pitch { x }] um over [join $spare_dense_units {, }]"
+set dense_note [expr {[llength $dense] ? ", [join $spare_dense_pitch { x }] um over [join $spare_dense_units {, }]" : ""}]
+puts "spare grid: [llength $points] clusters at a pitch of [join $spare_pitch { x }] um$dense_note"
 
 # CLOCK OF A SPARE FLOP
 # The neighbour must be a flop whose clock comes from the clock port through buffers and inverters alone, on a
