@@ -36,10 +36,24 @@ HANDOFF_ECO_LAYOUT ?= $(HANDOFF_LAYOUTS)/spu_top_eco1
 HANDOFF_ECO_RUN ?= $(HANDOFF_SIGNOFF)/spu_top_eco1
 HANDOFF_BASE ?= $(HANDOFF)
 
+# RELEASE 1.2
+# Both levels with spare cells: the spare slice and the ECO 2 top on the spare top. The slice's views are held to
+# 1.0's, the top's to 1.1's, and the top's GDS to the spare top's on every base layer.
+HANDOFF_12 ?= $(HANDOFF)/1.2
+HANDOFF_12_WORK = $(HANDOFF_12)/work
+HANDOFF_SPARE_SLICE_LAYOUT ?= $(HANDOFF_LAYOUTS)/spu_slice_spare
+HANDOFF_SPARE_SLICE_RUN ?= $(HANDOFF_SIGNOFF)/spu_slice_spare
+HANDOFF_SPARE_TOP_LAYOUT ?= $(HANDOFF_LAYOUTS)/spu_top_spare
+HANDOFF_ECO2_LAYOUT ?= $(HANDOFF_LAYOUTS)/spu_top_eco2
+HANDOFF_ECO2_RUN ?= $(HANDOFF_SIGNOFF)/spu_top_eco2
+HANDOFF_SPARES_USED ?= $(HANDOFF_ECO2_LAYOUT)/spares_used.tsv
+HANDOFF_LAYER_NAMES := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
+HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
 KIT_SEQ_LIBERTY := $(foreach flavour,R L SL,$(foreach corner,$(HANDOFF_CORNERS), \
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(flavour)VT_$(corner)_nldm_220123.lib))
 
-.PHONY: handoff handoff-eco handoff-inputs handoff-faults
+.PHONY: handoff handoff-eco handoff-12 handoff-inputs handoff-faults
 
 # $(call handoff_env,LEVEL,LAYOUT,SIGN-OFF RUN,HAND-OFF DIR,WORK DIR)
 handoff_env = env HANDOFF_LEVEL=$(1) HANDOFF_LAYOUT=$(2) HANDOFF_RUN=$(3) HANDOFF_DIR=$(4) HANDOFF_WORK=$(5) \
@@ -85,12 +99,13 @@ define handoff_kit
 endef
 
 # LAYOUTS, NETLISTS, PARASITICS, SCAN ORDER
-# The top's GDS already holds the slices, merged by its final stage
-# $(call handoff_copies,LEVEL,LAYOUT,SIGN-OFF RUN,HAND-OFF DIR)
+# The top's GDS already holds the slices, merged by its final stage. The chain order comes from the layout unless
+# another file is named.
+# $(call handoff_copies,LEVEL,LAYOUT,SIGN-OFF RUN,HAND-OFF DIR[,CHAIN ORDER])
 define handoff_copies
 	@cp $(2)/8_final.gds $(4)/$(1).gds
 	@cp $(2)/8_final.v $(4)/$(1).v
-	@cp $(2)/scan_chains.txt $(4)/$(1)_scan_chains.txt
+	@cp $(or $(5),$(2)/scan_chains.txt) $(4)/$(1)_scan_chains.txt
 	@for corner in $(HANDOFF_CORNERS); do \
 	  cp $(3)/parasitics/$$corner.spef $(4)/$(1)_$${corner,,}.spef || exit 1; \
 	done
@@ -116,10 +131,11 @@ abstract_write = $(call handoff_session,abstract_$(1),$(call handoff_env,$(1),$(
 # $(call abstract_check,LEVEL,LAYOUT,SIGN-OFF RUN,HAND-OFF DIR,WORK DIR)
 abstract_check = $(call handoff_session,abstract_check_$(1),$(call handoff_env,$(1),$(2),$(3),$(4),$(5)) \
   $(call layout,flow/handoff/abstract_check.tcl),$(5))
-# Every pin's name, direction, layer and shapes, and the size, against the abstract of the 1.0 hand-off
-# $(call abstract_compare,LEVEL,LAYOUT,SIGN-OFF RUN,HAND-OFF DIR,WORK DIR)
+# Every pin's name, direction, layer and shapes, and the size, against the abstract of the 1.0 hand-off or of
+# the earlier hand-off named
+# $(call abstract_compare,LEVEL,LAYOUT,SIGN-OFF RUN,HAND-OFF DIR,WORK DIR[,EARLIER HAND-OFF])
 abstract_compare = $(call handoff_session,abstract_compare_$(1),$(call handoff_env,$(1),$(2),$(3),$(4),$(5)) \
-  $(call layout,flow/handoff/abstract_compare.tcl),$(5))
+  $(if $(6),HANDOFF_BASE=$(6)) $(call layout,flow/handoff/abstract_compare.tcl),$(5))
 
 define handoff_abstracts
 	@cp $(HANDOFF_SLICE_LAYOUT)/views/spu_slice.lef $(HANDOFF)/spu_slice.lef
@@ -158,7 +174,8 @@ constraints_check = $(call handoff_session,constraints_check_$(1)_$(2)_$(3),$(ca
 # The register that a budget counts from is the layout tool's own pick (layout) or the sign-off run's (signoff).
 # Release 1.0's files were written with the layout tool's, within 1.9 ps of sign-off's port slack, and stay so.
 # On the ECO's layout the layout tool and the sign-off timer each pick another of two registers within 0.1 ps of
-# the mean arrival, whose early and late arrivals differ by 4.7 ps, so release 1.1 takes the sign-off run's.
+# the mean arrival, whose early and late arrivals differ by 4.7 ps, so release 1.1 takes the sign-off run's, and
+# release 1.2 does so at both levels.
 # $(call handoff_constraints,LEVEL,LAYOUT,SIGN-OFF RUN,HAND-OFF DIR,WORK DIR,REFERENCES)
 define handoff_constraints
 	@for mode in $(HANDOFF_MODES); do \
@@ -214,15 +231,99 @@ define handoff_eco
 	$(call handoff_manifest,$(HANDOFF_ECO))
 endef
 
+# RELEASE 1.2 VIEWS
+# Files that a release takes over from an earlier hand-off must equal their line in its manifest
+# $(call handoff_manifest_check,EARLIER HAND-OFF,FILE,HAND-OFF DIR)
+handoff_manifest_check = line=$$(awk '$$3 == "$(2)"' $(1)/manifest.txt); \
+  [ -n "$$line" ] || { echo "handoff: $(1)/manifest.txt lists no $(2)"; exit 1; }; \
+  (cd $(3) && awk '{ print $$1 "  " $$3 }' <<< "$$line" | sha256sum --check --quiet) || { \
+    echo "handoff: $(2) differs from its line in $(1)/manifest.txt"; exit 1; }
+
+# Spare flops join no chain and ECO 2 adds no flop, so each level keeps the chain order of its earlier release. A
+# layout that writes its own chain order must agree with it.
+# $(call chains_kept,LEVEL,LAYOUT,EARLIER HAND-OFF)
+define chains_kept
+	@$(call handoff_manifest_check,$(3),$(1)_scan_chains.txt,$(HANDOFF_12))
+	@if [ -f $(2)/scan_chains.txt ]; then cmp -s $(2)/scan_chains.txt $(HANDOFF_12)/$(1)_scan_chains.txt || { \
+	  echo "handoff: $(2)/scan_chains.txt differs from the chain order in $(3)"; exit 1; }; fi
+	@echo "$(1)_scan_chains.txt: from $(3), equal to its line in that manifest" | tee -a $(HANDOFF_12)/checks/chains.rpt
+endef
+
+# Each spare flop's clock arrival at SS and FF comes from a timer session on the level's hand-off netlist and its
+# sign-off parasitics. The map is checked against the final layout and netlist, and at the top against the list
+# of the spares that ECO 2 took.
+# $(call spare_map,LEVEL,LAYOUT,SIGN-OFF RUN,SPARE STAGE MAP[,USED LIST])
+define spare_map
+	@for corner in SS FF; do \
+	  $(call handoff_session,spare_clocks_$(1)_$$corner,$(call handoff_env,$(1),$(2),$(3),$(HANDOFF_12),$(HANDOFF_12_WORK)) \
+	    HANDOFF_CORNER=$$corner HANDOFF_SPARES=$(4) $(call timer,flow/handoff/spare_clocks.tcl),$(HANDOFF_12_WORK)); \
+	done
+	@python3 scripts/spare_map.py --level $(1) --spares $(4) --def $(2)/8_final.def --netlist $(HANDOFF_12)/$(1).v \
+	  --clocks $(HANDOFF_12_WORK)/$(1)_spare_clocks_ss.tsv $(HANDOFF_12_WORK)/$(1)_spare_clocks_ff.tsv $(if $(5),--used $(5)) \
+	  --out $(HANDOFF_12)/$(1)_spares.tsv --report $(HANDOFF_12)/checks/spares.rpt
+endef
+
+# The 1.2 top's GDS against the spare top's, layer by layer: only metal and via layers may differ
+# $(call layer_compare,GDS,REPORT,WORK DIR)
+layer_compare = $(call handoff_session,layers_spu_top,$(HANDOFF_PYTHON) scripts/layer_compare.py $(1) \
+  $(HANDOFF_SPARE_TOP_LAYOUT)/8_final.gds --layers $(HANDOFF_LAYER_NAMES) --report $(2) --threads $(HANDOFF_THREADS),$(3))
+
+# The slice's views, held to 1.0's. The spare flops load clock leaves, so its models are compared with 1.0's arc by
+# arc rather than assumed equal.
+define handoff_12_slice
+	$(call handoff_copies,spu_slice,$(HANDOFF_SPARE_SLICE_LAYOUT),$(HANDOFF_SPARE_SLICE_RUN),$(HANDOFF_12),$(HANDOFF_BASE)/spu_slice_scan_chains.txt)
+	$(call chains_kept,spu_slice,$(HANDOFF_SPARE_SLICE_LAYOUT),$(HANDOFF_BASE))
+	@set -o pipefail; python3 scripts/pin_list.py $(HANDOFF_SPARE_SLICE_LAYOUT)/8_final.def --out $(HANDOFF_12)/spu_slice_pins.csv \
+	  --order $(SLICE_PIN_ORDER) | tee -a $(HANDOFF_12)/checks/pins.rpt
+	@cp $(HANDOFF_SPARE_SLICE_LAYOUT)/views/spu_slice.lef $(HANDOFF_12)/spu_slice.lef
+	@$(call abstract_check,spu_slice,$(HANDOFF_SPARE_SLICE_LAYOUT),$(HANDOFF_SPARE_SLICE_RUN),$(HANDOFF_12),$(HANDOFF_12_WORK))
+	@$(call abstract_compare,spu_slice,$(HANDOFF_SPARE_SLICE_LAYOUT),$(HANDOFF_SPARE_SLICE_RUN),$(HANDOFF_12),$(HANDOFF_12_WORK),$(HANDOFF_BASE))
+	$(call handoff_models,spu_slice,$(HANDOFF_SPARE_SLICE_LAYOUT),$(HANDOFF_SPARE_SLICE_RUN),$(HANDOFF_12),$(HANDOFF_12_WORK))
+	@for corner in ss tt ff; do \
+	  python3 scripts/liberty_compare.py $(HANDOFF_12)/spu_slice_$$corner.lib $(HANDOFF_BASE)/spu_slice_$$corner.lib \
+	    --report $(HANDOFF_12)/checks/liberty.rpt || exit 1; \
+	done
+	$(call handoff_constraints,spu_slice,$(HANDOFF_SPARE_SLICE_LAYOUT),$(HANDOFF_SPARE_SLICE_RUN),$(HANDOFF_12),$(HANDOFF_12_WORK),signoff)
+	$(call spare_map,spu_slice,$(HANDOFF_SPARE_SLICE_LAYOUT),$(HANDOFF_SPARE_SLICE_RUN),$(HANDOFF_SPARE_SLICE_LAYOUT)/spares.tsv)
+endef
+
+# The top's views, held to 1.1's; the top reads the slice through the 1.2 models
+define handoff_12_top
+	$(call handoff_copies,spu_top,$(HANDOFF_ECO2_LAYOUT),$(HANDOFF_ECO2_RUN),$(HANDOFF_12),$(HANDOFF_ECO)/spu_top_scan_chains.txt)
+	$(call chains_kept,spu_top,$(HANDOFF_ECO2_LAYOUT),$(HANDOFF_ECO))
+	@set -o pipefail; python3 scripts/pin_list.py $(HANDOFF_ECO2_LAYOUT)/8_final.def --out $(HANDOFF_12)/spu_top_pins.csv \
+	  --order $(HANDOFF_ECO)/spu_top_pins.csv | tee -a $(HANDOFF_12)/checks/pins.rpt
+	@$(call abstract_write,spu_top,$(HANDOFF_ECO2_LAYOUT),$(HANDOFF_ECO2_RUN),$(HANDOFF_12),$(HANDOFF_12_WORK))
+	@$(call abstract_check,spu_top,$(HANDOFF_ECO2_LAYOUT),$(HANDOFF_ECO2_RUN),$(HANDOFF_12),$(HANDOFF_12_WORK))
+	@$(call abstract_compare,spu_top,$(HANDOFF_ECO2_LAYOUT),$(HANDOFF_ECO2_RUN),$(HANDOFF_12),$(HANDOFF_12_WORK),$(HANDOFF_ECO))
+	$(call handoff_models,spu_top,$(HANDOFF_ECO2_LAYOUT),$(HANDOFF_ECO2_RUN),$(HANDOFF_12),$(HANDOFF_12_WORK))
+	$(call handoff_constraints,spu_top,$(HANDOFF_ECO2_LAYOUT),$(HANDOFF_ECO2_RUN),$(HANDOFF_12),$(HANDOFF_12_WORK),signoff)
+	$(call spare_map,spu_top,$(HANDOFF_ECO2_LAYOUT),$(HANDOFF_ECO2_RUN),$(HANDOFF_SPARE_TOP_LAYOUT)/spares.tsv,$(HANDOFF_SPARES_USED))
+	@$(call layer_compare,$(HANDOFF_12)/spu_top.gds,$(HANDOFF_12)/checks/layers.rpt,$(HANDOFF_12_WORK))
+endef
+
+define handoff_12
+	@[ -f $(HANDOFF_BASE)/manifest.txt ] || { echo "handoff: no 1.0 hand-off in $(HANDOFF_BASE); make handoff writes it"; exit 1; }
+	@[ -f $(HANDOFF_ECO)/manifest.txt ] || { echo "handoff: no 1.1 hand-off in $(HANDOFF_ECO); make handoff writes it"; exit 1; }
+	@rm -rf $(HANDOFF_12)
+	@mkdir -p $(HANDOFF_12)/checks $(HANDOFF_12_WORK)/logs
+	$(call handoff_kit,$(HANDOFF_12_WORK))
+	$(handoff_12_slice)
+	$(handoff_12_top)
+	$(call handoff_manifest,$(HANDOFF_12))
+endef
+
 handoff-inputs:
 	$(call handoff_inputs,spu_slice,$(HANDOFF_SLICE_LAYOUT),$(HANDOFF_SLICE_RUN))
 	$(call handoff_inputs,spu_top,$(HANDOFF_TOP_LAYOUT),$(HANDOFF_TOP_RUN))
 
-# Both releases; every sign-off run is checked before anything is written
-handoff: slice-views top-gds eco-gds
+# Every release; every sign-off run is checked before anything is written
+handoff: slice-views top-gds eco-gds spare-slice-views spare-top-gds eco2-gds
 	$(call handoff_inputs,spu_slice,$(HANDOFF_SLICE_LAYOUT),$(HANDOFF_SLICE_RUN))
 	$(call handoff_inputs,spu_top,$(HANDOFF_TOP_LAYOUT),$(HANDOFF_TOP_RUN))
 	$(call handoff_inputs,spu_top,$(HANDOFF_ECO_LAYOUT),$(HANDOFF_ECO_RUN))
+	$(call handoff_inputs,spu_slice,$(HANDOFF_SPARE_SLICE_LAYOUT),$(HANDOFF_SPARE_SLICE_RUN))
+	$(call handoff_inputs,spu_top,$(HANDOFF_ECO2_LAYOUT),$(HANDOFF_ECO2_RUN))
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)/checks $(HANDOFF_WORK)/logs
 	$(call handoff_kit,$(HANDOFF_WORK))
@@ -238,6 +339,8 @@ handoff: slice-views top-gds eco-gds
 	@cat $(HANDOFF)/checks/*.rpt
 	$(handoff_eco)
 	@cat $(HANDOFF_ECO)/checks/*.rpt
+	$(handoff_12)
+	@cat $(HANDOFF_12)/checks/*.rpt
 
 # Release 1.1 alone, on a 1.0 hand-off that is already there
 handoff-eco: eco-gds
@@ -245,13 +348,21 @@ handoff-eco: eco-gds
 	$(handoff_eco)
 	@cat $(HANDOFF_ECO)/checks/*.rpt
 
+# Release 1.2 alone, on 1.0 and 1.1 hand-offs that are already there
+handoff-12: spare-slice-views spare-top-gds eco2-gds
+	$(call handoff_inputs,spu_slice,$(HANDOFF_SPARE_SLICE_LAYOUT),$(HANDOFF_SPARE_SLICE_RUN))
+	$(call handoff_inputs,spu_top,$(HANDOFF_ECO2_LAYOUT),$(HANDOFF_ECO2_RUN))
+	$(handoff_12)
+	@cat $(HANDOFF_12)/checks/*.rpt
+
 # FAULTS
 # Each case plants one fault in a copy of one hand-off file, and the check that reads that file must fail with
 # the finding that its .expected file names. abstract_slice_* and abstract_top_* edit a level's abstract,
 # model_* the slice's SS model and constraints_* the slice's functional SDC of SS, read at SS. abstract_eco_*
 # edit the 1.1 top's abstract, which is then compared with 1.0's. A signoff_* case takes away the sign-off
 # files that its .omit lists, or edits the top's report by its .sed. pins_order_moved moves one pin of a copy
-# of the slice's committed pin order by its .edit.
+# of the slice's committed pin order by its .edit. A layers_* case plants one change, by its .plant, in a copy of
+# the 1.2 top's GDS, which is then compared with the spare top's layer by layer.
 HANDOFF_CASES = $(HANDOFF_WORK)/cases
 
 # $(call handoff_expect,NAME,COMMAND,EXPECTED,OUT)
@@ -271,6 +382,7 @@ handoff_case = case=$(HANDOFF_CASES)/$$name; mkdir -p $$case/checks $$case/work/
 handoff-faults:
 	@[ -f $(HANDOFF)/manifest.txt ] || { echo "handoff-faults: no hand-off in $(HANDOFF); make handoff first"; exit 1; }
 	@[ -f $(HANDOFF_ECO)/manifest.txt ] || { echo "handoff-faults: no 1.1 hand-off in $(HANDOFF_ECO); make handoff first"; exit 1; }
+	@[ -f $(HANDOFF_12)/manifest.txt ] || { echo "handoff-faults: no 1.2 hand-off in $(HANDOFF_12); make handoff first"; exit 1; }
 	@rm -rf $(HANDOFF_CASES); mkdir -p $(HANDOFF_CASES)
 	@for edit in $$(ls tests/cases/handoff/*.sed | grep -v /signoff_); do \
 	  name=$$(basename $$edit .sed); \
@@ -313,4 +425,10 @@ handoff-faults:
 	  fi; \
 	  $(call handoff_expect,$$name,$(MAKE) --no-print-directory handoff-inputs HANDOFF_SLICE_RUN=$$signoff/spu_slice \
 	    HANDOFF_TOP_RUN=$$signoff/spu_top,$$expected,$$signoff.log); \
+	done
+	@for change in tests/cases/handoff/layers_*.plant; do \
+	  name=$$(basename $$change .plant); case=$(HANDOFF_CASES)/$$name; mkdir -p $$case/logs; \
+	  $(HANDOFF_PYTHON) scripts/plant_gds.py $(HANDOFF_12)/spu_top.gds $$case/spu_top.gds $$change > $$case/plant.log 2>&1 || { \
+	    echo "$$name: no copy planted, log in $$case/plant.log"; exit 1; }; \
+	  $(call handoff_expect,$$name,$(call layer_compare,$$case/spu_top.gds,$$case/layers.rpt,$$case),tests/cases/handoff/$$name.expected,$$case.out); \
 	done
