@@ -2,11 +2,12 @@ Design review
 =============
 
 The plan was reviewed by reading before any design work, in two rounds. The
-link enable of release 1.1 had one review of its own, by reading. Each
-row below is a case that broke the plan, its severity, the fix now in the
-specification, and the bench run or flow run that covers it. Bench runs are
-named by their plusargs (``+test=NAME``); the runs are listed in the
-testbench's own notes (Arowana-SPU verification, Runs).
+link enable of release 1.1 had one review of its own, by reading, and so did
+the spare cells and the metal-only change of release 1.2. Each row below is a
+case that broke the plan, its severity, the fix now in the specification, and
+the bench run or flow run that covers it. Bench runs are named by their
+plusargs (``+test=NAME``); the runs are listed in the testbench's own notes
+(Arowana-SPU verification, Runs).
 
 First round
 -----------
@@ -208,3 +209,67 @@ Link enable, release 1.1
        again, as it restores ROUTE.
      - core reset alone in mid-traffic with a link disabled
        (``+test=enable_reset``)
+
+Spare cells and link status, release 1.2
+----------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A spare flop put on the nearest ungated clock leaf lands on nets that
+       feed clock gates or slice clock pins, which arrive 170 to 190 ps ahead
+       of the flops. The spare flop is then clocked near 250 to 300 ps against
+       481 ps for the latest flop, about 200 ps of skew against the 100 ps
+       limit, and the flat clock check fails. A tied clock pin leaves a
+       register without a clock, which the sign-off's constrained check
+       refuses, and routing the tie nets alone leaves the clock pins open.
+     - high
+     - Each spare flop joins the clock net of a named ungated flop a few um
+       away, traced to drive flops only. A cluster without such a neighbour
+       has no flop. The spare flops' clock wires are routed and timed, and the
+       spare slice's timing views are compared with 1.0's, not assumed equal.
+     - flat clock report on ``spu_top_spare`` with the spare slice, with the
+       spare flops among the sinks; the spare map's column of each spare
+       flop's clock net and arrival; the spare slice's Liberty views against
+       1.0's at SS, TT and FF (run record "Spare cells in the released
+       layouts"; ``make spare-checks``, ``make handoff``)
+   * - S2
+     - STATUS[15:8] as the sampled enables alone reads 0x0000_FF00 after
+       every core reset while no link sends, because the sampled enables
+       reset to 1 and change only at a header, against STATUS's reset value
+       of 0. Software that clears a bit and polls for 0 before the front end
+       starts waits forever.
+     - medium
+     - Bit 8+n is link n's sampled enable ANDed with the timebase's aligned
+       bit. The specification gives the value after each reset and the 8
+       cycles between the alignment and the first header (Output links, Link
+       status).
+     - bench runs on the ECO 2 netlist: STATUS after power-up, STATUS polled
+       every slot through a core reset alone with LINK_ENABLE = 0xF7, and the
+       reset values of the ``status_register`` run (verification notes,
+       Release 1.2; sign-off run ``eco2_signoff_1``)
+   * - S3
+     - The spare mix named a multiplexer, and the kit has no multiplexer
+       cell, so the spare stage's cell lookup stops.
+     - low
+     - An AO22 takes its place. Every type of the mix is checked against the
+       kit's cell list and the cells that ECO 1's netlist update used.
+     - the spare stage's cell lookup against the kit; the spare map's count
+       by type (run record "Spare cells in the released layouts")
+
+Also checked by reading, and not a fault:
+
+- The new read path adds no flop and no clock sink. It runs from each link's
+  sampled enable, on the links' ungated clock, to the read data register
+  behind the response gate. ECO 2's timing runs give its slack (run record
+  "ECO 2 on the spare top, in metal only").
+- The spares raise the slice's utilization by about half a point.
+- ECO 2's frozen table holds as written only if the last stage of ECO 2 leaves
+  the fill as it stands.

@@ -282,6 +282,79 @@ These did not change, and ``make handoff`` fails if they do:
 - The scan ports, and with them the 36 chains. Only the order within the
   top's own ``clk`` chains changed.
 
+Release 1.2 views
+-----------------
+
+Release 1.2 puts spare cells into both levels and, with them, makes one
+change to the top in metal and vias alone (specification, Link status):
+STATUS[15:8] shows each link's sampled enable while the timebase is aligned,
+and ID reads 0x5350_0012, whose low byte names the release. ``make handoff``
+writes the 1.2 views of both levels into ``build/handoff/1.2``, with a
+manifest of their own, after the 1.0 and 1.1 views. The folder holds the
+same file names as 1.0's, and two spare maps.
+
+Software sees the new STATUS bits and the new ID (interface notes,
+Registers). After a reset STATUS[15:8] reads 0 until the timebase aligns.
+To stop link n, software clears bit n of LINK_ENABLE and polls STATUS until
+bit 8+n reads 0: the link has then sent its last crossing whole.
+
+Spare cells
+~~~~~~~~~~~
+
+Every cluster holds one each of INVx1, INVx2, BUFx2, BUFx4, NAND2x1, NOR2x1,
+AND2x2, OR2x2, AOI21x1, OAI21x1 and AO22x1 (RVT), with a tie-high and a
+tie-low cell that hold the gates' inputs. A cluster also holds an SDFHx1
+where an ungated flop stands within 4 um; its clock pin is on that flop's
+clock net, its D, SI and SE are tied low, and it is on no scan chain. Outputs
+are open. Every instance name starts with ``spare_``.
+
+=================  ==========================  ===============================
+level              clusters                    where
+=================  ==========================  ===============================
+``spu_slice``      36, 21 with a flop;         a 13.5 um grid over the rows,
+                   489 cells, 2.13%            clear of the SRAMs
+``spu_top``        45, 10 with a flop;         a 37.26 um grid down the spine
+                   595 cells, 2.35%            and along the three channels,
+                                               12.42 um over the register
+                                               block, the links and the
+                                               crossbar; none over a slice
+=================  ==========================  ===============================
+
+A metal-only change maps each new gate onto the nearest free spare of its
+function, moves the spare's inputs from its tie cells to the logic and routes
+the changed nets again; no cell is added, removed or moved, and the fill stays.
+``spu_top_spares.tsv`` and ``spu_slice_spares.tsv`` list every spare with its
+type, place, cluster and state (free or used); for a spare flop also its clock
+net, its neighbour and its clock arrival at SS and FF. ECO 2 used 21 spares at
+the top; every spare of the slice is free. ``make spare-coverage`` counts how
+many gates of an earlier ECO the mix would have served (91 of ECO 1's 308
+within 30 um; most of the rest are of functions outside the mix, which a
+metal-only change builds from two or three spares).
+
+What changed
+~~~~~~~~~~~~
+
+The chip must take these files again:
+
+===============================================  =============================================
+file                                             change from 1.1
+===============================================  =============================================
+``spu_slice.gds``, ``spu_slice.v``               the spare cells and their tie and clock wires
+``spu_slice_{ss,tt,ff}.lib``                     written again; same pins and arcs as 1.0's,
+                                                 within a few ps (``checks/liberty.rpt``)
+``spu_slice_{ss,tt,ff}.spef``,                   the spare slice's own extraction and
+``spu_slice_{func,shift}_{ss,tt,ff}.sdc``        constraints
+``spu_top.gds``, ``spu_top.v``                   the spares of the top, and ECO 2's wiring;
+                                                 only metal and via layers differ from the
+                                                 spare top's GDS (``checks/layers.rpt``)
+``spu_top_{ss,tt,ff}.lib``, ``.spef``, ``.sdc``  written again on ECO 2's layout
+===============================================  =============================================
+
+These did not change, and ``make handoff`` fails if they do: both abstracts
+(the slice's compared with 1.0's and the top's with 1.1's, pin by pin), both
+pin lists, the outline, the scan ports and every chain's order (the slice's
+from 1.0, the top's from 1.1).
+
 Caveats
 -------
 

@@ -91,9 +91,12 @@ are ignored on write.
 ===========  ==============  ======  ==============  ==============================================
 address      name            access  reset           fields
 ===========  ==============  ======  ==============  ==============================================
-0x000        ID              RO      0x5350_0001     design identifier
+0x000        ID              RO      0x5350_0012     design identifier, [7:0] naming the release
+                                                     (changed in 1.2, from 0x5350_0001 in 1.0 and 1.1)
 0x004        LATENCY         RW      8               [4:0] read latency L in slots, 3 to 31
-0x008        STATUS          RO      0               [0] timebase aligned, [27:16] crossing counter T
+0x008        STATUS          RO      0               [0] timebase aligned, [27:16] crossing counter T,
+                                                     [15:8] at bit 8+n link n's sampled enable AND [0]
+                                                     (added in 1.2)
 0x00C        ROUTE           RW      0xFAC688        [3n+2:3n] bank sent on link n; link n takes bank n
 0x010        LINK_ENABLE     RW      0xFF            [7:0] bit n enables output link n
                                                      (added in 1.1)
@@ -116,6 +119,12 @@ Refused accesses end with ``apb_pslverr`` and change nothing:
 LINK_ENABLE (added in 1.1) is never refused: every value written is taken,
 with bits 31:8 ignored. In release 1.0 the address 0x010 is not mapped, so
 an access to it is refused.
+
+STATUS[15:8] (added in 1.2) reads 0 until the timebase aligns after a
+reset, then 0xFF up to the first header, and from then on the enables that
+the links sampled at their last header. The specification (Output links,
+Link status) gives the edges. In releases 1.0 and 1.1 these bits read as
+zero.
 
 Where requests meet
 -------------------
@@ -147,6 +156,10 @@ LINK_ENABLE write and a ROUTE change                each takes effect at the fir
 LINK_ENABLE and core reset                          the register returns to 0xFF, so a disabled link
                                                     sends again from slot C0+3 until software writes
                                                     it (see the specification, Resets)
+STATUS read as a header reaches the link register   the read returns the enables sampled at the header
+                                                    before; a read one edge later returns the new ones
+STATUS read as the timebase aligns                  the read returns [0] and [15:8] as 0; a read one
+                                                    edge later returns [0] as 1 and [15:8] as 0xFF
 ==================================================  =================================================
 
-The three LINK_ENABLE rows are added in 1.1.
+The three LINK_ENABLE rows are added in 1.1 and the two STATUS rows in 1.2.

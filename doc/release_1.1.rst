@@ -59,6 +59,9 @@ Unchanged from 1.0
 Open and known weaknesses
 -------------------------
 
+- A miss of this release: ID reads 0x5350_0001 in both 1.0 and 1.1, so
+  software cannot tell the two apart. Release 1.2 fixes it, with ID
+  0x5350_0012.
 - A core reset alone sets LINK_ENABLE back to 0xFF, as it does every other
   register, so a link that was disabled sends again from slot C0+3 until
   software writes the register. Software cannot keep a link quiet through a

@@ -20,7 +20,9 @@ document.
 
 Release 1.1 adds one function to the top, a link enable. Each addition is
 marked as added in 1.1. Without those passages the text describes release 1.0,
-which has no link enable.
+which has no link enable. Release 1.2 shows the links' sampled enables in
+STATUS and reads an ID that tells it from 1.0 and 1.1. Its additions are
+marked as added in 1.2, and without them the text describes release 1.1.
 
 Data flow
 ---------
@@ -448,6 +450,48 @@ The sequencer, the slices and the other links run on unchanged. Two links
 that take the same bank are independent, so disabling one leaves the other's
 crossings whole.
 
+Link status (added in 1.2). STATUS[15:8] is read-only. Bit 8+n reads the
+enable that link n sampled at its last header, ANDed with the timebase's
+aligned bit STATUS[0], so it is 1 while link n sends crossings. Release 1.2
+also changes ID to 0x5350_0012, whose low byte names the release. Releases
+1.0 and 1.1 both read 0x5350_0001.
+
+Every link samples its enable at the same edge, the header edge B(T) + 8, so
+the eight bits change together. The register block takes a read's data from
+the registers at the edge that ends the cycle in which it serves the read. A
+read taken at a header edge therefore returns the enables sampled at the
+header before, and a read taken one edge later returns the new ones. In the
+same way a read taken at B(C0+3), the edge at which the timebase aligns,
+still returns STATUS[0] and bits 15:8 as 0.
+
+=============================  ================================================
+condition                      STATUS[15:8]
+=============================  ================================================
+power-up or core reset alone   0 until the timebase aligns at B(C0+3)
+alignment to the first header  0xFF in reads taken at edges B(C0+3) + 1 to
+                               B(C0+3) + 8 (8 cycles), since the sampled
+                               enables reset to 1 and no link has sent yet
+each later header              the enables sampled at it, which read 0xFF
+                               after a reset until software writes LINK_ENABLE
+APB reset alone                unchanged, since the sampled enables, the
+                               timebase and LINK_ENABLE are in the ``clk``
+                               domain
+=============================  ================================================
+
+The 8 cycles follow from the sequencer. The timebase aligns and starts
+reading at B(C0+3), the request register for the header loads at B(C0+3) + 1,
+and the header reaches the link registers 7 cycles later (Bank latency).
+
+To stop link n, software clears bit n of LINK_ENABLE and then polls STATUS
+until bit 8+n reads 0. The bit falls one edge after the first header that
+follows the write, so a 0 read after the write means that the link has sent
+its last crossing whole and sends nothing more. A read before the timebase
+aligns also returns 0. That is correct, because the write has then landed
+before the first header, which samples the cleared bit. A link is started
+the same way, polling for 1. Note that a core reset restores LINK_ENABLE to
+0xFF (Resets), so a link stopped this way sends again from slot C0+3, while
+bit 8+n reads 0 until the new alignment.
+
 Configuration timing
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -511,6 +555,8 @@ The core reset alone:
   ends. The first write of the register can land at about edge 90 at the
   earliest, so software cannot keep a link quiet through a core reset
   (Arowana-SPU design review, E2);
+- clears STATUS[0], so STATUS[15:8] reads 0 until the timebase aligns again,
+  and then as after power-up (added in 1.2, see Output links);
 - leaves the core half of the bridge unarmed for 64 ``clk`` cycles after the
   reset, and until it has seen the request low, so that the APB half always
   sees the reset however short it was. An access that starts just after a
@@ -522,6 +568,7 @@ The core reset alone:
 
 The APB reset alone:
 
+- changes no register, so STATUS[15:8] reads on as before (added in 1.2);
 - holds ``apb_pready`` low;
 - drops the request. The core half drops its acknowledge when it sees the
   request low. A write whose request the core half had seen before the

@@ -753,3 +753,180 @@ We note the following on these results:
   ``make checks-faults``) print the same commands as before. Pointed at the
   sign-off runs of release run 2, ``make checks`` gave its reports again,
   figure for figure.
+
+Release 1.2: link status and ID
+-------------------------------
+
+Release 1.2 adds STATUS[15:8] and changes ID to 0x5350_0012 (specification,
+Output links, Link status). Its testbench and model changes are patches in
+``eco/1.2/``, taken against the 1.1 patched copy, which ``make
+eco2-sources`` applies after 1.1's to a copy in ``build/spu_top_eco2/src/``.
+The released runs and the seven link enable runs stay, with the ID that the
+``registers``, ``apb_reset`` and ``enable_register`` runs expect changed to
+0x5350_0012; the patched generator writes that ID into ``link_access.hex``.
+
+=========================  ===================================================
+target                     runs
+=========================  ===================================================
+``make eco2-bench``        the ten released runs, the seven link enable runs
+                           and the six runs below, in Verilator
+``make eco2-bench-sim``    the same runs in the four-state simulator
+=========================  ===================================================
+
+Every STATUS read is compared with a model of STATUS that the bench builds
+from the link outputs at each header, so a read also confirms that STATUS
+agrees with what the link sent.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run
+     - covers
+   * - ``+test=status_power``
+     - STATUS exactly 0 after power-up, then read back to back through the
+       alignment
+   * - ``+test=status_reset``
+     - finding S2: LINK_ENABLE = 0xF7, a core reset alone in the middle of a
+       crossing, 0xF7 written again; in the first round the front end sends
+       on and STATUS reads 0xFF until the rewrite lands, in the second it
+       stops at the reset and STATUS reads 0 until the alignment, with bit 11
+       staying 0 after it
+   * - ``+test=status_header``
+     - each link disabled and enabled again in traffic; reads in a header's
+       own cycle and one edge later; after a core reset, the four exact reads
+       at the alignment edge, one edge later, the first header and one edge
+       after it
+   * - ``+test=status_shared``
+     - links 1 and 6 on bank 3 and links 0 and 7 on bank 7, each disabled
+       alone and in pairs
+   * - ``+test=status_register``
+     - ID and STATUS reset values at all four byte addresses, refused writes
+       that change nothing, the zero bits of STATUS, the unused LINK_ENABLE
+       bits, and STATUS unchanged through an APB reset alone
+   * - ``+test=id_value``
+     - ID reads 0x5350_0012 at each byte, in traffic, after refused writes and
+       after each reset alone
+
+The sign-off allows twelve runs, so ``designs/spu_top_eco2.json`` adds the
+six to 1.1's two chains:
+``+test=enable_cycles+enable_header+enable_route+status_header+status_shared+id_value``
+and
+``+test=enable_shared+enable_missing+enable_reset+enable_register+status_power+status_reset+status_register``.
+In that chain ``status_power`` starts after both resets rather than from
+power-up; ``make eco2-bench`` runs it alone, from power-up.
+
+The design review's findings of 1.2 on the function are covered as follows;
+S1 and S3 concern the layout and are covered by flow runs (Release 1.2: own
+checks on the spare levels, below).
+
+======  ===================================================================
+review  run
+======  ===================================================================
+S2      ``+test=status_power``, ``+test=status_reset`` and
+        ``+test=status_register``; on the ECO 2 netlist these are the
+        sign-off's gate-level runs of the two chains, and the four-state
+        reset run with ``+status_bits``
+======  ===================================================================
+
+Broken copies
+~~~~~~~~~~~~~
+
+Each new run ran once on five copies of the patched RTL, each with one fault
+written in by hand. The copies are not kept.
+
+=====  ==============================================  =========================================
+copy   fault                                           runs that failed
+=====  ==============================================  =========================================
+B1     STATUS[15:8] without the aligned term           ``status_power``, ``status_reset``,
+                                                       ``status_header``, ``status_register``
+B2     the live LINK_ENABLE in place of the sampled    ``status_header``
+       enable
+B3     ID left at 0x5350_0001                          ``status_register``, ``id_value``
+B4     the bits of links 1 and 6 swapped               ``status_header``, ``status_shared``
+B5     the bits of links 2 and 5 swapped               ``status_header``
+=====  ==============================================  =========================================
+
+Results
+~~~~~~~
+
+All 23 runs pass on the 1.2 patched RTL in Verilator (``make eco2-bench``,
+28.6 s of runs, 2.8 s of them the six new ones) and in the four-state
+simulator (``make eco2-bench-sim``). The sign-off's bench check alone on the
+patched copy passed, 16 of 16 items, in 21.9 s of simulation. The six runs
+also passed from a random start state in Verilator, with four seeds.
+
+What is not checked in 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Polling STATUS every slot. A read takes about 117 core cycles at the
+  bench's timed APB clock, and at least 5 APB cycles, about 2 slots, at the
+  specified 100 MHz, so the runs read back to back and check each read at the
+  edge at which it takes its value. Software that polls sees a change one or
+  more slots late.
+- The fall of a STATUS bit at the first header after a write in running
+  traffic. A read takes its value about 90 cycles after a write lands, more
+  than a slot, so the exact edge is read only after a core reset, where the
+  write lands several slots before the first header, and only for disabling
+  a link. Enabling is checked to the cycle on the link's output, and in
+  STATUS in steady state.
+- STATUS[27:16] takes C0+1 one edge after B(C0+1), so a read at B(C0+1) + 1
+  still returns 0. The bench models this; the specification's edge for T is
+  B(C0+1).
+
+Release 1.2: own checks on the spare levels
+-------------------------------------------
+
+The spare slice and the two 1.2 tops go through the 1.0 targets with their own
+folders, as 1.1's top did, each top with the spare slice in all eight
+positions (``mk/release12_checks.mk``).
+
+============================  ====================================================
+target                        runs
+============================  ====================================================
+``make spare-checks``         on ``spu_top_spare``: flat timing in both modes at
+                              SS and FF, the clock report, the summed drop, the
+                              SLVT share, utilization (the slice's against 1.0's),
+                              the scan shift through the 36 chains, the
+                              four-state reset with ``+link_enable``, and the
+                              spare slice's own clock and Vt reports
+``make eco2-checks``          the same on ``spu_top_eco2``, the four-state reset
+                              with ``+link_enable +status_bits``
+``make spare-checks-faults``  the planted faults below
+============================  ====================================================
+
+The clock report also reads both levels' spare lists. Every spare flop must be
+a clock sink, on the net that the list names, under no clock gate, and on a
+net that feeds no clock gate, slice clock pin or SRAM; the report gives the
+number listed and counted at each level and their insertion.
+
+With ``+status_bits`` the four-state reset run expects ID 0x5350_0012, STATUS
+after power-up with bits 15:8 all set or all clear as bit 0, and bits 15:8 at
+0xF7 while link 3 is disabled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - case
+     - fault
+     - finding
+   * - ``spares/gated_leaf``
+     - the top's first spare flop moved to the settings gate's leaf
+     - clocked through the clock gate ``u_apb_regs.u_settings_gate.u_icg``
+   * - ``spares/open_clock``
+     - a slice spare flop's clock pin left open in the netlist
+     - not among the clock sinks
+   * - ``spares/def_open_clock``
+     - the same in the spare slice's DEF, for the slice's own report
+     - not among the clock sinks
+   * - ``spares/list_unknown``
+     - the top's spare list names a flop that does not exist
+     - not among the clock sinks
+   * - ``spares/xsim_release_11``
+     - the four-state reset with ECO 2's plusargs on the spare top's netlist,
+       which has 1.1's ID
+     - ``ID read gave 53500001``
+
+All five are caught. With the gated leaf the skew still reads 44.8 ps, so
+skew alone would not have found a spare flop behind a clock gate.
