@@ -32,9 +32,11 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
 reason = "ECO 2 maps its gates onto free spares and changes wires and vias alone"
 
 # SIZE OF THE CHANGE
-# Set from the mapping ahead of the first sign-off run: 21 gates on spares and the eight inverters that
-# they replace touch 65 nets (patch nets, the flops' old D nets, the nets that the patch taps and the ties that
-# the spares leave); the router may move about as many neighbours again.
+# Set from the mapping ahead of each sign-off run of a new mapping: 31 gates on spares and the eight inverters
+# that they replace touch 83 nets (patch nets, the flops' old D nets, the nets that the patch taps and the ties
+# that the spares leave); the router may move about as many neighbours again. The first run, of a mapping with
+# 21 gates and 65 nets (at most 130), stopped on slew at the enables' long wires, and the repeaters that fixed
+# it brought the rest.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -53,4 +55,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 130
+max = 170

@@ -6,18 +6,18 @@ source $patch_file
 source $build_dir/found_nets.tcl
 
 # FREE SPARES
-# Read from the spare stage's map; inverters and buffers of either strength serve the same function
+# Read from the spare stage's map. A patch gate names a function (inverters and buffers of either strength
+# serve inv and buf) or an exact kind such as buf_4.
 set free {}
 set stream [open $base_dir/spares.tsv]
 gets $stream
 while {[gets $stream line] >= 0} {
   lassign [split $line "\t"] name master x y
   if {![regexp {^spare_\d+_(\w+)$} $name -> kind]} { error "spare map: no kind in $name" }
-  set function [regsub {_\d+$} $kind {}]
-  if {$function in {tie_hi tie_lo flop}} continue
+  if {$kind in {tie_hi tie_lo flop}} continue
   set inst [$block findInst $name]
   if {$inst eq "NULL"} { error "spare map: $name is not in the layout" }
-  dict lappend free $function [list $name $x $y]
+  dict lappend free $kind [list $name $x $y]
 }
 close $stream
 
@@ -199,21 +199,25 @@ foreach gate $order {
   lassign $gate name function pins output
   if {![dict exists $centres $name]} { error "patch: $name meets no placed pin" }
   lassign [dict get $centres $name] x y
-  if {![dict exists $free $function] || ![llength [dict get $free $function]]} { error "patch: no free spare for $name ($function)" }
-  set best -1
+  set kinds [lsearch -all -inline -regexp [dict keys $free] "^${function}(_\\d+)?\$"]
+  set best ""
   set best_distance 1e9
-  set index 0
-  foreach spare [dict get $free $function] {
-    lassign $spare spare_name spare_x spare_y
-    set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
-    if {$distance < $best_distance} {
-      set best $index
-      set best_distance $distance
+  foreach kind $kinds {
+    set index 0
+    foreach spare [dict get $free $kind] {
+      lassign $spare spare_name spare_x spare_y
+      set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+      if {$distance < $best_distance} {
+        set best [list $kind $index]
+        set best_distance $distance
+      }
+      incr index
     }
-    incr index
   }
-  set spare [lindex [dict get $free $function] $best]
-  dict set free $function [lreplace [dict get $free $function] $best $best]
+  if {$best eq ""} { error "patch: no free spare for $name ($function)" }
+  lassign $best kind index
+  set spare [lindex [dict get $free $kind] $index]
+  dict set free $kind [lreplace [dict get $free $kind] $index $index]
   dict set used $name [list [lindex $spare 0] $best_distance]
 }
 
@@ -303,3 +307,14 @@ foreach name [dict keys $touched] {
 global_route -end_incremental
 detailed_route -output_drc $build_dir/reports/edit_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 0
 save_stage 1_edit
+
+# SLEW AND LOAD
+# The base layout had no slew or load over its limits, so any now are the patch's
+extract_parasitics -for_timing -ext_model_file $extraction_rules
+set report $build_dir/reports/edit_electrical.rpt
+report_check_types -max_slew -max_capacitance -violators > $report
+set stream [open $report]
+set violations [regexp -all {VIOLATED} [read $stream]]
+close $stream
+if {$violations} { error "edit: $violations slew or load violations at SS, in $report" }
+puts "edit: no slew or load over its limit at SS"

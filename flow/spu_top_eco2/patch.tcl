@@ -25,18 +25,20 @@ set patch [list \
 # STATUS[15:8]
 # new D = old D, or a STATUS read while aligned with the link's sampled enable set. Behind an inverter (old D =
 # not X) that is OAI21(status_aligned_n, QN of the enable, X); behind a buffer it is AO22 with A2 on its
-# tie-high. The links sit 300 um south of the register block, so each enable leaves its link through a spare
-# buffer, or the inverter that the AO22 needs, standing at the link.
+# tie-high, fed through an inverter at the register block. The links sit 300 um south of the register block,
+# so each enable leaves its link through a spare BUFx4 and is repeated by a spare buffer on the way. A BUFx2 or
+# an inverter alone over that distance gave slews up to 0.66 ns against 0.32, and a BUFx4 alone 0.32.
 set inverted_bits {8 9 11 12 14 15}
 for {set link 0} {$link < 8} {incr link} {
   set bit [expr {8 + $link}]
   set flop [eco2_flop read_data\[$bit\]]
   set enable u_link$link.enabled\$_DFFE_PP_
+  lappend patch [list enable_$link buf_4 [list A QN:$enable] enable_${link}_out QN:$enable]
+  lappend patch [list enable_${link}_repeat buf [list A enable_${link}_out] enable_${link}_n]
   if {$bit in $inverted_bits} {
-    lappend patch [list enable_$link buf [list A QN:$enable] enable_${link}_n QN:$enable]
     lappend patch [list status_$link oai21 [list A1 status_aligned_n A2 enable_${link}_n B DX:$flop] >D:$flop]
   } else {
-    lappend patch [list enable_$link inv [list A QN:$enable] enable_$link QN:$enable]
+    lappend patch [list enabled_$link inv [list A enable_${link}_n] enable_$link D:$flop]
     lappend patch [list status_$link ao22 [list A1 D:$flop B1 status_aligned B2 enable_$link] >D:$flop]
   }
 }
