@@ -325,7 +325,7 @@ function, moves the spare's inputs from its tie cells to the logic and routes
 the changed nets again; no cell is added, removed or moved, and the fill stays.
 ``spu_top_spares.tsv`` and ``spu_slice_spares.tsv`` list every spare with its
 type, place, cluster and state (free or used); for a spare flop also its clock
-net, its neighbour and its clock arrival at SS and FF. ECO 2 used 21 spares at
+net, its neighbour and its clock arrival at SS and FF. ECO 2 used 31 spares at
 the top; every spare of the slice is free. ``make spare-coverage`` counts how
 many gates of an earlier ECO the mix would have served (91 of ECO 1's 308
 within 30 um; most of the rest are of functions outside the mix, which a

@@ -859,6 +859,10 @@ also passed from a random start state in Verilator, with four seeds.
 What is not checked in 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+- The edge at which STATUS[27:16] first reads C0+1. A read taken at
+  B(C0+1) + 1 still returns 0, one edge later than the specification's start
+  of slot C0+1 at E0+3 and its read rule imply. The bench models the measured
+  edge; the difference is not resolved in the specification.
 - Polling STATUS every slot. A read takes about 117 core cycles at the
   bench's timed APB clock, and at least 5 APB cycles, about 2 slots, at the
   specified 100 MHz, so the runs read back to back and check each read at the
@@ -870,9 +874,6 @@ What is not checked in 1.2
   write lands several slots before the first header, and only for disabling
   a link. Enabling is checked to the cycle on the link's output, and in
   STATUS in steady state.
-- STATUS[27:16] takes C0+1 one edge after B(C0+1), so a read at B(C0+1) + 1
-  still returns 0. The bench models this; the specification's edge for T is
-  B(C0+1).
 
 Release 1.2: own checks on the spare levels
 -------------------------------------------
