@@ -61,3 +61,35 @@ spu_top_eco1,setup_slack_ns,0.012171
 spu_top_eco1,synth_cells,11811
 spu_top_eco1,timed_endpoints,15748
 spu_top_eco1,wire_length_um,341643
+spu_top_eco2,bench_bank_latency_cycles,7
+spu_top_eco2,bench_bank_latency_spread,0
+spu_top_eco2,bench_stubs_per_crossing,24
+spu_top_eco2,cell_area_um2,3179.05
+spu_top_eco2,core_area_um2,110349
+spu_top_eco2,die_area_um2,110349
+spu_top_eco2,excepted_endpoints,284
+spu_top_eco2,exceptions,12
+spu_top_eco2,hold_slack_ns,0.012551
+spu_top_eco2,max_delays_ns,0.8928
+spu_top_eco2,period_ns,0.8928
+spu_top_eco2,power_mw,156.984
+spu_top_eco2,setup_slack_ns,0.012197
+spu_top_eco2,synth_cells,11850
+spu_top_eco2,timed_endpoints,15748
+spu_top_eco2,wire_length_um,345127
+spu_top_spare,bench_bank_latency_cycles,7
+spu_top_spare,bench_bank_latency_spread,0
+spu_top_spare,bench_stubs_per_crossing,24
+spu_top_spare,cell_area_um2,3179.05
+spu_top_spare,core_area_um2,110349
+spu_top_spare,die_area_um2,110349
+spu_top_spare,excepted_endpoints,284
+spu_top_spare,exceptions,12
+spu_top_spare,hold_slack_ns,0.012552
+spu_top_spare,max_delays_ns,0.8928
+spu_top_spare,period_ns,0.8928
+spu_top_spare,power_mw,156.983
+spu_top_spare,setup_slack_ns,0.01217
+spu_top_spare,synth_cells,11811
+spu_top_spare,timed_endpoints,15748
+spu_top_spare,wire_length_um,342082
