@@ -340,8 +340,11 @@ The chip must take these files again:
 file                                             change from 1.1
 ===============================================  =============================================
 ``spu_slice.gds``, ``spu_slice.v``               the spare cells and their tie and clock wires
-``spu_slice_{ss,tt,ff}.lib``                     written again; same pins and arcs as 1.0's,
-                                                 within a few ps (``checks/liberty.rpt``)
+``spu_slice_{ss,tt,ff}.lib``                     written again; same pins and arcs as 1.0's;
+                                                 setup and hold of ``cfg_window`` move by up to
+                                                 3.8 ps at SS, 2.5 at TT and 1.8 at FF, clock
+                                                 to output by up to 2.2 ps, and the clock tree
+                                                 path by 0.35 ps at most (``checks/liberty.rpt``)
 ``spu_slice_{ss,tt,ff}.spef``,                   the spare slice's own extraction and
 ``spu_slice_{func,shift}_{ss,tt,ff}.sdc``        constraints
 ``spu_top.gds``, ``spu_top.v``                   the spares of the top, and ECO 2's wiring;

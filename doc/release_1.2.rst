@@ -56,6 +56,19 @@ GDS differs from the spare top's on metal and via layers only. The ECO 2
 netlist is proved equal to the 1.2 RTL. The run record "ECO 2 on the spare
 top, in metal only" gives the mapping and the trials that led to it.
 
+Contents
+--------
+
+``make handoff`` writes the 1.2 views of both levels into ``build/handoff/1.2``
+(45 files with its manifest) and reads each back: the slice's GDS, LEF
+(compared with 1.0's pin by pin, no difference), Liberty at SS, TT and FF
+(compared with 1.0's arc by arc: same pins and arcs, setup and hold of
+``cfg_window`` up to 3.8 ps apart at SS), netlist, SPEF, plain SDC, pin list
+and chain order; the top's merged GDS, LEF (compared with 1.1's), Liberty,
+netlist, SPEF, plain SDC, pin list and chain order; the spare map of each
+level; and the layer comparison of the top's GDS with the spare top's, in
+which only M2 to M7 and V1 to V6 differ.
+
 Open and known weaknesses
 -------------------------
 
