@@ -41,7 +41,7 @@ eco-repair: eco-edit
 	@grep "^2_repair" $(ECO_DIR)/reports/summary.txt | tail -2
 
 eco-final: eco-repair
-	$(call stage,8_final,$(ECO_DIR),$(ECO_SETUP) flow/spu_top_eco1/final.tcl,$(ECO_DIR)/2_repair.key,$(ECO_ENV) $(call layout,flow/spu_top_eco1/final.tcl))
+	$(call stage,8_final,$(ECO_DIR),$(ECO_SETUP) flow/spu_top_eco1/final.tcl flow/common/fill.tcl,$(ECO_DIR)/2_repair.key,$(ECO_ENV) $(call layout,flow/spu_top_eco1/final.tcl))
 	@grep -h "^fill:" $(ECO_DIR)/logs/8_final.log
 
 eco-gds: eco-final

@@ -20,7 +20,7 @@ eco2-synth: eco2-sources
 
 # SPARE SLICE
 # Spare clusters go into the routed 1.0 slice with every placed cell held; its views are written as 1.0's are
-SPARE_COMMON := flow/spares/insert.tcl flow/spares/final.tcl flow/spares/mix.tcl
+SPARE_COMMON := flow/spares/insert.tcl flow/spares/final.tcl flow/spares/mix.tcl flow/common/fill.tcl
 SPARE_SLICE_SETUP := flow/spu_slice_spare/setup.tcl $(SLICE_SETUP) $(SPARE_COMMON)
 SPARE_SLICE_ENV := env SLICE_BUILD=$(SPARE_SLICE_DIR) SPARE_SETUP=flow/spu_slice_spare/setup.tcl SPARE_BASE=$(SLICE_DIR)/8_final.odb
 
