@@ -115,44 +115,48 @@ ECO_BENCH_RUNS := $(BENCH_RUNS) \
 
 .PHONY: eco-bench eco-bench-build eco-bench-sim
 
+# $(call patched_bench,BENCH DIR,RUNS,CASES): every run of the Verilator build in BENCH DIR, timed
+patched_bench = status=0; \
+  for run in $(2); do \
+    args="$$(echo $$run | tr ',' ' ')"; \
+    name="$$(echo $$run | tr -d '+' | tr ',' '_' | tr '=' '-')"; \
+    start=$$(date +%s.%N); \
+    $(1)/obj/spu_tb $$args $(3) $(BENCH_PERIOD) > $(1)/$$name.log 2>&1; \
+    seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+    if [ "$$(grep -v "^- " $(1)/$$name.log | tail -1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error\|Assertion failed" $(1)/$$name.log; then \
+      printf "pass  %-28s %6.1f s\n" "$$args" "$$seconds"; \
+    else \
+      printf "FAIL  %-28s %6.1f s  (%s)\n" "$$args" "$$seconds" "$(1)/$$name.log"; status=1; \
+    fi; \
+  done; \
+  grep -h "^FIGURE" $(1)/test-sustained.log; \
+  exit $$status
+
+# $(call patched_bench_sim,SOURCES,RUNS,CASES,LOG DIR): the same runs in the event simulator
+patched_bench_sim = test -n "$(SIM)" || { echo "SIM is not set; tools/tools.mk names the event simulator"; exit 1; }; \
+  mkdir -p $(4); status=0; \
+  for run in $(2); do \
+    args="$$(echo $$run | tr ',' ' ')"; \
+    name="$$(echo $$run | tr -d '+' | tr ',' '_' | tr '=' '-')"; \
+    $(SIM) --timescale 1ns/1ps --top spu_tb --threads 1 $(1) $$args $(3) $(BENCH_PERIOD) > $(4)/$$name.log 2>&1; \
+    if [ "$$(grep -v "$(SIM_LOG_NOTES)" $(4)/$$name.log | tail -1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|$(SIM_LOG_ERRORS)" $(4)/$$name.log; then \
+      echo "pass  $$args"; \
+    else \
+      echo "FAIL  $$args  ($(4)/$$name.log)"; status=1; \
+    fi; \
+  done; \
+  exit $$status
+
 eco-bench-build: eco-sources
 	$(call stage,bench_build,$(ECO_BENCH_DIR),$(ECO_PATCHES) $(ECO_BASE),$(ECO_DIR)/sources.key,verilator --binary --timing --assert \
 	  -j $(BENCH_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module spu_tb -Mdir $(ECO_BENCH_DIR)/obj -o spu_tb \
 	  $(ECO_BENCH_SOURCES))
 
 eco-bench: eco-bench-build
-	@status=0; \
-	for run in $(ECO_BENCH_RUNS); do \
-	  args="$$(echo $$run | tr ',' ' ')"; \
-	  name="$$(echo $$run | tr -d '+' | tr ',' '_' | tr '=' '-')"; \
-	  start=$$(date +%s.%N); \
-	  $(ECO_BENCH_DIR)/obj/spu_tb $$args $(ECO_BENCH_CASES) $(BENCH_PERIOD) > $(ECO_BENCH_DIR)/$$name.log 2>&1; \
-	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-	  if [ "$$(grep -v "^- " $(ECO_BENCH_DIR)/$$name.log | tail -1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error\|Assertion failed" $(ECO_BENCH_DIR)/$$name.log; then \
-	    printf "pass  %-28s %6.1f s\n" "$$args" "$$seconds"; \
-	  else \
-	    printf "FAIL  %-28s %6.1f s  (%s)\n" "$$args" "$$seconds" "$(ECO_BENCH_DIR)/$$name.log"; status=1; \
-	  fi; \
-	done; \
-	grep -h "^FIGURE" $(ECO_BENCH_DIR)/test-sustained.log; \
-	exit $$status
+	@$(call patched_bench,$(ECO_BENCH_DIR),$(ECO_BENCH_RUNS),$(ECO_BENCH_CASES))
 
 eco-bench-sim: eco-sources
-	@test -n "$(SIM)" || (echo "SIM is not set; tools/tools.mk names the event simulator"; false)
-	@mkdir -p $(ECO_BENCH_DIR)/sim
-	@status=0; \
-	for run in $(ECO_BENCH_RUNS); do \
-	  args="$$(echo $$run | tr ',' ' ')"; \
-	  name="$$(echo $$run | tr -d '+' | tr ',' '_' | tr '=' '-')"; \
-	  $(SIM) --timescale 1ns/1ps --top spu_tb --threads 1 $(ECO_BENCH_SOURCES) $$args $(ECO_BENCH_CASES) $(BENCH_PERIOD) \
-	    > $(ECO_BENCH_DIR)/sim/$$name.log 2>&1; \
-	  if [ "$$(grep -v "$(SIM_LOG_NOTES)" $(ECO_BENCH_DIR)/sim/$$name.log | tail -1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|$(SIM_LOG_ERRORS)" $(ECO_BENCH_DIR)/sim/$$name.log; then \
-	    echo "pass  $$args"; \
-	  else \
-	    echo "FAIL  $$args  ($(ECO_BENCH_DIR)/sim/$$name.log)"; status=1; \
-	  fi; \
-	done; \
-	exit $$status
+	@$(call patched_bench_sim,$(ECO_BENCH_SOURCES),$(ECO_BENCH_RUNS),$(ECO_BENCH_CASES),$(ECO_BENCH_DIR)/sim)
 
 # PICTURE
 # The spine's south end after the ECO, with the new cells highlighted

@@ -21,35 +21,7 @@ eco2-bench-build: eco2-sources
 	  $(ECO2_BENCH_SOURCES))
 
 eco2-bench: eco2-bench-build
-	@status=0; \
-	for run in $(ECO2_BENCH_RUNS); do \
-	  args="$$(echo $$run | tr ',' ' ')"; \
-	  name="$$(echo $$run | tr -d '+' | tr ',' '_' | tr '=' '-')"; \
-	  start=$$(date +%s.%N); \
-	  $(ECO2_BENCH_DIR)/obj/spu_tb $$args $(ECO2_BENCH_CASES) $(BENCH_PERIOD) > $(ECO2_BENCH_DIR)/$$name.log 2>&1; \
-	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-	  if [ "$$(grep -v "^- " $(ECO2_BENCH_DIR)/$$name.log | tail -1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error\|Assertion failed" $(ECO2_BENCH_DIR)/$$name.log; then \
-	    printf "pass  %-28s %6.1f s\n" "$$args" "$$seconds"; \
-	  else \
-	    printf "FAIL  %-28s %6.1f s  (%s)\n" "$$args" "$$seconds" "$(ECO2_BENCH_DIR)/$$name.log"; status=1; \
-	  fi; \
-	done; \
-	grep -h "^FIGURE" $(ECO2_BENCH_DIR)/test-sustained.log; \
-	exit $$status
+	@$(call patched_bench,$(ECO2_BENCH_DIR),$(ECO2_BENCH_RUNS),$(ECO2_BENCH_CASES))
 
 eco2-bench-sim: eco2-sources
-	@test -n "$(SIM)" || (echo "SIM is not set; tools/tools.mk names the event simulator"; false)
-	@mkdir -p $(ECO2_BENCH_DIR)/sim
-	@status=0; \
-	for run in $(ECO2_BENCH_RUNS); do \
-	  args="$$(echo $$run | tr ',' ' ')"; \
-	  name="$$(echo $$run | tr -d '+' | tr ',' '_' | tr '=' '-')"; \
-	  $(SIM) --timescale 1ns/1ps --top spu_tb --threads 1 $(ECO2_BENCH_SOURCES) $$args $(ECO2_BENCH_CASES) $(BENCH_PERIOD) \
-	    > $(ECO2_BENCH_DIR)/sim/$$name.log 2>&1; \
-	  if [ "$$(grep -v "$(SIM_LOG_NOTES)" $(ECO2_BENCH_DIR)/sim/$$name.log | tail -1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|$(SIM_LOG_ERRORS)" $(ECO2_BENCH_DIR)/sim/$$name.log; then \
-	    echo "pass  $$args"; \
-	  else \
-	    echo "FAIL  $$args  ($(ECO2_BENCH_DIR)/sim/$$name.log)"; status=1; \
-	  fi; \
-	done; \
-	exit $$status
+	@$(call patched_bench_sim,$(ECO2_BENCH_SOURCES),$(ECO2_BENCH_RUNS),$(ECO2_BENCH_CASES),$(ECO2_BENCH_DIR)/sim)
