@@ -58,6 +58,33 @@ units, gave the register block one column of clusters, and ECO 2's gates at
 the read data flops then had to come from clusters 16 to 44 um away (see the
 ECO 2 record). The finer grid gives the register block two columns.
 
+By type
+-------
+
+==============  ===========  =====  ===  =============  =============
+cell            area (um2)   slice  top  slice (um2)    top (um2)
+==============  ===========  =====  ===  =============  =============
+INVx1           0.0437       36     45   1.57           1.97
+INVx2           0.0583       36     45   2.10           2.62
+BUFx2           0.0729       36     45   2.62           3.28
+BUFx4           0.1021       36     45   3.67           4.59
+NAND2x1         0.0875       36     45   3.15           3.94
+NOR2x1          0.0875       36     45   3.15           3.94
+AND2x2          0.0875       36     45   3.15           3.94
+OR2x2           0.0875       36     45   3.15           3.94
+AOI21x1         0.1166       36     45   4.20           5.25
+OAI21x1         0.1166       36     45   4.20           5.25
+AO22x1          0.1312       36     45   4.72           5.90
+TIEHIx1         0.0437       36     45   1.57           1.97
+TIELOx1         0.0437       36     45   1.57           1.97
+SDFHx1          0.3645       21     10   7.65           3.65
+all                          489    595  46.50          52.20
+==============  ===========  =====  ===  =============  =============
+
+The sign-off's structure check passed on both spare levels with no new
+``[[allow]]`` entry: it asked nothing of the spares' open outputs or of the
+tie cells.
+
 Before and after
 ----------------
 
@@ -104,7 +131,9 @@ Sign-off
 
 - ``slice_spare_signoff_1``: SIGNOFF PASS, 29 checks, with ``--record``;
   frozen (ports, pins, pin order, outline, placement, clock tree, the spares
-  as the only exception) and the goals pass.
+  as the only exception) and the goals pass: 489 cells added, none removed,
+  moved or resized, and 117 nets rerouted (at most 504 and 220). The router
+  moved 24 nets besides the 93 that gained spare pins.
 - ``top_spare_signoff_1``: SIGNOFF PASS, 30 checks, with ``--record``; levels
   reads ``slice_spare_signoff_1``.
 - ``slice_spare_signoff_2``: the slice again, after the GDS merge stopped
