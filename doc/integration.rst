@@ -285,6 +285,9 @@ These did not change, and ``make handoff`` fails if they do:
 Release 1.2 views
 -----------------
 
+The figures of this section come from run ``release_4``, which built the 1.2
+views of commit 32a9c3b.
+
 Release 1.2 puts spare cells into both levels and, with them, makes one
 change to the top in metal and vias alone (specification, Link status):
 STATUS[15:8] shows each link's sampled enable while the timebase is aligned,
@@ -325,8 +328,10 @@ function, moves the spare's inputs from its tie cells to the logic and routes
 the changed nets again; no cell is added, removed or moved, and the fill stays.
 ``spu_top_spares.tsv`` and ``spu_slice_spares.tsv`` list every spare with its
 type, place, cluster and state (free or used); for a spare flop also its clock
-net, its neighbour and its clock arrival at SS and FF. ECO 2 used 31 spares at
-the top; every spare of the slice is free. ``make spare-coverage`` counts how
+net, its neighbour and its clock arrival at SS and FF. ECO 2 used 31 spare
+gates at the top, and 5 of the top's spare tie cells now hold inputs of those
+gates or of the logic, so the top's map lists 36 spares as used; every spare
+of the slice is free (run ``release_4``). ``make spare-coverage`` counts how
 many gates of an earlier ECO the mix would have served (91 of ECO 1's 308
 within 30 um; most of the rest are of functions outside the mix, which a
 metal-only change builds from two or three spares).

@@ -10,6 +10,29 @@ its level: ``spu_slice_spare`` (the 1.0 slice with spares),
 slice) and ``spu_top_eco2`` (ECO 2 on the spare top). Releases 1.0 and 1.1
 are rebuilt and signed off unchanged by the same ``make signoff``.
 
+Release 1.2 is commit 32a9c3b. Every figure in these notes comes from run
+``release_4``: ``make signoff`` and then ``make handoff`` from a clean
+checkout of that commit, in which all six configurations gave SIGNOFF PASS
+and every check of the project's own passed on both 1.2 tops.
+
+Sign-off
+--------
+
+===================  ===========  ===========  ==========  ==========
+configuration        checks       setup (SS)   hold (FF)   goals
+===================  ===========  ===========  ==========  ==========
+``spu_slice_spare``  30 passed    +38.8 ps     +13.6 ps    pass
+``spu_top_spare``    31 passed    +12.2 ps     +12.6 ps    pass
+``spu_top_eco2``     31 passed    +12.2 ps     +12.6 ps    pass
+===================  ===========  ===========  ==========  ==========
+
+Flat timing over both levels of the 1.2 top: setup +12.3 ps at SS, hold
++12.5 ps at FF in the functional mode; clock insertion 481.4 ps and skew
+44.8 ps at SS with the 178 spare flops among the 37,525 sinks; summed drop
+1.44% (VSS) and 1.27% (VDD); SLVT 5.9% of 213,031 cells; all 36 chains
+shifted through; the four-state reset simulation passes on the ECO 2
+netlist.
+
 Function
 --------
 

@@ -40,3 +40,6 @@ spare_checks_1,2026-12-26,both,8_final,12.2,0,12.5,,,,213031,own checks on spu_t
 eco_2,2026-12-26,spu_top_eco2,8_final,12.2,0,12.6,0,0,3179.1,,ECO 2 on the spare top: 31 gates on spares (16 buffers for the link enables), 8 inverters replaced, 83 nets routed again; no cell added removed moved or resized; equivalent to the 1.2 RTL; layout stages 12 s
 eco2_signoff_1,2026-12-26,spu_top_eco2,8_final,,,,0,,,,whole sign-off stopped after electrical FAIL: slew up to 0.69 ns on 10 pins of the link enables' 300 um wires; slack frozen equiv rtl bench lvs had passed
 eco2_signoff_2,2026-12-26,spu_top_eco2,8_final,12.2,0,12.6,0,0,3179.1,,whole sign-off PASS with --record: 30 passed; frozen with base layers and no exception; goals 0 added removed moved resized and 86 nets rerouted; levels on slice_spare_signoff_2; DRC on 225 of 1121 windows
+release_4_stopped,2026-12-26,all,8_final,,,,,,,,first attempt at the release run of 32a9c3b from a checkout where the sign-off command finds no locked limits (lock not applicable); stopped after the slice passed and the run was made again as release_4
+release_4,2026-12-26,all,8_final,12.2,0,12.6,0,0,,213031,make signoff and make handoff from a clean checkout of 32a9c3b in 11044 s (8624 + 2420): SIGNOFF PASS on spu_slice spu_top spu_top_eco1 spu_slice_spare spu_top_spare and spu_top_eco2; every own check on all four tops and every hand-off read-back passes; 1.2 layers differ on M2-M7 and V1-V6 only; handoff-faults 15 of 15 caught
+ci_release_4,2026-12-26,all,ci,,,,,,,,.ci/run on a fresh clone of 32a9c3b with an empty HOME: 8 of 8 check groups pass in 938 s
