@@ -133,6 +133,11 @@ After the run, ``make handoff-faults`` ran in the same checkout on this
 hand-off in 530 s and caught all 15 planted faults, among them two planted
 changes to the base layers of the 1.2 top's GDS: a cell moved (caught on
 Active) and a gate shape added (caught on Gate).
+``make spare-checks-faults`` then ran in the same checkout in 69 s and
+caught its five planted faults: a spare flop moved behind a clock gate, a
+spare flop's clock pin left open in the slice's netlist and in its DEF, a
+spare list naming a flop that is not there, and the four-state reset run
+with 1.2's settings on the spare top's netlist, which still reads 1.1's ID.
 
 Unchecked
 ---------

@@ -43,3 +43,4 @@ eco2_signoff_2,2026-12-26,spu_top_eco2,8_final,12.2,0,12.6,0,0,3179.1,,whole sig
 release_4_stopped,2026-12-26,all,8_final,,,,,,,,first attempt at the release run of 32a9c3b from a checkout where the sign-off command finds no locked limits (lock not applicable); stopped after the slice passed and the run was made again as release_4
 release_4,2026-12-26,all,8_final,12.2,0,12.6,0,0,,213031,make signoff and make handoff from a clean checkout of 32a9c3b in 11044 s (8624 + 2420): SIGNOFF PASS on spu_slice spu_top spu_top_eco1 spu_slice_spare spu_top_spare and spu_top_eco2; every own check on all four tops and every hand-off read-back passes; 1.2 layers differ on M2-M7 and V1-V6 only; handoff-faults 15 of 15 caught
 ci_release_4,2026-12-26,all,ci,,,,,,,,.ci/run on a fresh clone of 32a9c3b with an empty HOME: 8 of 8 check groups pass in 938 s
+spare_faults_release_4,2026-12-26,both,8_final,,,,,,,,make spare-checks-faults in the release_4 checkout after the hand-off: 5 of 5 planted faults caught in 69 s
