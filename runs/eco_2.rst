@@ -47,6 +47,16 @@ Mapping
 - The stage ends with the layout tool's slew and load check at SS on the
   routed result and stops on any violation, since the base layout had none.
 
+.. image:: ../doc/images/spu_top_eco2.png
+   :width: 120
+
+The spine after ECO 2 (``make eco2-picture``, drawn from the DEF of run
+``release_4``, which is the same as this run's): the 31 spares in use in red,
+free spares in green and blue (flops), and in orange the 31 nets that ECO 2
+created (named ``eco2_``); the other 52 of the 83 touched nets, existing nets
+that gained or lost a pin, are not drawn. The long wires carry the links'
+enables from the link rows (bottom) to the register block (top).
+
 Trials while the stage was written
 ----------------------------------
 

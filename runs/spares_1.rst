@@ -58,6 +58,16 @@ units, gave the register block one column of clusters, and ECO 2's gates at
 the read data flops then had to come from clusters 16 to 44 um away (see the
 ECO 2 record). The finer grid gives the register block two columns.
 
+
+.. image:: ../doc/images/spu_top_spare.png
+   :width: 190
+
+The spare top (``make spare-picture``, drawn from the DEF of run
+``release_4``, which is the same as this run's): free spare gates in green,
+spare flops in blue, the slices grey. The clusters stand down the spine and
+along the channels, closer together at the register block (upper middle),
+the crossbar and the links (bottom).
+
 By type
 -------
 
