@@ -14,12 +14,17 @@ include mk/flow_top.mk
 include mk/handoff.mk
 include mk/eco.mk
 include mk/release12.mk
+include mk/release13.mk
+include mk/lp_equivalence.mk
 -include mk/release12_checks.mk
+-include mk/release13_checks.mk
 -include mk/eco2_bench.mk
+-include mk/lp_bench.mk
 
 SIGNOFF_JOBS ?= 8
 
-.PHONY: test signoff signoff-slice signoff-top signoff-eco signoff-spare-slice signoff-spare-top signoff-eco2 own-checks clean
+.PHONY: test signoff signoff-slice signoff-top signoff-eco signoff-spare-slice signoff-spare-top signoff-eco2 signoff-lp-slice \
+        signoff-lp-top own-checks clean
 
 # CI
 # The checks that every landing runs; the README names this target.
@@ -29,7 +34,7 @@ test:
 # SIGN-OFF
 # Both levels of 1.0 from a clean checkout to GDS, the sign-off command at each level and the project's own checks,
 # then the ECO of 1.1 on the 1.0 top, its sign-off and the own checks on it, then release 1.2's spare levels and
-# ECO 2 with theirs.
+# ECO 2 with theirs, and last both levels of release 1.3 with the own checks on its top.
 signoff-slice: slice-final slice-views
 	signoff run signoff/spu_slice.toml -j $(SIGNOFF_JOBS)
 
@@ -52,7 +57,15 @@ signoff-spare-top: signoff-spare-slice spare-top-gds
 signoff-eco2: signoff-spare-top eco2-gds eco2-equivalence
 	signoff run signoff/spu_top_eco2.toml -j $(SIGNOFF_JOBS)
 
-signoff: signoff-top own-checks signoff-eco eco-checks signoff-eco2 spare-checks eco2-checks
+# Release 1.3: both levels laid out again from the 1.3 RTL, each with the spare stage of 1.2
+signoff-lp-slice: lp-slice-views lp-equivalence-rtl
+	signoff run signoff/spu_slice_lp.toml -j $(SIGNOFF_JOBS)
+
+signoff-lp-top: signoff-lp-slice lp-top-gds
+	signoff run signoff/spu_top_lp.toml -j $(SIGNOFF_JOBS)
+
+signoff: signoff-top own-checks signoff-eco eco-checks signoff-eco2 spare-checks eco2-checks signoff-lp-top lp-checks \
+         released-layouts-check
 
 clean:
 	rm -rf build/*

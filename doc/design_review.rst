@@ -3,11 +3,11 @@ Design review
 
 The plan was reviewed by reading before any design work, in two rounds. The
 link enable of release 1.1 had one review of its own, by reading, and so did
-the spare cells and the metal-only change of release 1.2. Each row below is a
-case that broke the plan, its severity, the fix now in the specification, and
-the bench run or flow run that covers it. Bench runs are named by their
-plusargs (``+test=NAME``); the runs are listed in the testbench's own notes
-(Arowana-SPU verification, Runs).
+the spare cells and the metal-only change of release 1.2 and the power
+recovery of release 1.3. Each row below is a case that broke the plan, its
+severity, the fix now in the specification, and the bench run or flow run that
+covers it. Bench runs are named by their plusargs (``+test=NAME``); the runs
+are listed in the testbench's own notes (Arowana-SPU verification, Runs).
 
 First round
 -----------
@@ -252,7 +252,7 @@ Spare cells and link status, release 1.2
        cycles between the alignment and the first header (Output links, Link
        status).
      - bench runs on the ECO 2 netlist: STATUS after power-up, STATUS polled
-       every slot through a core reset alone with LINK_ENABLE = 0xF7, and the
+       back to back through a core reset alone with LINK_ENABLE = 0xF7, and the
        reset values of the ``status_register`` run (verification notes,
        Release 1.2; sign-off run ``eco2_signoff_1``)
    * - S3
@@ -273,3 +273,110 @@ Also checked by reading, and not a fault:
 - The spares raise the slice's utilization by about half a point.
 - ECO 2's frozen table holds as written only if the last stage of ECO 2 leaves
   the fill as it stands.
+
+Power recovery, release 1.3
+---------------------------
+
+Release 1.3 is a drop-in for 1.2 with at least 15% less power at each level
+(16.13 mW a slice and 133.43 mW for the block, against 18.98 and 156.98 mW in
+run ``release_4``). The runs that cover most rows do not exist yet; they are
+named below, and their figures will come from them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The plan took the SRAMs as 6 mW of a slice's 18.98 mW and looked for
+       the cut in the cells. The sign-off adds the requirements' 3 mW per SRAM
+       to the clock-pin energy of the SRAM's timing view (1.345 pJ on every
+       edge, with no enable condition, about 3.0 mW on an ungated clock), so
+       the two SRAMs take about 12.3 mW and the cells about 6.7 mW. A cut of
+       10% of the slice from the cells alone is 28% of them, while most large
+       register groups are gated already. Each SRAM is accessed in about 13 of
+       28 cycles, so about 1.6 mW of its clock energy goes into idle edges,
+       and the plan had no lever on it.
+     - high
+     - The power breakdown starts from the SRAM share. Each SRAM's clock is
+       gated with its read or write, the first lever (about 3.2 mW a slice
+       by estimate), and the power recovery record states that this saving
+       rests on the SRAM model's clock-pin energy. The goal is 15% at each
+       level.
+     - the 1.3 sign-off runs of ``spu_slice_lp`` and ``spu_top_lp`` (power
+       figures, the 1.2 and 1.3 power breakdowns by class and unit, and the
+       bench on the 1.3 netlists); on the 1.3 RTL, bench runs ``lp_bench_2``
+       and ``lp_bench_sim_1`` (verification notes, Release 1.3)
+   * - P2
+     - Shortening the top's trunk moves the block's port timing. The
+       integration notes tell the chip to balance to a mean arrival of
+       430.4 ps at SS, 306.4 ps at TT and 236.7 ps at FF. A cut of 25 ps at
+       SS (about 14 ps at FF) takes 25 ps off the chip's 400 ps input budget
+       and 14 ps off the serializers' hold margin, so a chip closed on 1.2's
+       views must be timed again, and 1.3 is no drop-in.
+     - high
+     - The trunk lever is dropped. The mean arrival at the ``in*``,
+       ``out*`` and ``apb_*`` registers stays within 5 ps of 1.2's at SS, TT
+       and FF (specification, Clock), and the Liberty comparison holds the
+       block's port arcs to 5 ps of 1.2's.
+     - the 1.3 sign-off runs of ``spu_slice_lp`` and ``spu_top_lp``, with
+       the clock report of the 1.3 top against 1.2's figures and the Liberty
+       comparison of the 1.3 block with 1.2's at SS, TT and FF
+   * - P3
+     - The rule "enable a register output or one gate level from one" leaves
+       out the two largest idle groups: the deskew write queue (about 730
+       flops, loaded by ``push & (tail == entry)`` about ten levels deep) and
+       the correlator's view registers (about 190 flops, whose natural
+       enable comes from the pointer's priority encode). Release 1.2 already
+       closes 128 cluster-buffer gates whose enables are five or six levels
+       deep.
+     - medium
+     - Each new gate is judged by its enable's setup slack at SS, with the
+       gate's advance in the tree counted. Only enables on the correlator's
+       pointer path are left out. The write-queue entries are gated at their
+       load enable (specification, Formatter and deskew memory).
+     - the 1.3 sign-off runs of ``spu_slice_lp`` and ``spu_top_lp`` (setup
+       slack at SS with the gate enables among the reported paths, and flat
+       timing)
+   * - P4
+     - Signing off only the newest release leaves no sign-off report for the
+       1.2 configurations, from which the hand-off writes their views. The
+       1.2 Liberty for the comparison is then missing and the hand-off of
+       1.0 to 1.2 stops. It also breaks the rule that ``make signoff``
+       rebuilds and signs off every level, ECOs included.
+     - medium
+     - ``make signoff`` goes on signing off every configuration, 1.0 to 1.3,
+       in one run.
+     - the 1.3 sign-off runs of ``spu_slice_lp`` and ``spu_top_lp``, made by
+       one ``make signoff`` with the six configurations of 1.0 to 1.2, and
+       the hand-off of all four releases
+   * - P5
+     - The plan read the headroom as the 100 ps skew limit against 1.2's
+       45 ps. The port registers must stay within 44.6 ps (5% of the period)
+       of the mean, and flat timing has +12.3 ps of setup at SS and +12.5 ps
+       of hold at FF, so a tree spread to 90 ps fails the clocks check or
+       turns hold negative, and the repair buffers then cost power.
+     - low
+     - The tree lever inside the slices is bounded by the port registers'
+       window and the flat hold margin (specification, Clock).
+     - the 1.3 sign-off runs of ``spu_slice_lp`` and ``spu_top_lp`` (the
+       sign-off's clocks check, and the flat timing and clock report in all
+       eight positions)
+
+Also checked by reading, and not a fault:
+
+- The goals are 1.2's figures less 15%, and the top's own power is
+  156.98 - 8 x 18.98 = 5.12 mW.
+- A register gated at its existing load enable keeps its next state. A
+  register with a reset keeps its reset too, because its gate's enable takes
+  the reset term, as the existing gates of such registers do. The write-queue
+  entries and the SRAMs have no reset.
+- With the test enable on ``scan_en``, scan shift is unchanged.
+- Bank latency and throughput are untouched.
+- The frozen keep list holds, and the reused pin and power-grid scripts keep
+  the pins and the outline.
+- Utilization, drop and the SLVT share can only improve.

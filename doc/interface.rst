@@ -91,8 +91,8 @@ are ignored on write.
 ===========  ==============  ======  ==============  ==============================================
 address      name            access  reset           fields
 ===========  ==============  ======  ==============  ==============================================
-0x000        ID              RO      0x5350_0012     design identifier, [7:0] naming the release
-                                                     (changed in 1.2, from 0x5350_0001 in 1.0 and 1.1)
+0x000        ID              RO      0x5350_0013     design identifier, [7:0] naming the release
+                                                     (0x5350_0012 in 1.2, 0x5350_0001 in 1.0 and 1.1)
 0x004        LATENCY         RW      8               [4:0] read latency L in slots, 3 to 31
 0x008        STATUS          RO      0               [0] timebase aligned, [27:16] crossing counter T,
                                                      [15:8] at bit 8+n link n's sampled enable AND [0]
@@ -125,6 +125,46 @@ reset, then 0xFF up to the first header, and from then on the enables that
 the links sampled at their last header. The specification (Output links,
 Link status) gives the edges. In releases 1.0 and 1.1 these bits read as
 zero.
+
+STATUS[27:16] reads 0 after a core reset and first reads C0+1 one edge later
+than the start of slot C0+1 suggests. The specification (Timebase and
+alignment) gives the edges.
+
+Release 1.3 changes only ID. It gates the clock of each SRAM with its access
+and that of each deskew write-queue entry with its load enable, and neither
+shows at a port or in a register read. The slice's ``rd_data`` still loads
+only from a read and holds between reads, so the SRAM's output after a cycle
+without an access is never taken.
+
+Access time
+~~~~~~~~~~~
+
+Every transfer takes six ``pclk`` cycles: the setup phase and an access
+phase with four wait states. The cycles are counted from the ``pclk`` edge
+P0 that samples the setup phase:
+
+=================  ==========================================================
+edge               bridge
+=================  ==========================================================
+P0                 setup phase taken; address, direction and write data held
+P1                 request raised
+``clk`` edges 1-4  after P1: two synchronizer flops, then the transfer
+                   starts, and at the fourth the register block takes the
+                   read data or the write lands
+P2, P3             acknowledge through the two synchronizer flops
+P4                 ``apb_pready``, ``apb_prdata`` and ``apb_pslverr`` driven,
+                   request dropped
+P5                 transfer ends
+P6                 setup phase of a back-to-back transfer taken; the
+                   acknowledge has fallen and passed its synchronizer, so the
+                   bridge is idle and raises the request at P7
+=================  ==========================================================
+
+At the specified 100 MHz a transfer so takes 60 ns, which is 67.2 ``clk``
+cycles or 2.4 slots. Software can read STATUS at most once every 60 ns, and
+T moves on by two or three between back-to-back reads, so no sequence of
+reads sees every slot. A read takes its value 12.7 to 13.6 ns after P0, or
+up to 14.5 ns when the first synchronizer flop goes metastable.
 
 Where requests meet
 -------------------

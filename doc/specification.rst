@@ -23,6 +23,11 @@ marked as added in 1.1. Without those passages the text describes release 1.0,
 which has no link enable. Release 1.2 shows the links' sampled enables in
 STATUS and reads an ID that tells it from 1.0 and 1.1. Its additions are
 marked as added in 1.2, and without them the text describes release 1.1.
+Release 1.3 takes power out of both levels and is a drop-in for 1.2. It
+gates the clock of each SRAM with its access and the clock of each deskew
+write-queue entry with its load enable, and reads ID 0x5350_0013. Nothing
+else changes at any port or in any register read. Its additions are marked
+as added in 1.3.
 
 Data flow
 ---------
@@ -279,18 +284,21 @@ full, and the last odd stub with the header. The header is queued after the
 last stub word, when the correlator has finished the crossing. Stubs beyond 24
 are dropped and flagged.
 
-The write queue holds 10 words. A read from the read port always has the
-SRAM; a write that meets it waits in the queue. A write to the slot that the
-sequencer is reading also waits, from the read of word 0 until word 12 has
-been read, so a slice that runs ahead of the timebase can never put a new
-crossing's stubs under an old header. The worst case fills 10 entries: a
-crossing cut by the deadline queues its odd last word and its header just as
-the next crossing's stubs arrive one a cycle, while 13 reads hold the queue's
-head. A full queue still takes a word in the cycle in which its head is
-written. A lost word would show at the links as a wrong crossing. The RTL
-carries no assertions, because sign-off's gate-level runs start the other
-level's RTL from random states, where an invariant check would fire before
-the reset has acted.
+The write queue holds 10 words. A read from the read port always has the SRAM;
+a write that meets it waits in the queue. Each entry of the queue is clocked
+through its own clock gate, whose enable is the entry's existing load enable,
+a push with the tail at that entry (added in 1.3). An entry so loads and holds
+exactly as before, and its clock runs only in the cycles that load it. A write
+to the slot that the sequencer is reading also waits, from the read of word 0
+until word 12 has been read, so a slice that runs ahead of the timebase can
+never put a new crossing's stubs under an old header. The worst case fills 10
+entries: a crossing cut by the deadline queues its odd last word and its
+header just as the next crossing's stubs arrive one a cycle, while 13 reads
+hold the queue's head. A full queue still takes a word in the cycle in which
+its head is written. A lost word would show at the links as a wrong crossing.
+The RTL carries no assertions, because sign-off's gate-level runs start the
+other level's RTL from random states, where an invariant check would fire
+before the reset has acted.
 
 Crossing C uses the SRAM of parity C[0] at address ``{C[4:1], word[3:0]}``.
 Each of the 32 slots has a valid flag:
@@ -318,6 +326,12 @@ Read port
 The SRAM takes the address at edge R+1. ``rd_data`` and ``rd_slot_valid``
 are registered at the port at edge R+2. Both reset to zero and hold their
 values between reads.
+
+The SRAM's output is undefined after a cycle without an access, so the port
+register takes it only in the cycle after a read. From 1.3 on, the clock of
+each SRAM is gated with its read or write in the cycle, and an idle SRAM sees
+no clock edge (added in 1.3). Its output after an idle cycle is still never
+taken, so nothing changes at the port.
 
 Status
 ~~~~~~
@@ -363,6 +377,12 @@ gives C0; the aligned T is the same either way.
   timebase starts slot ``T = C0 + 1`` with the slot counter at 0. Slot S
   then begins at edge ``B(S) = E0 + 3 + 28 (S - C0 - 1)``; slot cycle k is the
   cycle after edge B(S)+k.
+- The crossing counter T itself, which STATUS[27:16] shows, loads C0+1 one
+  edge into that slot, at B(C0+1) + 1 = E0+4, and holds 0 from the core reset
+  until then. The timebase registers the completions once more at E0+3 and
+  its counters load from that register at the next edge. The slot counter
+  holds 0 from the reset meanwhile, so only T is late. From slot C0+2 on, T
+  loads at each slot's first edge B(S).
 - During the first two slots (C0+1 and C0+2) the timebase collects the
   completions of all slices. A completion of crossing C whose ``crossing_done``
   reaches the row stage in slot S leads by ``C - S``, taken as a signed 12-bit
@@ -379,6 +399,22 @@ gives C0; the aligned T is the same either way.
 
 A slice whose crossings lag the aligned one by D slots needs ``L >= 3 + D``.
 The slices may lag the most advanced one by up to 28 slots.
+
+A register read returns what the registers held before the edge at which the
+register block takes it (Output links, Link status). So STATUS[27:16] reads:
+
+===================================  =====================================
+read taken at edge                   STATUS[27:16]
+===================================  =====================================
+up to B(C0+1) + 1                    0
+B(C0+1) + 2 to B(C0+2)               C0+1
+B(C0+2) + 1 to B(C0+3)               C0+2
+B(S) + 1 to B(S+1), S >= C0+3        S plus the largest lead (aligned T)
+===================================  =====================================
+
+The first read to return C0+1 is therefore taken at B(C0+1) + 2 = E0+5, one
+edge later than the slot's start alone would give. The RTL of every release
+behaves so, and the rule is stated from 1.3 on.
 
 Sequencer
 ~~~~~~~~~
@@ -454,7 +490,8 @@ Link status (added in 1.2). STATUS[15:8] is read-only. Bit 8+n reads the
 enable that link n sampled at its last header, ANDed with the timebase's
 aligned bit STATUS[0], so it is 1 while link n sends crossings. Release 1.2
 also changes ID to 0x5350_0012, whose low byte names the release. Releases
-1.0 and 1.1 both read 0x5350_0001.
+1.0 and 1.1 both read 0x5350_0001, and release 1.3 reads 0x5350_0013 (added
+in 1.3).
 
 Every link samples its enable at the same edge, the header edge B(T) + 8, so
 the eight bits change together. The register block takes a read's data from
@@ -637,6 +674,20 @@ The top's own registers (row stages, crossbar, links, sequencer) are balanced
 to the slices' internal registers, using the latency of the slice's clock pin
 from its timing view, not to the slice clock pins. Port budgets count from the
 mean clock arrival at the registers.
+
+Release 1.3 keeps the port timing of 1.2, so a chip closed on 1.2's views
+needs no new timing (added in 1.3):
+
+- The mean clock arrival at the registers of ``in*``, ``out*`` and ``apb_*``
+  stays within 5 ps of 1.2's at SS, TT and FF (the integration notes give
+  1.2's figures). The top's trunk is therefore not shortened.
+- Inside a slice the tree may use fewer and smaller buffers. It is bounded by
+  the window of 44.6 ps (5% of the period) in which the port registers must
+  stay around the mean, and by the flat hold margin at FF (+12.5 ps in 1.2),
+  not by the 100 ps skew limit.
+- The new clock gates of the SRAMs and the write-queue entries take
+  ``scan_en`` as their test enable, like every other gate, so scan shift
+  clocks every register and SRAM as in 1.2.
 
 Power
 ~~~~~

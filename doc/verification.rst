@@ -862,7 +862,8 @@ What is not checked in 1.2
 - The edge at which STATUS[27:16] first reads C0+1. A read taken at
   B(C0+1) + 1 still returns 0, one edge later than the specification's start
   of slot C0+1 at E0+3 and its read rule imply. The bench models the measured
-  edge; the difference is not resolved in the specification.
+  edge; the difference is not resolved in the specification. Release 1.3
+  settles it (below).
 - Polling STATUS every slot. A read takes about 117 core cycles at the
   bench's timed APB clock, and at least 5 APB cycles, about 2 slots, at the
   specified 100 MHz, so the runs read back to back and check each read at the
@@ -931,3 +932,145 @@ after power-up with bits 15:8 all set or all clear as bit 0, and bits 15:8 at
 
 All five are caught. With the gated leaf the skew still reads 44.8 ps, so
 skew alone would not have found a spare flop behind a clock gate.
+
+Release 1.3
+-----------
+
+Release 1.3 gates the clock of each SRAM with its access and the clock of
+each deskew write-queue entry with its load enable, and changes ID to
+0x5350_0013 (specification, Read port, Formatter and deskew memory). Nothing
+else changes at the ports, so the bench keeps every run of 1.2. Its
+testbench, model and case changes are patches in ``eco/1.3/``, which ``make
+lp-sources`` applies after those of 1.1 and 1.2 to a copy in
+``build/spu_lp/src``. The patches are made with ``diff -ruN -x __pycache__``
+between a copy of the 1.2 sources and one of 1.3; ``tb.patch`` holds the
+``tb`` and ``tests`` folders and ``model.patch`` the ``model`` folder.
+
+=========================  ===================================================
+target                     runs
+=========================  ===================================================
+``make lp-bench``          the runs that the design file of ``spu_top_lp``
+                           gives the sign-off, the two chains included, in
+                           Verilator, built in ``build/spu_lp/bench``
+``make lp-bench-sim``      the same runs in the four-state simulator
+=========================  ===================================================
+
+Changes to the bench
+~~~~~~~~~~~~~~~~~~~~
+
+- ID. The ``id_value``, ``registers`` and ``apb_reset`` runs expect
+  0x5350_0013, and so does ``link_access.hex`` of the ``enable_register``
+  run. The first run on the 1.3 copy, ``lp_bench_1``, failed the second chain
+  with ``access 4: 000 reads 53500013, expected 53500012``: the model had the
+  new ID, but the case file had not been written again. The generator of the
+  1.3 copy now writes it, and only that line differs from 1.2's. Every other
+  case file comes out byte for byte as before.
+- STATUS[27:16]. The bench took the first value of the crossing counter from
+  what the 1.2 RTL was seen to do. The specification now states that edge
+  (Timebase and alignment), and the bench's model of T is written from it:
+  T loads C0+1 at B(C0+1) + 1 and the slot's T at B(S) from slot C0+2 on. The
+  edges it gives are those of 1.2's model.
+- Two exact reads in ``status_header``. After a core reset the run places
+  one STATUS read at B(C0+1) + 1, where T must still read 0, and one at
+  B(C0+1) + 2, where it must read C0+1, in the same way as its reads at the
+  alignment edge. Before, only reads with a window of edges came near this
+  edge, and a window can pass either value.
+
+Each of the two new reads was run on two copies of the 1.3 RTL with a fault
+written in by hand. The copies are not kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - fault
+     - ``status_header`` reports
+   * - T loads C0+1 at B(C0+1), from the row stage's completion (the edge
+       that the 1.2 text implied)
+     - ``STATUS[27:16] reads f91 at B(C0+1) + 1, expected 000``
+   * - STATUS[27:16] read through one more register
+     - ``STATUS[27:16] reads 000 at B(C0+1) + 2, expected f91``
+
+Both copies also failed both chains, the second through exact reads of
+``status_reset`` (the early copy) and ``status_register`` (the late one).
+``status_power`` and ``timebase`` passed on both, since their reads take a
+window of edges.
+
+Results
+~~~~~~~
+
+Every run passes on the 1.3 RTL with the patches as they now stand. The runs
+were made on a copy of their own (``LP_DIR=build/spu_lp_bench``).
+
+- ``lp_bench_1``: ``make lp-bench`` before the changes above, 11 of 12 runs.
+  The second chain failed on the ID of ``link_access.hex``.
+- ``lp_bench_2``: ``make lp-bench``, 12 of 12 runs, after a build of 79 s on
+  two threads; 37.4 s of runs, 1 min 58 s in all.
+- ``lp_bench_sim_1``: ``make lp-bench-sim``, 12 of 12 runs, 37 s in all.
+- ``lp_bench_3``: ``make lp-bench`` with the 23 single runs of ``make
+  eco2-bench`` (``LP_BENCH_RUNS``), 23 of 23 runs in 32.5 s. It is the only
+  run of ``status_power`` from power-up; in the chain it starts after both
+  resets.
+- ``lp_bench_rand_1``: the 12 runs of ``make lp-bench`` from a random start
+  state, on a Verilator build of the same sources with ``--x-initial unique``
+  run with ``+verilator+rand+reset+2`` and seeds 1 to 4, 48 of 48 runs in
+  143 s. This build is not a make target.
+
+==================================================  ================  ==================
+run                                                 ``lp_bench_2``    ``lp_bench_sim_1``
+==================================================  ================  ==================
+``sustained``                                       0.3 s             pass
+``findings``                                        0.4 s             pass
+``timebase``                                        2.7 s             pass
+``config``                                          1.4 s             pass
+``silent``                                          10.7 s            pass
+``registers``                                       2.4 s             pass
+``core_reset +seed=11``                             0.6 s             pass
+``apb_reset +seed=12``                              0.4 s             pass
+``reset_min +seed=13``                              7.6 s             pass
+``mixed``                                           5.0 s             pass
+first chain, ``enable_cycles`` to ``id_value``      3.3 s             pass
+second chain, ``enable_shared`` to                  2.6 s             pass
+``status_register``
+==================================================  ================  ==================
+
+The sustained run gives the same figures as 1.2 (``stubs_per_crossing`` 24,
+``bank_latency_cycles`` 7, ``bank_latency_spread`` 0). ``status_header``
+prints the two new reads, in both simulators:
+
+::
+
+    status_header: STATUS taken at B(C0+1) + 1 reads 00000000, C0 = f90
+    status_header: STATUS taken at B(C0+1) + 2 reads 0f910000, C0 = f90
+
+The design review's findings of 1.3 (P1 to P5) concern power, the clock tree
+and the sign-off, and are covered by the 1.3 sign-off runs of
+``spu_slice_lp`` and ``spu_top_lp``. The runs above cover only the 1.3 RTL's
+function.
+
+What is not checked in 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The bench on the 1.3 netlists, the four-state reset simulation and the
+  scan shift through the new gates. They belong to the 1.3 sign-off runs of
+  ``spu_slice_lp`` and ``spu_top_lp`` and their own checks, which are not
+  part of this note.
+- That the 1.3 RTL stays equal to 1.2's register by register. No
+  equivalence run compares the two.
+- The SRAM's output after an idle cycle. The bench's SRAM model drives an
+  unknown word after a cycle without an access, but with the clock gated it
+  sees no edge then and holds its last word. A read register that took the
+  output after an idle cycle would now give a stale word in place of an
+  unknown one, which the links show only where the word differs.
+- The clock gates themselves. The bench's gate model is a latch and an AND
+  gate, as the kit's cell is, and the enable's timing against the gate's
+  clock is left to the sign-off.
+- Power. The sustained run gives the activity, and the power figures come
+  from the sign-off runs.
+- The STATUS read rate (interface notes, Access time). It is counted from
+  the RTL: six ``pclk`` cycles a transfer with the setup phase, where the
+  1.2 notes above counted five. A throwaway simulation of back-to-back reads
+  at 100 MHz, at four phases of ``pclk`` (``apb_rate_1``), gave 60 ns a
+  transfer and the read taken 12.7 to 13.5 ns after the setup edge; its
+  testbench is not kept. The bench's runs time ``pclk`` at 10 ns or at 13
+  core cycles and do not measure it.

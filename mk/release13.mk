@@ -1,0 +1,152 @@
+# RELEASE 1.3: POWER RECOVERY
+# Both levels are laid out again from the 1.3 RTL by the released scripts, with the floorplan, macro, pin and
+# power-grid scripts unchanged, so that die, pins and pin order come out as 1.2's; 1.3's own settings stand in
+# flow/spu_slice_lp and flow/spu_top_lp. The spare stage of 1.2 follows at each level. The 1.3 RTL, testbench
+# and model changes are patches in eco/1.3/, applied after 1.1's and 1.2's to a copy under $(LP_SRC).
+
+LP_DIR ?= build/spu_lp
+LP_SRC := $(LP_DIR)/src
+LP_PATCHES := $(ECO2_PATCHES) $(sort $(wildcard eco/1.3/*.patch))
+LP_RTL_PATCHES := eco/rtl.patch eco/1.2/rtl.patch eco/1.3/rtl.patch
+LP_BASE_DIR ?= build/spu_slice_lp_base
+LP_SLICE_DIR ?= build/spu_slice_lp
+LP_TOP_BASE_DIR ?= build/spu_top_lp_base
+LP_TOP_DIR ?= build/spu_top_lp
+
+.PHONY: lp-sources lp-slice-synth lp-top-synth
+
+lp-sources:
+	$(call stage,sources,$(LP_DIR),$(LP_PATCHES) $(ECO_BASE),,scripts/apply_patches.sh $(LP_SRC) $(LP_PATCHES))
+
+lp-slice-synth: lp-sources
+	$(call stage,synth,$(LP_BASE_DIR),$(LP_RTL_PATCHES) $(SLICE_RTL_FILES) $(SLICE_CONSTRAINTS) tools/synth.tcl,,$(call synthesize_from,spu_slice,$(LP_BASE_DIR)/synth,$(LP_SRC)/rtl))
+	@grep -m1 "cells$$" $(LP_BASE_DIR)/synth/cells.rpt
+
+lp-top-synth: lp-sources
+	$(call stage,synth,$(LP_TOP_BASE_DIR),$(LP_RTL_PATCHES) $(RTL_FILES) $(TOP_CONSTRAINTS) tools/synth.tcl,,$(call synthesize_from,spu_top,$(LP_TOP_BASE_DIR)/synth,$(LP_SRC)/rtl))
+	@grep -m1 "cells$$" $(LP_TOP_BASE_DIR)/synth/cells.rpt
+
+# 1.3 SLICE
+# The released slice scripts on the 1.3 netlist, in $(LP_BASE_DIR); the clock tree script is 1.3's own, since each
+# SRAM's clock now comes from its gate.
+LP_BASE_SETUP := $(SLICE_SETUP) flow/spu_slice_lp/setup.tcl
+LP_BASE_ENV := env SLICE_BUILD=$(LP_BASE_DIR)
+
+.PHONY: lp-base-place lp-base-cts lp-base-route lp-base-final
+
+lp-base-place: lp-slice-synth
+	$(call stage,2_floorplan,$(LP_BASE_DIR),$(SLICE_SETUP) $(SLICE_PIN_ORDER) flow/spu_slice/floorplan.tcl,$(LP_BASE_DIR)/synth.key,$(LP_BASE_ENV) $(call layout,flow/spu_slice/floorplan.tcl))
+	$(call stage,3_pdn,$(LP_BASE_DIR),$(SLICE_SETUP) flow/spu_slice/pdn.tcl,$(LP_BASE_DIR)/2_floorplan.key,$(LP_BASE_ENV) $(call layout,flow/spu_slice/pdn.tcl))
+	$(call stage,4_1_global,$(LP_BASE_DIR),$(SLICE_SETUP) flow/spu_slice/place.tcl,$(LP_BASE_DIR)/3_pdn.key,$(LP_BASE_ENV) PLACE_STEP=global $(call layout,flow/spu_slice/place.tcl))
+	$(call stage,4_2_place,$(LP_BASE_DIR),$(SLICE_SETUP) flow/spu_slice/place.tcl $(SLICE_CONSTRAINTS),$(LP_BASE_DIR)/4_1_global.key,$(LP_BASE_ENV) PLACE_STEP=timing $(call layout,flow/spu_slice/place.tcl))
+	@tail -1 $(LP_BASE_DIR)/reports/summary.txt
+
+lp-base-cts: lp-base-place
+	$(call stage,5_cts,$(LP_BASE_DIR),$(LP_BASE_SETUP) flow/spu_slice_lp/cts.tcl $(SLICE_CONSTRAINTS),$(LP_BASE_DIR)/4_2_place.key,$(LP_BASE_ENV) $(call layout,flow/spu_slice_lp/cts.tcl))
+	@tail -1 $(LP_BASE_DIR)/reports/summary.txt
+
+lp-base-route: lp-base-cts
+	$(call stage,6_route,$(LP_BASE_DIR),$(SLICE_SETUP) flow/spu_slice/route.tcl $(SLICE_CONSTRAINTS),$(LP_BASE_DIR)/5_cts.key,$(LP_BASE_ENV) $(call layout,flow/spu_slice/route.tcl))
+	@tail -1 $(LP_BASE_DIR)/reports/summary.txt
+	$(call stage,7_eco,$(LP_BASE_DIR),$(SLICE_SETUP) flow/spu_slice/eco.tcl $(SLICE_CONSTRAINTS),$(LP_BASE_DIR)/6_route.key,$(LP_BASE_ENV) $(call layout,flow/spu_slice/eco.tcl))
+	@tail -1 $(LP_BASE_DIR)/reports/summary.txt
+
+lp-base-final: lp-base-route
+	$(call stage,8_final,$(LP_BASE_DIR),$(SLICE_SETUP) flow/spu_slice/final.tcl,$(LP_BASE_DIR)/7_eco.key,$(LP_BASE_ENV) $(call layout,flow/spu_slice/final.tcl))
+
+# The spare stage of 1.2 on the 1.3 slice, with 1.2's settings; its views are written as 1.0's are
+LP_SLICE_SETUP := $(SPARE_SLICE_SETUP)
+LP_SLICE_ENV := env SLICE_BUILD=$(LP_SLICE_DIR) SPARE_SETUP=flow/spu_slice_spare/setup.tcl SPARE_BASE=$(LP_BASE_DIR)/8_final.odb
+
+.PHONY: lp-slice lp-slice-views
+
+lp-slice: lp-base-final
+	$(call stage,1_spares,$(LP_SLICE_DIR),$(LP_SLICE_SETUP),$(LP_BASE_DIR)/8_final.key,$(LP_SLICE_ENV) $(call layout,flow/spares/insert.tcl))
+	@grep -h "^spares:" $(LP_SLICE_DIR)/logs/1_spares.log
+	$(call stage,8_final,$(LP_SLICE_DIR),$(LP_SLICE_SETUP),$(LP_SLICE_DIR)/1_spares.key,$(LP_SLICE_ENV) $(call layout,flow/spares/final.tcl))
+	@grep -h "^fill:" $(LP_SLICE_DIR)/logs/8_final.log
+	$(call stage,8_gds,$(LP_SLICE_DIR),scripts/merge_gds.py $(KLAYOUT_TECH) $(CELL_GDS),$(LP_SLICE_DIR)/8_final.key,$(call merge_gds,$(LP_SLICE_DIR)/8_final.def,$(LP_SLICE_DIR)/8_final.gds))
+
+lp-slice-views: lp-slice
+	$(call stage,views_ss,$(LP_SLICE_DIR),$(LP_SLICE_SETUP) flow/spu_slice/views.tcl $(LAYOUT_SIGNOFF_TIMING) $(SLICE_CONSTRAINTS),$(LP_SLICE_DIR)/8_final.key,env SLICE_BUILD=$(LP_SLICE_DIR) VIEW_CORNER=SS $(call layout,flow/spu_slice/views.tcl))
+	$(call stage,views_tt,$(LP_SLICE_DIR),$(LP_SLICE_SETUP) flow/spu_slice/views.tcl $(LAYOUT_SIGNOFF_TIMING) $(SLICE_CONSTRAINTS),$(LP_SLICE_DIR)/8_final.key,env SLICE_BUILD=$(LP_SLICE_DIR) VIEW_CORNER=TT $(call layout,flow/spu_slice/views.tcl))
+	$(call stage,views_ff,$(LP_SLICE_DIR),$(LP_SLICE_SETUP) flow/spu_slice/views.tcl $(LAYOUT_SIGNOFF_TIMING) $(SLICE_CONSTRAINTS),$(LP_SLICE_DIR)/8_final.key,env SLICE_BUILD=$(LP_SLICE_DIR) VIEW_CORNER=FF $(call layout,flow/spu_slice/views.tcl))
+
+# 1.3 TOP
+# The released top scripts on the 1.3 netlist, with the 1.3 slice's views, in $(LP_TOP_BASE_DIR); then the spare
+# stage of 1.2 with 1.2's settings
+LP_SLICE_VIEWS := $(LP_SLICE_DIR)/views
+LP_SLICE_GDS := $(LP_SLICE_DIR)/8_final.gds
+LP_TOP_VIEWS := $(LP_SLICE_VIEWS)/spu_slice.lef $(LP_SLICE_VIEWS)/spu_slice_ss.lib $(LP_SLICE_VIEWS)/spu_slice_ff.lib
+LP_TOP_BASE_ENV := env TOP_BUILD=$(LP_TOP_BASE_DIR) SLICE_VIEWS=$(LP_SLICE_VIEWS)
+
+.PHONY: lp-top-base lp-top lp-top-gds
+
+lp-top-base: lp-top-synth lp-slice-views
+	$(call stage,2_floorplan,$(LP_TOP_BASE_DIR),$(TOP_SETUP) $(LP_TOP_VIEWS) flow/spu_top/floorplan.tcl,$(LP_TOP_BASE_DIR)/synth.key $(LP_SLICE_DIR)/views_ss.key $(LP_SLICE_DIR)/views_ff.key,$(LP_TOP_BASE_ENV) $(call layout,flow/spu_top/floorplan.tcl))
+	$(call stage,3_pdn,$(LP_TOP_BASE_DIR),$(TOP_SETUP) flow/spu_top/pdn.tcl,$(LP_TOP_BASE_DIR)/2_floorplan.key,$(LP_TOP_BASE_ENV) $(call layout,flow/spu_top/pdn.tcl))
+	$(call stage,4_2_place,$(LP_TOP_BASE_DIR),$(TOP_SETUP) flow/spu_top/place.tcl $(TOP_CONSTRAINTS),$(LP_TOP_BASE_DIR)/3_pdn.key,$(LP_TOP_BASE_ENV) $(call layout,flow/spu_top/place.tcl))
+	@grep "^4_2_place" $(LP_TOP_BASE_DIR)/reports/summary.txt | tail -1
+	$(call stage,5_cts,$(LP_TOP_BASE_DIR),$(TOP_SETUP) flow/spu_top/cts.tcl $(TOP_CONSTRAINTS),$(LP_TOP_BASE_DIR)/4_2_place.key,$(LP_TOP_BASE_ENV) $(call layout,flow/spu_top/cts.tcl))
+	@grep "^5_cts" $(LP_TOP_BASE_DIR)/reports/summary.txt | tail -1
+	$(call stage,6_route,$(LP_TOP_BASE_DIR),$(TOP_SETUP) flow/spu_top/route.tcl $(TOP_CONSTRAINTS),$(LP_TOP_BASE_DIR)/5_cts.key,$(LP_TOP_BASE_ENV) $(call layout,flow/spu_top/route.tcl))
+	@grep "^6_route" $(LP_TOP_BASE_DIR)/reports/summary.txt | tail -1
+	$(call stage,7_eco,$(LP_TOP_BASE_DIR),$(TOP_SETUP) flow/spu_top/eco.tcl $(TOP_CONSTRAINTS),$(LP_TOP_BASE_DIR)/6_route.key,$(LP_TOP_BASE_ENV) $(call layout,flow/spu_top/eco.tcl))
+	@grep "^7_eco" $(LP_TOP_BASE_DIR)/reports/summary.txt | tail -1
+	$(call stage,8_final,$(LP_TOP_BASE_DIR),$(TOP_SETUP) flow/spu_top/final.tcl,$(LP_TOP_BASE_DIR)/7_eco.key,$(LP_TOP_BASE_ENV) $(call layout,flow/spu_top/final.tcl))
+
+LP_TOP_SETUP := $(SPARE_TOP_SETUP)
+LP_TOP_ENV := env TOP_BUILD=$(LP_TOP_DIR) SLICE_VIEWS=$(LP_SLICE_VIEWS) SPARE_SETUP=flow/spu_top_spare/setup.tcl \
+  SPARE_BASE=$(LP_TOP_BASE_DIR)/8_final.odb
+
+lp-top: lp-top-base
+	$(call stage,1_spares,$(LP_TOP_DIR),$(LP_TOP_SETUP) $(LP_TOP_VIEWS),$(LP_TOP_BASE_DIR)/8_final.key,$(LP_TOP_ENV) $(call layout,flow/spares/insert.tcl))
+	@grep -h "^spares:" $(LP_TOP_DIR)/logs/1_spares.log
+	$(call stage,8_final,$(LP_TOP_DIR),$(LP_TOP_SETUP),$(LP_TOP_DIR)/1_spares.key,$(LP_TOP_ENV) $(call layout,flow/spares/final.tcl))
+	@grep -h "^fill:" $(LP_TOP_DIR)/logs/8_final.log
+
+lp-top-gds: lp-top lp-slice
+	$(call stage,8_gds,$(LP_TOP_DIR),scripts/merge_top_gds.py $(KLAYOUT_TECH) $(CELL_GDS) $(LP_SLICE_GDS) $(LP_SLICE_VIEWS)/spu_slice.lef,$(LP_TOP_DIR)/8_final.key $(LP_SLICE_DIR)/8_gds.key,$(call merge_top_gds_with,$(LP_TOP_DIR)/8_final.def,$(LP_TOP_DIR)/8_final.gds,$(LP_SLICE_VIEWS),$(LP_SLICE_GDS)))
+	@ls -l $(LP_TOP_DIR)/8_final.gds | awk '{print "8_final.gds: " $$5 " bytes"}'
+
+# RELEASED LAYOUTS
+# 1.3's settings change no released stage: the final layout, GDS and netlist of every configuration of 1.0 to 1.2
+# must be those of release run release_4, whose digests runs/release_4_layouts.sha256 holds (written by
+# released-layouts-record from that run's build folder).
+RELEASED_LAYOUTS := $(foreach dir,$(SLICE_DIR) $(TOP_DIR) $(ECO_DIR) $(SPARE_SLICE_DIR) $(SPARE_TOP_DIR) $(ECO2_DIR),\
+  $(addprefix $(dir)/8_final.,def gds v))
+RELEASED_DIGESTS := runs/release_4_layouts.sha256
+
+.PHONY: released-layouts-record released-layouts-check released-layouts-fault
+
+released-layouts-record:
+	@{ echo "# generated by make released-layouts-record: sha256 of the final layouts of release run release_4"; \
+	  sha256sum $(RELEASED_LAYOUTS); } > $(RELEASED_DIGESTS)
+	@cat $(RELEASED_DIGESTS)
+
+released-layouts-check:
+	@grep -v '^#' $(RELEASED_DIGESTS) | sha256sum --check --strict
+	@echo "released layouts: $$(grep -vc '^#' $(RELEASED_DIGESTS)) files equal to release run release_4's"
+
+# A copy of the digests with one changed must fail
+released-layouts-fault:
+	@mkdir -p build/checks; grep -v '^#' $(RELEASED_DIGESTS) | sed -E '1s/^[0-9a-f]{64}/$(shell printf '0%.0s' $$(seq 64))/' \
+	  > build/checks/digests_planted.sha256
+	@if sha256sum --check --strict --quiet build/checks/digests_planted.sha256 > build/checks/digests_planted.out 2>&1; then \
+	  echo "released-layouts-fault: fault not caught"; exit 1; fi
+	@grep -m1 FAILED build/checks/digests_planted.out | sed 's/^/released-layouts-fault: caught, /'
+
+# CLOCK GATE ENABLES
+# Setup slack at every gate's enable in the 1.3 slice at SS, with the sign-off run's parasitics when that run read
+# this layout; the gates that 1.3 adds must not miss
+LP_NEW_GATES := u_deskew.g_ram*.u_gate.u_icg u_deskew.g_queue*.u_gate.u_icg
+
+.PHONY: lp-gate-enables
+lp-gate-enables: lp-slice
+	@mkdir -p $(LP_SLICE_DIR)/reports; key=$$(sha256sum < $(LP_SLICE_DIR)/8_final.def | cut -c1-64); spef=; \
+	if [ -f $(LP_SLICE_SIGNOFF)/report.json ] && grep -q $$key $(LP_SLICE_SIGNOFF)/report.json; then \
+	  spef=$(LP_SLICE_SIGNOFF)/parasitics/SS.spef; fi; \
+	GATE_CORNER=SS GATE_DEF=$(LP_SLICE_DIR)/8_final.def GATE_SPEF=$$spef GATE_NEW="$(LP_NEW_GATES)" \
+	  GATE_REPORT=$(LP_SLICE_DIR)/reports/gate_enables.rpt $(call layout,scripts/gate_enables.tcl) \
+	  > $(LP_SLICE_DIR)/logs/gate_enables.log 2>&1 || { tail -5 $(LP_SLICE_DIR)/logs/gate_enables.log; exit 1; }; \
+	echo "parasitics: $${spef:-extracted here}"; grep -E "new$$|^gate enables" $(LP_SLICE_DIR)/reports/gate_enables.rpt

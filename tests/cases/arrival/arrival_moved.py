@@ -1,0 +1,6 @@
+import json
+import sys
+
+report = json.load(open(sys.argv[1]))
+report["figures"]["clock_arrival_clk_func_FF_ns"] += 0.006
+json.dump(report, open(sys.argv[2], "w"))
