@@ -150,3 +150,12 @@ lp-gate-enables: lp-slice
 	  GATE_REPORT=$(LP_SLICE_DIR)/reports/gate_enables.rpt $(call layout,scripts/gate_enables.tcl) \
 	  > $(LP_SLICE_DIR)/logs/gate_enables.log 2>&1 || { tail -5 $(LP_SLICE_DIR)/logs/gate_enables.log; exit 1; }; \
 	echo "parasitics: $${spef:-extracted here}"; grep -E "new$$|^gate enables" $(LP_SLICE_DIR)/reports/gate_enables.rpt
+
+# PICTURES
+.PHONY: lp-pictures
+lp-pictures: lp-slice lp-top
+	@mkdir -p doc/images
+	PICTURE_DEF=$(LP_SLICE_DIR)/8_final.def PICTURE_PNG=doc/images/spu_slice_lp.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/common/picture.tcl > $(LP_SLICE_DIR)/logs/picture.log 2>&1 || { tail -20 $(LP_SLICE_DIR)/logs/picture.log; exit 1; }
+	TOP_BUILD=$(LP_TOP_DIR) SLICE_VIEWS=$(LP_SLICE_VIEWS) IMAGE_STAGE=8_final IMAGE=doc/images/spu_top_lp.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/spu_top/image.tcl > $(LP_TOP_DIR)/logs/picture.log 2>&1 || { tail -20 $(LP_TOP_DIR)/logs/picture.log; exit 1; }

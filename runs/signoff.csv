@@ -14,6 +14,21 @@ spu_slice,setup_slack_ns,0.040065
 spu_slice,synth_cells,18375
 spu_slice,timed_endpoints,17862
 spu_slice,wire_length_um,148980
+spu_slice_lp,bench_bank_latency_cycles,7
+spu_slice_lp,bench_bank_latency_spread,0
+spu_slice_lp,bench_stubs_per_crossing,24
+spu_slice_lp,cell_area_um2,3589.9
+spu_slice_lp,core_area_um2,9258.88
+spu_slice_lp,die_area_um2,9704.45
+spu_slice_lp,excepted_endpoints,0
+spu_slice_lp,exceptions,4
+spu_slice_lp,hold_slack_ns,0.013784
+spu_slice_lp,period_ns,0.8928
+spu_slice_lp,power_mw,13.6659
+spu_slice_lp,setup_slack_ns,0.045445
+spu_slice_lp,synth_cells,17472
+spu_slice_lp,timed_endpoints,17886
+spu_slice_lp,wire_length_um,144071
 spu_slice_spare,bench_bank_latency_cycles,7
 spu_slice_spare,bench_bank_latency_spread,0
 spu_slice_spare,bench_stubs_per_crossing,24
