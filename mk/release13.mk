@@ -74,17 +74,24 @@ lp-slice-views: lp-slice
 
 # 1.3 TOP
 # The released top scripts on the 1.3 netlist, with the 1.3 slice's views, in $(LP_TOP_BASE_DIR); then the spare
-# stage of 1.2 with 1.2's settings
+# stage of 1.2 with 1.2's settings. The floorplan's pins follow the netlist, so 1.3's own pin stage puts every pin
+# back on its 1.2 shape, from a list that lp-top-pin-list writes from the 1.2 top's final layout.
+LP_TOP_PINS := flow/spu_top_lp/pins.csv
 LP_SLICE_VIEWS := $(LP_SLICE_DIR)/views
 LP_SLICE_GDS := $(LP_SLICE_DIR)/8_final.gds
 LP_TOP_VIEWS := $(LP_SLICE_VIEWS)/spu_slice.lef $(LP_SLICE_VIEWS)/spu_slice_ss.lib $(LP_SLICE_VIEWS)/spu_slice_ff.lib
 LP_TOP_BASE_ENV := env TOP_BUILD=$(LP_TOP_BASE_DIR) SLICE_VIEWS=$(LP_SLICE_VIEWS)
 
-.PHONY: lp-top-base lp-top lp-top-gds
+.PHONY: lp-top-base lp-top lp-top-gds lp-top-pin-list
+
+lp-top-pin-list: eco2-final spare-slice-views
+	PIN_DEF=$(ECO2_DIR)/8_final.def PIN_LIST=$(LP_TOP_PINS) SLICE_VIEWS=$(SPARE_SLICE_VIEWS) $(call layout,flow/spu_top_lp/pin_list.tcl)
 
 lp-top-base: lp-top-synth lp-slice-views
 	$(call stage,2_floorplan,$(LP_TOP_BASE_DIR),$(TOP_SETUP) $(LP_TOP_VIEWS) flow/spu_top/floorplan.tcl,$(LP_TOP_BASE_DIR)/synth.key $(LP_SLICE_DIR)/views_ss.key $(LP_SLICE_DIR)/views_ff.key,$(LP_TOP_BASE_ENV) $(call layout,flow/spu_top/floorplan.tcl))
-	$(call stage,3_pdn,$(LP_TOP_BASE_DIR),$(TOP_SETUP) flow/spu_top/pdn.tcl,$(LP_TOP_BASE_DIR)/2_floorplan.key,$(LP_TOP_BASE_ENV) $(call layout,flow/spu_top/pdn.tcl))
+	$(call stage,2_pins,$(LP_TOP_BASE_DIR),$(TOP_SETUP) flow/spu_top_lp/setup.tcl flow/spu_top_lp/pins.tcl $(LP_TOP_PINS),$(LP_TOP_BASE_DIR)/2_floorplan.key,$(LP_TOP_BASE_ENV) $(call layout,flow/spu_top_lp/pins.tcl))
+	@grep -h "^pins:" $(LP_TOP_BASE_DIR)/logs/2_pins.log
+	$(call stage,3_pdn,$(LP_TOP_BASE_DIR),$(TOP_SETUP) flow/spu_top/pdn.tcl,$(LP_TOP_BASE_DIR)/2_pins.key,$(LP_TOP_BASE_ENV) $(call layout,flow/spu_top/pdn.tcl))
 	$(call stage,4_2_place,$(LP_TOP_BASE_DIR),$(TOP_SETUP) flow/spu_top/place.tcl $(TOP_CONSTRAINTS),$(LP_TOP_BASE_DIR)/3_pdn.key,$(LP_TOP_BASE_ENV) $(call layout,flow/spu_top/place.tcl))
 	@grep "^4_2_place" $(LP_TOP_BASE_DIR)/reports/summary.txt | tail -1
 	$(call stage,5_cts,$(LP_TOP_BASE_DIR),$(TOP_SETUP) flow/spu_top/cts.tcl $(TOP_CONSTRAINTS),$(LP_TOP_BASE_DIR)/4_2_place.key,$(LP_TOP_BASE_ENV) $(call layout,flow/spu_top/cts.tcl))
