@@ -16,6 +16,7 @@ include mk/eco.mk
 include mk/release12.mk
 include mk/release13.mk
 include mk/lp_equivalence.mk
+include mk/power.mk
 -include mk/release12_checks.mk
 -include mk/release13_checks.mk
 -include mk/eco2_bench.mk

@@ -77,15 +77,26 @@ lp-slice-views: lp-slice
 # stage of 1.2 with 1.2's settings. The floorplan's pins follow the netlist, so 1.3's own pin stage puts every pin
 # back on its 1.2 shape, from a list that lp-top-pin-list writes from the 1.2 top's final layout.
 LP_TOP_PINS := flow/spu_top_lp/pins.csv
+# Likewise the APB bridge's registers and gates, whose places set the pclk tree and so the APB port timing, go back
+# to their 1.2 places before the tree is built, from a list that lp-top-place-list writes
+LP_APB_PLACES := flow/spu_top_lp/apb_places.csv
+# After routing, a clock stage of 1.3's own brings the mean clock arrivals back to 1.2's, as this flow's timer measures
+# both layouts, by the threshold flavours of each clock's root buffers
+LP_CLOCK_SCRIPTS := flow/spu_top_lp/setup.tcl flow/spu_top_lp/clock_means.tcl
+LP_CLOCK_TARGETS_ENV := env TOP_BUILD=$(LP_TOP_BASE_DIR) SLICE_VIEWS=$(SPARE_SLICE_VIEWS) MEANS_ODB=$(ECO2_DIR)/8_final.odb
 LP_SLICE_VIEWS := $(LP_SLICE_DIR)/views
 LP_SLICE_GDS := $(LP_SLICE_DIR)/8_final.gds
 LP_TOP_VIEWS := $(LP_SLICE_VIEWS)/spu_slice.lef $(LP_SLICE_VIEWS)/spu_slice_ss.lib $(LP_SLICE_VIEWS)/spu_slice_ff.lib
 LP_TOP_BASE_ENV := env TOP_BUILD=$(LP_TOP_BASE_DIR) SLICE_VIEWS=$(LP_SLICE_VIEWS)
 
-.PHONY: lp-top-base lp-top lp-top-gds lp-top-pin-list
+.PHONY: lp-top-base lp-top lp-top-gds lp-top-pin-list lp-top-place-list
 
 lp-top-pin-list: eco2-final spare-slice-views
 	PIN_DEF=$(ECO2_DIR)/8_final.def PIN_LIST=$(LP_TOP_PINS) SLICE_VIEWS=$(SPARE_SLICE_VIEWS) $(call layout,flow/spu_top_lp/pin_list.tcl)
+
+lp-top-place-list: eco2-final spare-slice-views
+	PLACE_DEF=$(ECO2_DIR)/8_final.def PLACE_PATTERNS="u_apb_bridge.* u_apb_reset_sync.*" PLACE_LIST=$(LP_APB_PLACES) \
+	  SLICE_VIEWS=$(SPARE_SLICE_VIEWS) $(call layout,flow/spu_top_lp/place_list.tcl)
 
 lp-top-base: lp-top-synth lp-slice-views
 	$(call stage,2_floorplan,$(LP_TOP_BASE_DIR),$(TOP_SETUP) $(LP_TOP_VIEWS) flow/spu_top/floorplan.tcl,$(LP_TOP_BASE_DIR)/synth.key $(LP_SLICE_DIR)/views_ss.key $(LP_SLICE_DIR)/views_ff.key,$(LP_TOP_BASE_ENV) $(call layout,flow/spu_top/floorplan.tcl))
@@ -94,13 +105,18 @@ lp-top-base: lp-top-synth lp-slice-views
 	$(call stage,3_pdn,$(LP_TOP_BASE_DIR),$(TOP_SETUP) flow/spu_top/pdn.tcl,$(LP_TOP_BASE_DIR)/2_pins.key,$(LP_TOP_BASE_ENV) $(call layout,flow/spu_top/pdn.tcl))
 	$(call stage,4_2_place,$(LP_TOP_BASE_DIR),$(TOP_SETUP) flow/spu_top/place.tcl $(TOP_CONSTRAINTS),$(LP_TOP_BASE_DIR)/3_pdn.key,$(LP_TOP_BASE_ENV) $(call layout,flow/spu_top/place.tcl))
 	@grep "^4_2_place" $(LP_TOP_BASE_DIR)/reports/summary.txt | tail -1
-	$(call stage,5_cts,$(LP_TOP_BASE_DIR),$(TOP_SETUP) flow/spu_top/cts.tcl $(TOP_CONSTRAINTS),$(LP_TOP_BASE_DIR)/4_2_place.key,$(LP_TOP_BASE_ENV) $(call layout,flow/spu_top/cts.tcl))
+	$(call stage,4_3_apb,$(LP_TOP_BASE_DIR),$(TOP_SETUP) flow/spu_top_lp/setup.tcl flow/spu_top_lp/apb_place.tcl $(LP_APB_PLACES) $(TOP_CONSTRAINTS),$(LP_TOP_BASE_DIR)/4_2_place.key,$(LP_TOP_BASE_ENV) $(call layout,flow/spu_top_lp/apb_place.tcl))
+	@grep -h "^apb placement:" $(LP_TOP_BASE_DIR)/logs/4_3_apb.log
+	$(call stage,5_cts,$(LP_TOP_BASE_DIR),$(TOP_SETUP) flow/spu_top/cts.tcl $(TOP_CONSTRAINTS),$(LP_TOP_BASE_DIR)/4_3_apb.key,$(LP_TOP_BASE_ENV) $(call layout,flow/spu_top/cts.tcl))
 	@grep "^5_cts" $(LP_TOP_BASE_DIR)/reports/summary.txt | tail -1
 	$(call stage,6_route,$(LP_TOP_BASE_DIR),$(TOP_SETUP) flow/spu_top/route.tcl $(TOP_CONSTRAINTS),$(LP_TOP_BASE_DIR)/5_cts.key,$(LP_TOP_BASE_ENV) $(call layout,flow/spu_top/route.tcl))
 	@grep "^6_route" $(LP_TOP_BASE_DIR)/reports/summary.txt | tail -1
 	$(call stage,7_eco,$(LP_TOP_BASE_DIR),$(TOP_SETUP) flow/spu_top/eco.tcl $(TOP_CONSTRAINTS),$(LP_TOP_BASE_DIR)/6_route.key,$(LP_TOP_BASE_ENV) $(call layout,flow/spu_top/eco.tcl))
 	@grep "^7_eco" $(LP_TOP_BASE_DIR)/reports/summary.txt | tail -1
-	$(call stage,8_final,$(LP_TOP_BASE_DIR),$(TOP_SETUP) flow/spu_top/final.tcl,$(LP_TOP_BASE_DIR)/7_eco.key,$(LP_TOP_BASE_ENV) $(call layout,flow/spu_top/final.tcl))
+	$(call stage,clock_targets,$(LP_TOP_BASE_DIR),$(TOP_SETUP) $(LP_CLOCK_SCRIPTS) flow/spu_top_lp/clock_targets.tcl $(TOP_CONSTRAINTS),$(ECO2_DIR)/8_final.key $(SPARE_SLICE_DIR)/views_ss.key,$(LP_CLOCK_TARGETS_ENV) $(call layout,flow/spu_top_lp/clock_targets.tcl))
+	$(call stage,7_1_clock,$(LP_TOP_BASE_DIR),$(TOP_SETUP) $(LP_CLOCK_SCRIPTS) flow/spu_top_lp/port_clock.tcl $(TOP_CONSTRAINTS),$(LP_TOP_BASE_DIR)/7_eco.key $(LP_TOP_BASE_DIR)/clock_targets.key,$(LP_TOP_BASE_ENV) $(call layout,flow/spu_top_lp/port_clock.tcl))
+	@grep -h "^pclk tree:\|^clk root:.*chosen\|^port clock:" $(LP_TOP_BASE_DIR)/logs/7_1_clock.log
+	$(call stage,8_final,$(LP_TOP_BASE_DIR),$(TOP_SETUP) flow/spu_top/final.tcl,$(LP_TOP_BASE_DIR)/7_1_clock.key,$(LP_TOP_BASE_ENV) $(call layout,flow/spu_top/final.tcl))
 
 LP_TOP_SETUP := $(SPARE_TOP_SETUP)
 LP_TOP_ENV := env TOP_BUILD=$(LP_TOP_DIR) SLICE_VIEWS=$(LP_SLICE_VIEWS) SPARE_SETUP=flow/spu_top_spare/setup.tcl \
