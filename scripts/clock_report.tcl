@@ -149,6 +149,16 @@ if {[llength $spare_levels]} {
   }
   lappend lines [format "  %-11s %7s %8s %15s %15s" "spare level" listed counted "insertion min" "insertion max"]
 }
+# A spare flop may stand by a flop of another clock (pclk at the top); it is checked on that clock's net and
+# counted apart, outside the insertion and skew of clk
+set other_sinks {}
+foreach clock [all_clocks] {
+  if {[get_name $clock] eq "clk"} continue
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    dict set other_sinks [string range $name 0 [expr {[string last / $name] - 1}]] [list [get_name $clock] $pin]
+  }
+}
 set spare_faults {}
 foreach {level path prefixes} $spare_levels {
   if {![file exists $path]} {
@@ -157,6 +167,7 @@ foreach {level path prefixes} $spare_levels {
   }
   set flops [spare_flops $path]
   set counted 0
+  set elsewhere {}
   set times {}
   foreach prefix $prefixes {
     dict for {cell pin} $sink_cells {
@@ -164,6 +175,20 @@ foreach {level path prefixes} $spare_levels {
     }
     foreach row $flops {
       set instance $prefix[dict get $row instance]
+      if {![dict exists $sink_cells $instance] && [dict exists $other_sinks $instance]} {
+        lassign [dict get $other_sinks $instance] clock pin
+        set net [get_full_name [get_nets -of_objects $pin]]
+        set neighbour $prefix[dict get $row neighbour]
+        if {$net ne "$prefix[dict get $row clock_net]"} {
+          lappend spare_faults "spare flop $instance is on $clock net $net, the spare list names [dict get $row clock_net]"
+        } elseif {![dict exists $other_sinks $neighbour] ||
+                  [get_full_name [get_nets -of_objects [lindex [dict get $other_sinks $neighbour] 1]]] ne $net} {
+          lappend spare_faults "spare flop $instance is on $clock net $net, apart from its neighbour $neighbour"
+        } else {
+          dict incr elsewhere $clock
+        }
+        continue
+      }
       if {![dict exists $sink_cells $instance]} {
         lappend spare_faults "spare flop $instance of $path is not among the clock sinks"
         continue
@@ -203,6 +228,10 @@ foreach {level path prefixes} $spare_levels {
       [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
   } else {
     lappend lines [format "  %-11s %7d %8d" $level $listed $counted]
+  }
+  dict for {clock count} $elsewhere {
+    lappend lines [format "  %-11s %7s %8d on %s" $level "" $count $clock]
+    incr counted $count
   }
   if {$counted != $listed} {
     lappend spare_faults "$counted spare flops counted among the sinks of the $level level, $listed listed in $path"
