@@ -279,8 +279,9 @@ Power recovery, release 1.3
 
 Release 1.3 is a drop-in for 1.2 with at least 15% less power at each level
 (16.13 mW a slice and 133.43 mW for the block, against 18.98 and 156.98 mW in
-run ``release_4``). The runs that cover most rows do not exist yet; they are
-named below, and their figures will come from them.
+run ``release_4``). The runs named below are development runs, recorded in
+the run record "Release 1.3 layouts and sign-off"; P4's release run has not
+been made.
 
 .. list-table::
    :header-rows: 1
@@ -307,10 +308,12 @@ named below, and their figures will come from them.
        by estimate), and the power recovery record states that this saving
        rests on the SRAM model's clock-pin energy. The goal is 15% at each
        level.
-     - the 1.3 sign-off runs of ``spu_slice_lp`` and ``spu_top_lp`` (power
-       figures, the 1.2 and 1.3 power breakdowns by class and unit, and the
-       bench on the 1.3 netlists); on the 1.3 RTL, bench runs ``lp_bench_2``
-       and ``lp_bench_sim_1`` (verification notes, Release 1.3)
+     - sign-off runs ``slice_lp_signoff_4`` (13.67 mW) and
+       ``top_lp_signoff_3`` (114.43 mW), with the bench on both 1.3
+       netlists in their gate-level runs; the power record "Power recovery"
+       (SRAM clock pins 6.03 to 2.06 mW a slice); bench runs ``lp_bench_2``
+       and ``lp_bench_sim_1`` on the 1.3 RTL (verification notes, Release
+       1.3)
    * - P2
      - Shortening the top's trunk moves the block's port timing. The
        integration notes tell the chip to balance to a mean arrival of
@@ -323,9 +326,10 @@ named below, and their figures will come from them.
        ``out*`` and ``apb_*`` registers stays within 5 ps of 1.2's at SS, TT
        and FF (specification, Clock), and the Liberty comparison holds the
        block's port arcs to 5 ps of 1.2's.
-     - the 1.3 sign-off runs of ``spu_slice_lp`` and ``spu_top_lp``, with
-       the clock report of the 1.3 top against 1.2's figures and the Liberty
-       comparison of the 1.3 block with 1.2's at SS, TT and FF
+     - own check run ``lp_checks_3`` on ``top_lp_signoff_3``: the mean
+       arrival within 4.7 ps (``clk``) and 2.4 ps (``pclk``) of 1.2's at SS,
+       TT and FF; the Liberty comparison of the 1.3 block with 1.2's at
+       three corners in ``make handoff-13`` (release notes, 1.3)
    * - P3
      - The rule "enable a register output or one gate level from one" leaves
        out the two largest idle groups: the deskew write queue (about 730
@@ -339,9 +343,10 @@ named below, and their figures will come from them.
        gate's advance in the tree counted. Only enables on the correlator's
        pointer path are left out. The write-queue entries are gated at their
        load enable (specification, Formatter and deskew memory).
-     - the 1.3 sign-off runs of ``spu_slice_lp`` and ``spu_top_lp`` (setup
-       slack at SS with the gate enables among the reported paths, and flat
-       timing)
+     - sign-off run ``slice_lp_signoff_4`` (setup +45.4 ps at SS); the
+       gate enable report of ``lp_checks_3``, worst new gate +84.7 ps at SS
+       with the gate's tree advance of 102 to 104 ps counted; flat timing
+       +45.3 ps
    * - P4
      - Signing off only the newest release leaves no sign-off report for the
        1.2 configurations, from which the hand-off writes their views. The
@@ -351,9 +356,8 @@ named below, and their figures will come from them.
      - medium
      - ``make signoff`` goes on signing off every configuration, 1.0 to 1.3,
        in one run.
-     - the 1.3 sign-off runs of ``spu_slice_lp`` and ``spu_top_lp``, made by
-       one ``make signoff`` with the six configurations of 1.0 to 1.2, and
-       the hand-off of all four releases
+     - the release run of 1.3: one ``make signoff`` of all eight
+       configurations and the hand-off of all four releases; not made yet
    * - P5
      - The plan read the headroom as the 100 ps skew limit against 1.2's
        45 ps. The port registers must stay within 44.6 ps (5% of the period)
@@ -363,9 +367,10 @@ named below, and their figures will come from them.
      - low
      - The tree lever inside the slices is bounded by the port registers'
        window and the flat hold margin (specification, Clock).
-     - the 1.3 sign-off runs of ``spu_slice_lp`` and ``spu_top_lp`` (the
-       sign-off's clocks check, and the flat timing and clock report in all
-       eight positions)
+     - the clocks checks of ``slice_lp_signoff_4`` and
+       ``top_lp_signoff_3``; ``lp_checks_3``: flat hold +13.8 ps at FF and
+       skew 46.2 ps at SS in all eight positions; the slice's tree kept its
+       1.2 settings
 
 Also checked by reading, and not a fault:
 

@@ -44,3 +44,13 @@ release_4_stopped,2026-12-26,all,8_final,,,,,,,,first attempt at the release run
 release_4,2026-12-26,all,8_final,12.2,0,12.6,0,0,,213031,make signoff and make handoff from a clean checkout of 32a9c3b in 11044 s (8624 + 2420): SIGNOFF PASS on spu_slice spu_top spu_top_eco1 spu_slice_spare spu_top_spare and spu_top_eco2; every own check on all four tops and every hand-off read-back passes; 1.2 layers differ on M2-M7 and V1-V6 only; handoff-faults 15 of 15 caught
 ci_release_4,2026-12-26,all,ci,,,,,,,,.ci/run on a fresh clone of 32a9c3b with an empty HOME: 8 of 8 check groups pass in 938 s
 spare_faults_release_4,2026-12-26,both,8_final,,,,,,,,make spare-checks-faults in the release_4 checkout after the hand-off: 5 of 5 planted faults caught in 69 s
+slice_lp_signoff_1,2026-12-26,spu_slice_lp,8_final,45.4,0,13.8,0,0,3589.9,,whole sign-off stopped: rtl read the per-entry queue as a memory with ten write clocks; bench failed on the ID of a case file that the 1.3 model had not written again; power 13.67 mW
+slice_lp_signoff_2,2026-12-26,spu_slice_lp,8_final,45.4,0,13.8,0,0,3589.9,22928,whole sign-off FAIL on bench coverage mutants gatesim: the bench read its cases from 1.2's copy; 25 passed; power 13.67 mW
+slice_lp_signoff_3,2026-12-26,spu_slice_lp,8_final,,,,,,,,stopped when the bench's case path was mended
+slice_lp_signoff_4,2026-12-26,spu_slice_lp,8_final,45.4,0,13.8,0,0,3589.9,22928,whole sign-off PASS with --record: 29 passed in 987 s; power 13.67 mW (goal 16.13); mutants 96.7% and 90%
+top_lp_signoff_1,2026-12-26,spu_top_lp,8_final,,,,,,,,stopped: frozen pins and pin order failed with 655 pins moved by the released floorplan's pin placement
+top_lp_signoff_2,2026-12-26,spu_top_lp,8_final,56.0,0,15.2,0,0,,,whole sign-off PASS with 1.2's pins: 114.42 mW; port-register means against 1.2 clk +4.8/+3.2/+1.7 and pclk -0.4/+7.4/+10.6 ps at SS/TT/FF fail the own 5 ps check
+top_lp_clocks_1,2026-12-26,spu_top_lp,8_final,,,,,,,,--only clocks with the APB bridge at its 1.2 places: pclk +9.2/+6.3/+4.7 and clk -14.2/-11.5/-10.1 ps against 1.2
+top_lp_clocks_2,2026-12-26,spu_top_lp,8_final,,,,,,,,--only clocks after the clock stage: clk -4.7/-3.4/-3.1 and pclk -2.4/-0.9/+0.2 ps against 1.2
+top_lp_signoff_3,2026-12-26,spu_top_lp,8_final,52.8,0,15.1,0,0,3175.5,26500,whole sign-off PASS with --record: 30 passed in 1802 s and 9.5 GB; power 114.43 mW (goal 133.43); frozen ports pins pin order outline against 1.2
+lp_checks_3,2026-12-26,both,8_final,45.3,0,13.8,0,0,,209924,make lp-checks PASS in 69 s: flat func +45.3/+13.8 ps; skew 46.2 ps SS; port means within 4.7 ps of 1.2; drop 1.12/1.20%; SLVT 4.0%; 36 chains; reset run; gate enables +84.7 ps; lp-checks-faults 5 of 5

@@ -1,0 +1,171 @@
+Release 1.3 layouts and sign-off
+================================
+
+Release 1.3 lays out both levels again from the 1.3 RTL by the released
+scripts, with the spare stage of 1.2 after each, and signs them off as
+``spu_slice_lp`` and ``spu_top_lp``. The RTL changes are the two levers that
+the power record ("Power recovery") puts first: each SRAM's clock gated with
+its read or write, and each deskew write-queue entry clocked through a gate on
+its existing load enable. The runs below were made in a development build
+that held release run ``release_4``'s layouts of 1.0 to 1.2, at 8 threads.
+They are not the release run of 1.3.
+
+Levers and what each gained
+---------------------------
+
+Both levers went into the first 1.3 layout together, since a slice layout
+takes about two minutes here and the power figure needs the sign-off's
+simulated activity. Their gains are told apart by class and unit in the
+breakdown of the run that measured them (``slice_lp_signoff_4``, read by
+``make power-breakdown-13``):
+
+=================================  =========  =========  =========  =======================
+slice, mW at TT                    1.2        1.3        change     lever
+=================================  =========  =========  =========  =======================
+SRAM clock pins                    6.031      2.059      -3.972     SRAM clock gates
+SRAM, added 3 mW each              6.000      6.000      0
+deskew write queue (unit)          1.286      0.254      -1.032     queue entry gates
+flop clock pins (all units)        2.974      2.051      -0.923     mostly the queue
+clock tree buffers (all units)     1.754      1.327      -0.427     both
+slice total (sign-off)             18.983     13.666     -5.317     -28.0%
+=================================  =========  =========  =========  =======================
+
+The SRAM saving rests on the SRAM model's clock-pin energy (1.345 pJ on
+every edge, whatever the enable). Each SRAM's clock now runs in 34% of the
+cycles of the sustained run, its accesses, where the plan had assumed 13 of
+28. The block's figure is the eight slices' plus the top's own, which stays
+at 5.1 mW: 114.43 mW against 156.98 (-27.1%). The goals are 16.13 and
+133.43 mW, so the later levers of the plan (sizing and threshold recovery
+after routing, held data operands) were not used. The correlator's view
+registers stay ungated: their enable comes from the pointer's priority
+encode, which the plan leaves alone.
+
+Each new gate's enable was judged by its setup slack at SS with the gate's
+tree advance counted (``make lp-gate-enables``, on the sign-off run's
+parasitics). The ten queue gates clock 73 flops each and run 102 to 104 ps
+ahead of them; their enables have 84.7 to 113.2 ps of slack. The two SRAM
+gates run 67 to 68 ps ahead of their SRAM and have 138.2 and 193.1 ps.
+
+Slice attempts
+--------------
+
+=======================  =============================================================
+run                      result and fix
+=======================  =============================================================
+first layout             The SRAM gate took the place of 1.2's SRAM leaf buffer, on the
+                         input net of the nearest flop's leaf buffer; for SRAM 1 that
+                         leaf lay behind a cluster-buffer gate, so the SRAM would have
+                         been gated twice (seen in the clock tree log). The 1.3 clock
+                         tree script now takes only leaves that reach the clock port
+                         through buffers alone.
+``slice_lp_signoff_1``   rtl check: the queue, written per entry from ten processes,
+                         was read as a memory with ten write clocks that no library
+                         maps (``$mem_v2``). Each entry now holds its own registers.
+                         The bench failed on the ID in a case file that the 1.3 model
+                         had not written again. Stopped.
+``slice_lp_signoff_2``   the bench still read its cases from 1.2's patched copy,
+                         whose path the bench names; 25 checks passed, power
+                         13.67 mW, setup +45.4 ps, hold +13.8 ps
+``slice_lp_signoff_3``   stopped when the bench's case path was mended
+``slice_lp_signoff_4``   SIGNOFF PASS, 29 checks, in 987 s and 4.5 GB at most
+=======================  =============================================================
+
+Top attempts
+------------
+
+=======================  =============================================================
+run                      result and fix
+=======================  =============================================================
+``top_lp_signoff_1``     frozen: 655 pins had moved. The released floorplan places the
+                         north and south pins by the netlist. A pin stage of 1.3's own
+                         now puts every signal pin back on its 1.2 shape
+                         (``flow/spu_top_lp/pins.csv``, listed from the 1.2 top).
+``top_lp_signoff_2``     SIGNOFF PASS, 114.42 mW, but the port-register means missed
+                         1.2's: clk +4.8, +3.2, +1.7 ps and pclk -0.4, +7.4, +10.6 ps at
+                         SS, TT, FF. The APB bridge had been placed 70 um further down
+                         the spine than in 1.2, and its tree was longer.
+``top_lp_clocks_1``      clocks only, with the bridge's registers and gates put back on
+                         their 1.2 places before the tree: pclk +9.2, +6.3, +4.7 ps,
+                         and clk -14.2, -11.5, -10.1 ps from a tree built on the
+                         changed placement
+``top_lp_clocks_2``      clocks only, after the clock stage (below): clk -4.7, -3.4,
+                         -3.1 ps and pclk -2.4, -0.9, +0.2 ps
+``top_lp_signoff_3``     SIGNOFF PASS, 30 checks, in 1,802 s and 9.5 GB at most
+=======================  =============================================================
+
+The clock stage (``flow/spu_top_lp/port_clock.tcl``) runs on the routed top.
+It measures the mean arrival at the registers of each clock the way the
+sign-off SDC procedure does, on the 1.3 layout and on the 1.2 one alike, puts
+a delay buffer at the clk root where clk arrives early (BUFx6f here), and
+picks the threshold flavours of the root buffers of both clocks for the
+closest means. The flow then read clk -0.3 ps and pclk -2.2 ps from 1.2, and
+the sign-off -4.7 and -2.4 ps at SS. The flow's extraction guesses the via
+resistance, which the sign-off's sets, and the gap between their figures is
+6.7 ps on the 1.2 top and 2.4 ps on the 1.3 top. The stage's own 3 ps bound
+so leaves 0.3 ps of the 5 ps at SS for clk.
+
+Timing and clock, 1.2 and 1.3
+-----------------------------
+
+=========================================  =======================  =======================
+figure                                     1.2 (run ``release_4``)  1.3
+=========================================  =======================  =======================
+slice setup at SS, hold at FF              +38.8 ps, +13.6 ps       +45.4 ps, +13.8 ps
+top setup at SS, hold at FF                +12.2 ps, +12.6 ps       +52.8 ps, +15.1 ps
+slice tree at SS (insertion, skew)         201.3 to 226.5, 25.2 ps  191.9 to 224.3, 32.4 ps
+slice tree at FF                           117.1 to 131.5, 14.4 ps  109.5 to 128.3, 18.8 ps
+clk mean at the top's registers            432.7, 308.3, 238.4 ps   428.1, 304.9, 235.2 ps
+pclk mean                                  255.5, 180.7, 138.4 ps   253.1, 179.9, 138.7 ps
+flat insertion and skew at SS              481.4 ps, 44.8 ps        485.8 ps, 46.2 ps
+flat insertion and skew at FF              277.4 ps, 35.4 ps        280.1 ps, 39.7 ps
+slice cells, synthesized and placed        18,375 and 23,396        17,472 and 22,928
+slice utilization (sign-off, with taps)    55.2%                    54.4%
+static drop, slice and top                 0.30%, 1.14%             0.38%, 0.82%
+=========================================  =======================  =======================
+
+The slice's tree kept its settings. Its earliest flops arrive 9 ps sooner
+and the SRAMs, now behind their gates, stay the latest sinks, so the spread
+grew by 7 ps at SS, well inside the port window and with hold unchanged.
+The slice's drop rose from 0.30% to 0.38% while its power fell. The cause
+was not looked into; the figure stays under the 1% limit, and the summed drop
+is in the own checks below.
+
+Spares: the 1.3 slice holds 492 (36 clusters, 24 with a flop, 2.19%) and the
+1.3 top 585 (44 clusters, 13 with a flop, 2.26%). One top spare flop stands on
+a pclk leaf by the APB bridge; the clock report counts it on pclk.
+
+Own checks on the 1.3 top
+-------------------------
+
+``make lp-checks`` (run ``lp_checks_3``, 69 s on the sign-off runs'
+parasitics) passes every check:
+
+=================================  ==============================================================
+check                              1.3 result
+=================================  ==============================================================
+flat timing, func                  setup +45.3 ps at SS, hold +13.8 ps at FF (1.2: +12.3, +12.5)
+flat timing, shift                 setup +374.7 ps at SS, hold +13.8 ps at FF
+clock report, flat                 insertion 485.8 ps, skew 46.2 ps at SS; 39.7 ps at FF; 192 slice
+                                   and 12 top spare flops among the 37,551 clk sinks, one on pclk
+port register arrival              clk -4.7, -3.4, -3.1 ps, pclk -2.4, -0.9, +0.2 ps (at most 5)
+summed drop                        1.12% VDD, 1.20% VSS (at most 3%)
+SLVT share                         4.0% of 209,924 cells (at most 32%)
+utilization                        slice 53.9%, sign-off's with taps 54.4% (1.2: 54.78%, 55.2%)
+scan shift                         all 36 chains through the top and the 1.3 slices
+four-state reset                   passes on the 1.3 netlists, ID 0x5350_0013
+gate enables                       worst new gate +84.7 ps at SS
+=================================  ==============================================================
+
+``make lp-checks-faults`` catches all five of its planted faults: a mean moved
+by 11 ps, a missing mean, the 1.2 top's netlist under the 1.3 reset run, gates
+that are not in the layout, and a spare list that misnames the pclk spare
+flop's net.
+
+What was not done or not checked
+--------------------------------
+
+- The levers were not judged one at a time at placement; both went into one
+  layout and are separated by class and unit afterwards.
+- The clk mean at SS is 4.7 ps from 1.2's, 0.3 ps inside the bound.
+- These runs are not the release run. ``make signoff`` of all eight
+  configurations from a clean checkout has not been run for 1.3.
