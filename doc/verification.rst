@@ -1044,19 +1044,36 @@ prints the two new reads, in both simulators:
     status_header: STATUS taken at B(C0+1) + 2 reads 0f910000, C0 = f90
 
 The design review's findings of 1.3 (P1 to P5) concern power, the clock tree
-and the sign-off, and are covered by the 1.3 sign-off runs of
-``spu_slice_lp`` and ``spu_top_lp``. The runs above cover only the 1.3 RTL's
-function.
+and the sign-off, and are covered by the 1.3 sign-off runs and own checks
+below. The runs above cover only the 1.3 RTL's function.
+
+On the netlists and in the sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off runs ``slice_lp_signoff_4`` and ``top_lp_signoff_3`` (run
+record "Release 1.3 layouts and sign-off") ran the bench on the 1.3 RTL
+(15 and 16 items), coverage, and every run on the synthesized and the final
+netlists of each level from four start states (24 of 24 each). Their mutant
+draws passed: the slice caught 29 of 30 and 18 of 20 in control logic, the
+top 29 of 30 (3 more proved equivalent) and 20 of 20. The survivors are
+those of 1.2's draws and are discussed above: ``rd_data[51]`` held between
+reads, the hold of writes to the slot under read (two control mutants), and
+at the top the queue-time clear of a header with no stubs. No better case was
+added for them in 1.3; each needs a bench of the slice, which the sign-off
+refuses, or a slice that runs a whole deskew memory ahead.
+
+The own checks of run ``lp_checks_3`` ran the four-state reset simulation on
+the 1.3 netlists with ID 0x5350_0013 (``+id_13``) and shifted all 36 chains
+through the top and the 1.3 slices. ``make lp-equivalence-rtl`` proves the
+1.3 RTL, synthesized, equal to 1.2's register by register at both levels,
+with ID and the two SRAM clock pins as the listed exceptions; the 730 queue
+flops pair by name after a scripted rename from ``queue_data[e]`` to
+``g_queue[e].data``, and the clock gates count as load enables. A queue entry
+gated on the wrong tail value fails it (``lp-equivalence-rtl-fault``).
 
 What is not checked in 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The bench on the 1.3 netlists, the four-state reset simulation and the
-  scan shift through the new gates. They belong to the 1.3 sign-off runs of
-  ``spu_slice_lp`` and ``spu_top_lp`` and their own checks, which are not
-  part of this note.
-- That the 1.3 RTL stays equal to 1.2's register by register. No
-  equivalence run compares the two.
 - The SRAM's output after an idle cycle. The bench's SRAM model drives an
   unknown word after a cycle without an access, but with the clock gated it
   sees no edge then and holds its last word. A read register that took the
