@@ -74,20 +74,24 @@ lp-slice-views: lp-slice
 
 # 1.3 TOP
 # The released top scripts on the 1.3 netlist, with the 1.3 slice's views, in $(LP_TOP_BASE_DIR); then the spare
-# stage of 1.2 with 1.2's settings. The floorplan's pins follow the netlist, so 1.3's own pin stage puts every pin
+# stage of 1.2 with 1.2's settings. The floorplan's pins follow the netlist, so 1.3's own pin step puts every pin
 # back on its 1.2 shape, from a list that lp-top-pin-list writes from the 1.2 top's final layout.
 LP_TOP_PINS := flow/spu_top_lp/pins.csv
 # Likewise the APB bridge's registers and gates, whose places set the pclk tree and so the APB port timing, go back
-# to their 1.2 places before the tree is built, from a list that lp-top-place-list writes
+# to their 1.2 places after placement and before the tree, from a list that lp-top-place-list writes
 LP_APB_PLACES := flow/spu_top_lp/apb_places.csv
-# After routing, a clock stage of 1.3's own brings the mean clock arrivals back to 1.2's, as this flow's timer measures
-# both layouts, by the threshold flavours of each clock's root buffers
+# After the routed ECO, a clock step of 1.3's own brings the mean clock arrivals back to 1.2's, as this flow's timer
+# measures both layouts, by a delay buffer at the clk root and the threshold flavours of each clock's root buffers
 LP_CLOCK_SCRIPTS := flow/spu_top_lp/setup.tcl flow/spu_top_lp/clock_means.tcl
 LP_CLOCK_TARGETS_ENV := env TOP_BUILD=$(LP_TOP_BASE_DIR) SLICE_VIEWS=$(SPARE_SLICE_VIEWS) MEANS_ODB=$(ECO2_DIR)/8_final.odb
 LP_SLICE_VIEWS := $(LP_SLICE_DIR)/views
 LP_SLICE_GDS := $(LP_SLICE_DIR)/8_final.gds
 LP_TOP_VIEWS := $(LP_SLICE_VIEWS)/spu_slice.lef $(LP_SLICE_VIEWS)/spu_slice_ss.lib $(LP_SLICE_VIEWS)/spu_slice_ff.lib
 LP_TOP_BASE_ENV := env TOP_BUILD=$(LP_TOP_BASE_DIR) SLICE_VIEWS=$(LP_SLICE_VIEWS)
+# A released script and the 1.3 script that amends its database run as one stage, so that the amended database is
+# always made again from the released script's output
+# $(call lp_top_steps,SCRIPTS)
+lp_top_steps = bash -c '$(foreach script,$(1),$(LP_TOP_BASE_ENV) $(call layout,$(script)) &&) true'
 
 .PHONY: lp-top-base lp-top lp-top-gds lp-top-pin-list lp-top-place-list
 
@@ -99,24 +103,21 @@ lp-top-place-list: eco2-final spare-slice-views
 	  SLICE_VIEWS=$(SPARE_SLICE_VIEWS) $(call layout,flow/spu_top_lp/place_list.tcl)
 
 lp-top-base: lp-top-synth lp-slice-views
-	$(call stage,2_floorplan,$(LP_TOP_BASE_DIR),$(TOP_SETUP) $(LP_TOP_VIEWS) flow/spu_top/floorplan.tcl,$(LP_TOP_BASE_DIR)/synth.key $(LP_SLICE_DIR)/views_ss.key $(LP_SLICE_DIR)/views_ff.key,$(LP_TOP_BASE_ENV) $(call layout,flow/spu_top/floorplan.tcl))
-	$(call stage,2_pins,$(LP_TOP_BASE_DIR),$(TOP_SETUP) flow/spu_top_lp/setup.tcl flow/spu_top_lp/pins.tcl $(LP_TOP_PINS),$(LP_TOP_BASE_DIR)/2_floorplan.key,$(LP_TOP_BASE_ENV) $(call layout,flow/spu_top_lp/pins.tcl))
-	@grep -h "^pins:" $(LP_TOP_BASE_DIR)/logs/2_pins.log
-	$(call stage,3_pdn,$(LP_TOP_BASE_DIR),$(TOP_SETUP) flow/spu_top/pdn.tcl,$(LP_TOP_BASE_DIR)/2_pins.key,$(LP_TOP_BASE_ENV) $(call layout,flow/spu_top/pdn.tcl))
-	$(call stage,4_2_place,$(LP_TOP_BASE_DIR),$(TOP_SETUP) flow/spu_top/place.tcl $(TOP_CONSTRAINTS),$(LP_TOP_BASE_DIR)/3_pdn.key,$(LP_TOP_BASE_ENV) $(call layout,flow/spu_top/place.tcl))
-	@grep "^4_2_place" $(LP_TOP_BASE_DIR)/reports/summary.txt | tail -1
-	$(call stage,4_3_apb,$(LP_TOP_BASE_DIR),$(TOP_SETUP) flow/spu_top_lp/setup.tcl flow/spu_top_lp/apb_place.tcl $(LP_APB_PLACES) $(TOP_CONSTRAINTS),$(LP_TOP_BASE_DIR)/4_2_place.key,$(LP_TOP_BASE_ENV) $(call layout,flow/spu_top_lp/apb_place.tcl))
-	@grep -h "^apb placement:" $(LP_TOP_BASE_DIR)/logs/4_3_apb.log
-	$(call stage,5_cts,$(LP_TOP_BASE_DIR),$(TOP_SETUP) flow/spu_top/cts.tcl $(TOP_CONSTRAINTS),$(LP_TOP_BASE_DIR)/4_3_apb.key,$(LP_TOP_BASE_ENV) $(call layout,flow/spu_top/cts.tcl))
+	$(call stage,2_floorplan,$(LP_TOP_BASE_DIR),$(TOP_SETUP) $(LP_TOP_VIEWS) flow/spu_top/floorplan.tcl flow/spu_top_lp/setup.tcl flow/spu_top_lp/pins.tcl $(LP_TOP_PINS),$(LP_TOP_BASE_DIR)/synth.key $(LP_SLICE_DIR)/views_ss.key $(LP_SLICE_DIR)/views_ff.key,$(call lp_top_steps,flow/spu_top/floorplan.tcl flow/spu_top_lp/pins.tcl))
+	@grep -h "^pins:" $(LP_TOP_BASE_DIR)/logs/2_floorplan.log
+	$(call stage,3_pdn,$(LP_TOP_BASE_DIR),$(TOP_SETUP) flow/spu_top/pdn.tcl,$(LP_TOP_BASE_DIR)/2_floorplan.key,$(LP_TOP_BASE_ENV) $(call layout,flow/spu_top/pdn.tcl))
+	$(call stage,4_2_place,$(LP_TOP_BASE_DIR),$(TOP_SETUP) flow/spu_top/place.tcl flow/spu_top_lp/setup.tcl flow/spu_top_lp/apb_place.tcl $(LP_APB_PLACES) $(TOP_CONSTRAINTS),$(LP_TOP_BASE_DIR)/3_pdn.key,$(call lp_top_steps,flow/spu_top/place.tcl flow/spu_top_lp/apb_place.tcl))
+	@grep -h "^apb placement:" $(LP_TOP_BASE_DIR)/logs/4_2_place.log
+	@grep "^4_3_apb" $(LP_TOP_BASE_DIR)/reports/summary.txt | tail -1
+	$(call stage,5_cts,$(LP_TOP_BASE_DIR),$(TOP_SETUP) flow/spu_top/cts.tcl $(TOP_CONSTRAINTS),$(LP_TOP_BASE_DIR)/4_2_place.key,$(LP_TOP_BASE_ENV) $(call layout,flow/spu_top/cts.tcl))
 	@grep "^5_cts" $(LP_TOP_BASE_DIR)/reports/summary.txt | tail -1
 	$(call stage,6_route,$(LP_TOP_BASE_DIR),$(TOP_SETUP) flow/spu_top/route.tcl $(TOP_CONSTRAINTS),$(LP_TOP_BASE_DIR)/5_cts.key,$(LP_TOP_BASE_ENV) $(call layout,flow/spu_top/route.tcl))
 	@grep "^6_route" $(LP_TOP_BASE_DIR)/reports/summary.txt | tail -1
-	$(call stage,7_eco,$(LP_TOP_BASE_DIR),$(TOP_SETUP) flow/spu_top/eco.tcl $(TOP_CONSTRAINTS),$(LP_TOP_BASE_DIR)/6_route.key,$(LP_TOP_BASE_ENV) $(call layout,flow/spu_top/eco.tcl))
-	@grep "^7_eco" $(LP_TOP_BASE_DIR)/reports/summary.txt | tail -1
 	$(call stage,clock_targets,$(LP_TOP_BASE_DIR),$(TOP_SETUP) $(LP_CLOCK_SCRIPTS) flow/spu_top_lp/clock_targets.tcl $(TOP_CONSTRAINTS),$(ECO2_DIR)/8_final.key $(SPARE_SLICE_DIR)/views_ss.key,$(LP_CLOCK_TARGETS_ENV) $(call layout,flow/spu_top_lp/clock_targets.tcl))
-	$(call stage,7_1_clock,$(LP_TOP_BASE_DIR),$(TOP_SETUP) $(LP_CLOCK_SCRIPTS) flow/spu_top_lp/port_clock.tcl $(TOP_CONSTRAINTS),$(LP_TOP_BASE_DIR)/7_eco.key $(LP_TOP_BASE_DIR)/clock_targets.key,$(LP_TOP_BASE_ENV) $(call layout,flow/spu_top_lp/port_clock.tcl))
-	@grep -h "^pclk tree:\|^clk root:.*chosen\|^port clock:" $(LP_TOP_BASE_DIR)/logs/7_1_clock.log
-	$(call stage,8_final,$(LP_TOP_BASE_DIR),$(TOP_SETUP) flow/spu_top/final.tcl,$(LP_TOP_BASE_DIR)/7_1_clock.key,$(LP_TOP_BASE_ENV) $(call layout,flow/spu_top/final.tcl))
+	$(call stage,7_eco,$(LP_TOP_BASE_DIR),$(TOP_SETUP) flow/spu_top/eco.tcl $(LP_CLOCK_SCRIPTS) flow/spu_top_lp/port_clock.tcl $(TOP_CONSTRAINTS),$(LP_TOP_BASE_DIR)/6_route.key $(LP_TOP_BASE_DIR)/clock_targets.key,$(call lp_top_steps,flow/spu_top/eco.tcl flow/spu_top_lp/port_clock.tcl))
+	@grep -h "root:\|^port clock:" $(LP_TOP_BASE_DIR)/logs/7_eco.log
+	@grep "^7_1_clock" $(LP_TOP_BASE_DIR)/reports/summary.txt | tail -1
+	$(call stage,8_final,$(LP_TOP_BASE_DIR),$(TOP_SETUP) flow/spu_top/final.tcl,$(LP_TOP_BASE_DIR)/7_eco.key,$(LP_TOP_BASE_ENV) $(call layout,flow/spu_top/final.tcl))
 
 LP_TOP_SETUP := $(SPARE_TOP_SETUP)
 LP_TOP_ENV := env TOP_BUILD=$(LP_TOP_DIR) SLICE_VIEWS=$(LP_SLICE_VIEWS) SPARE_SETUP=flow/spu_top_spare/setup.tcl \
