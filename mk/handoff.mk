@@ -50,10 +50,28 @@ HANDOFF_SPARES_USED ?= $(HANDOFF_ECO2_LAYOUT)/spares_used.tsv
 HANDOFF_LAYER_NAMES := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
+# RELEASE 1.3
+# Both levels laid out again from the 1.3 RTL, each with the spare stage of 1.2. A chip takes them in place of
+# 1.2's, so both abstracts must equal 1.2's and the block's port arcs must stay within 5 ps of 1.2's. The chain
+# order is new with the layout, so it is compared and reported, not held.
+HANDOFF_13 ?= $(HANDOFF)/1.3
+HANDOFF_13_WORK = $(HANDOFF_13)/work
+HANDOFF_LP_SLICE_LAYOUT ?= $(HANDOFF_LAYOUTS)/spu_slice_lp
+HANDOFF_LP_SLICE_RUN ?= $(HANDOFF_SIGNOFF)/spu_slice_lp
+HANDOFF_LP_TOP_LAYOUT ?= $(HANDOFF_LAYOUTS)/spu_top_lp
+HANDOFF_LP_TOP_RUN ?= $(HANDOFF_SIGNOFF)/spu_top_lp
+# No spare flop is on a chain, so each level's chains are those of its layout before the spare stage
+HANDOFF_LP_SLICE_CHAINS ?= $(HANDOFF_LAYOUTS)/spu_slice_lp_base/scan_chains.txt
+HANDOFF_LP_TOP_CHAINS ?= $(HANDOFF_LAYOUTS)/spu_top_lp_base/scan_chains.txt
+HANDOFF_PORT_ARC_LIMIT := 5
+# The 1.2 files that 1.3 is compared with
+HANDOFF_13_EARLIER := $(foreach level,spu_slice spu_top,$(level).lef $(level)_scan_chains.txt \
+  $(foreach corner,ss tt ff,$(level)_$(corner).lib)) spu_top_pins.csv
+
 KIT_SEQ_LIBERTY := $(foreach flavour,R L SL,$(foreach corner,$(HANDOFF_CORNERS), \
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(flavour)VT_$(corner)_nldm_220123.lib))
 
-.PHONY: handoff handoff-eco handoff-12 handoff-inputs handoff-faults
+.PHONY: handoff handoff-eco handoff-12 handoff-13 handoff-inputs handoff-faults
 
 # $(call handoff_env,LEVEL,LAYOUT,SIGN-OFF RUN,HAND-OFF DIR,WORK DIR)
 handoff_env = env HANDOFF_LEVEL=$(1) HANDOFF_LAYOUT=$(2) HANDOFF_RUN=$(3) HANDOFF_DIR=$(4) HANDOFF_WORK=$(5) \
@@ -252,15 +270,16 @@ endef
 # Each spare flop's clock arrival at SS and FF comes from a timer session on the level's hand-off netlist and its
 # sign-off parasitics. The map is checked against the final layout and netlist, and at the top against the list
 # of the spares that ECO 2 took.
-# $(call spare_map,LEVEL,LAYOUT,SIGN-OFF RUN,SPARE STAGE MAP[,USED LIST])
+# $(call spare_map,LEVEL,LAYOUT,SIGN-OFF RUN,SPARE STAGE MAP[,USED LIST[,HAND-OFF DIR,WORK DIR]]), into the 1.2
+# hand-off unless another is named
 define spare_map
 	@for corner in SS FF; do \
-	  $(call handoff_session,spare_clocks_$(1)_$$corner,$(call handoff_env,$(1),$(2),$(3),$(HANDOFF_12),$(HANDOFF_12_WORK)) \
-	    HANDOFF_CORNER=$$corner HANDOFF_SPARES=$(4) $(call timer,flow/handoff/spare_clocks.tcl),$(HANDOFF_12_WORK)); \
+	  $(call handoff_session,spare_clocks_$(1)_$$corner,$(call handoff_env,$(1),$(2),$(3),$(or $(6),$(HANDOFF_12)),$(or $(7),$(HANDOFF_12_WORK))) \
+	    HANDOFF_CORNER=$$corner HANDOFF_SPARES=$(4) $(call timer,flow/handoff/spare_clocks.tcl),$(or $(7),$(HANDOFF_12_WORK))); \
 	done
-	@python3 scripts/spare_map.py --level $(1) --spares $(4) --def $(2)/8_final.def --netlist $(HANDOFF_12)/$(1).v \
-	  --clocks $(HANDOFF_12_WORK)/$(1)_spare_clocks_ss.tsv $(HANDOFF_12_WORK)/$(1)_spare_clocks_ff.tsv $(if $(5),--used $(5)) \
-	  --out $(HANDOFF_12)/$(1)_spares.tsv --report $(HANDOFF_12)/checks/spares.rpt
+	@python3 scripts/spare_map.py --level $(1) --spares $(4) --def $(2)/8_final.def --netlist $(or $(6),$(HANDOFF_12))/$(1).v \
+	  --clocks $(or $(7),$(HANDOFF_12_WORK))/$(1)_spare_clocks_ss.tsv $(or $(7),$(HANDOFF_12_WORK))/$(1)_spare_clocks_ff.tsv $(if $(5),--used $(5)) \
+	  --out $(or $(6),$(HANDOFF_12))/$(1)_spares.tsv --report $(or $(6),$(HANDOFF_12))/checks/spares.rpt
 endef
 
 # The 1.2 top's GDS against the spare top's, layer by layer: only metal and via layers may differ
@@ -313,17 +332,86 @@ define handoff_12
 	$(call handoff_manifest,$(HANDOFF_12))
 endef
 
+# RELEASE 1.3 VIEWS
+# The 1.2 files that 1.3 is compared with must still equal their lines in the 1.2 manifest
+define handoff_13_earlier
+	@set -o pipefail; cd $(HANDOFF_12) && for file in $(HANDOFF_13_EARLIER); do \
+	  awk -v file=$$file '$$3 == file { print $$1 "  " $$3; found = 1 } END { exit !found }' manifest.txt || { \
+	    echo "handoff: $(HANDOFF_12)/manifest.txt lists no $$file" >&2; exit 1; }; \
+	done | sha256sum --check --quiet || { echo "handoff: the 1.2 views that 1.3 is compared with differ from $(HANDOFF_12)/manifest.txt"; exit 1; }
+endef
+
+# A new layout brings a new chain order, which is listed chain by chain against 1.2's. The scan ports and each
+# chain's clock must stay.
+# $(call chains_compared,LEVEL)
+chains_compared = python3 scripts/chain_compare.py $(HANDOFF_13)/$(1)_scan_chains.txt $(HANDOFF_12)/$(1)_scan_chains.txt \
+  --report $(HANDOFF_13)/checks/chains.rpt
+
+# Every table that differs from 1.2's is listed in a file of the checks folder; with a limit, no arc of a data
+# port may move further than that
+# $(call liberty_compared,LEVEL,CORNER,NEW,REPORT,DIFFERENCES[,PORT ARC LIMIT])
+liberty_compared = python3 scripts/liberty_compare.py $(3) $(HANDOFF_12)/$(1)_$(2).lib --report $(4) --differences $(5) \
+  $(if $(6),--port-limit $(6))
+
+define handoff_13_slice
+	$(call handoff_copies,spu_slice,$(HANDOFF_LP_SLICE_LAYOUT),$(HANDOFF_LP_SLICE_RUN),$(HANDOFF_13),$(HANDOFF_LP_SLICE_CHAINS))
+	@$(call chains_compared,spu_slice)
+	@set -o pipefail; python3 scripts/pin_list.py $(HANDOFF_LP_SLICE_LAYOUT)/8_final.def --out $(HANDOFF_13)/spu_slice_pins.csv \
+	  --order $(SLICE_PIN_ORDER) | tee -a $(HANDOFF_13)/checks/pins.rpt
+	@cp $(HANDOFF_LP_SLICE_LAYOUT)/views/spu_slice.lef $(HANDOFF_13)/spu_slice.lef
+	@$(call abstract_check,spu_slice,$(HANDOFF_LP_SLICE_LAYOUT),$(HANDOFF_LP_SLICE_RUN),$(HANDOFF_13),$(HANDOFF_13_WORK))
+	@$(call abstract_compare,spu_slice,$(HANDOFF_LP_SLICE_LAYOUT),$(HANDOFF_LP_SLICE_RUN),$(HANDOFF_13),$(HANDOFF_13_WORK),$(HANDOFF_12))
+	$(call handoff_models,spu_slice,$(HANDOFF_LP_SLICE_LAYOUT),$(HANDOFF_LP_SLICE_RUN),$(HANDOFF_13),$(HANDOFF_13_WORK))
+	@status=0; for corner in ss tt ff; do \
+	  $(call liberty_compared,spu_slice,$$corner,$(HANDOFF_13)/spu_slice_$$corner.lib,$(HANDOFF_13)/checks/liberty.rpt,$(HANDOFF_13)/checks/liberty_spu_slice_$$corner.txt) || status=1; \
+	done; exit $$status
+	$(call handoff_constraints,spu_slice,$(HANDOFF_LP_SLICE_LAYOUT),$(HANDOFF_LP_SLICE_RUN),$(HANDOFF_13),$(HANDOFF_13_WORK),signoff)
+	$(call spare_map,spu_slice,$(HANDOFF_LP_SLICE_LAYOUT),$(HANDOFF_LP_SLICE_RUN),$(HANDOFF_LP_SLICE_LAYOUT)/spares.tsv,,$(HANDOFF_13),$(HANDOFF_13_WORK))
+endef
+
+# The top reads the slice through the 1.3 models. No ECO has taken a spare of 1.3, so every spare must be free.
+# The models are held to 1.2's last, so that a block over the port arc limit still has every view written and
+# read back, and every corner compared.
+define handoff_13_top
+	$(call handoff_copies,spu_top,$(HANDOFF_LP_TOP_LAYOUT),$(HANDOFF_LP_TOP_RUN),$(HANDOFF_13),$(HANDOFF_LP_TOP_CHAINS))
+	@$(call chains_compared,spu_top)
+	@set -o pipefail; python3 scripts/pin_list.py $(HANDOFF_LP_TOP_LAYOUT)/8_final.def --out $(HANDOFF_13)/spu_top_pins.csv \
+	  --order $(HANDOFF_12)/spu_top_pins.csv | tee -a $(HANDOFF_13)/checks/pins.rpt
+	@$(call abstract_write,spu_top,$(HANDOFF_LP_TOP_LAYOUT),$(HANDOFF_LP_TOP_RUN),$(HANDOFF_13),$(HANDOFF_13_WORK))
+	@$(call abstract_check,spu_top,$(HANDOFF_LP_TOP_LAYOUT),$(HANDOFF_LP_TOP_RUN),$(HANDOFF_13),$(HANDOFF_13_WORK))
+	@$(call abstract_compare,spu_top,$(HANDOFF_LP_TOP_LAYOUT),$(HANDOFF_LP_TOP_RUN),$(HANDOFF_13),$(HANDOFF_13_WORK),$(HANDOFF_12))
+	$(call handoff_models,spu_top,$(HANDOFF_LP_TOP_LAYOUT),$(HANDOFF_LP_TOP_RUN),$(HANDOFF_13),$(HANDOFF_13_WORK))
+	$(call handoff_constraints,spu_top,$(HANDOFF_LP_TOP_LAYOUT),$(HANDOFF_LP_TOP_RUN),$(HANDOFF_13),$(HANDOFF_13_WORK),signoff)
+	$(call spare_map,spu_top,$(HANDOFF_LP_TOP_LAYOUT),$(HANDOFF_LP_TOP_RUN),$(HANDOFF_LP_TOP_LAYOUT)/spares.tsv,,$(HANDOFF_13),$(HANDOFF_13_WORK))
+	@status=0; for corner in ss tt ff; do \
+	  $(call liberty_compared,spu_top,$$corner,$(HANDOFF_13)/spu_top_$$corner.lib,$(HANDOFF_13)/checks/liberty.rpt,$(HANDOFF_13)/checks/liberty_spu_top_$$corner.txt,$(HANDOFF_PORT_ARC_LIMIT)) || status=1; \
+	done; exit $$status
+endef
+
+define handoff_13
+	@[ -f $(HANDOFF_12)/manifest.txt ] || { echo "handoff: no 1.2 hand-off in $(HANDOFF_12); make handoff writes it"; exit 1; }
+	$(handoff_13_earlier)
+	@rm -rf $(HANDOFF_13)
+	@mkdir -p $(HANDOFF_13)/checks $(HANDOFF_13_WORK)/logs
+	$(call handoff_kit,$(HANDOFF_13_WORK))
+	$(handoff_13_slice)
+	$(handoff_13_top)
+	$(call handoff_manifest,$(HANDOFF_13))
+endef
+
 handoff-inputs:
 	$(call handoff_inputs,spu_slice,$(HANDOFF_SLICE_LAYOUT),$(HANDOFF_SLICE_RUN))
 	$(call handoff_inputs,spu_top,$(HANDOFF_TOP_LAYOUT),$(HANDOFF_TOP_RUN))
 
 # Every release; every sign-off run is checked before anything is written
-handoff: slice-views top-gds eco-gds spare-slice-views spare-top-gds eco2-gds
+handoff: slice-views top-gds eco-gds spare-slice-views spare-top-gds eco2-gds lp-slice-views lp-top-gds
 	$(call handoff_inputs,spu_slice,$(HANDOFF_SLICE_LAYOUT),$(HANDOFF_SLICE_RUN))
 	$(call handoff_inputs,spu_top,$(HANDOFF_TOP_LAYOUT),$(HANDOFF_TOP_RUN))
 	$(call handoff_inputs,spu_top,$(HANDOFF_ECO_LAYOUT),$(HANDOFF_ECO_RUN))
 	$(call handoff_inputs,spu_slice,$(HANDOFF_SPARE_SLICE_LAYOUT),$(HANDOFF_SPARE_SLICE_RUN))
 	$(call handoff_inputs,spu_top,$(HANDOFF_ECO2_LAYOUT),$(HANDOFF_ECO2_RUN))
+	$(call handoff_inputs,spu_slice,$(HANDOFF_LP_SLICE_LAYOUT),$(HANDOFF_LP_SLICE_RUN))
+	$(call handoff_inputs,spu_top,$(HANDOFF_LP_TOP_LAYOUT),$(HANDOFF_LP_TOP_RUN))
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)/checks $(HANDOFF_WORK)/logs
 	$(call handoff_kit,$(HANDOFF_WORK))
@@ -341,6 +429,8 @@ handoff: slice-views top-gds eco-gds spare-slice-views spare-top-gds eco2-gds
 	@cat $(HANDOFF_ECO)/checks/*.rpt
 	$(handoff_12)
 	@cat $(HANDOFF_12)/checks/*.rpt
+	$(handoff_13)
+	@cat $(HANDOFF_13)/checks/*.rpt
 
 # Release 1.1 alone, on a 1.0 hand-off that is already there
 handoff-eco: eco-gds
@@ -355,6 +445,13 @@ handoff-12: spare-slice-views spare-top-gds eco2-gds
 	$(handoff_12)
 	@cat $(HANDOFF_12)/checks/*.rpt
 
+# Release 1.3 alone, on a 1.2 hand-off that is already there
+handoff-13: lp-slice-views lp-top-gds
+	$(call handoff_inputs,spu_slice,$(HANDOFF_LP_SLICE_LAYOUT),$(HANDOFF_LP_SLICE_RUN))
+	$(call handoff_inputs,spu_top,$(HANDOFF_LP_TOP_LAYOUT),$(HANDOFF_LP_TOP_RUN))
+	$(handoff_13)
+	@cat $(HANDOFF_13)/checks/*.rpt
+
 # FAULTS
 # Each case plants one fault in a copy of one hand-off file, and the check that reads that file must fail with
 # the finding that its .expected file names. abstract_slice_* and abstract_top_* edit a level's abstract,
@@ -362,7 +459,8 @@ handoff-12: spare-slice-views spare-top-gds eco2-gds
 # edit the 1.1 top's abstract, which is then compared with 1.0's. A signoff_* case takes away the sign-off
 # files that its .omit lists, or edits the top's report by its .sed. pins_order_moved moves one pin of a copy
 # of the slice's committed pin order by its .edit. A layers_* case plants one change, by its .plant, in a copy of
-# the 1.2 top's GDS, which is then compared with the spare top's layer by layer.
+# the 1.2 top's GDS, which is then compared with the spare top's layer by layer. A liberty_* case moves one arc
+# of a copy of the 1.3 top's SS model by its .shift, and the copy is then compared with 1.2's.
 HANDOFF_CASES = $(HANDOFF_WORK)/cases
 
 # $(call handoff_expect,NAME,COMMAND,EXPECTED,OUT)
@@ -383,6 +481,7 @@ handoff-faults:
 	@[ -f $(HANDOFF)/manifest.txt ] || { echo "handoff-faults: no hand-off in $(HANDOFF); make handoff first"; exit 1; }
 	@[ -f $(HANDOFF_ECO)/manifest.txt ] || { echo "handoff-faults: no 1.1 hand-off in $(HANDOFF_ECO); make handoff first"; exit 1; }
 	@[ -f $(HANDOFF_12)/manifest.txt ] || { echo "handoff-faults: no 1.2 hand-off in $(HANDOFF_12); make handoff first"; exit 1; }
+	@[ -f $(HANDOFF_13)/manifest.txt ] || { echo "handoff-faults: no 1.3 hand-off in $(HANDOFF_13); make handoff first"; exit 1; }
 	@rm -rf $(HANDOFF_CASES); mkdir -p $(HANDOFF_CASES)
 	@for edit in $$(ls tests/cases/handoff/*.sed | grep -v /signoff_); do \
 	  name=$$(basename $$edit .sed); \
@@ -431,4 +530,10 @@ handoff-faults:
 	  $(HANDOFF_PYTHON) scripts/plant_gds.py $(HANDOFF_12)/spu_top.gds $$case/spu_top.gds $$change > $$case/plant.log 2>&1 || { \
 	    echo "$$name: no copy planted, log in $$case/plant.log"; exit 1; }; \
 	  $(call handoff_expect,$$name,$(call layer_compare,$$case/spu_top.gds,$$case/layers.rpt,$$case),tests/cases/handoff/$$name.expected,$$case.out); \
+	done
+	@for change in tests/cases/handoff/liberty_*.shift; do \
+	  name=$$(basename $$change .shift); case=$(HANDOFF_CASES)/$$name; mkdir -p $$case; \
+	  python3 scripts/plant_liberty.py $(HANDOFF_13)/spu_top_ss.lib $$case/spu_top_ss.lib $$change > $$case/plant.log 2>&1 || { \
+	    echo "$$name: no copy planted, log in $$case/plant.log"; exit 1; }; \
+	  $(call handoff_expect,$$name,$(call liberty_compared,spu_top,ss,$$case/spu_top_ss.lib,$$case/liberty.rpt,$$case/liberty.txt,$(HANDOFF_PORT_ARC_LIMIT)),tests/cases/handoff/$$name.expected,$$case.out); \
 	done
