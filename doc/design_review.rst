@@ -328,8 +328,9 @@ been made.
        block's port arcs to 5 ps of 1.2's.
      - own check run ``lp_checks_3`` on ``top_lp_signoff_3``: the mean
        arrival within 4.7 ps (``clk``) and 2.4 ps (``pclk``) of 1.2's at SS,
-       TT and FF; the Liberty comparison of the 1.3 block with 1.2's at
-       three corners in ``make handoff-13`` (release notes, 1.3)
+       TT and FF. The Liberty comparison of the 1.3 block with 1.2's at
+       three corners (``make handoff-13``) fails: port arcs move by up to
+       433.5 ps at SS, so this finding is open (release notes, 1.3)
    * - P3
      - The rule "enable a register output or one gate level from one" leaves
        out the two largest idle groups: the deskew write queue (about 730

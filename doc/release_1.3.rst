@@ -1,8 +1,9 @@
 Arowana-SPU release 1.3
 =======================
 
-Release 1.3 takes 28% of the power off each slice and 27% off the block,
-and a chip can take it in place of 1.2. Function, ports, pins, pin order,
+Release 1.3 takes 28% of the power off each slice and 27% off the block.
+It is meant to go into a chip in place of 1.2, and does so in every respect
+but the block's port timing arcs (below). Function, ports, pins, pin order,
 outlines, slice positions, power pins and port timing are 1.2's, and ID reads
 0x5350_0013. Both levels are laid out again from the 1.3 RTL by the released
 scripts, with 1.3's own settings in ``flow/spu_slice_lp`` and
@@ -64,6 +65,18 @@ registers within 4.7 ps of 1.2's at SS, TT and FF for ``clk`` and within
 209,924 cells; slice utilization 53.9%; all 36 chains shifted through; the
 four-state reset simulation passes on the 1.3 netlists.
 
+Hand-off
+--------
+
+``make handoff-13`` writes the 1.3 views of both levels into
+``build/handoff/1.3`` and reads each back. Both abstracts equal 1.2's pin by
+pin, and both pin lists are 1.2's. The models agree with the netlists within
+1.3 ps and the plain constraints with the sign-off's slack within 0.05 ps.
+Every scan chain has a new order. The slice's timing views move against
+1.2's by up to 79.6 ps on a port arc at SS (``in_tready``), and the block's
+fail the 5 ps limit on its port arcs (below). The spare maps list 492 free
+spares in the slice and 585 at the top.
+
 Function
 --------
 
@@ -94,6 +107,17 @@ Layout
 Open and known weaknesses
 -------------------------
 
+- The block's port arcs are not 1.2's. The hand-off's comparison of the 1.3
+  block's timing views with 1.2's fails its 5 ps limit at every corner: at SS
+  the ``apb_*`` arcs move by up to 433.5 ps, ``out*`` by 384.1 ps, ``scan*``
+  by 234.5 ps and ``in*`` by 54.5 ps, and 4,657 of 5,188 port tables by more
+  than 5 ps. The new layouts place the ports' registers and buffers anew, and
+  holding the mean clock arrival does not hold the data paths. The APB arcs
+  grew most where the bridge's registers went back to their 1.2 places and
+  their logic did not. A chip must time the block's ports again with the 1.3
+  views (integration notes, Release 1.3 views), so 1.3 is a drop-in for
+  placement, pins, power and port budgets but not for the chip's port timing.
+  ``make handoff`` fails on this check and writes no 1.3 manifest.
 - The release run of 1.3 has not been made. The 1.3 figures come from
   development runs on the same commit's inputs, in a build that held release
   run ``release_4``'s layouts of 1.0 to 1.2.
