@@ -102,7 +102,7 @@ lp-top-place-list: eco2-final spare-slice-views
 	PLACE_DEF=$(ECO2_DIR)/8_final.def PLACE_PATTERNS="u_apb_bridge.* u_apb_reset_sync.*" PLACE_LIST=$(LP_APB_PLACES) \
 	  SLICE_VIEWS=$(SPARE_SLICE_VIEWS) $(call layout,flow/spu_top_lp/place_list.tcl)
 
-lp-top-base: lp-top-synth lp-slice-views
+lp-top-base: lp-top-synth lp-slice-views eco2-final spare-slice-views
 	$(call stage,2_floorplan,$(LP_TOP_BASE_DIR),$(TOP_SETUP) $(LP_TOP_VIEWS) flow/spu_top/floorplan.tcl flow/spu_top_lp/setup.tcl flow/spu_top_lp/pins.tcl $(LP_TOP_PINS),$(LP_TOP_BASE_DIR)/synth.key $(LP_SLICE_DIR)/views_ss.key $(LP_SLICE_DIR)/views_ff.key,$(call lp_top_steps,flow/spu_top/floorplan.tcl flow/spu_top_lp/pins.tcl))
 	@grep -h "^pins:" $(LP_TOP_BASE_DIR)/logs/2_floorplan.log
 	$(call stage,3_pdn,$(LP_TOP_BASE_DIR),$(TOP_SETUP) flow/spu_top/pdn.tcl,$(LP_TOP_BASE_DIR)/2_floorplan.key,$(LP_TOP_BASE_ENV) $(call layout,flow/spu_top/pdn.tcl))
