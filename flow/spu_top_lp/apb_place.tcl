@@ -11,6 +11,7 @@ apply_wire_rc
 set block [ord::get_db_block]
 set stream [open $apb_place_list]
 set moved 0
+set firm {}
 while {[gets $stream line] >= 0} {
   if {[string match #* $line] || [string match instance,* $line]} continue
   lassign [split $line ,] name master x y orient
@@ -19,10 +20,15 @@ while {[gets $stream line] >= 0} {
   if {[[$inst getMaster] getName] ne $master} { $inst swapMaster [[ord::get_db] findMaster $master] }
   $inst setOrient $orient
   $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
+  $inst setPlacementStatus FIRM
+  lappend firm $inst
   incr moved
 }
 close $stream
+
+# The bridge's logic follows its registers: the rest is placed again incrementally around them
+global_placement -incremental -timing_driven -density $place_density
+foreach inst $firm { $inst setPlacementStatus PLACED }
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 10

@@ -56,24 +56,30 @@ proc flavour_search {clock names} {
   puts [format "%s root: %s, worst gap %+.1f ps" $clock [join [lmap name $names master $best { list $name $master }] ", "] $best_gap]
 }
 
-# CLK ROOT DELAY
-# Between the clock pin's net and the trunk's first stage, beside that stage, so its output wire is short; the
-# flavour search can then only take delay off again
+# ROOT DELAYS
+# Where a clock arrives early, a delay buffer goes between its pin's net and its tree's first stage, beside that
+# stage so that its output wire is short; the flavour search can then only take delay off again
 set block [ord::get_db_block]
 set db [ord::get_db]
-set clk_gap [worst_gap clk [clock_means]]
-if {$clk_gap < -$port_clock_tolerance} {
-  set trunk [$block findInst clock_trunk_west]
-  set root_net [[$trunk findITerm A] getNet]
-  unset_dont_touch [get_cells clock_trunk_west]
-  set delay [odb::dbInst_create $block [$db findMaster [lindex $root_delay_cells 0]] clock_port_delay]
-  set delay_net [odb::dbNet_create $block clock_port_delay_clk]
+set delays {}
+set touched {}
+foreach {clock stage_name} $clock_root_stages {
+  if {[worst_gap $clock [clock_means]] >= -$port_clock_tolerance} continue
+  set stage [$block findInst $stage_name]
+  if {$stage eq "NULL"} { error "$clock root: no first stage $stage_name" }
+  set root_net [[$stage findITerm A] getNet]
+  set kept_stage [$stage isDoNotTouch]
+  $stage setDoNotTouch 0
+  set name ${clock}_port_delay
+  set delay [odb::dbInst_create $block [$db findMaster [lindex $root_delay_cells 0]] $name]
+  set delay_net [odb::dbNet_create $block ${name}_net]
   $delay_net setSigType CLOCK
-  [$trunk findITerm A] disconnect
+  [$stage findITerm A] disconnect
   [$delay findITerm A] connect $root_net
   [$delay findITerm Y] connect $delay_net
-  [$trunk findITerm A] connect $delay_net
-  lassign [$trunk getLocation] x y
+  [$stage findITerm A] connect $delay_net
+  $stage setDoNotTouch $kept_stage
+  lassign [$stage getLocation] x y
   $delay setLocation [expr {$x - [[$delay getMaster] getWidth]}] $y
   $delay setPlacementStatus PLACED
 
@@ -81,20 +87,25 @@ if {$clk_gap < -$port_clock_tolerance} {
   set best_gap 1e9
   foreach cell $root_delay_cells {
     $delay swapMaster [$db findMaster $cell]
-    set gap [worst_gap clk [clock_means]]
-    puts [format "clk root delay: %s, worst gap %+.1f ps" $cell $gap]
+    set gap [worst_gap $clock [clock_means]]
+    puts [format "%s root delay: %s, worst gap %+.1f ps" $clock $cell $gap]
     if {$gap > -0.5 && $gap < $best_gap} { set best $cell; set best_gap $gap }
   }
-  if {$best eq ""} { error "no root delay cell brings clk up to 1.2's means" }
+  if {$best eq ""} { error "no root delay cell brings $clock up to 1.2's means" }
   $delay swapMaster [$db findMaster $best]
-  set_dont_touch [get_cells {clock_trunk_west clock_port_delay}]
-  puts [format "clk root delay: %s chosen, worst gap %+.1f ps before routing" $best $best_gap]
+  $delay setDoNotTouch 1
+  puts [format "%s root delay: %s chosen, worst gap %+.1f ps before routing" $clock $best $best_gap]
+  lappend delays $delay
+  lappend touched $root_net $delay_net
+  dict set clock_root_buffers $clock [concat $name [dict get $clock_root_buffers $clock]]
+}
 
-  # Every other cell is locked, so that only the new buffer moves
+# Every other cell is locked, so that only the new buffers move
+if {[llength $delays]} {
   remove_fillers
   set locked {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && $inst ne $delay} {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $delays} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -102,7 +113,7 @@ if {$clk_gap < -$port_clock_tolerance} {
   global_route -start_incremental
   detailed_placement
   foreach inst $locked { $inst setPlacementStatus PLACED }
-  foreach net [list $root_net $delay_net] {
+  foreach net $touched {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
   global_route -end_incremental
@@ -111,7 +122,6 @@ if {$clk_gap < -$port_clock_tolerance} {
   global_connect
   check_placement
   extract_parasitics -for_timing
-  dict set clock_root_buffers clk [concat clock_port_delay [dict get $clock_root_buffers clk]]
 }
 
 # FLAVOURS

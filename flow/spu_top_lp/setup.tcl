@@ -17,6 +17,8 @@ set clock_root_buffers {
   pclk {clkbuf_0_pclk clkbuf_leaf_0_pclk}
 }
 set port_clock_tolerance 3.0
-# Cells tried as the clk root's delay, where clk arrives early
+# Each clock tree's first stage, ahead of which a delay buffer goes where the clock arrives early, and the cells
+# tried as that buffer
+set clock_root_stages {clk clock_trunk_west pclk clkbuf_0_pclk}
 set root_delay_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R
   BUFx12f_ASAP7_75t_R}
