@@ -368,7 +368,7 @@ Release 1.3 views
 
 Release 1.3 takes power out of both levels and keeps 1.2's function (ID aside),
 pins, outlines and slice positions. Its figures come from the development runs
-``slice_lp_signoff_4``, ``top_lp_signoff_3`` and ``lp_checks_3`` and from
+``slice_lp_signoff_4``, ``top_lp_signoff_4`` and ``lp_checks_4`` and from
 ``make handoff-13`` on them; the release run of 1.3 has not been made.
 ``make handoff`` writes the 1.3 views into ``build/handoff/1.3`` with the same
 file names as 1.2's and the spare maps of both levels.
@@ -387,8 +387,8 @@ slice: rest of the flops              0.47          0.52
 slice: logic                          1.39          1.35
 slice: leakage                        0.02          0.02
 slice, total                          18.98         13.67
-top's own cells                       5.12          5.11
-block, eight slices and the top       156.98        114.43
+top's own cells                       5.12          5.04
+block, eight slices and the top       156.98        114.36
 ====================================  ============  ============
 
 The chip's power grid and bumps need no change: the block draws less, and the
@@ -401,12 +401,12 @@ What a chip must redo to take 1.3 in place of 1.2:
 
 - Time the block's ports again with the 1.3 timing views. The abstracts are
   equal to 1.2's pin by pin, and the mean clock arrival at the block's
-  registers is within 4.7 ps of 1.2's at SS, TT and FF, but the port arcs
+  registers is within 1.5 ps of 1.2's at SS, TT and FF, but the port arcs
   themselves are not 1.2's. ``checks/liberty.rpt`` compares each corner's
-  model with 1.2's: at SS the arcs of ``apb_*`` move by up to 433.5 ps, of
-  ``out*`` by up to 384.1 ps, of ``scan*`` by up to 234.5 ps and of ``in*``
-  by up to 54.5 ps, and 4,657 of the 5,188 delay and constraint tables of
-  the ports move by more than 5 ps (4,407 at TT, 4,148 at FF). Every difference is listed in ``checks/liberty_spu_top_*.txt``. The
+  model with 1.2's: at SS the arcs of ``apb_*`` move by up to 183.6 ps, of
+  ``out*`` by up to 138.6 ps, of ``scan*`` by up to 96.1 ps and of ``in*``
+  by up to 51.7 ps, and 4,520 of the 5,188 delay and constraint tables of
+  the ports move by more than 5 ps (4,207 at TT, 3,821 at FF). Every difference is listed in ``checks/liberty_spu_top_*.txt``. The
   sign-off holds the block to the same port budgets as 1.2, so a chip that
   gave the block those budgets still closes, but its own margins move with
   the arcs.

@@ -27,7 +27,7 @@ the requirements' 3 mW and its model's clock-pin energy):
 level                               1.2          1.3          goal
 ==================================  ===========  ===========  ===========
 slice (``spu_slice_lp``)            18.98 mW     13.67 mW     16.13 mW
-block (``spu_top_lp``)              156.98 mW    114.43 mW    133.43 mW
+block (``spu_top_lp``)              156.98 mW    114.36 mW    133.43 mW
 ==================================  ===========  ===========  ===========
 
 Two RTL changes make the saving, each a patch in ``eco/1.3`` that cites the
@@ -53,16 +53,16 @@ Sign-off
 configuration       checks       setup (SS)   hold (FF)   power (TT)
 ==================  ===========  ===========  ==========  ============
 ``spu_slice_lp``    29 passed    +45.4 ps     +13.8 ps    13.67 mW
-``spu_top_lp``      30 passed    +52.8 ps     +15.1 ps    114.43 mW
+``spu_top_lp``      30 passed    +64.0 ps     +12.9 ps    114.36 mW
 ==================  ===========  ===========  ==========  ============
 
 Own checks on the 1.3 top with the 1.3 slice in all eight positions: flat
-timing setup +45.3 ps at SS and hold +13.8 ps at FF in the functional mode,
-+374.7 and +13.8 ps in shift; clock insertion 485.8 ps and skew 46.2 ps at SS,
+timing setup +45.3 ps at SS and hold +12.9 ps at FF in the functional mode,
++496.8 and +12.9 ps in shift; clock insertion 489.4 ps and skew 64.3 ps at SS,
 with the spare flops among the sinks; the mean clock arrival at the block's
-registers within 4.7 ps of 1.2's at SS, TT and FF for ``clk`` and within
-2.4 ps for ``pclk``; summed drop 1.12% (VDD) and 1.20% (VSS); SLVT 4.0% of
-209,924 cells; slice utilization 53.9%; all 36 chains shifted through; the
+registers within 1.1 ps of 1.2's at SS, TT and FF for ``clk`` and within
+1.5 ps for ``pclk``; summed drop 1.12% (VDD) and 1.20% (VSS); SLVT 4.2% of
+209,808 cells; slice utilization 53.9%; all 36 chains shifted through; the
 four-state reset simulation passes on the 1.3 netlists.
 
 Hand-off
@@ -75,7 +75,7 @@ pin, and both pin lists are 1.2's. The models agree with the netlists within
 Every scan chain has a new order. The slice's timing views move against
 1.2's by up to 79.6 ps on a port arc at SS (``in_tready``), and the block's
 fail the 5 ps limit on its port arcs (below). The spare maps list 492 free
-spares in the slice and 585 at the top.
+spares in the slice and 557 at the top.
 
 Function
 --------
@@ -102,28 +102,23 @@ Layout
   gates go back to their 1.2 places before the tree. After routing, a clock
   stage brings the mean clock arrivals back to 1.2's with a delay buffer at
   the ``clk`` root and the threshold flavours of both clocks' root buffers.
-  585 spares (2.26%).
+  557 spares (2.16%).
 
 Open and known weaknesses
 -------------------------
 
 - The block's port arcs are not 1.2's. The hand-off's comparison of the 1.3
   block's timing views with 1.2's fails its 5 ps limit at every corner: at SS
-  the ``apb_*`` arcs move by up to 433.5 ps, ``out*`` by 384.1 ps, ``scan*``
-  by 234.5 ps and ``in*`` by 54.5 ps, and 4,657 of 5,188 port tables by more
+  the ``apb_*`` arcs move by up to 183.6 ps, ``out*`` by 138.6 ps, ``scan*``
+  by 96.1 ps and ``in*`` by 51.7 ps, and 4,520 of 5,188 port tables by more
   than 5 ps. The new layouts place the ports' registers and buffers anew, and
-  holding the mean clock arrival does not hold the data paths. The APB arcs
-  grew most where the bridge's registers went back to their 1.2 places and
-  their logic did not. A chip must time the block's ports again with the 1.3
+  holding the mean clock arrival does not hold the data paths. A chip must time the block's ports again with the 1.3
   views (integration notes, Release 1.3 views), so 1.3 is a drop-in for
   placement, pins, power and port budgets but not for the chip's port timing.
   ``make handoff`` fails on this check and writes no 1.3 manifest.
 - The release run of 1.3 has not been made. The 1.3 figures come from
   development runs on the same commit's inputs, in a build that held release
   run ``release_4``'s layouts of 1.0 to 1.2.
-- The ``clk`` mean arrival at SS is 4.7 ps from 1.2's, 0.3 ps inside the
-  5 ps bound. The flow's clock stage reads the means about 2 to 7 ps under
-  the sign-off's, and its own bound of 3 ps does not cover that spread.
 - The scan chain order of both levels is new (the layouts are new).
 - The SRAM saving rests on the SRAM model's clock-pin energy, which is the
   kit's typical-only model.

@@ -1050,7 +1050,7 @@ below. The runs above cover only the 1.3 RTL's function.
 On the netlists and in the sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off runs ``slice_lp_signoff_4`` and ``top_lp_signoff_3`` (run
+The sign-off runs ``slice_lp_signoff_4`` and ``top_lp_signoff_4`` (run
 record "Release 1.3 layouts and sign-off") ran the bench on the 1.3 RTL
 (15 and 16 items), coverage, and every run on the synthesized and the final
 netlists of each level from four start states (24 of 24 each). Their mutant
@@ -1062,7 +1062,7 @@ at the top the queue-time clear of a header with no stubs. No better case was
 added for them in 1.3; each needs a bench of the slice, which the sign-off
 refuses, or a slice that runs a whole deskew memory ahead.
 
-The own checks of run ``lp_checks_3`` ran the four-state reset simulation on
+The own checks of run ``lp_checks_4`` ran the four-state reset simulation on
 the 1.3 netlists with ID 0x5350_0013 (``+id_13``) and shifted all 36 chains
 through the top and the 1.3 slices. ``make lp-equivalence-rtl`` proves the
 1.3 RTL, synthesized, equal to 1.2's register by register at both levels,

@@ -34,7 +34,7 @@ The SRAM saving rests on the SRAM model's clock-pin energy (1.345 pJ on
 every edge, whatever the enable). Each SRAM's clock now runs in 34% of the
 cycles of the sustained run, its accesses, where the plan had assumed 13 of
 28. The block's figure is the eight slices' plus the top's own, which stays
-at 5.1 mW: 114.43 mW against 156.98 (-27.1%). The goals are 16.13 and
+at 5.0 mW: 114.36 mW against 156.98 (-27.1%). The goals are 16.13 and
 133.43 mW, so the later levers of the plan (sizing and threshold recovery
 after routing, held data operands) were not used. The correlator's view
 registers stay ungated: their enable comes from the pointer's priority
@@ -90,19 +90,30 @@ run                      result and fix
                          changed placement
 ``top_lp_clocks_2``      clocks only, after the clock stage (below): clk -4.7, -3.4,
                          -3.1 ps and pclk -2.4, -0.9, +0.2 ps
-``top_lp_signoff_3``     SIGNOFF PASS, 30 checks, in 1,802 s and 9.5 GB at most
+``top_lp_signoff_3``     SIGNOFF PASS, 30 checks, 114.43 mW, in 1,802 s and 9.5 GB at
+                         most. The hand-off's comparison (``handoff_13_1``) then found
+                         the block's port arcs far from 1.2's, the APB ones by up to
+                         433.5 ps: the bridge's registers stood at their 1.2 places
+                         and their logic where placement had left it, 70 um away. The
+                         rest is now placed again incrementally around the moved
+                         registers, and the clock stage can put a root delay on pclk
+                         as on clk.
+``top_lp_signoff_4``     SIGNOFF PASS, 30 checks, 114.36 mW, setup +64.0 ps, hold
+                         +12.9 ps, in 1,764 s and 9.5 GB at most; means within 1.5 ps
+                         of 1.2's (below)
 =======================  =============================================================
 
 The clock stage (``flow/spu_top_lp/port_clock.tcl``) runs on the routed top.
 It measures the mean arrival at the registers of each clock the way the
 sign-off SDC procedure does, on the 1.3 layout and on the 1.2 one alike, puts
-a delay buffer at the clk root where clk arrives early (BUFx6f here), and
-picks the threshold flavours of the root buffers of both clocks for the
-closest means. The flow then read clk -0.3 ps and pclk -2.2 ps from 1.2, and
-the sign-off -4.7 and -2.4 ps at SS. The flow's extraction guesses the via
-resistance, which the sign-off's sets, and the gap between their figures is
-6.7 ps on the 1.2 top and 2.4 ps on the 1.3 top. The stage's own 3 ps bound
-so leaves 0.3 ps of the 5 ps at SS for clk.
+a delay buffer at the root of a clock that arrives early (BUFx6f on both
+clocks in the last run), and picks the threshold flavours of the root
+buffers of both clocks for the closest means. In ``top_lp_signoff_3`` the
+flow read clk -0.3 ps and pclk -2.2 ps from 1.2, and the sign-off -4.7 and
+-2.4 ps at SS; in ``top_lp_signoff_4`` the flow read +2.7 and -1.2 ps, and the
+sign-off +1.1 and -1.5 ps. The flow's extraction guesses the via resistance,
+which the sign-off's sets, so the two read the means up to 4.4 ps apart; the
+stage's own 3 ps bound does not cover that in every case.
 
 Timing and clock, 1.2 and 1.3
 -----------------------------
@@ -111,45 +122,47 @@ Timing and clock, 1.2 and 1.3
 figure                                     1.2 (run ``release_4``)  1.3
 =========================================  =======================  =======================
 slice setup at SS, hold at FF              +38.8 ps, +13.6 ps       +45.4 ps, +13.8 ps
-top setup at SS, hold at FF                +12.2 ps, +12.6 ps       +52.8 ps, +15.1 ps
+top setup at SS, hold at FF                +12.2 ps, +12.6 ps       +64.0 ps, +12.9 ps
 slice tree at SS (insertion, skew)         201.3 to 226.5, 25.2 ps  191.9 to 224.3, 32.4 ps
 slice tree at FF                           117.1 to 131.5, 14.4 ps  109.5 to 128.3, 18.8 ps
-clk mean at the top's registers            432.7, 308.3, 238.4 ps   428.1, 304.9, 235.2 ps
-pclk mean                                  255.5, 180.7, 138.4 ps   253.1, 179.9, 138.7 ps
-flat insertion and skew at SS              481.4 ps, 44.8 ps        485.8 ps, 46.2 ps
-flat insertion and skew at FF              277.4 ps, 35.4 ps        280.1 ps, 39.7 ps
+clk mean at the top's registers            432.7, 308.3, 238.4 ps   433.8, 309.1, 238.9 ps
+pclk mean                                  255.5, 180.7, 138.4 ps   254.0, 180.0, 138.9 ps
+flat insertion and skew at SS              481.4 ps, 44.8 ps        489.4 ps, 64.3 ps
+flat insertion and skew at FF              277.4 ps, 35.4 ps        285.2 ps, 45.5 ps
 slice cells, synthesized and placed        18,375 and 23,396        17,472 and 22,928
 slice utilization (sign-off, with taps)    55.2%                    54.4%
 static drop, slice and top                 0.30%, 1.14%             0.38%, 0.82%
 =========================================  =======================  =======================
 
 The slice's tree kept its settings. Its earliest flops arrive 9 ps sooner
-and the SRAMs, now behind their gates, stay the latest sinks, so the spread
-grew by 7 ps at SS, well inside the port window and with hold unchanged.
+and the SRAMs, now behind their gates, stay the latest sinks, so the slice's
+spread grew by 7 ps at SS. The top's registers keep 1.2's mean, so the flat
+skew grew to 64.3 ps at SS, under the 100 ps limit, with the port registers
+inside the sign-off's 44.6 ps window and flat hold at +12.9 ps.
 The slice's drop rose from 0.30% to 0.38% while its power fell. The cause
 was not looked into; the figure stays under the 1% limit, and the summed drop
 is in the own checks below.
 
 Spares: the 1.3 slice holds 492 (36 clusters, 24 with a flop, 2.19%) and the
-1.3 top 585 (44 clusters, 13 with a flop, 2.26%). One top spare flop stands on
+1.3 top 557 (42 clusters, 11 with a flop, 2.16%). One top spare flop stands on
 a pclk leaf by the APB bridge; the clock report counts it on pclk.
 
 Own checks on the 1.3 top
 -------------------------
 
-``make lp-checks`` (run ``lp_checks_3``, 69 s on the sign-off runs'
-parasitics) passes every check:
+``make lp-checks`` (run ``lp_checks_4``, on the sign-off runs' parasitics)
+passes every check:
 
 =================================  ==============================================================
 check                              1.3 result
 =================================  ==============================================================
-flat timing, func                  setup +45.3 ps at SS, hold +13.8 ps at FF (1.2: +12.3, +12.5)
-flat timing, shift                 setup +374.7 ps at SS, hold +13.8 ps at FF
-clock report, flat                 insertion 485.8 ps, skew 46.2 ps at SS; 39.7 ps at FF; 192 slice
-                                   and 12 top spare flops among the 37,551 clk sinks, one on pclk
-port register arrival              clk -4.7, -3.4, -3.1 ps, pclk -2.4, -0.9, +0.2 ps (at most 5)
+flat timing, func                  setup +45.3 ps at SS, hold +12.9 ps at FF (1.2: +12.3, +12.5)
+flat timing, shift                 setup +496.8 ps at SS, hold +12.9 ps at FF
+clock report, flat                 insertion 489.4 ps, skew 64.3 ps at SS; 45.5 ps at FF; 192 slice
+                                   and 10 top spare flops among the 37,549 clk sinks, one on pclk
+port register arrival              clk +1.1, +0.9, +0.5 ps, pclk -1.5, -0.8, +0.5 ps (at most 5)
 summed drop                        1.12% VDD, 1.20% VSS (at most 3%)
-SLVT share                         4.0% of 209,924 cells (at most 32%)
+SLVT share                         4.2% of 209,808 cells (at most 32%)
 utilization                        slice 53.9%, sign-off's with taps 54.4% (1.2: 54.78%, 55.2%)
 scan shift                         all 36 chains through the top and the 1.3 slices
 four-state reset                   passes on the 1.3 netlists, ID 0x5350_0013
@@ -161,11 +174,37 @@ by 11 ps, a missing mean, the 1.2 top's netlist under the 1.3 reset run, gates
 that are not in the layout, and a spare list that misnames the pclk spare
 flop's net.
 
+Hand-off
+--------
+
+``make handoff-13`` on ``slice_lp_signoff_4`` and ``top_lp_signoff_4`` (run
+``handoff_13_2``, 4 threads) writes and reads back both levels' views. Both
+abstracts equal 1.2's pin by pin, the models agree with the netlists within
+1.3 ps and the plain constraints with the sign-off within 0.05 ps, and every
+chain has a new order. The comparison of the block's timing views with 1.2's
+fails its 5 ps limit on the port arcs:
+
+=========  =================  =================  =================  ================  ======================
+corner     ``apb_*``          ``out*``           ``scan*``          ``in*``           tables over 5 ps
+=========  =================  =================  =================  ================  ======================
+SS         183.6 ps           138.6 ps           96.1 ps            51.7 ps           4,520 of 5,188
+TT         119.7 ps           87.2 ps            70.2 ps            35.7 ps           4,207
+FF         82.6 ps            59.3 ps            62.0 ps            25.1 ps           3,821
+=========  =================  =================  =================  ================  ======================
+
+In ``handoff_13_1``, on ``top_lp_signoff_3``, the same columns at SS read
+433.5, 384.1, 234.5 and 54.5 ps. The new layouts place the ports' registers,
+buffers and repeaters anew (in ``top_lp_signoff_3``'s layout a link register
+of ``out1`` stood 20 um further from its pin than in 1.2, behind slew
+buffers), and the mean clock arrival holds only the clock's share of each
+arc.
+
 What was not done or not checked
 --------------------------------
 
 - The levers were not judged one at a time at placement; both went into one
   layout and are separated by class and unit afterwards.
-- The clk mean at SS is 4.7 ps from 1.2's, 0.3 ps inside the bound.
+- The block's port arcs are not held to 1.2's (above); P2 of the design
+  review stays open.
 - These runs are not the release run. ``make signoff`` of all eight
   configurations from a clean checkout has not been run for 1.3.
