@@ -59,3 +59,4 @@ ci_lp_1,2026-12-26,all,ci,,,,,,,,.ci/run on a fresh clone of 3327b61 with an emp
 top_lp_signoff_4,2026-12-26,spu_top_lp,8_final,64.0,0,12.9,0,0,3173.6,26384,whole sign-off PASS with --record: 30 passed in 1764 s and 9.5 GB; power 114.36 mW (goal 133.43); APB logic placed again around its 1.2 places and a pclk root delay; port-register means within 1.5 ps of 1.2
 lp_checks_4,2026-12-26,both,8_final,45.3,0,12.9,0,0,,209808,make lp-checks PASS: flat func +45.3/+12.9 ps; insertion 489.4 ps and skew 64.3 ps at SS; port means clk +1.1/+0.9/+0.5 and pclk -1.5/-0.8/+0.5 ps against 1.2; drop 1.12/1.20%; SLVT 4.2%; 36 chains; reset run; gate enables +84.7 ps
 handoff_13_2,2026-12-26,both,handoff,,,,,,,,make handoff-13 on slice_lp_signoff_4 and top_lp_signoff_4: abstracts equal 1.2's; FAIL the block's port arcs against 1.2 (up to 183.6 ps apb 138.6 out 96.1 scan 51.7 in at SS; 4520 of 5188 tables over 5 ps); no 1.3 manifest
+ci_lp_2,2026-12-26,all,ci,,,,,,,,.ci/run on a fresh clone of 89daa84 with an empty HOME: 9 of 9 check groups pass in 1061 s
