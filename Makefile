@@ -58,11 +58,12 @@ signoff-spare-top: signoff-spare-slice spare-top-gds
 signoff-eco2: signoff-spare-top eco2-gds eco2-equivalence
 	signoff run signoff/spu_top_eco2.toml -j $(SIGNOFF_JOBS)
 
-# Release 1.3: both levels laid out again from the 1.3 RTL, each with the spare stage of 1.2
+# Release 1.3: the slice laid out again from the 1.3 RTL with the spare stage of 1.2, and the 1.2 block changed in
+# metal with the 1.3 slice in its slots
 signoff-lp-slice: lp-slice-views lp-equivalence-rtl
 	signoff run signoff/spu_slice_lp.toml -j $(SIGNOFF_JOBS)
 
-signoff-lp-top: signoff-lp-slice lp-top-gds
+signoff-lp-top: signoff-lp-slice lp-top-gds lp-top-equivalence
 	signoff run signoff/spu_top_lp.toml -j $(SIGNOFF_JOBS)
 
 signoff: signoff-top own-checks signoff-eco eco-checks signoff-eco2 spare-checks eco2-checks signoff-lp-top lp-checks \

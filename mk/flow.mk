@@ -140,7 +140,7 @@ early: slice-place top-synth eco-synth eco2-synth lp-base-place lp-top-synth
 	signoff run signoff/spu_top_eco1.toml --early $(ECO_DIR)/synth/synth.v
 	signoff run signoff/spu_top_eco2.toml --early $(ECO2_DIR)/synth/synth.v
 	signoff run signoff/spu_slice_lp.toml --early $(LP_BASE_DIR)/$(CI_STAGE).def
-	signoff run signoff/spu_top_lp.toml --early $(LP_TOP_BASE_DIR)/synth/synth.v
+	signoff run signoff/spu_top_lp.toml --early $(LP_TOP_DIR)/synth/synth.v
 
 # GDS MERGE
 KLAYOUT_TECH := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt

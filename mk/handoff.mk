@@ -51,18 +51,20 @@ HANDOFF_LAYER_NAMES := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # RELEASE 1.3
-# Both levels laid out again from the 1.3 RTL, each with the spare stage of 1.2. A chip takes them in place of
-# 1.2's, so both abstracts must equal 1.2's and the block's port arcs must stay within 5 ps of 1.2's. The chain
-# order is new with the layout, so it is compared and reported, not held.
+# The slice laid out again from the 1.3 RTL with the spare stage of 1.2, and the 1.2 block changed in metal with
+# the 1.3 slice in its slots. A chip takes them in place of 1.2's, so both abstracts must equal 1.2's and the
+# block's port arcs must stay within 5 ps of 1.2's. The slice's chain order is new with its layout, so it is
+# compared and reported, not held; the top's is 1.2's.
 HANDOFF_13 ?= $(HANDOFF)/1.3
 HANDOFF_13_WORK = $(HANDOFF_13)/work
 HANDOFF_LP_SLICE_LAYOUT ?= $(HANDOFF_LAYOUTS)/spu_slice_lp
 HANDOFF_LP_SLICE_RUN ?= $(HANDOFF_SIGNOFF)/spu_slice_lp
 HANDOFF_LP_TOP_LAYOUT ?= $(HANDOFF_LAYOUTS)/spu_top_lp
 HANDOFF_LP_TOP_RUN ?= $(HANDOFF_SIGNOFF)/spu_top_lp
-# No spare flop is on a chain, so each level's chains are those of its layout before the spare stage
+# No spare flop is on a chain, so the slice's chains are those of its layout before the spare stage; the top's are
+# 1.1's, as for 1.2
 HANDOFF_LP_SLICE_CHAINS ?= $(HANDOFF_LAYOUTS)/spu_slice_lp_base/scan_chains.txt
-HANDOFF_LP_TOP_CHAINS ?= $(HANDOFF_LAYOUTS)/spu_top_lp_base/scan_chains.txt
+HANDOFF_LP_TOP_CHAINS ?= $(HANDOFF_LAYOUTS)/spu_top_eco1/scan_chains.txt
 HANDOFF_PORT_ARC_LIMIT := 5
 # The 1.2 files that 1.3 is compared with
 HANDOFF_13_EARLIER := $(foreach level,spu_slice spu_top,$(level).lef $(level)_scan_chains.txt \
@@ -369,9 +371,8 @@ define handoff_13_slice
 	$(call spare_map,spu_slice,$(HANDOFF_LP_SLICE_LAYOUT),$(HANDOFF_LP_SLICE_RUN),$(HANDOFF_LP_SLICE_LAYOUT)/spares.tsv,,$(HANDOFF_13),$(HANDOFF_13_WORK))
 endef
 
-# The top reads the slice through the 1.3 models. No ECO has taken a spare of 1.3, so every spare must be free.
-# The models are held to 1.2's last, so that a block over the port arc limit still has every view written and
-# read back, and every corner compared.
+# The top reads the slice through the 1.3 models. Its spares are the spare top's, and those in use are ECO 2's,
+# one of them with an input moved by 1.3. The models are compared with 1.2's last, at every corner.
 define handoff_13_top
 	$(call handoff_copies,spu_top,$(HANDOFF_LP_TOP_LAYOUT),$(HANDOFF_LP_TOP_RUN),$(HANDOFF_13),$(HANDOFF_LP_TOP_CHAINS))
 	@$(call chains_compared,spu_top)
@@ -382,10 +383,18 @@ define handoff_13_top
 	@$(call abstract_compare,spu_top,$(HANDOFF_LP_TOP_LAYOUT),$(HANDOFF_LP_TOP_RUN),$(HANDOFF_13),$(HANDOFF_13_WORK),$(HANDOFF_12))
 	$(call handoff_models,spu_top,$(HANDOFF_LP_TOP_LAYOUT),$(HANDOFF_LP_TOP_RUN),$(HANDOFF_13),$(HANDOFF_13_WORK))
 	$(call handoff_constraints,spu_top,$(HANDOFF_LP_TOP_LAYOUT),$(HANDOFF_LP_TOP_RUN),$(HANDOFF_13),$(HANDOFF_13_WORK),signoff)
-	$(call spare_map,spu_top,$(HANDOFF_LP_TOP_LAYOUT),$(HANDOFF_LP_TOP_RUN),$(HANDOFF_LP_TOP_LAYOUT)/spares.tsv,,$(HANDOFF_13),$(HANDOFF_13_WORK))
+	$(call spare_map,spu_top,$(HANDOFF_LP_TOP_LAYOUT),$(HANDOFF_LP_TOP_RUN),$(HANDOFF_SPARE_TOP_LAYOUT)/spares.tsv,$(HANDOFF_LP_TOP_LAYOUT)/spares_used.tsv,$(HANDOFF_13),$(HANDOFF_13_WORK))
 	@status=0; for corner in ss tt ff; do \
 	  $(call liberty_compared,spu_top,$$corner,$(HANDOFF_13)/spu_top_$$corner.lib,$(HANDOFF_13)/checks/liberty.rpt,$(HANDOFF_13)/checks/liberty_spu_top_$$corner.txt,$(HANDOFF_PORT_ARC_LIMIT)) || status=1; \
-	done; exit $$status
+	done; echo $$status > $(HANDOFF_13_WORK)/port_arcs.status
+endef
+
+# The port arc limit is judged after the manifest, so that a block over it still has every view written, read back
+# and listed; make handoff then fails on it
+define handoff_13_port_arcs
+	@[ "$$(cat $(HANDOFF_13_WORK)/port_arcs.status)" = 0 ] || { \
+	  echo "handoff: FAIL, the block's port arcs move from 1.2's by more than $(HANDOFF_PORT_ARC_LIMIT) ps ($(HANDOFF_13)/checks/liberty.rpt)"; exit 1; }
+	@echo "handoff: the block's port arcs stay within $(HANDOFF_PORT_ARC_LIMIT) ps of 1.2's at SS, TT and FF"
 endef
 
 define handoff_13
@@ -397,6 +406,7 @@ define handoff_13
 	$(handoff_13_slice)
 	$(handoff_13_top)
 	$(call handoff_manifest,$(HANDOFF_13))
+	$(handoff_13_port_arcs)
 endef
 
 handoff-inputs:

@@ -1,8 +1,9 @@
 # RELEASE 1.3: POWER RECOVERY
-# Both levels are laid out again from the 1.3 RTL by the released scripts, with the floorplan, macro, pin and
-# power-grid scripts unchanged, so that die, pins and pin order come out as 1.2's; 1.3's own settings stand in
-# flow/spu_slice_lp and flow/spu_top_lp. The spare stage of 1.2 follows at each level. The 1.3 RTL, testbench
-# and model changes are patches in eco/1.3/, applied after 1.1's and 1.2's to a copy under $(LP_SRC).
+# The slice is laid out again from the 1.3 RTL by the released scripts, with the floorplan, macro, pin and
+# power-grid scripts unchanged, so that die, pins and pin order come out as 1.2's, then the spare stage of 1.2. The
+# top is the 1.2 block's layout changed in metal alone (see 1.3 TOP). 1.3's own settings stand in flow/spu_slice_lp
+# and flow/spu_top_lp. The 1.3 RTL, testbench and model changes are patches in eco/1.3/, applied after 1.1's and
+# 1.2's to a copy under $(LP_SRC).
 
 LP_DIR ?= build/spu_lp
 LP_SRC := $(LP_DIR)/src
@@ -10,10 +11,8 @@ LP_PATCHES := $(ECO2_PATCHES) $(sort $(wildcard eco/1.3/*.patch))
 LP_RTL_PATCHES := eco/rtl.patch eco/1.2/rtl.patch eco/1.3/rtl.patch
 LP_BASE_DIR ?= build/spu_slice_lp_base
 LP_SLICE_DIR ?= build/spu_slice_lp
-LP_TOP_BASE_DIR ?= build/spu_top_lp_base
-LP_TOP_DIR ?= build/spu_top_lp
 
-.PHONY: lp-sources lp-slice-synth lp-top-synth
+.PHONY: lp-sources lp-slice-synth
 
 lp-sources:
 	$(call stage,sources,$(LP_DIR),$(LP_PATCHES) $(ECO_BASE),,scripts/apply_patches.sh $(LP_SRC) $(LP_PATCHES))
@@ -22,9 +21,6 @@ lp-slice-synth: lp-sources
 	$(call stage,synth,$(LP_BASE_DIR),$(LP_RTL_PATCHES) $(SLICE_RTL_FILES) $(SLICE_CONSTRAINTS) tools/synth.tcl,,$(call synthesize_from,spu_slice,$(LP_BASE_DIR)/synth,$(LP_SRC)/rtl))
 	@grep -m1 "cells$$" $(LP_BASE_DIR)/synth/cells.rpt
 
-lp-top-synth: lp-sources
-	$(call stage,synth,$(LP_TOP_BASE_DIR),$(LP_RTL_PATCHES) $(RTL_FILES) $(TOP_CONSTRAINTS) tools/synth.tcl,,$(call synthesize_from,spu_top,$(LP_TOP_BASE_DIR)/synth,$(LP_SRC)/rtl))
-	@grep -m1 "cells$$" $(LP_TOP_BASE_DIR)/synth/cells.rpt
 
 # 1.3 SLICE
 # The released slice scripts on the 1.3 netlist, in $(LP_BASE_DIR); the clock tree script is 1.3's own, since each
@@ -73,65 +69,49 @@ lp-slice-views: lp-slice
 	$(call stage,views_ff,$(LP_SLICE_DIR),$(LP_SLICE_SETUP) flow/spu_slice/views.tcl $(LAYOUT_SIGNOFF_TIMING) $(SLICE_CONSTRAINTS),$(LP_SLICE_DIR)/8_final.key,env SLICE_BUILD=$(LP_SLICE_DIR) VIEW_CORNER=FF $(call layout,flow/spu_slice/views.tcl))
 
 # 1.3 TOP
-# The released top scripts on the 1.3 netlist, with the 1.3 slice's views, in $(LP_TOP_BASE_DIR); then the spare
-# stage of 1.2 with 1.2's settings. The floorplan's pins follow the netlist, so 1.3's own pin step puts every pin
-# back on its 1.2 shape, from a list that lp-top-pin-list writes from the 1.2 top's final layout.
-LP_TOP_PINS := flow/spu_top_lp/pins.csv
-# Likewise the APB bridge's registers and gates, whose places set the pclk tree and so the APB port timing, go back
-# to their 1.2 places after placement and before the tree, from a list that lp-top-place-list writes
-LP_APB_PLACES := flow/spu_top_lp/apb_places.csv
-# After the routed ECO, a clock step of 1.3's own brings the mean clock arrivals back to 1.2's, as this flow's timer
-# measures both layouts, by a delay buffer at the clk root and the threshold flavours of each clock's root buffers
-LP_CLOCK_SCRIPTS := flow/spu_top_lp/setup.tcl flow/spu_top_lp/clock_means.tcl
-LP_CLOCK_TARGETS_ENV := env TOP_BUILD=$(LP_TOP_BASE_DIR) SLICE_VIEWS=$(SPARE_SLICE_VIEWS) MEANS_ODB=$(ECO2_DIR)/8_final.odb
+# The 1.2 block's routed layout (ECO 2's), with the 1.3 slice in its eight slots and ID's bit 0 changed in metal
+# alone: the top's own logic differs from 1.2's only in ID, so every cell, the clock tree and the wiring of each
+# port stand, and with them the block's port timing. A top laid out again from the 1.3 RTL (top_lp_signoff_1 to 4)
+# signed off, but placed and sized its port paths anew and moved the block's port arcs by up to 209 ps.
+LP_TOP_DIR ?= build/spu_top_lp
 LP_SLICE_VIEWS := $(LP_SLICE_DIR)/views
 LP_SLICE_GDS := $(LP_SLICE_DIR)/8_final.gds
 LP_TOP_VIEWS := $(LP_SLICE_VIEWS)/spu_slice.lef $(LP_SLICE_VIEWS)/spu_slice_ss.lib $(LP_SLICE_VIEWS)/spu_slice_ff.lib
-LP_TOP_BASE_ENV := env TOP_BUILD=$(LP_TOP_BASE_DIR) SLICE_VIEWS=$(LP_SLICE_VIEWS)
-# A released script and the 1.3 script that amends its database run as one stage, so that the amended database is
-# always made again from the released script's output
-# $(call lp_top_steps,SCRIPTS)
-lp_top_steps = bash -c '$(foreach script,$(1),$(LP_TOP_BASE_ENV) $(call layout,$(script)) &&) true'
+LP_TOP_SETUP := flow/spu_top_lp/setup.tcl $(TOP_SETUP)
+LP_TOP_ENV := env TOP_BUILD=$(LP_TOP_DIR) SLICE_VIEWS=$(LP_SLICE_VIEWS) ECO_BASE=$(ECO2_DIR)
 
-.PHONY: lp-top-base lp-top lp-top-gds lp-top-pin-list lp-top-place-list
+.PHONY: lp-top-synth lp-top lp-top-gds lp-top-equivalence
 
-lp-top-pin-list: eco2-final spare-slice-views
-	PIN_DEF=$(ECO2_DIR)/8_final.def PIN_LIST=$(LP_TOP_PINS) SLICE_VIEWS=$(SPARE_SLICE_VIEWS) $(call layout,flow/spu_top_lp/pin_list.tcl)
+# The 1.3 RTL of the top, synthesized for the sign-off's reference and the equivalence proof
+lp-top-synth: lp-sources
+	$(call stage,synth,$(LP_TOP_DIR),$(LP_RTL_PATCHES) $(RTL_FILES) $(TOP_CONSTRAINTS) tools/synth.tcl,,$(call synthesize_from,spu_top,$(LP_TOP_DIR)/synth,$(LP_SRC)/rtl))
+	@grep -m1 "cells$$" $(LP_TOP_DIR)/synth/cells.rpt
 
-lp-top-place-list: eco2-final spare-slice-views
-	PLACE_DEF=$(ECO2_DIR)/8_final.def PLACE_PATTERNS="u_apb_bridge.* u_apb_reset_sync.*" PLACE_LIST=$(LP_APB_PLACES) \
-	  SLICE_VIEWS=$(SPARE_SLICE_VIEWS) $(call layout,flow/spu_top_lp/place_list.tcl)
-
-lp-top-base: lp-top-synth lp-slice-views eco2-final spare-slice-views
-	$(call stage,2_floorplan,$(LP_TOP_BASE_DIR),$(TOP_SETUP) $(LP_TOP_VIEWS) flow/spu_top/floorplan.tcl flow/spu_top_lp/setup.tcl flow/spu_top_lp/pins.tcl $(LP_TOP_PINS),$(LP_TOP_BASE_DIR)/synth.key $(LP_SLICE_DIR)/views_ss.key $(LP_SLICE_DIR)/views_ff.key,$(call lp_top_steps,flow/spu_top/floorplan.tcl flow/spu_top_lp/pins.tcl))
-	@grep -h "^pins:" $(LP_TOP_BASE_DIR)/logs/2_floorplan.log
-	$(call stage,3_pdn,$(LP_TOP_BASE_DIR),$(TOP_SETUP) flow/spu_top/pdn.tcl,$(LP_TOP_BASE_DIR)/2_floorplan.key,$(LP_TOP_BASE_ENV) $(call layout,flow/spu_top/pdn.tcl))
-	$(call stage,4_2_place,$(LP_TOP_BASE_DIR),$(TOP_SETUP) flow/spu_top/place.tcl flow/spu_top_lp/setup.tcl flow/spu_top_lp/apb_place.tcl $(LP_APB_PLACES) $(TOP_CONSTRAINTS),$(LP_TOP_BASE_DIR)/3_pdn.key,$(call lp_top_steps,flow/spu_top/place.tcl flow/spu_top_lp/apb_place.tcl))
-	@grep -h "^apb placement:" $(LP_TOP_BASE_DIR)/logs/4_2_place.log
-	@grep "^4_3_apb" $(LP_TOP_BASE_DIR)/reports/summary.txt | tail -1
-	$(call stage,5_cts,$(LP_TOP_BASE_DIR),$(TOP_SETUP) flow/spu_top/cts.tcl $(TOP_CONSTRAINTS),$(LP_TOP_BASE_DIR)/4_2_place.key,$(LP_TOP_BASE_ENV) $(call layout,flow/spu_top/cts.tcl))
-	@grep "^5_cts" $(LP_TOP_BASE_DIR)/reports/summary.txt | tail -1
-	$(call stage,6_route,$(LP_TOP_BASE_DIR),$(TOP_SETUP) flow/spu_top/route.tcl $(TOP_CONSTRAINTS),$(LP_TOP_BASE_DIR)/5_cts.key,$(LP_TOP_BASE_ENV) $(call layout,flow/spu_top/route.tcl))
-	@grep "^6_route" $(LP_TOP_BASE_DIR)/reports/summary.txt | tail -1
-	$(call stage,clock_targets,$(LP_TOP_BASE_DIR),$(TOP_SETUP) $(LP_CLOCK_SCRIPTS) flow/spu_top_lp/clock_targets.tcl $(TOP_CONSTRAINTS),$(ECO2_DIR)/8_final.key $(SPARE_SLICE_DIR)/views_ss.key,$(LP_CLOCK_TARGETS_ENV) $(call layout,flow/spu_top_lp/clock_targets.tcl))
-	$(call stage,7_eco,$(LP_TOP_BASE_DIR),$(TOP_SETUP) flow/spu_top/eco.tcl $(LP_CLOCK_SCRIPTS) flow/spu_top_lp/port_clock.tcl $(TOP_CONSTRAINTS),$(LP_TOP_BASE_DIR)/6_route.key $(LP_TOP_BASE_DIR)/clock_targets.key,$(call lp_top_steps,flow/spu_top/eco.tcl flow/spu_top_lp/port_clock.tcl))
-	@grep -h "root:\|^port clock:" $(LP_TOP_BASE_DIR)/logs/7_eco.log
-	@grep "^7_1_clock" $(LP_TOP_BASE_DIR)/reports/summary.txt | tail -1
-	$(call stage,8_final,$(LP_TOP_BASE_DIR),$(TOP_SETUP) flow/spu_top/final.tcl,$(LP_TOP_BASE_DIR)/7_eco.key,$(LP_TOP_BASE_ENV) $(call layout,flow/spu_top/final.tcl))
-
-LP_TOP_SETUP := $(SPARE_TOP_SETUP)
-LP_TOP_ENV := env TOP_BUILD=$(LP_TOP_DIR) SLICE_VIEWS=$(LP_SLICE_VIEWS) SPARE_SETUP=flow/spu_top_spare/setup.tcl \
-  SPARE_BASE=$(LP_TOP_BASE_DIR)/8_final.odb
-
-lp-top: lp-top-base
-	$(call stage,1_spares,$(LP_TOP_DIR),$(LP_TOP_SETUP) $(LP_TOP_VIEWS),$(LP_TOP_BASE_DIR)/8_final.key,$(LP_TOP_ENV) $(call layout,flow/spares/insert.tcl))
-	@grep -h "^spares:" $(LP_TOP_DIR)/logs/1_spares.log
-	$(call stage,8_final,$(LP_TOP_DIR),$(LP_TOP_SETUP),$(LP_TOP_DIR)/1_spares.key,$(LP_TOP_ENV) $(call layout,flow/spares/final.tcl))
-	@grep -h "^fill:" $(LP_TOP_DIR)/logs/8_final.log
+lp-top: eco2-final lp-slice-views
+	$(call stage,1_edit,$(LP_TOP_DIR),$(LP_TOP_SETUP) flow/spu_top_lp/edit.tcl $(LP_TOP_VIEWS),$(ECO2_DIR)/8_final.key $(LP_SLICE_DIR)/views_ss.key $(LP_SLICE_DIR)/views_ff.key,$(LP_TOP_ENV) $(call layout,flow/spu_top_lp/edit.tcl))
+	@grep -h "^edit:" $(LP_TOP_DIR)/logs/1_edit.log
+	$(call stage,8_final,$(LP_TOP_DIR),$(LP_TOP_SETUP) flow/spu_top_eco2/setup.tcl flow/spu_top_eco2/final.tcl,$(LP_TOP_DIR)/1_edit.key,$(LP_TOP_ENV) $(call layout,flow/spu_top_eco2/final.tcl))
 
 lp-top-gds: lp-top lp-slice
 	$(call stage,8_gds,$(LP_TOP_DIR),scripts/merge_top_gds.py $(KLAYOUT_TECH) $(CELL_GDS) $(LP_SLICE_GDS) $(LP_SLICE_VIEWS)/spu_slice.lef,$(LP_TOP_DIR)/8_final.key $(LP_SLICE_DIR)/8_gds.key,$(call merge_top_gds_with,$(LP_TOP_DIR)/8_final.def,$(LP_TOP_DIR)/8_final.gds,$(LP_SLICE_VIEWS),$(LP_SLICE_GDS)))
 	@ls -l $(LP_TOP_DIR)/8_final.gds | awk '{print "8_final.gds: " $$5 " bytes"}'
+
+# The edited netlist against the 1.3 RTL, in functional mode
+lp-top-equivalence: lp-top lp-top-synth
+	$(call stage,equivalence,$(LP_TOP_DIR),tools/equivalence.sh tools/strip_ports.py,$(LP_TOP_DIR)/8_final.key $(LP_TOP_DIR)/synth.key,$(call prove_from,spu_top,$(LP_TOP_DIR)/8_final.v,$(LP_TOP_DIR)/synth/stages,$(LP_TOP_DIR)/equivalence,$(LP_SRC)/rtl))
+	@grep -ho "Verdict: [A-Z]* ([^)]*)" $(LP_TOP_DIR)/logs/equivalence.log
+
+# PLANTED FAULT
+# The 1.2 block's netlist, whose ID reads 0x5350_0012, against the 1.3 RTL: the proof must find the difference at
+# read data bit 0
+.PHONY: lp-top-equivalence-fault
+lp-top-equivalence-fault: eco2-final lp-top-synth
+	@mkdir -p $(LP_TOP_DIR)/logs
+	@if $(call prove_from,spu_top,$(ECO2_DIR)/8_final.v,$(LP_TOP_DIR)/synth/stages,$(LP_TOP_DIR)/equivalence_fault,$(LP_SRC)/rtl) \
+	  > $(LP_TOP_DIR)/logs/equivalence_fault.log 2>&1; then echo "lp-top-equivalence-fault: the 1.2 netlist proved equal"; exit 1; fi
+	@grep -q "Found difference for PO: apb_prdata\[0\] " $(LP_TOP_DIR)/logs/equivalence_fault.log || \
+	  { tail -5 $(LP_TOP_DIR)/logs/equivalence_fault.log; echo "lp-top-equivalence-fault: no difference at apb_prdata[0]"; exit 1; }
+	@echo "lp-top-equivalence-fault: caught, $$(grep -ho 'Found difference for PO: [^ ]*' $(LP_TOP_DIR)/logs/equivalence_fault.log)"
 
 # RELEASED LAYOUTS
 # 1.3's settings change no released stage: the final layout, GDS and netlist of every configuration of 1.0 to 1.2

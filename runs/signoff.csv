@@ -100,14 +100,14 @@ spu_top_lp,core_area_um2,110349
 spu_top_lp,die_area_um2,110349
 spu_top_lp,excepted_endpoints,284
 spu_top_lp,exceptions,12
-spu_top_lp,hold_slack_ns,0.012915
+spu_top_lp,hold_slack_ns,0.010342
 spu_top_lp,max_delays_ns,0.8928
 spu_top_lp,period_ns,0.8928
 spu_top_lp,power_mw,114.365
-spu_top_lp,setup_slack_ns,0.063998
+spu_top_lp,setup_slack_ns,0.012197
 spu_top_lp,synth_cells,12333
 spu_top_lp,timed_endpoints,15748
-spu_top_lp,wire_length_um,336783
+spu_top_lp,wire_length_um,345126
 spu_top_spare,bench_bank_latency_cycles,7
 spu_top_spare,bench_bank_latency_spread,0
 spu_top_spare,bench_stubs_per_crossing,24

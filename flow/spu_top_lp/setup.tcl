@@ -1,24 +1,15 @@
 # RELEASE 1.3 TOP SETTINGS
+# The 1.3 block is the 1.2 block's routed layout, changed in metal alone, with the 1.3 slice in its eight slots: the
+# top's own logic differs from 1.2's only in ID, and every cell, the clock tree and each port's wiring stand, so
+# the block's port timing is 1.2's wherever it does not run into a slice.
 source flow/spu_top/setup.tcl
+set base_dir [expr {[info exists ::env(ECO_BASE)] ? $::env(ECO_BASE) : "build/spu_top_eco2"}]
+file mkdir $build_dir/reports
 
-# The 1.2 block's pin shapes, listed from its final layout by pin_list.tcl
-set pin_list flow/spu_top_lp/pins.csv
-
-# The 1.2 places of the APB bridge's registers and gates and of the pclk reset synchronizer, listed from the 1.2
-# top's final layout by place_list.tcl
-set apb_place_list flow/spu_top_lp/apb_places.csv
-
-# CLOCK
-# The buffers at the root of each clock's tree, whose flavour the clock stage picks, and how close to 1.2's its means
-# must come. The flow's means stand a few ps under sign-off's on both releases alike, so 3 ps here leaves room in the
-# 5 ps of the drop-in.
-set clock_root_buffers {
-  clk {clock_trunk_west clock_trunk_centre}
-  pclk {clkbuf_0_pclk clkbuf_leaf_0_pclk}
-}
-set port_clock_tolerance 3.0
-# Each clock tree's first stage, ahead of which a delay buffer goes where the clock arrives early, and the cells
-# tried as that buffer
-set clock_root_stages {clk clock_trunk_west pclk clkbuf_0_pclk}
-set root_delay_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R
-  BUFx12f_ASAP7_75t_R}
+# ID
+# ECO 2 took ID's bit 0 from 1 to 0 with the spare gate id_0, NOR2(id_read, X) on read_data[0]'s D pin, where X is
+# the input of the inverter that fed that pin before (the 1.1 read multiplexer's bit 0, which is 1 on an ID read).
+# 1.3 wants that bit 1 again (0x5350_0012 to 0x5350_0013): the gate's id_read input moves to a tie-low, and
+# NOR2(0, X) is 1.1's NOT X. Bits 1 and 4 keep ECO 2's gates.
+set id_gate id_0
+set id_gate_pin A
