@@ -66,7 +66,7 @@ lp-checks: $(LP_CHECK_LAYOUTS)
 # The arrival check must fail on a copy of the 1.3 report with one mean moved by 11 ps, so that any passing mean goes over, and on one without the
 # figure; the four-state reset run with 1.3's settings must fail on the 1.2 top's netlist, which reads ID 0x5350_0012;
 # the gate report must fail when the gates it is to judge are not in the layout; and the clock report must fail on a
-# copy of the top's spare list that puts its pclk spare flop on a net it is not on.
+# copy of the top's spare list that puts its first spare flop on a clock net that is not in the layout.
 lp-checks-faults: $(LP_CHECK_LAYOUTS)
 	@cases=$(LP_CHECKS)/cases; rm -rf $$cases; mkdir -p $$cases; \
 	for name in arrival_moved arrival_missing; do \
@@ -81,9 +81,9 @@ lp-checks-faults: $(LP_CHECK_LAYOUTS)
 	if $(MAKE) --no-print-directory lp-gate-enables LP_NEW_GATES=u_deskew.g_missing*.u_icg > $$cases/gates_missing.out 2>&1; then \
 	  echo "lp/gates_missing: gate report passed"; exit 1; fi; \
 	$(call expect_fault,lp/gates_missing,$$cases/gates_missing.out); \
-	sed -E -f tests/cases/lp/pclk_spare_net.sed $(LP_TOP_LIST) > $$cases/pclk_spare_net.tsv; \
-	if cmp -s $(LP_TOP_LIST) $$cases/pclk_spare_net.tsv; then echo "lp/pclk_spare_net: the edit changes nothing"; exit 1; fi; \
-	if CLOCK_TOP_SPARES=$$cases/pclk_spare_net.tsv $(call lp_checks_make,$(LP_TOP_DIR),$(LP_TOP_SIGNOFF),$$cases) \
-	  CLOCK_TOP_SPARES=$$cases/pclk_spare_net.tsv clock-report > $$cases/pclk_spare_net.out 2>&1; then \
-	  echo "lp/pclk_spare_net: clock report passed"; exit 1; fi; \
-	$(call expect_fault,lp/pclk_spare_net,$$cases/pclk_spare_net.out)
+	sed -E -f tests/cases/lp/spare_flop_net.sed $(LP_TOP_LIST) > $$cases/spare_flop_net.tsv; \
+	if cmp -s $(LP_TOP_LIST) $$cases/spare_flop_net.tsv; then echo "lp/spare_flop_net: the edit changes nothing"; exit 1; fi; \
+	if CLOCK_TOP_SPARES=$$cases/spare_flop_net.tsv $(call lp_checks_make,$(LP_TOP_DIR),$(LP_TOP_SIGNOFF),$$cases) \
+	  CLOCK_TOP_SPARES=$$cases/spare_flop_net.tsv clock-report > $$cases/spare_flop_net.out 2>&1; then \
+	  echo "lp/spare_flop_net: clock report passed"; exit 1; fi; \
+	$(call expect_fault,lp/spare_flop_net,$$cases/spare_flop_net.out)
