@@ -309,7 +309,7 @@ been made.
        rests on the SRAM model's clock-pin energy. The goal is 15% at each
        level.
      - sign-off runs ``slice_lp_signoff_4`` (13.67 mW) and
-       ``top_lp_signoff_4`` (114.36 mW), with the bench on both 1.3
+       ``top_lp_signoff_5`` (114.45 mW), with the bench on both 1.3
        netlists in their gate-level runs; the power record "Power recovery"
        (SRAM clock pins 6.03 to 2.06 mW a slice); bench runs ``lp_bench_2``
        and ``lp_bench_sim_1`` on the 1.3 RTL (verification notes, Release
@@ -326,11 +326,14 @@ been made.
        ``out*`` and ``apb_*`` registers stays within 5 ps of 1.2's at SS, TT
        and FF (specification, Clock), and the Liberty comparison holds the
        block's port arcs to 5 ps of 1.2's.
-     - own check run ``lp_checks_4`` on ``top_lp_signoff_4``: the mean
-       arrival within 1.1 ps (``clk``) and 1.5 ps (``pclk``) of 1.2's at SS,
-       TT and FF. The Liberty comparison of the 1.3 block with 1.2's at
-       three corners (``make handoff-13``) fails: port arcs move by up to
-       183.6 ps at SS, so this finding is open (release notes, 1.3)
+     - own check run ``lp_checks_5`` on ``top_lp_signoff_5``, whose top is
+       the 1.2 block's layout changed in metal: the mean arrival equal to
+       1.2's (0.0 ps) for ``clk`` and ``pclk`` at SS, TT and FF. The Liberty
+       comparison of the 1.3 block with 1.2's at three corners
+       (``handoff_13_3``) holds ``apb_*``, ``out*``, ``scan*`` and
+       ``rst_n`` within 0.3 ps but fails on ``in*``, which enter the re-laid
+       slice: up to 39.3 ps at SS. This finding stays open for ``in*``
+       (release notes, 1.3; ``signoff/pending``)
    * - P3
      - The rule "enable a register output or one gate level from one" leaves
        out the two largest idle groups: the deskew write queue (about 730
@@ -345,9 +348,9 @@ been made.
        pointer path are left out. The write-queue entries are gated at their
        load enable (specification, Formatter and deskew memory).
      - sign-off run ``slice_lp_signoff_4`` (setup +45.4 ps at SS); the
-       gate enable report of ``lp_checks_4``, worst new gate +84.7 ps at SS
+       gate enable report of ``lp_checks_5``, worst new gate +84.7 ps at SS
        with the gate's tree advance of 102 to 104 ps counted; flat timing
-       +45.3 ps
+       +12.3 ps at SS, whose worst path is the top's, not a gate's
    * - P4
      - Signing off only the newest release leaves no sign-off report for the
        1.2 configurations, from which the hand-off writes their views. The
@@ -369,8 +372,8 @@ been made.
      - The tree lever inside the slices is bounded by the port registers'
        window and the flat hold margin (specification, Clock).
      - the clocks checks of ``slice_lp_signoff_4`` and
-       ``top_lp_signoff_4``; ``lp_checks_4``: flat hold +12.9 ps at FF and
-       skew 64.3 ps at SS in all eight positions; the slice's tree kept its
+       ``top_lp_signoff_5``; ``lp_checks_5``: flat hold +7.3 ps at FF and
+       skew 53.1 ps at SS in all eight positions; the slice's tree kept its
        1.2 settings
 
 Also checked by reading, and not a fault:

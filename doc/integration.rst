@@ -367,9 +367,11 @@ Release 1.3 views
 -----------------
 
 Release 1.3 takes power out of both levels and keeps 1.2's function (ID aside),
-pins, outlines and slice positions. Its figures come from the development runs
-``slice_lp_signoff_4``, ``top_lp_signoff_4`` and ``lp_checks_4`` and from
-``make handoff-13`` on them; the release run of 1.3 has not been made.
+pins, outlines and slice positions. The slice is a new layout; the top is the
+1.2 block's layout changed in metal, with the 1.3 slice in its slots. Its
+figures come from the development runs ``slice_lp_signoff_4``,
+``top_lp_signoff_5`` and ``lp_checks_5`` and from ``make handoff-13`` on them
+(``handoff_13_3``); the release run of 1.3 has not been made.
 ``make handoff`` writes the 1.3 views into ``build/handoff/1.3`` with the same
 file names as 1.2's and the spare maps of both levels.
 
@@ -387,8 +389,8 @@ slice: rest of the flops              0.47          0.52
 slice: logic                          1.39          1.35
 slice: leakage                        0.02          0.02
 slice, total                          18.98         13.67
-top's own cells                       5.12          5.04
-block, eight slices and the top       156.98        114.36
+top's own cells                       5.12          5.12
+block, eight slices and the top       156.98        114.45
 ====================================  ============  ============
 
 The chip's power grid and bumps need no change: the block draws less, and the
@@ -399,20 +401,22 @@ other register read as in 1.2.
 
 What a chip must redo to take 1.3 in place of 1.2:
 
-- Time the block's ports again with the 1.3 timing views. The abstracts are
-  equal to 1.2's pin by pin, and the mean clock arrival at the block's
-  registers is within 1.5 ps of 1.2's at SS, TT and FF, but the port arcs
-  themselves are not 1.2's. ``checks/liberty.rpt`` compares each corner's
-  model with 1.2's: at SS the arcs of ``apb_*`` move by up to 183.6 ps, of
-  ``out*`` by up to 138.6 ps, of ``scan*`` by up to 96.1 ps and of ``in*``
-  by up to 51.7 ps, and 4,520 of the 5,188 delay and constraint tables of
-  the ports move by more than 5 ps (4,207 at TT, 3,821 at FF). Every difference is listed in ``checks/liberty_spu_top_*.txt``. The
-  sign-off holds the block to the same port budgets as 1.2, so a chip that
-  gave the block those budgets still closes, but its own margins move with
+- Time the block's ``in*`` ports again with the 1.3 timing views. The
+  abstracts are equal to 1.2's pin by pin, the mean clock arrival at the
+  block's registers is 1.2's at SS, TT and FF, and the arcs of ``apb_*``,
+  ``out*``, ``scan*`` and ``rst_n`` stay within 0.3 ps of 1.2's.
+  ``checks/liberty.rpt`` compares each corner's model with 1.2's: the
+  ``in*`` arcs move by up to 39.3 ps at SS, 23.7 ps at TT and 15.6 ps at
+  FF, and 1,706 of the 5,188 delay and constraint tables of the ports move
+  by more than 5 ps at SS (1,501 at TT, 1,148 at FF), all of them on
+  ``in*``. These ports run through the top's port buffers into the slice's
+  ingress registers, and the slice is a new layout. Every difference is
+  listed in ``checks/liberty_spu_top_*.txt``. The sign-off holds the block
+  to the same port budgets as 1.2, so a chip that gave the block those
+  budgets still closes, but its own margins on the ``in*`` paths move with
   the arcs.
-- Take the new scan chain order (``spu_top_scan_chains.txt``,
-  ``spu_slice_scan_chains.txt``). The scan ports and chains are 1.2's, but
-  every chain's order is new with the new layouts.
+- Take the slice's new scan chain order (``spu_slice_scan_chains.txt``).
+  The scan ports, the chains and the top's order are 1.2's.
 - Take the new netlists, parasitics, constraints and GDS of both levels.
 
 Nothing else changes: the outline, every pin and its shape, the supplies and

@@ -1050,7 +1050,7 @@ below. The runs above cover only the 1.3 RTL's function.
 On the netlists and in the sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off runs ``slice_lp_signoff_4`` and ``top_lp_signoff_4`` (run
+The sign-off runs ``slice_lp_signoff_4`` and ``top_lp_signoff_5`` (run
 record "Release 1.3 layouts and sign-off") ran the bench on the 1.3 RTL
 (15 and 16 items), coverage, and every run on the synthesized and the final
 netlists of each level from four start states (24 of 24 each). Their mutant
@@ -1062,14 +1062,17 @@ at the top the queue-time clear of a header with no stubs. No better case was
 added for them in 1.3; each needs a bench of the slice, which the sign-off
 refuses, or a slice that runs a whole deskew memory ahead.
 
-The own checks of run ``lp_checks_4`` ran the four-state reset simulation on
+The own checks of run ``lp_checks_5`` ran the four-state reset simulation on
 the 1.3 netlists with ID 0x5350_0013 (``+id_13``) and shifted all 36 chains
 through the top and the 1.3 slices. ``make lp-equivalence-rtl`` proves the
 1.3 RTL, synthesized, equal to 1.2's register by register at both levels,
 with ID and the two SRAM clock pins as the listed exceptions; the 730 queue
 flops pair by name after a scripted rename from ``queue_data[e]`` to
 ``g_queue[e].data``, and the clock gates count as load enables. A queue entry
-gated on the wrong tail value fails it (``lp-equivalence-rtl-fault``).
+gated on the wrong tail value fails it (``lp-equivalence-rtl-fault``). The
+1.3 top, the 1.2 block's layout with one gate input moved, is proved equal
+to the 1.3 RTL (``make lp-top-equivalence``), and the 1.2 netlist against
+the same RTL differs at ``apb_prdata[0]`` (``lp-top-equivalence-fault``).
 
 What is not checked in 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,9 +1,12 @@
 Release 1.3 layouts and sign-off
 ================================
 
-Release 1.3 lays out both levels again from the 1.3 RTL by the released
-scripts, with the spare stage of 1.2 after each, and signs them off as
-``spu_slice_lp`` and ``spu_top_lp``. The RTL changes are the two levers that
+Release 1.3 lays out the slice again from the 1.3 RTL by the released
+scripts, with the spare stage of 1.2 after it, and changes the 1.2 block's
+routed layout in metal alone for the top, with the 1.3 slice in its eight
+slots. They are signed off as ``spu_slice_lp`` and ``spu_top_lp``. The top
+was first laid out again as well (``top_lp_signoff_1`` to ``4``, below); that
+layout signed off, but its port arcs moved far from 1.2's. The RTL changes are the two levers that
 the power record ("Power recovery") puts first: each SRAM's clock gated with
 its read or write, and each deskew write-queue entry clocked through a gate on
 its existing load enable. The runs below were made in a development build
@@ -34,7 +37,7 @@ The SRAM saving rests on the SRAM model's clock-pin energy (1.345 pJ on
 every edge, whatever the enable). Each SRAM's clock now runs in 34% of the
 cycles of the sustained run, its accesses, where the plan had assumed 13 of
 28. The block's figure is the eight slices' plus the top's own, which stays
-at 5.0 mW: 114.36 mW against 156.98 (-27.1%). The goals are 16.13 and
+at 1.2's 5.12 mW: 114.45 mW against 156.98 (-27.1%). The goals are 16.13 and
 133.43 mW, so the later levers of the plan (sizing and threshold recovery
 after routing, held data operands) were not used. The correlator's view
 registers stay ungated: their enable comes from the pointer's priority
@@ -100,20 +103,34 @@ run                      result and fix
                          as on clk.
 ``top_lp_signoff_4``     SIGNOFF PASS, 30 checks, 114.36 mW, setup +64.0 ps, hold
                          +12.9 ps, in 1,764 s and 9.5 GB at most; means within 1.5 ps
-                         of 1.2's (below)
+                         of 1.2's. The hand-off's comparison (``handoff_13_2``) still
+                         found the block's port arcs up to 209 ps from 1.2's: the
+                         output ports' drivers, for one, were BUFx3 slew buffers
+                         where 1.2 has BUFx4, and every port path was placed anew.
+``top_lp_signoff_5``     The top's own logic differs from 1.2's only in ID, so the top
+                         is now ECO 2's routed top changed in metal: the input of ECO
+                         2's gate ``id_0`` that took ID bit 0 to 0 moves to its
+                         cluster's tie-low, and NOR2(0, X) is 1.1's function of the
+                         pin, whose ID bit 0 is 1 (``flow/spu_top_lp/edit.tcl``,
+                         5.9 s). No cell is added, moved or resized; the pin's two
+                         nets are routed again, and the sign-off counts 3 nets
+                         rerouted (goal: at most 8). 30 checks pass (setup +12.2 ps, hold +10.3 ps,
+                         114.45 mW, frozen with clock tree and base layers kept) in
+                         1,979 s; record failed, since runs/signoff.csv held the
+                         re-laid top's setup slack and wire length.
+``top_lp_record_1``      the slack and routing checks alone with ``--record`` on the
+                         same layout, in 329 s: the recorded figures are renewed
 =======================  =============================================================
 
-The clock stage (``flow/spu_top_lp/port_clock.tcl``) runs on the routed top.
-It measures the mean arrival at the registers of each clock the way the
-sign-off SDC procedure does, on the 1.3 layout and on the 1.2 one alike, puts
-a delay buffer at the root of a clock that arrives early (BUFx6f on both
-clocks in the last run), and picks the threshold flavours of the root
-buffers of both clocks for the closest means. In ``top_lp_signoff_3`` the
-flow read clk -0.3 ps and pclk -2.2 ps from 1.2, and the sign-off -4.7 and
--2.4 ps at SS; in ``top_lp_signoff_4`` the flow read +2.7 and -1.2 ps, and the
-sign-off +1.1 and -1.5 ps. The flow's extraction guesses the via resistance,
-which the sign-off's sets, so the two read the means up to 4.4 ps apart; the
-stage's own 3 ps bound does not cover that in every case.
+The re-laid top had three stages of its own: a pin stage that put every
+signal pin back on its 1.2 shape, the APB bridge's registers and gates put
+back on their 1.2 places before the tree, and a clock stage after routing
+that brought the mean clock arrivals back to 1.2's (a root delay buffer and
+the root buffers' threshold flavours). They held pins and means, but not the
+port paths, and are removed with that layout. The 1.3 top's netlist is
+proved equal to the 1.3 RTL (``make lp-top-equivalence``, 5.6 s); the 1.2
+netlist against the same RTL is caught with a difference at
+``apb_prdata[0]`` (``make lp-top-equivalence-fault``).
 
 Timing and clock, 1.2 and 1.3
 -----------------------------
@@ -122,13 +139,13 @@ Timing and clock, 1.2 and 1.3
 figure                                     1.2 (run ``release_4``)  1.3
 =========================================  =======================  =======================
 slice setup at SS, hold at FF              +38.8 ps, +13.6 ps       +45.4 ps, +13.8 ps
-top setup at SS, hold at FF                +12.2 ps, +12.6 ps       +64.0 ps, +12.9 ps
+top setup at SS, hold at FF                +12.2 ps, +12.6 ps       +12.2 ps, +10.3 ps
 slice tree at SS (insertion, skew)         201.3 to 226.5, 25.2 ps  191.9 to 224.3, 32.4 ps
 slice tree at FF                           117.1 to 131.5, 14.4 ps  109.5 to 128.3, 18.8 ps
-clk mean at the top's registers            432.7, 308.3, 238.4 ps   433.8, 309.1, 238.9 ps
-pclk mean                                  255.5, 180.7, 138.4 ps   254.0, 180.0, 138.9 ps
-flat insertion and skew at SS              481.4 ps, 44.8 ps        489.4 ps, 64.3 ps
-flat insertion and skew at FF              277.4 ps, 35.4 ps        285.2 ps, 45.5 ps
+clk mean at the top's registers            432.7, 308.3, 238.4 ps   432.7, 308.3, 238.4 ps
+pclk mean                                  255.5, 180.7, 138.4 ps   255.5, 180.7, 138.4 ps
+flat insertion and skew at SS              481.4 ps, 44.8 ps        481.4 ps, 53.1 ps
+flat insertion and skew at FF              277.4 ps, 35.4 ps        274.5 ps, 34.1 ps
 slice cells, synthesized and placed        18,375 and 23,396        17,472 and 22,928
 slice utilization (sign-off, with taps)    55.2%                    54.4%
 static drop, slice and top                 0.30%, 1.14%             0.38%, 0.82%
@@ -136,33 +153,35 @@ static drop, slice and top                 0.30%, 1.14%             0.38%, 0.82%
 
 The slice's tree kept its settings. Its earliest flops arrive 9 ps sooner
 and the SRAMs, now behind their gates, stay the latest sinks, so the slice's
-spread grew by 7 ps at SS. The top's registers keep 1.2's mean, so the flat
-skew grew to 64.3 ps at SS, under the 100 ps limit, with the port registers
-inside the sign-off's 44.6 ps window and flat hold at +12.9 ps.
+spread grew by 7 ps at SS. The top's tree is 1.2's, so the flat skew grew
+to 53.1 ps at SS (64.3 ps on the re-laid top), under the 100 ps limit, with
+the port registers inside the sign-off's 44.6 ps window. Flat hold at FF
+fell to +7.3 ps, on an ``in*`` port into slice 7's ingress register: the
+1.3 slice's input paths are not 1.2's (see the hand-off below).
 The slice's drop rose from 0.30% to 0.38% while its power fell. The cause
 was not looked into; the figure stays under the 1% limit, and the summed drop
 is in the own checks below.
 
-Spares: the 1.3 slice holds 492 (36 clusters, 24 with a flop, 2.19%) and the
-1.3 top 557 (42 clusters, 11 with a flop, 2.16%). One top spare flop stands on
-a pclk leaf by the APB bridge; the clock report counts it on pclk.
+Spares: the 1.3 slice holds 492 (36 clusters, 24 with a flop, 2.19%); the
+1.3 top keeps the spare top's 595 (45 clusters, 10 with a flop), of which
+ECO 2 took 31 and 1.3 moves one input of one of those.
 
 Own checks on the 1.3 top
 -------------------------
 
-``make lp-checks`` (run ``lp_checks_4``, on the sign-off runs' parasitics)
-passes every check:
+``make lp-checks`` (run ``lp_checks_5``, on the parasitics of
+``slice_lp_signoff_4`` and ``top_lp_signoff_5``) passes every check:
 
 =================================  ==============================================================
 check                              1.3 result
 =================================  ==============================================================
-flat timing, func                  setup +45.3 ps at SS, hold +12.9 ps at FF (1.2: +12.3, +12.5)
-flat timing, shift                 setup +496.8 ps at SS, hold +12.9 ps at FF
-clock report, flat                 insertion 489.4 ps, skew 64.3 ps at SS; 45.5 ps at FF; 192 slice
-                                   and 10 top spare flops among the 37,549 clk sinks, one on pclk
-port register arrival              clk +1.1, +0.9, +0.5 ps, pclk -1.5, -0.8, +0.5 ps (at most 5)
+flat timing, func                  setup +12.3 ps at SS, hold +7.3 ps at FF (1.2: +12.3, +12.5)
+flat timing, shift                 setup +430.0 ps at SS, hold +7.3 ps at FF
+clock report, flat                 insertion 481.4 ps, skew 53.1 ps at SS; 34.1 ps at FF; 192 slice
+                                   and 10 top spare flops among the 37,549 clk sinks
+port register arrival              clk and pclk +0.0 ps at SS, TT and FF (at most 5)
 summed drop                        1.12% VDD, 1.20% VSS (at most 3%)
-SLVT share                         4.2% of 209,808 cells (at most 32%)
+SLVT share                         3.9% of 209,287 cells (at most 32%)
 utilization                        slice 53.9%, sign-off's with taps 54.4% (1.2: 54.78%, 55.2%)
 scan shift                         all 36 chains through the top and the 1.3 slices
 four-state reset                   passes on the 1.3 netlists, ID 0x5350_0013
@@ -171,40 +190,46 @@ gate enables                       worst new gate +84.7 ps at SS
 
 ``make lp-checks-faults`` catches all five of its planted faults: a mean moved
 by 11 ps, a missing mean, the 1.2 top's netlist under the 1.3 reset run, gates
-that are not in the layout, and a spare list that misnames the pclk spare
-flop's net.
+that are not in the layout, and a spare list that puts a spare flop on a
+clock net that is not in the layout.
 
 Hand-off
 --------
 
-``make handoff-13`` on ``slice_lp_signoff_4`` and ``top_lp_signoff_4`` (run
-``handoff_13_2``, 4 threads) writes and reads back both levels' views. Both
-abstracts equal 1.2's pin by pin, the models agree with the netlists within
-1.3 ps and the plain constraints with the sign-off within 0.05 ps, and every
-chain has a new order. The comparison of the block's timing views with 1.2's
-fails its 5 ps limit on the port arcs:
+``make handoff-13`` on ``slice_lp_signoff_4`` and ``top_lp_signoff_5`` (run
+``handoff_13_3``, 4 threads, 1,062 s) writes and reads back both levels'
+views. Both abstracts equal 1.2's pin by pin, the models agree with the
+netlists and the plain constraints with the sign-off, the slice's chains
+have a new order and the top's are 1.2's. The block's port arcs against
+1.2's, largest difference and tables over 5 ps (of 5,188 port tables):
 
-=========  =================  =================  =================  ================  ======================
-corner     ``apb_*``          ``out*``           ``scan*``          ``in*``           tables over 5 ps
-=========  =================  =================  =================  ================  ======================
-SS         183.6 ps           138.6 ps           96.1 ps            51.7 ps           4,520 of 5,188
-TT         119.7 ps           87.2 ps            70.2 ps            35.7 ps           4,207
-FF         82.6 ps            59.3 ps            62.0 ps            25.1 ps           3,821
-=========  =================  =================  =================  ================  ======================
+=========  ===========  ===========  ===========  ===========  ==================
+corner     ``apb_*``    ``out*``     ``scan*``    ``in*``      tables over 5 ps
+=========  ===========  ===========  ===========  ===========  ==================
+SS         0.3 ps       0.0 ps       0.0 ps       39.3 ps      1,706
+TT         0.2 ps       0.0 ps       0.0 ps       23.7 ps      1,501
+FF         0.1 ps       0.0 ps       0.0 ps       15.6 ps      1,148
+=========  ===========  ===========  ===========  ===========  ==================
 
-In ``handoff_13_1``, on ``top_lp_signoff_3``, the same columns at SS read
-433.5, 384.1, 234.5 and 54.5 ps. The new layouts place the ports' registers,
-buffers and repeaters anew (in ``top_lp_signoff_3``'s layout a link register
-of ``out1`` stood 20 um further from its pin than in 1.2, behind slew
-buffers), and the mean clock arrival holds only the clock's share of each
-arc.
+Every table over 5 ps is on an ``in*`` port: the streams' data, user, last
+and valid setup and hold arcs and the ``in*_tready`` outputs. These ports run
+through the top's port buffers straight into the slice's ingress registers
+(and ``tready`` out of the slice), so their arcs are the 1.3 slice's, which
+is laid out again: its own views move by up to 54.3 ps on ``in_tdata`` at
+SS. The clock tree path of ``clk`` moves by 12.3 ps at SS (the slices'
+clock pins load the top's tree differently). On the re-laid top
+(``handoff_13_2``) the same columns at SS read 183.6, 138.6, 96.1 and
+51.7 ps, with 4,520 tables over 5 ps.
 
 What was not done or not checked
 --------------------------------
 
 - The levers were not judged one at a time at placement; both went into one
   layout and are separated by class and unit afterwards.
-- The block's port arcs are not held to 1.2's (above); P2 of the design
-  review stays open.
+- The block's ``in*`` port arcs are not held to 1.2's (above); P2 of the
+  design review stays open for them. Holding them needs the slice's
+  ingress registers, their input paths and their clock leaves as in 1.2,
+  for instance a 1.3 slice made from the 1.2 slice's layout by a placement
+  ECO that adds the twelve gates, rather than a new layout.
 - These runs are not the release run. ``make signoff`` of all eight
   configurations from a clean checkout has not been run for 1.3.

@@ -112,13 +112,13 @@ Top, by class: the top's own cells, and the slices as their runs give them:
 class (mW)                            1.2       1.3
 ====================================  ========  ========
 eight slices, their own figure        151.862   109.327
-clock tree buffers and inverters      1.544     1.418
-clock gates (58)                      0.048     0.042
-flop clock pins                       1.574     1.573
-register internal, rest of the flops  0.331     0.327
-combinational logic                   1.597     1.640
-leakage RVT, LVT, SLVT                0.028     0.038
-all, equal to ``power_mw``            156.984   114.365
+clock tree buffers and inverters      1.544     1.544
+clock gates (58)                      0.048     0.048
+flop clock pins                       1.574     1.574
+register internal, rest of the flops  0.331     0.331
+combinational logic                   1.597     1.597
+leakage RVT, LVT, SLVT                0.028     0.028
+all, equal to ``power_mw``            156.984   114.450
 ====================================  ========  ========
 
 Top, by unit. Repeaters are the buffers and inverters on data nets. They
@@ -129,19 +129,19 @@ stand on a line of their own:
 =======================================  =====  =======  =======  ===============
 unit (mW)                                flops  1.2      1.3      1.2, repeaters
 =======================================  =====  =======  =======  ===============
-row stages                               912    1.452    1.385    0.697
-crossbar                                 552    0.671    0.656    0.109
-output links                             600    1.350    1.367    0.544
-register block (registers and bridge)    678    0.163    0.091    0.005
-timebase                                 295    0.380    0.388    0.010
-sequencer                                53     0.096    0.099    0.017
+row stages                               912    1.452    1.452    0.697
+crossbar                                 552    0.671    0.671    0.109
+output links                             600    1.350    1.350    0.544
+register block (registers and bridge)    678    0.163    0.163    0.005
+timebase                                 295    0.380    0.380    0.010
+sequencer                                53     0.096    0.096    0.017
 reset synchronizers                      4      0.004    0.004    0.000
-scan port stages                         64     0.127    0.138    0.000
+scan port stages                         64     0.127    0.127    0.000
 eight slices                             0      151.862  109.327  -
 spare cells                              10     0.014    0.014    0.000
-clock tree to the slices' pins           0      0.055    0.049    -
-clock tree, several units                0      0.715    0.708    -
-input streams' repeaters, ties           0      0.094    0.136    0.094
+clock tree to the slices' pins           0      0.055    0.056    -
+clock tree, several units                0      0.715    0.715    -
+input streams' repeaters, ties           0      0.094    0.094    0.094
 unattributed logic                       0      0.001    0.001    0.001
 =======================================  =====  =======  =======  ===============
 
@@ -204,9 +204,11 @@ The table points to these, in order of size:
   repeaters of the row stages and links (1.24 mW), which switch with the
   data. Neither moves the block much beside eight slices.
 
-Result: 1.3 reads 13.666 mW a slice (-28.0%) and 114.365 mW for the block
+Result: 1.3 reads 13.666 mW a slice (-28.0%) and 114.450 mW for the block
 (-27.1%), against the goals of 16.13 and 133.43 mW. The slice's cells drop
-from 6.67 to 5.33 mW, and the top's own from 5.122 to 5.038 mW.
+from 6.67 to 5.33 mW. The top's own cells stay at 1.2's 5.122 mW, since the
+1.3 top is the 1.2 block's layout changed in metal (one input pin); the top
+laid out again in ``top_lp_signoff_4`` had read 5.038 mW.
 
 What did not add up or was not attributed
 ------------------------------------------
@@ -224,9 +226,10 @@ What did not add up or was not attributed
   0.145 (42 of 42) and 0.130 (21 of 42). The large groups above have an
   enable net for nearly every flop, or are given as changes per cycle.
 - The 1.3 figures read the sign-off folders of runs ``slice_lp_signoff_4``
-  and ``top_lp_signoff_4`` (``power_mw`` 13.666 and 114.365 mW) with the
+  and ``top_lp_signoff_5`` (``power_mw`` 13.666 and 114.450 mW) with the
   netlist that each run wrote from the layout it read. They are development
-  runs, not a release run.
+  runs, not a release run. The top's run failed only its record check,
+  whose figures ``top_lp_record_1`` then renewed.
 - Not read: other corners and modes, since the power check is at TT,
   functional mode only, and glitch power, since the activity comes from a
   simulation without cell delays.

@@ -60,3 +60,7 @@ top_lp_signoff_4,2026-12-26,spu_top_lp,8_final,64.0,0,12.9,0,0,3173.6,26384,whol
 lp_checks_4,2026-12-26,both,8_final,45.3,0,12.9,0,0,,209808,make lp-checks PASS: flat func +45.3/+12.9 ps; insertion 489.4 ps and skew 64.3 ps at SS; port means clk +1.1/+0.9/+0.5 and pclk -1.5/-0.8/+0.5 ps against 1.2; drop 1.12/1.20%; SLVT 4.2%; 36 chains; reset run; gate enables +84.7 ps
 handoff_13_2,2026-12-26,both,handoff,,,,,,,,make handoff-13 on slice_lp_signoff_4 and top_lp_signoff_4: abstracts equal 1.2's; FAIL the block's port arcs against 1.2 (up to 183.6 ps apb 138.6 out 96.1 scan 51.7 in at SS; 4520 of 5188 tables over 5 ps); no 1.3 manifest
 ci_lp_2,2026-12-26,all,ci,,,,,,,,.ci/run on a fresh clone of 89daa84 with an empty HOME: 9 of 9 check groups pass in 1061 s
+top_lp_signoff_5,2026-12-27,spu_top_lp,8_final,12.2,0,10.3,0,0,3179.1,,1.3 top as ECO 2's routed top with ID bit 0 moved in metal (one pin to a tie-low) and the 1.3 slice in its slots: 30 checks pass in 1979 s (power 114.45 mW; frozen with clock tree and base layers kept; goals none added removed moved or resized); record failed on setup and wire length against the re-laid top's recorded figures
+top_lp_record_1,2026-12-27,spu_top_lp,8_final,12.2,0,10.3,,,,,signoff --only slack routing --record on the layout of top_lp_signoff_5 in 329 s: renews setup hold and wire length in runs/signoff.csv
+lp_checks_5,2026-12-27,both,8_final,12.3,0,7.3,0,0,,209287,make lp-checks PASS in 90 s on top_lp_signoff_5: flat func +12.3/+7.3 ps (worst hold in7_tdata[61] into slice 7's ingress); insertion 481.4 ps and skew 53.1 ps SS (34.1 FF); port means 0.0 ps from 1.2 at SS TT FF for clk and pclk; drop 1.12/1.20%; SLVT 3.9%; 36 chains; reset run; lp-checks-faults 5 of 5
+handoff_13_3,2026-12-27,both,handoff,,,,,,,,make handoff-13 on slice_lp_signoff_4 and top_lp_signoff_5 in 1062 s: abstracts equal 1.2's; models and plain SDC read back; top chains 1.2's; block port arcs apb_* out* scan* rst_n within 0.3 ps of 1.2's; in* up to 39.3 ps SS 23.7 TT 15.6 FF (1706 of 5188 tables over 5 ps at SS) FAIL the 5 ps limit
