@@ -113,6 +113,34 @@ lp-top-equivalence-fault: eco2-final lp-top-synth
 	  { tail -5 $(LP_TOP_DIR)/logs/equivalence_fault.log; echo "lp-top-equivalence-fault: no difference at apb_prdata[0]"; exit 1; }
 	@echo "lp-top-equivalence-fault: caught, $$(grep -ho 'Found difference for PO: [^ ]*' $(LP_TOP_DIR)/logs/equivalence_fault.log)"
 
+# DEVELOPMENT: THE 1.3 SLICE AS AN ECO OF THE 1.2 SLICE
+# Not part of make signoff. The 1.3 slice laid out again moves the block's in* port arcs (handoff_13_3), since
+# those ports run straight into the slice's ingress registers. Here the twelve gates of 1.3 go into the routed
+# 1.2 slice with spares instead, every port path held (run record "Release 1.3 slice as an ECO"): the gates and
+# their buffers, a timing repair that leaves the ports' paths alone, the released final step, and the SS view,
+# compared with the 1.2 slice's.
+LP_ECO_DIR ?= build/spu_slice_lp_eco
+LP_ECO_GROUPS := $(foreach entry,0 1 2 3 4 5 6 7 8 9,--group entry$(entry)='u_deskew\.queue_(data|address)\[$(entry)\]\[')
+LP_ECO_LIBERTY = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_2*.lib*)
+LP_ECO_ENV := env SLICE_BUILD=$(LP_ECO_DIR) LP_GATES_BASE=$(SPARE_SLICE_DIR)/8_final.odb LP_LOAD_ENABLES=$(LP_ECO_DIR)/load_enables.tcl
+
+.PHONY: lp-eco-slice lp-eco-arcs
+
+lp-eco-slice: spare-slice
+	$(call stage,load_enables,$(LP_ECO_DIR),scripts/eco_load_enables.py,$(SPARE_SLICE_DIR)/8_final.key,python3 scripts/eco_load_enables.py $(SPARE_SLICE_DIR)/8_final.v $(LP_ECO_GROUPS) --liberty $(LP_ECO_LIBERTY) --out $(LP_ECO_DIR)/load_enables.tcl)
+	$(call stage,6_gates,$(LP_ECO_DIR),$(LP_BASE_SETUP) flow/spu_slice_lp/eco_setup.tcl flow/spu_slice_lp/gates.tcl,$(LP_ECO_DIR)/load_enables.key,$(LP_ECO_ENV) $(call layout,flow/spu_slice_lp/gates.tcl))
+	@grep -h "^gates: [0-9]\|estimated" $(LP_ECO_DIR)/logs/6_gates.log
+	$(call stage,7_eco,$(LP_ECO_DIR),$(LP_BASE_SETUP) flow/spu_slice_lp/eco_setup.tcl flow/spu_slice_lp/repair.tcl $(SLICE_CONSTRAINTS),$(LP_ECO_DIR)/6_gates.key,$(LP_ECO_ENV) $(call layout,flow/spu_slice_lp/repair.tcl))
+	@grep -h "^repair:\|RSZ-0032" $(LP_ECO_DIR)/logs/7_eco.log; grep "^7_eco" $(LP_ECO_DIR)/reports/summary.txt | tail -1
+	$(call stage,8_final,$(LP_ECO_DIR),$(SLICE_SETUP) flow/spu_slice/final.tcl,$(LP_ECO_DIR)/7_eco.key,$(LP_ECO_ENV) $(call layout,flow/spu_slice/final.tcl))
+	$(call stage,views_ss,$(LP_ECO_DIR),$(SLICE_SETUP) flow/spu_slice/views.tcl $(LAYOUT_SIGNOFF_TIMING) $(SLICE_CONSTRAINTS),$(LP_ECO_DIR)/8_final.key,env SLICE_BUILD=$(LP_ECO_DIR) VIEW_CORNER=SS $(call layout,flow/spu_slice/views.tcl))
+
+# The ECO slice's SS view against the 1.2 slice's, both written by the layout tool from its own extraction
+lp-eco-arcs: lp-eco-slice spare-slice-views
+	@mkdir -p $(LP_ECO_DIR)/reports; rm -f $(LP_ECO_DIR)/reports/arcs.rpt
+	python3 scripts/liberty_compare.py $(LP_ECO_DIR)/views/spu_slice_ss.lib $(SPARE_SLICE_VIEWS)/spu_slice_ss.lib \
+	  --report $(LP_ECO_DIR)/reports/arcs.rpt --differences $(LP_ECO_DIR)/reports/arcs.txt
+
 # RELEASED LAYOUTS
 # 1.3's settings change no released stage: the final layout, GDS and netlist of every configuration of 1.0 to 1.2
 # must be those of release run release_4, whose digests runs/release_4_layouts.sha256 holds (written by

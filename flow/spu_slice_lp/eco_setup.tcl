@@ -1,0 +1,14 @@
+# RELEASE 1.3 SLICE AS AN ECO OF THE 1.2 SLICE: SETTINGS (development)
+source flow/spu_slice_lp/setup.tcl
+
+# QUEUE GATES ON THE 1.2 SLICE
+# The deskew queue's entries, each gated by an x5 gate of the tree's flavour that drives a leaf buffer for about
+# every leaf's worth of the entry's flops
+set queue_entries 10
+set queue_gate_master ICGx5_ASAP7_75t_L
+set queue_leaf_buffer BUFx12f_ASAP7_75t_L
+set queue_leaf_size 20
+set queue_arrival_tolerance 3.0     ;# ps, the entry's mean clock arrival against 1.2's
+set queue_wire_delay 0.3            ;# ps per um from a tree net's driver to the gate, a rough M4 to M5 figure
+# Ports whose registers the queue gates may move the clock of: the test and reset inputs and the chains' ports
+set unprotected_ports {scan_en test_mode rst_n scan_in* scan_out*}

@@ -1,0 +1,345 @@
+# RELEASE 1.3 SLICE: THE 1.3 CLOCK GATES ON THE ROUTED 1.2 SLICE
+# The 1.2 slice with spares is the start, so that the ports' registers, their input paths and their clock leaves
+# stay as in 1.2 and the block's in* port arcs with them. Every placed cell is locked; the stage adds the twelve
+# gates of 1.3 and the clock buffers below the queue gates, and routes the nets whose pins changed.
+# - Each SRAM's leaf buffer, which drives that SRAM alone, becomes its clock gate, in the same place.
+# - Each deskew queue entry's flops leave their clock leaves for a gate on the entry's load enable (found in the
+#   netlist by scripts/eco_load_enables.py), with a few leaf buffers below it, one for each cluster of the
+#   entry's flops. A flop whose leaf also clocks a port register stays on it, so that the port register's
+#   arrival does not move; it still loads only with its entry, through its multiplexer.
+# The flops and gates take their 1.3 names, so that the layout's netlist names its registers as the 1.3 RTL does.
+set flow_corners {SS FF}
+source flow/spu_slice_lp/eco_setup.tcl
+source $::env(LP_LOAD_ENABLES)
+read_db $::env(LP_GATES_BASE)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set units [expr {double([$block getDbUnitsPerMicron])}]
+
+proc find_inst {name} {
+  set inst [[ord::get_db_block] findInst [string map {\[ \\\[ \] \\\]} $name]]
+  if {$inst eq "NULL"} { error "gates: no instance $name" }
+  return $inst
+}
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+proc place_at {inst x y} {
+  set master [$inst getMaster]
+  $inst setLocation [expr {round($x * $::units - [$master getWidth] / 2)}] [expr {round($y * $::units - [$master getHeight] / 2)}]
+  $inst setPlacementStatus PLACED
+}
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::units}]]
+}
+
+# ARRIVALS OF 1.2
+# The clock arrival at every queue flop in 1.2, which each entry's gate and buffers are to keep on average; the
+# arrivals before and after are both estimated from placement, so that they compare alike
+set ::clock_tree_built 1
+read_sdc $func_constraints
+set_propagated_clock [all_clocks]
+apply_wire_rc
+estimate_parasitics -placement
+proc clock_arrival {pin_name} {
+  return [get_property [get_pins [string map {\[ \\[ \] \\]} $pin_name]] arrival_max_rise]
+}
+set base_arrival {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_deskew\.queue_} [$inst getName]]} {
+    dict set base_arrival [$inst getName] [clock_arrival "[string map {\\ {}} [$inst getName]]/CLK"]
+  }
+}
+
+remove_fillers
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+global_route -start_incremental
+set touched {}
+set added {}
+
+# TEST ENABLE
+# The gates' test enable is the net on the test enable of the slice's existing gates
+set scan_net ""
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set scan_net [[$inst findITerm SE] getNet]
+    break
+  }
+}
+if {$scan_net eq "" || $scan_net eq "NULL"} { error "gates: no existing clock gate gives the test enable net" }
+
+# SRAM GATES
+foreach ram {0 1} {
+  set sram [find_inst "u_deskew.g_ram\[$ram\].u_ram.u_ram"]
+  set ram_net [[$sram findITerm clk] getNet]
+  set buffer [driver_of $ram_net]
+  if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]] || [llength [$ram_net getITerms]] != 2} {
+    error "gates: SRAM $ram's clock net [$ram_net getName] is not driven by a leaf buffer of its own"
+  }
+  set in_net [[$buffer findITerm A] getNet]
+  lassign [centre $buffer] x y
+  set buffer_name [$buffer getName]
+  set locked [lsearch -all -inline -not -exact $locked $buffer]
+  odb::dbInst_destroy $buffer
+  set gate [odb::dbInst_create $block [$db findMaster $ram_gate_master] "u_deskew.g_ram\\\[$ram\\\].u_ram.u_gate.u_icg"]
+  place_at $gate $x $y
+  [$gate findITerm CLK] connect $in_net
+  [$gate findITerm GCLK] connect $ram_net
+  [$gate findITerm ENA] connect [[$sram findITerm ce_in] getNet]
+  [$gate findITerm SE] connect $scan_net
+  foreach net [list $in_net $ram_net [[$sram findITerm ce_in] getNet]] { dict set touched [$net getName] 1 }
+  lappend added $gate
+  puts [format "gates: SRAM %d, %s (%s) takes the place of leaf buffer %s" $ram [$gate getName] $ram_gate_master $buffer_name]
+}
+
+# PORT REGISTERS
+# The first register after each data input and the last before each data output, found through every cell that is
+# not a register or a macro; the test and reset inputs and the chains' ports, which reach every register, are left
+# out. Their leaves, and every tree net above those leaves, take no new load: a leaf that clocks a
+# port register keeps its queue flops, and no gate hangs on a net above a port register.
+proc is_end {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isBlock] || [regexp {^(SDF|DFF|ICG)} [$master getName]]}]
+}
+set port_registers {}
+set seen {}
+set front {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getNet] eq "NULL" || $name eq $clock_port || [lsearch -glob $unprotected_ports $name] >= 0} continue
+  lappend front [list [$bterm getNet] [$bterm getIoType]]
+}
+while {[llength $front]} {
+  set next {}
+  foreach item $front {
+    lassign $item net direction
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set forward [expr {$direction eq "INPUT" && [$iterm isInputSignal]}]
+      set backward [expr {$direction eq "OUTPUT" && [$iterm isOutputSignal]}]
+      if {!$forward && !$backward} continue
+      if {[is_end $inst]} {
+        if {![[$inst getMaster] isBlock]} { dict set port_registers [$inst getName] $inst }
+        continue
+      }
+      foreach other [$inst getITerms] {
+        set other_net [$other getNet]
+        if {$other_net eq "NULL" || [$other_net getSigType] in {POWER GROUND}} continue
+        if {$forward && [$other isOutputSignal]} { lappend next [list $other_net INPUT] }
+        if {$backward && [$other isInputSignal]} { lappend next [list $other_net OUTPUT] }
+      }
+    }
+  }
+  set front $next
+}
+set port_leaves {}
+set protected {}
+dict for {name inst} $port_registers {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} continue
+  dict set port_leaves [$net getName] 1
+  for {set depth 0} {$depth < 32 && [llength [$net getBTerms]] == 0} {incr depth} {
+    dict set protected [$net getName] 1
+    set driver [driver_of $net]
+    if {$driver eq "" || [$driver findITerm A] eq "NULL"} break
+    set net [[$driver findITerm A] getNet]
+  }
+  dict set protected [$net getName] 1
+}
+puts "gates: [dict size $port_registers] port registers on [dict size $port_leaves] leaves; [dict size $protected] tree nets above them take no new load"
+
+# QUEUE GATES
+set kept 0
+set gated 0
+set entry_gates {}
+for {set entry 0} {$entry < $queue_entries} {incr entry} {
+  lassign $load_enables(entry$entry) enable_name polarity count
+  if {$polarity != 1} { error "gates: entry $entry's enable $enable_name is low to load" }
+  set enable_net [$block findNet $enable_name]
+  if {$enable_net eq "NULL"} { error "gates: no net $enable_name" }
+  set flops {}
+  set base_list {}
+  set parents {}
+  # Names as the database holds them, with escaped brackets
+  set pattern [format {^u_deskew\.queue_(data|address)\\\[%d\\\]\\\[(\d+)\\\]} $entry]
+  foreach inst [$block getInsts] {
+    if {![regexp $pattern [$inst getName] -> field bit]} continue
+    set leaf [[$inst findITerm CLK] getNet]
+    if {[dict exists $port_leaves [$leaf getName]]} {
+      incr kept
+      $inst rename "u_deskew.g_queue\\\[$entry\\\].$field\\\[$bit\\\]\$_DFF_P_"
+      continue
+    }
+    lappend flops $inst
+    lappend base_list [dict get $base_arrival [$inst getName]]
+    # The leaf buffer's input net, and the one above it, whose arrival the gate and its buffers replace
+    set leaf_buffer [driver_of $leaf]
+    dict incr parents [[[$leaf_buffer findITerm A] getNet] getName]
+  }
+  if {[llength $flops] + $kept == 0} { error "gates: entry $entry has no flops" }
+  set source_name [lindex [lsort -stride 2 -index 1 -integer -decreasing $parents] 0]
+  set source_net [$block findNet $source_name]
+
+  # Clusters of about the leaf size, by location: a few rounds of k-means from rows sorted by y
+  set clusters [expr {max(1, int(ceil([llength $flops] / double($queue_leaf_size))))}]
+  set sorted [lsort -real -command {apply {{a b} {
+    expr {[lindex [centre $a] 1] < [lindex [centre $b] 1] ? -1 : [lindex [centre $a] 1] > [lindex [centre $b] 1] ? 1 : 0}
+  }}} $flops]
+  set centres {}
+  for {set c 0} {$c < $clusters} {incr c} {
+    lappend centres [centre [lindex $sorted [expr {int(($c + 0.5) * [llength $sorted] / $clusters)}]]]
+  }
+  for {set round 0} {$round < 12} {incr round} {
+    set members [lrepeat $clusters {}]
+    foreach flop $flops {
+      lassign [centre $flop] fx fy
+      set best 0
+      set best_distance 1e9
+      for {set c 0} {$c < $clusters} {incr c} {
+        lassign [lindex $centres $c] cx cy
+        set distance [expr {abs($fx - $cx) + abs($fy - $cy)}]
+        if {$distance < $best_distance} { set best $c; set best_distance $distance }
+      }
+      lset members $best [concat [lindex $members $best] [list $flop]]
+    }
+    for {set c 0} {$c < $clusters} {incr c} {
+      set group [lindex $members $c]
+      if {![llength $group]} continue
+      set sx 0.0; set sy 0.0
+      foreach flop $group { lassign [centre $flop] fx fy; set sx [expr {$sx + $fx}]; set sy [expr {$sy + $fy}] }
+      lset centres $c [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
+    }
+  }
+
+  set gate [odb::dbInst_create $block [$db findMaster $queue_gate_master] "u_deskew.g_queue\\\[$entry\\\].u_gate.u_icg"]
+  set gx 0.0; set gy 0.0
+  foreach centre $centres { set gx [expr {$gx + [lindex $centre 0]}]; set gy [expr {$gy + [lindex $centre 1]}] }
+  place_at $gate [expr {$gx / $clusters}] [expr {$gy / $clusters}]
+  set gated_net [odb::dbNet_create $block "u_deskew.g_queue\\\[$entry\\\].entry_clk"]
+  $gated_net setSigType CLOCK
+  [$gate findITerm CLK] connect $source_net
+  [$gate findITerm ENA] connect $enable_net
+  [$gate findITerm SE] connect $scan_net
+  [$gate findITerm GCLK] connect $gated_net
+  lappend added $gate
+  foreach net [list $source_net $enable_net $scan_net $gated_net] { dict set touched [$net getName] 1 }
+  for {set c 0} {$c < $clusters} {incr c} {
+    set group [lindex $members $c]
+    if {![llength $group]} continue
+    set buffer [odb::dbInst_create $block [$db findMaster $queue_leaf_buffer] "clkbuf_queue_${entry}_$c"]
+    place_at $buffer {*}[lindex $centres $c]
+    set leaf_net [odb::dbNet_create $block "clknet_queue_${entry}_$c"]
+    $leaf_net setSigType CLOCK
+    [$buffer findITerm A] connect $gated_net
+    [$buffer findITerm Y] connect $leaf_net
+    lappend added $buffer
+    dict set touched [$leaf_net getName] 1
+    foreach flop $group {
+      set clock_pin [$flop findITerm CLK]
+      dict set touched [[$clock_pin getNet] getName] 1
+      $clock_pin disconnect
+      $clock_pin connect $leaf_net
+      regexp $pattern [$flop getName] -> field bit
+      $flop rename "u_deskew.g_queue\\\[$entry\\\].$field\\\[$bit\\\]\$_DFF_P_"
+      incr gated
+    }
+  }
+  dict set entry_gates $entry [list $gate $source_net [lmap flop $flops { $flop getName }] \
+    [expr {[tcl::mathop::+ 0.0 {*}$base_list] / [llength $base_list]}]]
+  puts [format "gates: entry %d, %s on %s (enable %s), %d flops in %d clusters" $entry [$gate getName] $source_name \
+    $enable_name [llength $flops] $clusters]
+}
+puts "gates: $gated queue flops gated, $kept kept on leaves that clock port registers"
+
+# THE GATES' CLOCK
+# Each queue gate and its buffers make two stages, as the two tree buffers above the leaves did, but a slower
+# pair. The gate's clock pin therefore moves to the free tree's net whose arrival, with the pair's delay as
+# estimated here and the wire to the gate, brings the entry's mean arrival back to 1.2's. Leaves are not taken,
+# nor any net above a port register, whose arrival would move with the new load. Three rounds, each leaving the
+# entries that are already within the tolerance.
+for {set round 0} {$round < 3} {incr round} {
+estimate_parasitics -placement
+set tree_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [string match clknet_leaf_* [$net getName]] || ![string match clknet_* [$net getName]]} continue
+  if {[dict exists $protected [$net getName]]} continue
+  set driver [driver_of $net]
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+  lappend tree_nets [list $net [clock_arrival "[string map {\\ {}} [$driver getName]]/Y"] {*}[centre $driver]]
+}
+dict for {entry record} $entry_gates {
+  lassign $record gate source_net names base_mean
+  set new_mean [expr {[tcl::mathop::+ 0.0 {*}[lmap name $names { clock_arrival "[string map {\\ {}} $name]/CLK" }]] / [llength $names]}]
+  if {abs($new_mean - $base_mean) <= $queue_arrival_tolerance && ![dict exists $protected [$source_net getName]]} continue
+  set source_arrival [clock_arrival "[string map {\\ {}} [[driver_of $source_net] getName]]/Y"]
+  set target [expr {$source_arrival - ($new_mean - $base_mean)}]
+  lassign [centre $gate] gx gy
+  set best ""
+  set best_key {1e9 1e9}
+  foreach candidate $tree_nets {
+    lassign $candidate net arrival x y
+    set distance [expr {abs($x - $gx) + abs($y - $gy)}]
+    set key [expr {abs($arrival + $queue_wire_delay * $distance - $target)}]
+    if {$key < [lindex $best_key 0]} {
+      set best $net
+      set best_key [list $key]
+    }
+  }
+  set clock_pin [$gate findITerm CLK]
+  $clock_pin disconnect
+  $clock_pin connect $best
+  dict set touched [$best getName] 1
+  puts [format "gates: entry %d, mean arrival %.1f ps in 1.2 and %.1f ps from %s; the gate now on %s" $entry \
+    $base_mean $new_mean [$source_net getName] [$best getName]]
+  dict set entry_gates $entry [list $gate $best $names $base_mean]
+}
+}
+estimate_parasitics -placement
+dict for {entry record} $entry_gates {
+  lassign $record gate source_net names base_mean
+  set new_mean [expr {[tcl::mathop::+ 0.0 {*}[lmap name $names { clock_arrival "[string map {\\ {}} $name]/CLK" }]] / [llength $names]}]
+  puts [format "gates: entry %d, estimated mean arrival %.1f ps against 1.2's %.1f ps" $entry $new_mean $base_mean]
+}
+
+# LEGALIZATION
+# Only the added cells move; every other cell stays locked
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement
+
+foreach inst $added { foreach iterm [$inst getITerms] { if {[$iterm getNet] ne "NULL"} { dict set touched [[$iterm getNet] getName] 1 } } }
+
+# ROUTE
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach name [dict keys $touched] {
+  set net [$block findNet [string map {\[ \\\[ \] \\\]} $name]]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+global_route -end_incremental
+detailed_route -output_drc [file join $build_dir reports 6_gates_drc.rpt] -bottom_routing_layer M2 -top_routing_layer M6 -verbose 0
+global_connect
+save_stage 6_gates
+set stream [open $build_dir/touched_nets.txt w]
+foreach name [lsort [dict keys $touched]] { puts $stream $name }
+close $stream
+puts "gates: [llength $added] cells added, [dict size $touched] nets routed again"
+
+# FUNCTIONAL REPORT
+set ::clock_tree_built 1
+read_sdc $func_constraints
+set_propagated_clock [all_clocks]
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+extract_parasitics -for_timing
+report_stage 6_gates
