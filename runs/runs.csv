@@ -64,3 +64,7 @@ top_lp_signoff_5,2026-12-27,spu_top_lp,8_final,12.2,0,10.3,0,0,3179.1,,1.3 top a
 top_lp_record_1,2026-12-27,spu_top_lp,8_final,12.2,0,10.3,,,,,signoff --only slack routing --record on the layout of top_lp_signoff_5 in 329 s: renews setup hold and wire length in runs/signoff.csv
 lp_checks_5,2026-12-27,both,8_final,12.3,0,7.3,0,0,,209287,make lp-checks PASS in 90 s on top_lp_signoff_5: flat func +12.3/+7.3 ps (worst hold in7_tdata[61] into slice 7's ingress); insertion 481.4 ps and skew 53.1 ps SS (34.1 FF); port means 0.0 ps from 1.2 at SS TT FF for clk and pclk; drop 1.12/1.20%; SLVT 3.9%; 36 chains; reset run; lp-checks-faults 5 of 5
 handoff_13_3,2026-12-27,both,handoff,,,,,,,,make handoff-13 on slice_lp_signoff_4 and top_lp_signoff_5 in 1062 s: abstracts equal 1.2's; models and plain SDC read back; top chains 1.2's; block port arcs apb_* out* scan* rst_n within 0.3 ps of 1.2's; in* up to 39.3 ps SS 23.7 TT 15.6 FF (1706 of 5188 tables over 5 ps at SS) FAIL the 5 ps limit
+slice_eco_1,2026-12-27,spu_slice_lp,6_gates,,,-20.6,,0,,,development: 1.3 gates on the routed 1.2 slice with the gates on their flops' grandparent tree nets: queue mean arrival 30 to 47 ps late; with the sources moved up the tree a BUFx4 trunk buffer above the ingress took the load and in_tdata arcs moved by up to 20.1 ps
+slice_eco_2,2026-12-27,spu_slice_lp,8_final,,,,,0,,,development: no gate above a port register: in* arcs within 0.68 ps of 1.2's and every slice port arc within 4.4 ps (flow SS views); entries 18 to 27 ps late; 1090 hold buffers; equivalence with the 1.3 RTL INCONCLUSIVE after 1183 s
+slice_eco_3,2026-12-27,spu_slice_lp,8_final,,,,,0,,,development: a gates' branch from the root buffer: one stage left the queue 23 ps late and rerouting the root net moved in_tdata arcs by about 6 ps; dropped
+slice_eco_4,2026-12-27,spu_slice_lp,8_final,31.3,0,15.0,,0,3753.1,,development: ICGx5 gates and BUFx12f leaf buffers: entries -6.6 to +2.4 ps from 1.2's mean; in* arcs within 0.4 ps and every slice port arc within 2.6 ps (flow SS views); 52 cells added and 967 hold buffers; no sign-off run

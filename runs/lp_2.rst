@@ -1,0 +1,111 @@
+Release 1.3 slice as an ECO of the 1.2 slice (development)
+==========================================================
+
+The 1.3 block is the 1.2 block's layout changed in metal, with the 1.3 slice
+in its slots (run record "Release 1.3 layouts and sign-off"). Its ``apb_*``,
+``out*``, ``scan*`` and ``rst_n`` arcs then stay within 0.3 ps of 1.2's, but
+its ``in*`` arcs move by up to 39.3 ps at SS (``handoff_13_3``). The ``in*``
+ports run through the top's port buffers straight into the slice's ingress
+registers, so those arcs are the slice's, and the 1.3 slice is laid out
+again. The runs below try the other way: the twelve gates of 1.3 go into the
+routed 1.2 slice with spares, and every cell and wire between a port and its
+first or last register stays 1.2's. They are development runs at flow level,
+in ``build/spu_slice_lp_eco`` (``make lp-eco-slice lp-eco-arcs``), outside
+``make signoff``. No sign-off run has read these layouts, because the
+release run of the current design held the machine's one sign-off slot.
+
+Why the arcs move
+-----------------
+
+A timer session on the sign-off folders of ``spu_slice_spare`` and
+``spu_slice_lp`` at SS (parasitics of each run, the slice's functional
+constraints) reads the path from ``in_tdata[57]`` to its ingress register:
+195 ps from the pin to the register's D pin in 1.2, 138 ps in 1.3. The new
+layout placed and buffered the input paths anew; the clock's share is small
+beside that. Holding the arcs therefore needs 1.2's input paths and the
+ingress registers' clock leaves, which a new layout does not give.
+
+Method
+------
+
+- ``scripts/eco_load_enables.py`` reads the 1.2 slice's netlist and finds, for
+  each of the ten queue entries, the net that loads its 73 flops: the one
+  signal that all their D gates share, with buffers, inverters and two-input
+  gates of the same inputs counted as one. Its polarity comes from the D
+  gates' Liberty functions: at the load value D does not depend on the
+  flop's own output. All ten were found, each high in a loading cycle; the
+  sign-off's activity of ``spu_slice_spare`` gives each a static probability
+  of 0.0285, the queue's load ratio in the power record.
+- ``flow/spu_slice_lp/gates.tcl`` starts from the 1.2 slice's final database
+  with every cell locked. Each SRAM's own leaf buffer becomes its gate
+  (ICGx3, enable on the SRAM's ``ce_in`` net). Each entry gets a gate on its
+  load enable and a leaf buffer for each cluster of about 20 of its flops;
+  flops on a leaf that also clocks a port register keep their leaf (67 of
+  730), and no gate hangs on a tree net above a port register (207 port
+  registers on 37 leaves; 67 tree nets). Each gate's clock then moves to the
+  free tree net that brings its entry's estimated mean arrival closest to
+  1.2's. Flops and gates take their 1.3 names. Only the added cells are
+  legalized, and the nets whose pins changed are routed again.
+- ``flow/spu_slice_lp/repair.tcl`` is the released ECO step with every cell and
+  net on a port's path held (1,325 cells, 1,539 nets); the released final
+  step and view writer follow. ``make lp-eco-arcs`` compares the SS view with
+  the 1.2 slice's, both written by the same script from the layout tool's
+  own extraction (the 1.2 slice's own view, written again, differs by
+  0.00 ps).
+
+Runs
+----
+
+==================  ===========================================================
+run                 result
+==================  ===========================================================
+``slice_eco_1``     gates on the grandparent nets of their flops' leaves (ICGx2,
+                    BUFx8): the queue's mean arrival 30 to 47 ps late, hold WNS
+                    -20.6 ps before repair. With the sources moved up the tree,
+                    the ingress registers' arrival moved by 20 ps: a BUFx4 trunk
+                    buffer above them took the gates' load (+12.6 ps), and
+                    ``in_tdata`` arcs moved by up to 20.1 ps. No gate may since
+                    hang above a port register.
+``slice_eco_2``     with those nets held: ``in*`` arcs within 0.68 ps of 1.2's,
+                    every slice port arc within 4.4 ps; but the entries' mean
+                    arrival 18 to 27 ps late (the free nets are deep, and a gate
+                    and its buffer make two slow stages), and the repair put in
+                    1,090 hold buffers (673 functional, 417 shift)
+``slice_eco_3``     a branch of the gates' own from the root buffer: even one
+                    stage left the queue 23 ps late, and routing the root net
+                    again moved ``in_tdata`` arcs by about 6 ps. Dropped.
+``slice_eco_4``     as ``slice_eco_2`` with ICGx5 gates and BUFx12f leaf buffers:
+                    entries' mean arrival -6.6 to +2.4 ps from 1.2's, ``in*``
+                    arcs within 0.4 ps, every slice port arc within 2.6 ps
+                    (``crossing_number[7]``), 52 cells added by the gates and 967
+                    hold buffers by the repair (548 functional, 419 shift);
+                    flow setup +31.3 ps at SS, hold +15.0 ps, cell area
+                    3,753 um2 after the repair and 3,677 before it
+==================  ===========================================================
+
+An equivalence run of ``slice_eco_2``'s netlist against the 1.3 RTL
+(``tools/equivalence.sh``, 4 threads) ended INCONCLUSIVE after its 1,183 s
+budget: the queue flops keep 1.2's load multiplexer behind the new gate,
+where the 1.3 RTL has none, so the proof needs a relation between registers
+that it did not find.
+
+Not done, and what the next runs need
+-------------------------------------
+
+- No sign-off run, no power figure. The gates save the clock pins of 663
+  queue flops (the re-laid 1.3 slice gates all 730) and both SRAMs; the 967
+  hold buffers and the kept multiplexers cost some of that back. The
+  sign-off's power check must decide it against the 16.13 mW goal.
+- The load multiplexers stay. Taking them out lets D be the data as in the
+  1.3 RTL: 69 of the 730 flops can take an existing net directly, 606 need
+  the complement of one of 71 data nets (an inverter for each net), and 55
+  take a function of two nets. Without that, the equivalence proof stays
+  open.
+- The hold repair: most of the 120 endpoints under the 12 ps margin before
+  repair are queue flops (111), whose clusters spread around the entry's
+  mean. A gate for each cluster, one stage in place of two, may serve better.
+- The chain order file with the 1.3 names, the spare map, the top's flat
+  timing and the hand-off comparison of the block are not made for these
+  layouts.
+- ``make lp-eco-slice`` is not part of ``make signoff``, and its planted
+  faults are not written.
