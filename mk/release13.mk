@@ -122,7 +122,8 @@ lp-top-equivalence-fault: eco2-final lp-top-synth
 LP_ECO_DIR ?= build/spu_slice_lp_eco
 LP_ECO_GROUPS := $(foreach entry,0 1 2 3 4 5 6 7 8 9,--group entry$(entry)='u_deskew\.queue_(data|address)\[$(entry)\]\[')
 LP_ECO_LIBERTY = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_2*.lib*)
-LP_ECO_ENV := env SLICE_BUILD=$(LP_ECO_DIR) LP_GATES_BASE=$(SPARE_SLICE_DIR)/8_final.odb LP_LOAD_ENABLES=$(LP_ECO_DIR)/load_enables.tcl
+LP_ECO_ENV := env SLICE_BUILD=$(LP_ECO_DIR) LP_GATES_BASE=$(SPARE_SLICE_DIR)/8_final.odb LP_LOAD_ENABLES=$(LP_ECO_DIR)/load_enables.tcl \
+  LP_GATES_CHAINS=$(SLICE_DIR)/scan_chains.txt
 
 .PHONY: lp-eco-slice lp-eco-arcs
 

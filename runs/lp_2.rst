@@ -81,6 +81,15 @@ run                 result
                     hold buffers by the repair (548 functional, 419 shift);
                     flow setup +31.3 ps at SS, hold +15.0 ps, cell area
                     3,753 um2 after the repair and 3,677 before it
+``slice_eco_5``     as ``slice_eco_4``, and the load multiplexers taken out (below):
+                    608 gated flops take their data net, 63 shared inverters
+                    give the complements, and 693 cells that drove only the old
+                    D pins go; 1,065 hold buffers (652 functional, 413 shift);
+                    ``in*`` arcs within 0.40 ps; ``crossing_number[0]`` moves by
+                    7.4 ps, since the crossing number registers feed both that
+                    output and the queue's address; flow setup +31.3 ps, hold
+                    +15.0 ps, cell area 3,675 um2; the chain order file with the
+                    1.3 names is written
 ==================  ===========================================================
 
 An equivalence run of ``slice_eco_2``'s netlist against the 1.3 RTL
@@ -96,16 +105,15 @@ Not done, and what the next runs need
   queue flops (the re-laid 1.3 slice gates all 730) and both SRAMs; the 967
   hold buffers and the kept multiplexers cost some of that back. The
   sign-off's power check must decide it against the 16.13 mW goal.
-- The load multiplexers stay. Taking them out lets D be the data as in the
-  1.3 RTL: 69 of the 730 flops can take an existing net directly, 606 need
-  the complement of one of 71 data nets (an inverter for each net), and 55
-  take a function of two nets. Without that, the equivalence proof stays
-  open.
+- From ``slice_eco_5`` the gated flops' D pins take the data as the 1.3 RTL's
+  registers do: of the 730 queue flops the netlist gives 69 a data net as it
+  is and 606 a complement, and 55 take a function of two nets and keep their
+  gate; flops kept on port leaves keep theirs too. Whether the equivalence
+  proof then closes has not been seen.
 - The hold repair: most of the 120 endpoints under the 12 ps margin before
   repair are queue flops (111), whose clusters spread around the entry's
   mean. A gate for each cluster, one stage in place of two, may serve better.
-- The chain order file with the 1.3 names, the spare map, the top's flat
-  timing and the hand-off comparison of the block are not made for these
-  layouts.
+- The spare map, the top's flat timing and the hand-off comparison of the
+  block are not made for these layouts.
 - ``make lp-eco-slice`` is not part of ``make signoff``, and its planted
   faults are not written.

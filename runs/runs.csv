@@ -68,3 +68,4 @@ slice_eco_1,2026-12-27,spu_slice_lp,6_gates,,,-20.6,,0,,,development: 1.3 gates 
 slice_eco_2,2026-12-27,spu_slice_lp,8_final,,,,,0,,,development: no gate above a port register: in* arcs within 0.68 ps of 1.2's and every slice port arc within 4.4 ps (flow SS views); entries 18 to 27 ps late; 1090 hold buffers; equivalence with the 1.3 RTL INCONCLUSIVE after 1183 s
 slice_eco_3,2026-12-27,spu_slice_lp,8_final,,,,,0,,,development: a gates' branch from the root buffer: one stage left the queue 23 ps late and rerouting the root net moved in_tdata arcs by about 6 ps; dropped
 slice_eco_4,2026-12-27,spu_slice_lp,8_final,31.3,0,15.0,,0,3753.1,,development: ICGx5 gates and BUFx12f leaf buffers: entries -6.6 to +2.4 ps from 1.2's mean; in* arcs within 0.4 ps and every slice port arc within 2.6 ps (flow SS views); 52 cells added and 967 hold buffers; no sign-off run
+slice_eco_5,2026-12-27,spu_slice_lp,8_final,31.3,0,15.0,,0,3674.6,,development: as slice_eco_4 with the gated flops' load multiplexers taken out (608 flops on their data net with 63 shared inverters and 693 cells removed); 1065 hold buffers; in* arcs within 0.40 ps; crossing_number[0] 7.4 ps; chain order written with the 1.3 names

@@ -12,3 +12,5 @@ set queue_arrival_tolerance 3.0     ;# ps, the entry's mean clock arrival agains
 set queue_wire_delay 0.3            ;# ps per um from a tree net's driver to the gate, a rough M4 to M5 figure
 # Ports whose registers the queue gates may move the clock of: the test and reset inputs and the chains' ports
 set unprotected_ports {scan_en test_mode rst_n scan_in* scan_out*}
+# The inverter that gives a data net's complement to the entries' flops of that net
+set queue_data_inverter INVx3_ASAP7_75t_L

@@ -164,6 +164,9 @@ puts "gates: [dict size $port_registers] port registers on [dict size $port_leav
 set kept 0
 set gated 0
 set entry_gates {}
+set base_names {}
+set gated_flops {}
+set renamed {}
 for {set entry 0} {$entry < $queue_entries} {incr entry} {
   lassign $load_enables(entry$entry) enable_name polarity count
   if {$polarity != 1} { error "gates: entry $entry's enable $enable_name is low to load" }
@@ -179,11 +182,14 @@ for {set entry 0} {$entry < $queue_entries} {incr entry} {
     set leaf [[$inst findITerm CLK] getNet]
     if {[dict exists $port_leaves [$leaf getName]]} {
       incr kept
+      set old_name [$inst getName]
       $inst rename "u_deskew.g_queue\\\[$entry\\\].$field\\\[$bit\\\]\$_DFF_P_"
+      dict set renamed $old_name [$inst getName]
       continue
     }
     lappend flops $inst
     lappend base_list [dict get $base_arrival [$inst getName]]
+    dict set base_names $inst [string map {\\ {}} [$inst getName]]
     # The leaf buffer's input net, and the one above it, whose arrival the gate and its buffers replace
     set leaf_buffer [driver_of $leaf]
     dict incr parents [[[$leaf_buffer findITerm A] getNet] getName]
@@ -252,7 +258,10 @@ for {set entry 0} {$entry < $queue_entries} {incr entry} {
       $clock_pin disconnect
       $clock_pin connect $leaf_net
       regexp $pattern [$flop getName] -> field bit
+      set old_name [$flop getName]
       $flop rename "u_deskew.g_queue\\\[$entry\\\].$field\\\[$bit\\\]\$_DFF_P_"
+      dict set renamed $old_name [$flop getName]
+      lappend gated_flops $flop
       incr gated
     }
   }
@@ -262,6 +271,86 @@ for {set entry 0} {$entry < $queue_entries} {incr entry} {
     $enable_name [llength $flops] $clusters]
 }
 puts "gates: $gated queue flops gated, $kept kept on leaves that clock port registers"
+
+# LOAD MULTIPLEXERS
+# A gated flop is clocked only in a cycle that loads it, so the hold path of its D gate is dead. Its D pin takes
+# the data net, as the 1.3 RTL's register does, or the net's complement from an inverter that the entries' flops
+# of that net share, placed among them. A flop whose D gate takes a function of several nets keeps it. The D
+# gates left driving nothing go, with the cells before them that then drive nothing.
+set inverters {}
+set rewired 0
+set dead {}
+foreach flop $gated_flops {
+  set name [dict get $base_names $flop]
+  if {![dict exists $load_data $name]} continue
+  lassign [dict get $load_data $name] net_name inverted
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} { error "gates: no data net $net_name for $name" }
+  set d_pin [$flop findITerm D]
+  set old [$d_pin getNet]
+  dict set dead [$old getName] $old
+  $d_pin disconnect
+  if {$inverted} {
+    if {![dict exists $inverters $net_name]} {
+      set inverter [odb::dbInst_create $block [$db findMaster $queue_data_inverter] "queue_data_inv_[dict size $inverters]"]
+      set out [odb::dbNet_create $block "queue_data_n_[dict size $inverters]"]
+      [$inverter findITerm A] connect $net
+      [$inverter findITerm Y] connect $out
+      dict set inverters $net_name [list $inverter $out {}]
+      lappend added $inverter
+      dict set touched [$out getName] 1
+    }
+    lassign [dict get $inverters $net_name] inverter out sinks
+    $d_pin connect $out
+    dict set inverters $net_name [list $inverter $out [concat $sinks [list $flop]]]
+  } else {
+    $d_pin connect $net
+  }
+  dict set touched $net_name 1
+  incr rewired
+}
+dict for {net_name record} $inverters {
+  lassign $record inverter out sinks
+  set sx 0.0; set sy 0.0
+  foreach sink $sinks { lassign [centre $sink] fx fy; set sx [expr {$sx + $fx}]; set sy [expr {$sy + $fy}] }
+  place_at $inverter [expr {$sx / [llength $sinks]}] [expr {$sy / [llength $sinks]}]
+}
+# Cells that now drive nothing, back from the old D nets
+proc drives_nothing {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    if {[llength [$net getBTerms]]} { return 0 }
+    foreach other [$net getITerms] { if {[$other isInputSignal]} { return 0 } }
+  }
+  return 1
+}
+set removed 0
+set front [dict values $dead]
+while {[llength $front]} {
+  set next {}
+  foreach net $front {
+    if {[catch {$net getName}]} continue
+    set driver [driver_of $net]
+    if {$driver eq "" || [string match spare_* [$driver getName]] || [[$driver getMaster] isBlock]} continue
+    if {[regexp {^(SDF|DFF|ICG|TIE)} [[$driver getMaster] getName]] || ![drives_nothing $driver]} continue
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend next [$iterm getNet]
+        dict set touched [[$iterm getNet] getName] 1
+      }
+    }
+    set locked [lsearch -all -inline -not -exact $locked $driver]
+    odb::dbInst_destroy $driver
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      dict unset touched [$net getName]
+      odb::dbNet_destroy $net
+    }
+    incr removed
+  }
+  set front $next
+}
+puts "gates: $rewired gated flops take their data net ([dict size $inverters] inverters shared), $removed cells that drove only their old D pins removed"
 
 # THE GATES' CLOCK
 # Each queue gate and its buffers make two stages, as the two tree buffers above the leaves did, but a slower
@@ -331,6 +420,23 @@ global_route -end_incremental
 detailed_route -output_drc [file join $build_dir reports 6_gates_drc.rpt] -bottom_routing_layer M2 -top_routing_layer M6 -verbose 0
 global_connect
 save_stage 6_gates
+# CHAINS
+# No flop changes its chain or place in it; the chain order is the 1.2 slice's with the 1.3 names
+set in [open $::env(LP_GATES_CHAINS)]
+set out [open $build_dir/scan_chains.txt w]
+set names 0
+while {[gets $in line] >= 0} {
+  set name [string trim $line]
+  if {[dict exists $renamed $name]} {
+    set line "  [dict get $renamed $name]"
+    incr names
+  }
+  puts $out $line
+}
+close $in
+close $out
+if {$names != [dict size $renamed]} { error "gates: the chain order names $names of the [dict size $renamed] renamed flops" }
+
 set stream [open $build_dir/touched_nets.txt w]
 foreach name [lsort [dict keys $touched]] { puts $stream $name }
 close $stream
