@@ -58,8 +58,8 @@ signoff-spare-top: signoff-spare-slice spare-top-gds
 signoff-eco2: signoff-spare-top eco2-gds eco2-equivalence
 	signoff run signoff/spu_top_eco2.toml -j $(SIGNOFF_JOBS)
 
-# Release 1.3: the slice laid out again from the 1.3 RTL with the spare stage of 1.2, and the 1.2 block changed in
-# metal with the 1.3 slice in its slots
+# Release 1.3: the 1.3 gates in the 1.2 slice as an ECO, and the 1.2 block changed in metal with the 1.3 slice in
+# its slots
 signoff-lp-slice: lp-slice-views lp-equivalence-rtl
 	signoff run signoff/spu_slice_lp.toml -j $(SIGNOFF_JOBS)
 

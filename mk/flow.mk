@@ -134,12 +134,12 @@ equivalence-slice-route: slice-route
 ci-flow: slice-checks check-floorplan equivalence-slice
 
 # EARLY SIGN-OFF
-early: slice-place top-synth eco-synth eco2-synth lp-base-place lp-top-synth
+early: slice-place top-synth eco-synth eco2-synth lp-slice-synth lp-top-synth
 	signoff run signoff/spu_slice.toml --early $(SLICE_DIR)/$(CI_STAGE).def
 	signoff run signoff/spu_top.toml --early $(TOP_DIR)/synth/synth.v
 	signoff run signoff/spu_top_eco1.toml --early $(ECO_DIR)/synth/synth.v
 	signoff run signoff/spu_top_eco2.toml --early $(ECO2_DIR)/synth/synth.v
-	signoff run signoff/spu_slice_lp.toml --early $(LP_BASE_DIR)/$(CI_STAGE).def
+	signoff run signoff/spu_slice_lp.toml --early $(LP_BASE_DIR)/synth/synth.v
 	signoff run signoff/spu_top_lp.toml --early $(LP_TOP_DIR)/synth/synth.v
 
 # GDS MERGE

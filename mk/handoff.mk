@@ -51,19 +51,18 @@ HANDOFF_LAYER_NAMES := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # RELEASE 1.3
-# The slice laid out again from the 1.3 RTL with the spare stage of 1.2, and the 1.2 block changed in metal with
-# the 1.3 slice in its slots. A chip takes them in place of 1.2's, so both abstracts must equal 1.2's and the
-# block's port arcs must stay within 5 ps of 1.2's. The slice's chain order is new with its layout, so it is
-# compared and reported, not held; the top's is 1.2's.
+# The 1.2 slice with the 1.3 gates as an ECO, and the 1.2 block changed in metal with the 1.3 slice in its slots.
+# A chip takes them in place of 1.2's, so both abstracts must equal 1.2's and the block's port arcs must stay
+# within 5 ps of 1.2's. The chain orders are compared with 1.2's and reported; the flops keep their places in the
+# chains, under the 1.3 names in the slice.
 HANDOFF_13 ?= $(HANDOFF)/1.3
 HANDOFF_13_WORK = $(HANDOFF_13)/work
 HANDOFF_LP_SLICE_LAYOUT ?= $(HANDOFF_LAYOUTS)/spu_slice_lp
 HANDOFF_LP_SLICE_RUN ?= $(HANDOFF_SIGNOFF)/spu_slice_lp
 HANDOFF_LP_TOP_LAYOUT ?= $(HANDOFF_LAYOUTS)/spu_top_lp
 HANDOFF_LP_TOP_RUN ?= $(HANDOFF_SIGNOFF)/spu_top_lp
-# No spare flop is on a chain, so the slice's chains are those of its layout before the spare stage; the top's are
-# 1.1's, as for 1.2
-HANDOFF_LP_SLICE_CHAINS ?= $(HANDOFF_LAYOUTS)/spu_slice_lp_base/scan_chains.txt
+# The slice's chains are written by its gate stage, with the 1.3 names; the top's are 1.1's, as for 1.2
+HANDOFF_LP_SLICE_CHAINS ?= $(HANDOFF_LAYOUTS)/spu_slice_lp/scan_chains.txt
 HANDOFF_LP_TOP_CHAINS ?= $(HANDOFF_LAYOUTS)/spu_top_eco1/scan_chains.txt
 HANDOFF_PORT_ARC_LIMIT := 5
 # The 1.2 files that 1.3 is compared with

@@ -1,8 +1,7 @@
 # RELEASE 1.3: POWER RECOVERY
-# The slice is laid out again from the 1.3 RTL by the released scripts, with the floorplan, macro, pin and
-# power-grid scripts unchanged, so that die, pins and pin order come out as 1.2's, then the spare stage of 1.2. The
-# top is the 1.2 block's layout changed in metal alone (see 1.3 TOP). 1.3's own settings stand in flow/spu_slice_lp
-# and flow/spu_top_lp. The 1.3 RTL, testbench and model changes are patches in eco/1.3/, applied after 1.1's and
+# Both levels start from their routed 1.2 layouts, so that a chip sees 1.2's block: the slice takes the 1.3 clock
+# gates as an ECO with every port path held (see 1.3 SLICE), and the top is changed in metal alone (see 1.3 TOP).
+# 1.3's own settings stand in flow/spu_slice_lp and flow/spu_top_lp. The 1.3 RTL, testbench and model changes are patches in eco/1.3/, applied after 1.1's and
 # 1.2's to a copy under $(LP_SRC).
 
 LP_DIR ?= build/spu_lp
@@ -23,50 +22,41 @@ lp-slice-synth: lp-sources
 
 
 # 1.3 SLICE
-# The released slice scripts on the 1.3 netlist, in $(LP_BASE_DIR); the clock tree script is 1.3's own, since each
-# SRAM's clock now comes from its gate.
+# The 1.3 gates go into the routed 1.2 slice with spares, whose every port path is held, so that the slice's port
+# timing and the block's in* arcs through it stay 1.2's (run record "Release 1.3 slice as an ECO of the 1.2 slice").
+# A slice laid out again from the 1.3 RTL (slice_lp_signoff_1 to 4) signed off, but placed its input paths anew
+# and moved the block's in* arcs by up to 39.3 ps. Stages: the load enables found in the 1.2 netlist, the gates
+# and their buffers, a timing repair that leaves the ports' paths alone, the released final step, GDS and views.
+# The 1.3 RTL is synthesized for the sign-off's reference and for the proof against 1.2's RTL.
 LP_BASE_SETUP := $(SLICE_SETUP) flow/spu_slice_lp/setup.tcl
-LP_BASE_ENV := env SLICE_BUILD=$(LP_BASE_DIR)
-
-.PHONY: lp-base-place lp-base-cts lp-base-route lp-base-final
-
-lp-base-place: lp-slice-synth
-	$(call stage,2_floorplan,$(LP_BASE_DIR),$(SLICE_SETUP) $(SLICE_PIN_ORDER) flow/spu_slice/floorplan.tcl,$(LP_BASE_DIR)/synth.key,$(LP_BASE_ENV) $(call layout,flow/spu_slice/floorplan.tcl))
-	$(call stage,3_pdn,$(LP_BASE_DIR),$(SLICE_SETUP) flow/spu_slice/pdn.tcl,$(LP_BASE_DIR)/2_floorplan.key,$(LP_BASE_ENV) $(call layout,flow/spu_slice/pdn.tcl))
-	$(call stage,4_1_global,$(LP_BASE_DIR),$(SLICE_SETUP) flow/spu_slice/place.tcl,$(LP_BASE_DIR)/3_pdn.key,$(LP_BASE_ENV) PLACE_STEP=global $(call layout,flow/spu_slice/place.tcl))
-	$(call stage,4_2_place,$(LP_BASE_DIR),$(SLICE_SETUP) flow/spu_slice/place.tcl $(SLICE_CONSTRAINTS),$(LP_BASE_DIR)/4_1_global.key,$(LP_BASE_ENV) PLACE_STEP=timing $(call layout,flow/spu_slice/place.tcl))
-	@tail -1 $(LP_BASE_DIR)/reports/summary.txt
-
-lp-base-cts: lp-base-place
-	$(call stage,5_cts,$(LP_BASE_DIR),$(LP_BASE_SETUP) flow/spu_slice_lp/cts.tcl $(SLICE_CONSTRAINTS),$(LP_BASE_DIR)/4_2_place.key,$(LP_BASE_ENV) $(call layout,flow/spu_slice_lp/cts.tcl))
-	@tail -1 $(LP_BASE_DIR)/reports/summary.txt
-
-lp-base-route: lp-base-cts
-	$(call stage,6_route,$(LP_BASE_DIR),$(SLICE_SETUP) flow/spu_slice/route.tcl $(SLICE_CONSTRAINTS),$(LP_BASE_DIR)/5_cts.key,$(LP_BASE_ENV) $(call layout,flow/spu_slice/route.tcl))
-	@tail -1 $(LP_BASE_DIR)/reports/summary.txt
-	$(call stage,7_eco,$(LP_BASE_DIR),$(SLICE_SETUP) flow/spu_slice/eco.tcl $(SLICE_CONSTRAINTS),$(LP_BASE_DIR)/6_route.key,$(LP_BASE_ENV) $(call layout,flow/spu_slice/eco.tcl))
-	@tail -1 $(LP_BASE_DIR)/reports/summary.txt
-
-lp-base-final: lp-base-route
-	$(call stage,8_final,$(LP_BASE_DIR),$(SLICE_SETUP) flow/spu_slice/final.tcl,$(LP_BASE_DIR)/7_eco.key,$(LP_BASE_ENV) $(call layout,flow/spu_slice/final.tcl))
-
-# The spare stage of 1.2 on the 1.3 slice, with 1.2's settings; its views are written as 1.0's are
-LP_SLICE_SETUP := $(SPARE_SLICE_SETUP)
-LP_SLICE_ENV := env SLICE_BUILD=$(LP_SLICE_DIR) SPARE_SETUP=flow/spu_slice_spare/setup.tcl SPARE_BASE=$(LP_BASE_DIR)/8_final.odb
+LP_ECO_GROUPS := $(foreach entry,0 1 2 3 4 5 6 7 8 9,--group entry$(entry)='u_deskew\.queue_(data|address)\[$(entry)\]\[')
+LP_ECO_LIBERTY = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_2*.lib*)
+LP_SLICE_ENV := env SLICE_BUILD=$(LP_SLICE_DIR) LP_GATES_BASE=$(SPARE_SLICE_DIR)/8_final.odb \
+  LP_LOAD_ENABLES=$(LP_SLICE_DIR)/load_enables.tcl LP_GATES_CHAINS=$(SLICE_DIR)/scan_chains.txt
 
 .PHONY: lp-slice lp-slice-views
 
-lp-slice: lp-base-final
-	$(call stage,1_spares,$(LP_SLICE_DIR),$(LP_SLICE_SETUP),$(LP_BASE_DIR)/8_final.key,$(LP_SLICE_ENV) $(call layout,flow/spares/insert.tcl))
-	@grep -h "^spares:" $(LP_SLICE_DIR)/logs/1_spares.log
-	$(call stage,8_final,$(LP_SLICE_DIR),$(LP_SLICE_SETUP),$(LP_SLICE_DIR)/1_spares.key,$(LP_SLICE_ENV) $(call layout,flow/spares/final.tcl))
-	@grep -h "^fill:" $(LP_SLICE_DIR)/logs/8_final.log
+lp-slice: spare-slice lp-slice-synth
+	$(call stage,load_enables,$(LP_SLICE_DIR),scripts/eco_load_enables.py,$(SPARE_SLICE_DIR)/8_final.key,python3 scripts/eco_load_enables.py $(SPARE_SLICE_DIR)/8_final.v $(LP_ECO_GROUPS) --liberty $(LP_ECO_LIBERTY) --out $(LP_SLICE_DIR)/load_enables.tcl)
+	$(call stage,6_gates,$(LP_SLICE_DIR),$(LP_BASE_SETUP) flow/spu_slice_lp/gates.tcl,$(LP_SLICE_DIR)/load_enables.key,$(LP_SLICE_ENV) $(call layout,flow/spu_slice_lp/gates.tcl))
+	@grep -h "^gates: [0-9]\|estimated" $(LP_SLICE_DIR)/logs/6_gates.log
+	$(call stage,7_eco,$(LP_SLICE_DIR),$(LP_BASE_SETUP) flow/spu_slice_lp/repair.tcl $(SLICE_CONSTRAINTS),$(LP_SLICE_DIR)/6_gates.key,$(LP_SLICE_ENV) $(call layout,flow/spu_slice_lp/repair.tcl))
+	@grep -h "^repair:\|RSZ-0032" $(LP_SLICE_DIR)/logs/7_eco.log; grep "^7_eco" $(LP_SLICE_DIR)/reports/summary.txt | tail -1
+	$(call stage,8_final,$(LP_SLICE_DIR),$(SLICE_SETUP) flow/spu_slice/final.tcl,$(LP_SLICE_DIR)/7_eco.key,$(LP_SLICE_ENV) $(call layout,flow/spu_slice/final.tcl))
+	@cp $(SPARE_SLICE_DIR)/spares.tsv $(LP_SLICE_DIR)/spares.tsv
 	$(call stage,8_gds,$(LP_SLICE_DIR),scripts/merge_gds.py $(KLAYOUT_TECH) $(CELL_GDS),$(LP_SLICE_DIR)/8_final.key,$(call merge_gds,$(LP_SLICE_DIR)/8_final.def,$(LP_SLICE_DIR)/8_final.gds))
 
 lp-slice-views: lp-slice
-	$(call stage,views_ss,$(LP_SLICE_DIR),$(LP_SLICE_SETUP) flow/spu_slice/views.tcl $(LAYOUT_SIGNOFF_TIMING) $(SLICE_CONSTRAINTS),$(LP_SLICE_DIR)/8_final.key,env SLICE_BUILD=$(LP_SLICE_DIR) VIEW_CORNER=SS $(call layout,flow/spu_slice/views.tcl))
-	$(call stage,views_tt,$(LP_SLICE_DIR),$(LP_SLICE_SETUP) flow/spu_slice/views.tcl $(LAYOUT_SIGNOFF_TIMING) $(SLICE_CONSTRAINTS),$(LP_SLICE_DIR)/8_final.key,env SLICE_BUILD=$(LP_SLICE_DIR) VIEW_CORNER=TT $(call layout,flow/spu_slice/views.tcl))
-	$(call stage,views_ff,$(LP_SLICE_DIR),$(LP_SLICE_SETUP) flow/spu_slice/views.tcl $(LAYOUT_SIGNOFF_TIMING) $(SLICE_CONSTRAINTS),$(LP_SLICE_DIR)/8_final.key,env SLICE_BUILD=$(LP_SLICE_DIR) VIEW_CORNER=FF $(call layout,flow/spu_slice/views.tcl))
+	$(call stage,views_ss,$(LP_SLICE_DIR),$(SLICE_SETUP) flow/spu_slice/views.tcl $(LAYOUT_SIGNOFF_TIMING) $(SLICE_CONSTRAINTS),$(LP_SLICE_DIR)/8_final.key,env SLICE_BUILD=$(LP_SLICE_DIR) VIEW_CORNER=SS $(call layout,flow/spu_slice/views.tcl))
+	$(call stage,views_tt,$(LP_SLICE_DIR),$(SLICE_SETUP) flow/spu_slice/views.tcl $(LAYOUT_SIGNOFF_TIMING) $(SLICE_CONSTRAINTS),$(LP_SLICE_DIR)/8_final.key,env SLICE_BUILD=$(LP_SLICE_DIR) VIEW_CORNER=TT $(call layout,flow/spu_slice/views.tcl))
+	$(call stage,views_ff,$(LP_SLICE_DIR),$(SLICE_SETUP) flow/spu_slice/views.tcl $(LAYOUT_SIGNOFF_TIMING) $(SLICE_CONSTRAINTS),$(LP_SLICE_DIR)/8_final.key,env SLICE_BUILD=$(LP_SLICE_DIR) VIEW_CORNER=FF $(call layout,flow/spu_slice/views.tcl))
+
+# The slice's SS view against the 1.2 slice's, both written by the layout tool from its own extraction
+.PHONY: lp-slice-arcs
+lp-slice-arcs: lp-slice-views spare-slice-views
+	@mkdir -p $(LP_SLICE_DIR)/reports
+	python3 scripts/liberty_compare.py $(LP_SLICE_VIEWS)/spu_slice_ss.lib $(SPARE_SLICE_VIEWS)/spu_slice_ss.lib \
+	  --report $(LP_SLICE_DIR)/reports/arcs.rpt --differences $(LP_SLICE_DIR)/reports/arcs.txt
 
 # 1.3 TOP
 # The 1.2 block's routed layout (ECO 2's), with the 1.3 slice in its eight slots and ID's bit 0 changed in metal
@@ -112,35 +102,6 @@ lp-top-equivalence-fault: eco2-final lp-top-synth
 	@grep -q "Found difference for PO: apb_prdata\[0\] " $(LP_TOP_DIR)/logs/equivalence_fault.log || \
 	  { tail -5 $(LP_TOP_DIR)/logs/equivalence_fault.log; echo "lp-top-equivalence-fault: no difference at apb_prdata[0]"; exit 1; }
 	@echo "lp-top-equivalence-fault: caught, $$(grep -ho 'Found difference for PO: [^ ]*' $(LP_TOP_DIR)/logs/equivalence_fault.log)"
-
-# DEVELOPMENT: THE 1.3 SLICE AS AN ECO OF THE 1.2 SLICE
-# Not part of make signoff. The 1.3 slice laid out again moves the block's in* port arcs (handoff_13_3), since
-# those ports run straight into the slice's ingress registers. Here the twelve gates of 1.3 go into the routed
-# 1.2 slice with spares instead, every port path held (run record "Release 1.3 slice as an ECO"): the gates and
-# their buffers, a timing repair that leaves the ports' paths alone, the released final step, and the SS view,
-# compared with the 1.2 slice's.
-LP_ECO_DIR ?= build/spu_slice_lp_eco
-LP_ECO_GROUPS := $(foreach entry,0 1 2 3 4 5 6 7 8 9,--group entry$(entry)='u_deskew\.queue_(data|address)\[$(entry)\]\[')
-LP_ECO_LIBERTY = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_2*.lib*)
-LP_ECO_ENV := env SLICE_BUILD=$(LP_ECO_DIR) LP_GATES_BASE=$(SPARE_SLICE_DIR)/8_final.odb LP_LOAD_ENABLES=$(LP_ECO_DIR)/load_enables.tcl \
-  LP_GATES_CHAINS=$(SLICE_DIR)/scan_chains.txt
-
-.PHONY: lp-eco-slice lp-eco-arcs
-
-lp-eco-slice: spare-slice
-	$(call stage,load_enables,$(LP_ECO_DIR),scripts/eco_load_enables.py,$(SPARE_SLICE_DIR)/8_final.key,python3 scripts/eco_load_enables.py $(SPARE_SLICE_DIR)/8_final.v $(LP_ECO_GROUPS) --liberty $(LP_ECO_LIBERTY) --out $(LP_ECO_DIR)/load_enables.tcl)
-	$(call stage,6_gates,$(LP_ECO_DIR),$(LP_BASE_SETUP) flow/spu_slice_lp/eco_setup.tcl flow/spu_slice_lp/gates.tcl,$(LP_ECO_DIR)/load_enables.key,$(LP_ECO_ENV) $(call layout,flow/spu_slice_lp/gates.tcl))
-	@grep -h "^gates: [0-9]\|estimated" $(LP_ECO_DIR)/logs/6_gates.log
-	$(call stage,7_eco,$(LP_ECO_DIR),$(LP_BASE_SETUP) flow/spu_slice_lp/eco_setup.tcl flow/spu_slice_lp/repair.tcl $(SLICE_CONSTRAINTS),$(LP_ECO_DIR)/6_gates.key,$(LP_ECO_ENV) $(call layout,flow/spu_slice_lp/repair.tcl))
-	@grep -h "^repair:\|RSZ-0032" $(LP_ECO_DIR)/logs/7_eco.log; grep "^7_eco" $(LP_ECO_DIR)/reports/summary.txt | tail -1
-	$(call stage,8_final,$(LP_ECO_DIR),$(SLICE_SETUP) flow/spu_slice/final.tcl,$(LP_ECO_DIR)/7_eco.key,$(LP_ECO_ENV) $(call layout,flow/spu_slice/final.tcl))
-	$(call stage,views_ss,$(LP_ECO_DIR),$(SLICE_SETUP) flow/spu_slice/views.tcl $(LAYOUT_SIGNOFF_TIMING) $(SLICE_CONSTRAINTS),$(LP_ECO_DIR)/8_final.key,env SLICE_BUILD=$(LP_ECO_DIR) VIEW_CORNER=SS $(call layout,flow/spu_slice/views.tcl))
-
-# The ECO slice's SS view against the 1.2 slice's, both written by the layout tool from its own extraction
-lp-eco-arcs: lp-eco-slice spare-slice-views
-	@mkdir -p $(LP_ECO_DIR)/reports; rm -f $(LP_ECO_DIR)/reports/arcs.rpt
-	python3 scripts/liberty_compare.py $(LP_ECO_DIR)/views/spu_slice_ss.lib $(SPARE_SLICE_VIEWS)/spu_slice_ss.lib \
-	  --report $(LP_ECO_DIR)/reports/arcs.rpt --differences $(LP_ECO_DIR)/reports/arcs.txt
 
 # RELEASED LAYOUTS
 # 1.3's settings change no released stage: the final layout, GDS and netlist of every configuration of 1.0 to 1.2

@@ -8,9 +8,9 @@ LP_CHECKS := $(LP_TOP_DIR)/checks
 LP_SLICE_LIST := $(LP_SLICE_DIR)/spares.tsv
 # The 1.3 top is ECO 2's layout with one input moved, so the spare top's list holds for it as well
 LP_TOP_LIST := $(SPARE_TOP_DIR)/spares.tsv
-# No spare is on a chain, so the slice's chains are those of its layout before the spare stage; the top's are 1.1's,
-# as for ECO 2
-LP_SLICE_CHAINS := $(LP_BASE_DIR)/scan_chains.txt
+# No flop changes its chain: the slice's chains are 1.0's with the 1.3 names, written by its gate stage, and the
+# top's are 1.1's, as for ECO 2
+LP_SLICE_CHAINS := $(LP_SLICE_DIR)/scan_chains.txt
 LP_TOP_CHAINS := $(ECO_DIR)/scan_chains.txt
 LP_XSIM_PLUSARGS ?= +link_enable +status_bits +id_13
 LP_CHECK_LAYOUTS ?= lp-top

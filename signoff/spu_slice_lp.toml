@@ -29,7 +29,8 @@ names = ["in_tdata[56]", "test_mode"]
 reason = "bit 56 of the input word is reserved and ignored; test_mode only serves the top's reset synchronizers, and the slice keeps the port so that every slice and the top share one test interface"
 
 # DROP-IN FOR 1.2
-# A new layout of the 1.3 RTL, so placement and clock tree are new; what a chip sees of the slice stands
+# The 1.3 gates and the hold buffers after them go into the 1.2 slice's layout, and 693 dead load multiplexers and
+# buffers leave it; what a chip sees of the slice stands
 [frozen]
 start = "build/spu_slice_spare/8_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]

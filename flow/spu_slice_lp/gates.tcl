@@ -9,7 +9,8 @@
 #   arrival does not move; it still loads only with its entry, through its multiplexer.
 # The flops and gates take their 1.3 names, so that the layout's netlist names its registers as the 1.3 RTL does.
 set flow_corners {SS FF}
-source flow/spu_slice_lp/eco_setup.tcl
+source flow/spu_slice_lp/setup.tcl
+file mkdir [file join $build_dir reports]
 source $::env(LP_LOAD_ENABLES)
 read_db $::env(LP_GATES_BASE)
 set block [ord::get_db_block]

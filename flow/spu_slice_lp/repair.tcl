@@ -3,7 +3,8 @@
 # or last register keeps 1.2's size and wires, so that the slice's port timing, and the block's in* arcs through
 # it, stay 1.2's. Only new and resized cells move.
 set flow_corners {SS FF}
-source flow/spu_slice_lp/eco_setup.tcl
+source flow/spu_slice_lp/setup.tcl
+file mkdir [file join $build_dir reports]
 load_stage 6_gates
 set block [ord::get_db_block]
 set ::clock_tree_built 1
