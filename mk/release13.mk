@@ -32,7 +32,8 @@ LP_BASE_SETUP := $(SLICE_SETUP) flow/spu_slice_lp/setup.tcl
 LP_ECO_GROUPS := $(foreach entry,0 1 2 3 4 5 6 7 8 9,--group entry$(entry)='u_deskew\.queue_(data|address)\[$(entry)\]\[')
 LP_ECO_LIBERTY = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_2*.lib*)
 LP_SLICE_ENV := env SLICE_BUILD=$(LP_SLICE_DIR) LP_GATES_BASE=$(SPARE_SLICE_DIR)/8_final.odb \
-  LP_LOAD_ENABLES=$(LP_SLICE_DIR)/load_enables.tcl LP_GATES_CHAINS=$(SLICE_DIR)/scan_chains.txt
+  LP_LOAD_ENABLES=$(LP_SLICE_DIR)/load_enables.tcl LP_GATES_CHAINS=$(SLICE_DIR)/scan_chains.txt \
+  LP_GATES_SPARES=$(SPARE_SLICE_DIR)/spares.tsv
 
 .PHONY: lp-slice lp-slice-views
 
@@ -43,7 +44,6 @@ lp-slice: spare-slice lp-slice-synth
 	$(call stage,7_eco,$(LP_SLICE_DIR),$(LP_BASE_SETUP) flow/spu_slice_lp/repair.tcl $(SLICE_CONSTRAINTS),$(LP_SLICE_DIR)/6_gates.key,$(LP_SLICE_ENV) $(call layout,flow/spu_slice_lp/repair.tcl))
 	@grep -h "^repair:\|RSZ-0032" $(LP_SLICE_DIR)/logs/7_eco.log; grep "^7_eco" $(LP_SLICE_DIR)/reports/summary.txt | tail -1
 	$(call stage,8_final,$(LP_SLICE_DIR),$(SLICE_SETUP) flow/spu_slice/final.tcl,$(LP_SLICE_DIR)/7_eco.key,$(LP_SLICE_ENV) $(call layout,flow/spu_slice/final.tcl))
-	@cp $(SPARE_SLICE_DIR)/spares.tsv $(LP_SLICE_DIR)/spares.tsv
 	$(call stage,8_gds,$(LP_SLICE_DIR),scripts/merge_gds.py $(KLAYOUT_TECH) $(CELL_GDS),$(LP_SLICE_DIR)/8_final.key,$(call merge_gds,$(LP_SLICE_DIR)/8_final.def,$(LP_SLICE_DIR)/8_final.gds))
 
 lp-slice-views: lp-slice

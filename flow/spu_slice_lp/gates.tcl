@@ -5,8 +5,9 @@
 # - Each SRAM's leaf buffer, which drives that SRAM alone, becomes its clock gate, in the same place.
 # - Each deskew queue entry's flops leave their clock leaves for a gate on the entry's load enable (found in the
 #   netlist by scripts/eco_load_enables.py), with a few leaf buffers below it, one for each cluster of the
-#   entry's flops. A flop whose leaf also clocks a port register stays on it, so that the port register's
-#   arrival does not move; it still loads only with its entry, through its multiplexer.
+#   entry's flops. A flop whose leaf also clocks a port register or a spare flop stays on it, so that the port
+#   register's arrival does not move and the spare flop keeps its neighbour; it still loads only with its entry,
+#   through its multiplexer.
 # The flops and gates take their 1.3 names, so that the layout's netlist names its registers as the 1.3 RTL does.
 set flow_corners {SS FF}
 source flow/spu_slice_lp/setup.tcl
@@ -160,6 +161,18 @@ dict for {name inst} $port_registers {
   dict set protected [$net getName] 1
 }
 puts "gates: [dict size $port_registers] port registers on [dict size $port_leaves] leaves; [dict size $protected] tree nets above them take no new load"
+# A leaf that clocks a spare flop keeps its queue flops too, so that the spare flop keeps the neighbour that the
+# spare map names and its leaf keeps its flops
+set spare_leaves 0
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_\d+_flop$} [$inst getName]]} continue
+  set net [[$inst findITerm CLK] getNet]
+  if {$net ne "NULL" && ![dict exists $port_leaves [$net getName]]} {
+    dict set port_leaves [$net getName] 1
+    incr spare_leaves
+  }
+}
+puts "gates: $spare_leaves more leaves keep their queue flops for the spare flops on them"
 
 # QUEUE GATES
 set kept 0
@@ -271,7 +284,7 @@ for {set entry 0} {$entry < $queue_entries} {incr entry} {
   puts [format "gates: entry %d, %s on %s (enable %s), %d flops in %d clusters" $entry [$gate getName] $source_name \
     $enable_name [llength $flops] $clusters]
 }
-puts "gates: $gated queue flops gated, $kept kept on leaves that clock port registers"
+puts "gates: $gated queue flops gated, $kept kept on leaves that clock port registers or spare flops"
 
 # LOAD MULTIPLEXERS
 # A gated flop is clocked only in a cycle that loads it, so the hold path of its D gate is dead. Its D pin takes
@@ -437,6 +450,55 @@ while {[gets $in line] >= 0} {
 close $in
 close $out
 if {$names != [dict size $renamed]} { error "gates: the chain order names $names of the [dict size $renamed] renamed flops" }
+
+# SPARES
+# The spare list of 1.2, each cluster's neighbour named as in 1.3; a cluster whose spare flop's neighbour left its
+# leaf for a gate takes as neighbour the nearest flop that stays on that leaf
+set in [open $::env(LP_GATES_SPARES)]
+set header [gets $in]
+set rows {}
+while {[gets $in line] >= 0} { lappend rows [split $line "\t"] }
+close $in
+set cluster_neighbour {}
+foreach fields $rows {
+  lassign $fields name master x y cluster clock_net neighbour
+  if {![string match *_flop $name] || ![dict exists $renamed $neighbour]} continue
+  set flop [find_inst [string map {\\ {}} [dict get $renamed $neighbour]]]
+  set spare [find_inst $name]
+  set leaf [[$spare findITerm CLK] getNet]
+  if {[[$flop findITerm CLK] getNet] ne $leaf} {
+    lassign [centre $spare] sx sy
+    set best ""
+    set best_distance 1e9
+    foreach iterm [$leaf getITerms] {
+      set sink [$iterm getInst]
+      if {[[$iterm getMTerm] getName] ne "CLK" || [string match spare_* [$sink getName]]} continue
+      if {![regexp {^(SDF|DFF)} [[$sink getMaster] getName]]} continue
+      lassign [centre $sink] fx fy
+      set distance [expr {abs($fx - $sx) + abs($fy - $sy)}]
+      if {$distance < $best_distance} { set best $sink; set best_distance $distance }
+    }
+    if {$best eq ""} { error "gates: spare flop $name is left alone on its leaf [$leaf getName]" }
+    set flop $best
+  }
+  dict set cluster_neighbour $cluster [$flop getName]
+}
+set out [open $build_dir/spares.tsv w]
+puts $out $header
+set renamed_rows 0
+foreach fields $rows {
+  lassign $fields name master x y cluster clock_net neighbour
+  if {[dict exists $cluster_neighbour $cluster]} {
+    lset fields 6 [dict get $cluster_neighbour $cluster]
+    incr renamed_rows
+  } elseif {[dict exists $renamed $neighbour]} {
+    lset fields 6 [dict get $renamed $neighbour]
+    incr renamed_rows
+  }
+  puts $out [join $fields "\t"]
+}
+close $out
+puts "gates: spare list written, [dict size $cluster_neighbour] clusters with a neighbour named anew, $renamed_rows rows changed"
 
 set stream [open $build_dir/touched_nets.txt w]
 foreach name [lsort [dict keys $touched]] { puts $stream $name }
