@@ -280,8 +280,8 @@ Power recovery, release 1.3
 Release 1.3 is a drop-in for 1.2 with at least 15% less power at each level
 (16.13 mW a slice and 133.43 mW for the block, against 18.98 and 156.98 mW in
 run ``release_4``). The runs named below are development runs, recorded in
-the run record "Release 1.3 layouts and sign-off"; P4's release run has not
-been made.
+the run records "Release 1.3 slice as an ECO of the 1.2 slice" and "Release
+1.3 layouts and sign-off"; P4's release run has not been made.
 
 .. list-table::
    :header-rows: 1
@@ -308,10 +308,10 @@ been made.
        by estimate), and the power recovery record states that this saving
        rests on the SRAM model's clock-pin energy. The goal is 15% at each
        level.
-     - sign-off runs ``slice_lp_signoff_4`` (13.67 mW) and
-       ``top_lp_signoff_5`` (114.45 mW), with the bench on both 1.3
+     - sign-off runs ``slice_lp_signoff_6`` (14.10 mW) and
+       ``top_lp_signoff_7`` (117.92 mW), with the bench on both 1.3
        netlists in their gate-level runs; the power record "Power recovery"
-       (SRAM clock pins 6.03 to 2.06 mW a slice); bench runs ``lp_bench_2``
+       (SRAM clock pins by class, 1.2 against 1.3); bench runs ``lp_bench_2``
        and ``lp_bench_sim_1`` on the 1.3 RTL (verification notes, Release
        1.3)
    * - P2
@@ -326,14 +326,14 @@ been made.
        ``out*`` and ``apb_*`` registers stays within 5 ps of 1.2's at SS, TT
        and FF (specification, Clock), and the Liberty comparison holds the
        block's port arcs to 5 ps of 1.2's.
-     - own check run ``lp_checks_5`` on ``top_lp_signoff_5``, whose top is
-       the 1.2 block's layout changed in metal: the mean arrival equal to
-       1.2's (0.0 ps) for ``clk`` and ``pclk`` at SS, TT and FF. The Liberty
-       comparison of the 1.3 block with 1.2's at three corners
-       (``handoff_13_3``) holds ``apb_*``, ``out*``, ``scan*`` and
-       ``rst_n`` within 0.3 ps but fails on ``in*``, which enter the re-laid
-       slice: up to 39.3 ps at SS. This finding stays open for ``in*``
-       (release notes, 1.3; ``signoff/pending``)
+     - own check run ``lp_checks_7`` on ``top_lp_signoff_7``, whose top is
+       the 1.2 block's layout changed in metal and whose slice is the 1.2
+       slice with the 1.3 gates: the mean arrival equal to 1.2's for ``clk``
+       and ``pclk`` at SS, TT and FF. The Liberty comparison of the 1.3
+       block with 1.2's at three corners (``handoff_13_4``) holds every port
+       arc within 0.90 ps. Layouts of either level made anew had moved the
+       arcs by up to 209 ps (``handoff_13_2``), and a new slice alone the
+       ``in*`` arcs by 39.3 ps (``handoff_13_3``)
    * - P3
      - The rule "enable a register output or one gate level from one" leaves
        out the two largest idle groups: the deskew write queue (about 730
@@ -347,10 +347,9 @@ been made.
        gate's advance in the tree counted. Only enables on the correlator's
        pointer path are left out. The write-queue entries are gated at their
        load enable (specification, Formatter and deskew memory).
-     - sign-off run ``slice_lp_signoff_4`` (setup +45.4 ps at SS); the
-       gate enable report of ``lp_checks_5``, worst new gate +84.7 ps at SS
-       with the gate's tree advance of 102 to 104 ps counted; flat timing
-       +12.3 ps at SS, whose worst path is the top's, not a gate's
+     - sign-off run ``slice_lp_signoff_6`` (setup +38.8 ps at SS); the
+       gate enable report of ``lp_checks_7`` (worst new gate +169.4 ps at SS); flat timing
+       +12.3 ps at SS
    * - P4
      - Signing off only the newest release leaves no sign-off report for the
        1.2 configurations, from which the hand-off writes their views. The
@@ -361,7 +360,9 @@ been made.
      - ``make signoff`` goes on signing off every configuration, 1.0 to 1.3,
        in one run.
      - the release run of 1.3: one ``make signoff`` of all eight
-       configurations and the hand-off of all four releases; not made yet
+       configurations and the hand-off of all four releases; not made yet.
+       Release run ``release_5``, of an earlier 1.3 commit, signed off four
+       configurations from a clean checkout before it was stopped
    * - P5
      - The plan read the headroom as the 100 ps skew limit against 1.2's
        45 ps. The port registers must stay within 44.6 ps (5% of the period)
@@ -371,10 +372,11 @@ been made.
      - low
      - The tree lever inside the slices is bounded by the port registers'
        window and the flat hold margin (specification, Clock).
-     - the clocks checks of ``slice_lp_signoff_4`` and
-       ``top_lp_signoff_5``; ``lp_checks_5``: flat hold +7.3 ps at FF and
-       skew 53.1 ps at SS in all eight positions; the slice's tree kept its
-       1.2 settings
+     - the clocks checks of ``slice_lp_signoff_6`` and
+       ``top_lp_signoff_7``; ``lp_checks_7``: flat hold +12.5 ps at FF and
+       skew 56.0 ps at SS in all eight positions; the slice keeps 1.2's tree,
+       and the gates hang on free tree nets that bring each queue entry's
+       mean arrival back to 1.2's
 
 Also checked by reading, and not a fault:
 

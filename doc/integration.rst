@@ -367,11 +367,12 @@ Release 1.3 views
 -----------------
 
 Release 1.3 takes power out of both levels and keeps 1.2's function (ID aside),
-pins, outlines and slice positions. The slice is a new layout; the top is the
-1.2 block's layout changed in metal, with the 1.3 slice in its slots. Its
-figures come from the development runs ``slice_lp_signoff_4``,
-``top_lp_signoff_5`` and ``lp_checks_5`` and from ``make handoff-13`` on them
-(``handoff_13_3``); the release run of 1.3 has not been made.
+pins, outlines, slice positions and port timing. The slice is the 1.2 slice
+with the 1.3 clock gates put in as an ECO, every port path kept; the top is
+the 1.2 block's layout changed in metal, with the 1.3 slice in its slots. Its
+figures come from the development runs ``slice_lp_signoff_6``,
+``top_lp_signoff_7`` and ``lp_checks_7`` and from ``make handoff-13`` on them
+(``handoff_13_4``); the release run of 1.3 has not been made.
 ``make handoff`` writes the 1.3 views into ``build/handoff/1.3`` with the same
 file names as 1.2's and the spare maps of both levels.
 
@@ -382,41 +383,35 @@ with the specification's 3 mW and its model's clock-pin energy:
 class, mW                             1.2           1.3
 ====================================  ============  ============
 slice: SRAMs (two)                    12.31         8.33
-slice: clock tree buffers             1.75          1.33
+slice: clock tree buffers             1.75          1.52
 slice: clock gates                    0.05          0.07
-slice: flop clock pins                2.97          2.05
-slice: rest of the flops              0.47          0.52
-slice: logic                          1.39          1.35
+slice: flop clock pins                2.97          2.22
+slice: rest of the flops              0.47          0.51
+slice: logic                          1.39          1.42
 slice: leakage                        0.02          0.02
-slice, total                          18.98         13.67
+slice, total                          18.98         14.10
 top's own cells                       5.12          5.12
-block, eight slices and the top       156.98        114.45
+block, eight slices and the top       156.98        117.92
 ====================================  ============  ============
 
 The chip's power grid and bumps need no change: the block draws less, and the
-summed static drop falls from 1.44% to 1.20% (VSS).
+summed static drop falls from 1.44% to 1.15% (VSS).
 
 Software sees one change: ID reads 0x5350_0013. STATUS, LINK_ENABLE and every
 other register read as in 1.2.
 
 What a chip must redo to take 1.3 in place of 1.2:
 
-- Time the block's ``in*`` ports again with the 1.3 timing views. The
-  abstracts are equal to 1.2's pin by pin, the mean clock arrival at the
-  block's registers is 1.2's at SS, TT and FF, and the arcs of ``apb_*``,
-  ``out*``, ``scan*`` and ``rst_n`` stay within 0.3 ps of 1.2's.
-  ``checks/liberty.rpt`` compares each corner's model with 1.2's: the
-  ``in*`` arcs move by up to 39.3 ps at SS, 23.7 ps at TT and 15.6 ps at
-  FF, and 1,706 of the 5,188 delay and constraint tables of the ports move
-  by more than 5 ps at SS (1,501 at TT, 1,148 at FF), all of them on
-  ``in*``. These ports run through the top's port buffers into the slice's
-  ingress registers, and the slice is a new layout. Every difference is
-  listed in ``checks/liberty_spu_top_*.txt``. The sign-off holds the block
-  to the same port budgets as 1.2, so a chip that gave the block those
-  budgets still closes, but its own margins on the ``in*`` paths move with
-  the arcs.
-- Take the slice's new scan chain order (``spu_slice_scan_chains.txt``).
-  The scan ports, the chains and the top's order are 1.2's.
+- Nothing in the block's timing: the abstracts are equal to 1.2's pin by
+  pin, the mean clock arrival at the block's registers is 1.2's at SS, TT
+  and FF, and ``checks/liberty.rpt`` holds every port arc of the block
+  within 0.90 ps of 1.2's at the three corners. Every difference is listed in
+  ``checks/liberty_spu_top_*.txt``.
+- Take the slice's chain order file with its new names
+  (``spu_slice_scan_chains.txt``): every flop keeps its chain and its place
+  in it, and the 730 queue flops carry the 1.3 names
+  (``u_deskew.g_queue[E].data[B]`` for ``u_deskew.queue_data[E][B]``).
+  The top's order is 1.2's.
 - Take the new netlists, parasitics, constraints and GDS of both levels.
 
 Nothing else changes: the outline, every pin and its shape, the supplies and

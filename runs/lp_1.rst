@@ -1,9 +1,12 @@
 Release 1.3 layouts and sign-off
 ================================
 
-Release 1.3 lays out the slice again from the 1.3 RTL by the released
-scripts, with the spare stage of 1.2 after it, and changes the 1.2 block's
-routed layout in metal alone for the top, with the 1.3 slice in its eight
+This record follows 1.3 from its first layouts. The slice was first laid out
+again from the 1.3 RTL by the released scripts, with the spare stage of 1.2
+after it; from commit 518760b it is made as an ECO of the routed 1.2 slice
+instead (run record "Release 1.3 slice as an ECO of the 1.2 slice"), and the
+slice figures below are those of the re-laid slice. The top changes the 1.2
+block's routed layout in metal alone, with the 1.3 slice in its eight
 slots. They are signed off as ``spu_slice_lp`` and ``spu_top_lp``. The top
 was first laid out again as well (``top_lp_signoff_1`` to ``4``, below); that
 layout signed off, but its port arcs moved far from 1.2's. The RTL changes are the two levers that

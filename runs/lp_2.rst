@@ -1,18 +1,18 @@
-Release 1.3 slice as an ECO of the 1.2 slice (development)
-==========================================================
+Release 1.3 slice as an ECO of the 1.2 slice
+============================================
 
 The 1.3 block is the 1.2 block's layout changed in metal, with the 1.3 slice
-in its slots (run record "Release 1.3 layouts and sign-off"). Its ``apb_*``,
-``out*``, ``scan*`` and ``rst_n`` arcs then stay within 0.3 ps of 1.2's, but
-its ``in*`` arcs move by up to 39.3 ps at SS (``handoff_13_3``). The ``in*``
-ports run through the top's port buffers straight into the slice's ingress
-registers, so those arcs are the slice's, and the 1.3 slice is laid out
-again. The runs below try the other way: the twelve gates of 1.3 go into the
-routed 1.2 slice with spares, and every cell and wire between a port and its
-first or last register stays 1.2's. They are development runs at flow level,
-in ``build/spu_slice_lp_eco`` (``make lp-eco-slice lp-eco-arcs``), outside
-``make signoff``. No sign-off run has read these layouts, because the
-release run of the current design held the machine's one sign-off slot.
+in its slots (run record "Release 1.3 layouts and sign-off"). With a 1.3
+slice laid out again, the block's ``apb_*``, ``out*``, ``scan*`` and
+``rst_n`` arcs stayed within 0.3 ps of 1.2's, but its ``in*`` arcs moved by
+up to 39.3 ps at SS (``handoff_13_3``): the ``in*`` ports run through the
+top's port buffers straight into the slice's ingress registers, so those
+arcs are the slice's. The runs below put the twelve gates of 1.3 into the
+routed 1.2 slice with spares instead, with every cell and wire between a port
+and its first or last register kept as in 1.2. ``slice_eco_1`` to ``5`` and
+their sign-off runs were made as development runs in
+``build/spu_slice_lp_eco``; from commit 518760b this is how ``make lp-slice``
+makes the 1.3 slice, in ``build/spu_slice_lp``.
 
 Why the arcs move
 -----------------
@@ -92,28 +92,67 @@ run                 result
                     1.3 names is written
 ==================  ===========================================================
 
-An equivalence run of ``slice_eco_2``'s netlist against the 1.3 RTL
-(``tools/equivalence.sh``, 4 threads) ended INCONCLUSIVE after its 1,183 s
-budget: the queue flops keep 1.2's load multiplexer behind the new gate,
-where the 1.3 RTL has none, so the proof needs a relation between registers
-that it did not find.
+From commit 518760b ``make lp-slice`` makes the 1.3 slice this way:
+
+==========================  ===================================================
+run                         result
+==========================  ===================================================
+``slice_lp_signoff_5``      SIGNOFF PASS, 29 checks, in 1,074 s: power
+                            14.02 mW, setup +38.8 ps, hold +14.7 ps; 1,910
+                            cells added, 1,425 removed, none moved or resized
+``top_lp_signoff_6``        SIGNOFF PASS with that slice: 117.27 mW, setup
+                            +12.2 ps, hold +12.6 ps
+``lp_checks_6``             every own check but the slice's clock report: four
+                            spare flops named queue flops as their neighbours,
+                            under the 1.2 names, and one of them,
+                            ``spare_034_flop``, was left alone on a leaf whose
+                            queue flops had all gone to their gates (its leaf
+                            buffer then clocks one spare flop every cycle)
+``slice_eco_6``             leaves that clock a spare flop keep their queue flops,
+                            as port leaves do (14 leaves; 607 flops gated, 123
+                            kept), and the spare list is written with the 1.3
+                            names; ``in*`` arcs within 0.56 ps at flow level,
+                            1,019 hold buffers
+``slice_lp_signoff_6``      SIGNOFF PASS, 29 checks, in 1,204 s: power 14.10 mW,
+                            setup +38.8 ps, hold +14.7 ps; 1,860 cells added,
+                            1,352 removed, none moved or resized; 23,904 placed
+                            cells, utilization 55.3%, drop 0.30%, skew 34.0 ps;
+                            mutants 29 of 30 and 18 of 20
+``top_lp_signoff_7``        SIGNOFF PASS with that slice, 30 checks: 117.92 mW,
+                            setup +12.2 ps, hold +12.6 ps, drop 0.85%
+``lp_checks_7``             every own check but the slice's clock report: flat
+                            timing +12.3 ps at SS and +12.5 ps at FF (1.2's
+                            figures), skew 56.0 ps; SRAM 0, behind the ICGx3
+                            that took the place of its BUFx8 leaf buffer, is
+                            clocked at 235.1 ps at SS against the slice's own
+                            budget of 230 ps (1.2: 226.5 ps)
+``handoff_13_4``            every 1.2 and 1.3 view written and read back; the block's
+                            port arcs within 0.90 ps of 1.2's at SS, 0.58 ps at
+                            TT and 0.41 ps at FF; abstracts and pin lists equal
+                            to 1.2's; the slice's chains in 1.2's order, the
+                            queue flops under their 1.3 names
+==========================  ===================================================
+
+The project's own equivalence step (``tools/equivalence.sh``, 4 threads)
+ended INCONCLUSIVE on ``slice_eco_2``'s netlist after its 1,183 s budget, and
+again on ``slice_eco_5``'s after 1,251 s: it found no difference, but no
+relation between the registers either, and names the queue's registers,
+which have no reset, as the cause. The sign-off's own ``equiv`` and ``rtl``
+checks prove ``slice_eco_5``'s netlist equal to the synthesized 1.3 netlist
+and to the 1.3 RTL (``slice_eco_signoff_2``); those are the proofs that the
+1.3 slice stands on.
 
 Not done, and what the next runs need
 -------------------------------------
 
-- No sign-off run, no power figure. The gates save the clock pins of 663
-  queue flops (the re-laid 1.3 slice gates all 730) and both SRAMs; the 967
-  hold buffers and the kept multiplexers cost some of that back. The
-  sign-off's power check must decide it against the 16.13 mW goal.
 - From ``slice_eco_5`` the gated flops' D pins take the data as the 1.3 RTL's
   registers do: of the 730 queue flops the netlist gives 69 a data net as it
   is and 606 a complement, and 55 take a function of two nets and keep their
-  gate; flops kept on port leaves keep theirs too. Whether the equivalence
-  proof then closes has not been seen.
+  gate; the 67 flops kept on port leaves keep theirs too, and are clocked
+  every cycle. The project's own equivalence step stays inconclusive (above).
 - The hold repair: most of the 120 endpoints under the 12 ps margin before
   repair are queue flops (111), whose clusters spread around the entry's
   mean. A gate for each cluster, one stage in place of two, may serve better.
-- The spare map, the top's flat timing and the hand-off comparison of the
-  block are not made for these layouts.
-- ``make lp-eco-slice`` is not part of ``make signoff``, and its planted
-  faults are not written.
+- The gate stage's own checks (a group without one shared select, a D gate
+  that does not load at one select value, a chain file that misses a renamed
+  flop) stop it, but no planted input has been run against them.

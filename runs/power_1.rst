@@ -62,14 +62,14 @@ class (mW)                            1.2       1.3
 ====================================  ========  ========
 SRAM, added 3 mW each                 6.000     6.000
 SRAM, clock pins (Liberty energy)     6.031     2.059
-SRAM, other pins and leakage          0.282     0.275
-clock tree buffers and inverters      1.754     1.327
-clock gates (128 in 1.2, 140 in 1.3)  0.053     0.070
-flop clock pins                       2.974     2.051
-register internal, rest of the flops  0.473     0.521
-combinational logic                   1.393     1.347
-leakage RVT, LVT, SLVT                0.024     0.017
-all, equal to ``power_mw``            18.983    13.666
+SRAM, other pins and leakage          0.282     0.274
+clock tree buffers and inverters      1.754     1.524
+clock gates (128 in 1.2, 140 in 1.3)  0.053     0.073
+flop clock pins                       2.974     2.218
+register internal, rest of the flops  0.473     0.506
+combinational logic                   1.393     1.422
+leakage RVT, LVT, SLVT                0.024     0.024
+all, equal to ``power_mw``            18.983    14.100
 ====================================  ========  ========
 
 The cells of the slice take 6.67 mW in 1.2. Of that, the flops' clock pins
@@ -87,19 +87,20 @@ units out by the clock pins under each buffer:
 ================================  =====  =======  =======  ============
 unit (mW)                         flops  1.2      1.3      1.2, + tree
 ================================  =====  =======  =======  ============
-ingress                           186    0.350    0.353    0.454
-unpacker                          439    0.776    0.788    0.996
-seed cluster buffer               1024   0.317    0.289    0.321
-correlation cluster buffer        1024   0.342    0.286    0.347
-correlator                        579    1.960    1.897    2.253
+ingress                           186    0.350    0.350    0.454
+unpacker                          439    0.776    0.776    0.996
+seed cluster buffer               1024   0.317    0.302    0.321
+correlation cluster buffer        1024   0.342    0.342    0.347
+correlator                        579    1.960    1.967    2.253
 window register (slice level)     28     0.037    0.037    0.054
-formatter                         144    0.223    0.220    0.308
-deskew write queue                742    1.286    0.254    1.554
+formatter                         144    0.223    0.251    0.308
+deskew write queue                742    1.286    0.430    1.554
 deskew SRAMs                      0      12.347   8.346    12.347
-deskew rest                       116    0.224    0.246    0.288
-spare cells                       21     0.028    0.033    0.043
-clock tree, several units         0      1.076    0.899    -
-unattributed logic                0      0.016    0.019    0.016
+deskew rest                       116    0.224    0.231    0.288
+spare cells                       21     0.028    0.028    0.043
+clock tree, several units         0      1.076    0.985    -
+feedthroughs, ties, scan enable   0      0.000    0.037    0.000
+unattributed logic                0      0.016    0.016    0.016
 ================================  =====  =======  =======  ============
 
 The buffers' read multiplexers count under the correlator, which registers
@@ -157,7 +158,7 @@ link data                                      8      512    0.4518
 register block (counters, windows, others)     29     652    0.005-0.094
 row windows and numbers                        8      320    0.034-0.043
 timebase arrival numbers                       1      96     0.1323
-1.3: deskew queue entries                      10     730    0.0285
+1.3: deskew queue entries                      10     607    0.0285
 1.3: SRAM clocks                               2      0      0.3414
 =============================================  =====  =====  ==========
 
@@ -193,8 +194,10 @@ The table points to these, in order of size:
   less on the SRAMs, and the two new gates are open 34.1% of cycles.
 - The deskew write queue, 730 flops loaded 2.85% of cycles each: 0.94 mW on
   clock pins, and its share of the shared clock buffers adds 0.27 mW. 1.3
-  takes the unit from 1.29 to 0.25 mW, and the slice's clock tree is 0.43 mW
-  smaller.
+  gates 607 of the 730 (the rest share a clock leaf with a port register or
+  a spare flop, which the 1.3 slice leaves as in 1.2) and takes the unit from
+  1.29 to 0.43 mW; the slice's clock tree is 0.23 mW smaller. The slice laid
+  out again in ``slice_lp_signoff_4`` gated all 730 and read 0.25 mW.
 - Pipeline registers while their valid is low: the view registers, the
   nearest select, and the ingress and unpacker stages together hold 0.79 mW
   of clock pins, of which gating on their valid would save at most about
@@ -204,9 +207,9 @@ The table points to these, in order of size:
   repeaters of the row stages and links (1.24 mW), which switch with the
   data. Neither moves the block much beside eight slices.
 
-Result: 1.3 reads 13.666 mW a slice (-28.0%) and 114.450 mW for the block
-(-27.1%), against the goals of 16.13 and 133.43 mW. The slice's cells drop
-from 6.67 to 5.33 mW. The top's own cells stay at 1.2's 5.122 mW, since the
+Result: 1.3 reads 14.100 mW a slice (-25.7%) and 117.921 mW for the block
+(-24.9%), against the goals of 16.13 and 133.43 mW. The slice's cells drop
+from 6.67 to 5.77 mW; the slice laid out again had read 13.666 mW. The top's own cells stay at 1.2's 5.122 mW, since the
 1.3 top is the 1.2 block's layout changed in metal (one input pin); the top
 laid out again in ``top_lp_signoff_4`` had read 5.038 mW.
 
@@ -225,11 +228,10 @@ What did not add up or was not attributed
   0.458 in 1.3 (31 of 32 flops in both), and the unpacker's ``first_corr``
   0.145 (42 of 42) and 0.130 (21 of 42). The large groups above have an
   enable net for nearly every flop, or are given as changes per cycle.
-- The 1.3 figures read the sign-off folders of runs ``slice_lp_signoff_4``
-  and ``top_lp_signoff_5`` (``power_mw`` 13.666 and 114.450 mW) with the
+- The 1.3 figures read the sign-off folders of runs ``slice_lp_signoff_6``
+  and ``top_lp_signoff_7`` (``power_mw`` 14.100 and 117.921 mW) with the
   netlist that each run wrote from the layout it read. They are development
-  runs, not a release run. The top's run failed only its record check,
-  whose figures ``top_lp_record_1`` then renewed.
+  runs, not a release run.
 - Not read: other corners and modes, since the power check is at TT,
   functional mode only, and glitch power, since the activity comes from a
   simulation without cell delays.

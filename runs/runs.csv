@@ -69,3 +69,19 @@ slice_eco_2,2026-12-27,spu_slice_lp,8_final,,,,,0,,,development: no gate above a
 slice_eco_3,2026-12-27,spu_slice_lp,8_final,,,,,0,,,development: a gates' branch from the root buffer: one stage left the queue 23 ps late and rerouting the root net moved in_tdata arcs by about 6 ps; dropped
 slice_eco_4,2026-12-27,spu_slice_lp,8_final,31.3,0,15.0,,0,3753.1,,development: ICGx5 gates and BUFx12f leaf buffers: entries -6.6 to +2.4 ps from 1.2's mean; in* arcs within 0.4 ps and every slice port arc within 2.6 ps (flow SS views); 52 cells added and 967 hold buffers; no sign-off run
 slice_eco_5,2026-12-27,spu_slice_lp,8_final,31.3,0,15.0,,0,3674.6,,development: as slice_eco_4 with the gated flops' load multiplexers taken out (608 flops on their data net with 63 shared inverters and 693 cells removed); 1065 hold buffers; in* arcs within 0.40 ps; crossing_number[0] 7.4 ps; chain order written with the 1.3 names
+release_5,2026-12-27,all,8_final,,,,,,,,make signoff from a clean checkout of 5dd44ce started 00:38 and stopped at 02:59 in the sign-off of spu_top_spare: SIGNOFF PASS on spu_slice spu_top spu_top_eco1 and spu_slice_spare with their own checks; layouts of 1.0 to 1.2 built so far equal release_4's digests; stopped because the 1.3 slice was to be made as an ECO of the 1.2 slice; no make handoff
+slice_eco_signoff_1,2026-12-27,spu_slice_lp,8_final,38.8,0,14.7,,,,,development sign-off --only slack clocks electrical power frozen on slice_eco_5: all pass; power 14.02 mW (goal 16.13)
+slice_eco_signoff_2,2026-12-27,spu_slice_lp,8_final,,,,,,,,development sign-off --only equiv rtl structure design size on slice_eco_5: all pass (equiv 36 s and rtl 55 s)
+slice_eco_signoff_3,2026-12-27,spu_slice_lp,8_final,,,,,,,,development sign-off --only bench gatesim crossings placement macros grid routing sdc constrained exceptions corners parasitics on slice_eco_5: all pass in 1010 s
+top_eco_signoff_1,2026-12-27,spu_top_lp,8_final,12.2,0,12.6,,,,,development sign-off --only slack clocks electrical power frozen goals parasitics corners of the metal-edited top with the slice_eco_5 slice: timing clocks frozen pass; goals fail only for figures of checks not run
+handoff_13eco_1,2026-12-27,both,handoff,,,,,,,,make handoff-13 on the slice_eco_5 slice and its top from the development runs: every view written and read back; the block's port arcs within 0.44 ps of 1.2's at SS (0.28 TT 0.19 FF); PASS of the 5 ps limit
+ci_lp_3,2026-12-27,all,ci,,,,,,,,.ci/run on a fresh clone of bcc5823 with an empty HOME: 9 of 9 check groups pass in 1476 s while development runs shared the machine
+slice_lp_signoff_5,2026-12-27,spu_slice_lp,8_final,38.8,0,14.7,0,0,3674.6,23881,whole sign-off PASS with --record of the 1.3 slice made as an ECO of the 1.2 slice (commit 518760b): 29 passed in 1074 s; power 14.02 mW (goal 16.13); 1910 cells added 1425 removed none moved or resized; utilization 55.3%; drop 0.30%; mutants 29/30 and 18/20
+ci_lp_4,2026-12-27,all,ci,,,,,,,,.ci/run on a fresh clone of 518760b with an empty HOME: 9 of 9 check groups pass in 1204 s while the top's sign-off run shared the machine
+top_lp_signoff_6,2026-12-27,spu_top_lp,8_final,12.2,0,12.6,0,0,3179.1,,whole sign-off PASS with --record of the metal-edited top with the slice of slice_lp_signoff_5: 30 passed in 1924 s; power 117.27 mW (goal 133.43)
+lp_checks_6,2026-12-27,both,8_final,,,,,,,,make lp-checks on slice_lp_signoff_5 and top_lp_signoff_6: FAIL the slice clock report (four spare flops named queue flops under their 1.2 names; spare_034_flop alone on its leaf); every other check passes
+slice_eco_6,2026-12-27,spu_slice_lp,8_final,31.3,0,15.0,,0,3677.3,,leaves that clock a spare flop keep their queue flops (14 leaves; 607 gated 123 kept); spare list written with the 1.3 names; in* arcs within 0.56 ps at flow level; 1019 hold buffers
+slice_lp_signoff_6,2026-12-27,spu_slice_lp,8_final,38.8,0,14.7,0,0,3677.3,23904,whole sign-off PASS with --record of the 1.3 slice with spare-flop leaves kept (commit 7697c2a): 29 passed in 1204 s; power 14.10 mW (goal 16.13); 1860 cells added 1352 removed none moved or resized; utilization 55.3%; drop 0.30%; skew 34.0 ps; mutants 29/30 and 18/20
+top_lp_signoff_7,2026-12-27,spu_top_lp,8_final,12.2,0,12.6,0,0,3179.1,,whole sign-off PASS with --record of the metal-edited top with the slice of slice_lp_signoff_6: 30 passed in about 34 min; power 117.92 mW (goal 133.43); drop 0.85%
+lp_checks_7,2026-12-27,both,8_final,12.3,0,12.5,0,0,,217095,make lp-checks on slice_lp_signoff_6 and top_lp_signoff_7: every check passes but the slice clock report (SRAM 0 at 235.1 ps against the slice's 230 ps insertion budget); flat func +12.3/+12.5 ps; skew 56.0 ps SS 39.2 FF; port means equal to 1.2's; drop 1.01/1.15%; SLVT 5.8%; 36 chains; reset run; gate enables +169.4 ps
+handoff_13_4,2026-12-27,both,handoff,,,,,,,,make handoff-13 on slice_lp_signoff_6 and top_lp_signoff_7 in 920 s at 8 threads: every view written and read back; abstracts and pin lists equal to 1.2's; the block's port arcs within 0.90 ps of 1.2's at SS (0.58 TT 0.41 FF) PASS of the 5 ps limit

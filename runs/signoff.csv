@@ -17,18 +17,18 @@ spu_slice,wire_length_um,148980
 spu_slice_lp,bench_bank_latency_cycles,7
 spu_slice_lp,bench_bank_latency_spread,0
 spu_slice_lp,bench_stubs_per_crossing,24
-spu_slice_lp,cell_area_um2,3589.9
+spu_slice_lp,cell_area_um2,3677.25
 spu_slice_lp,core_area_um2,9258.88
 spu_slice_lp,die_area_um2,9704.45
 spu_slice_lp,excepted_endpoints,0
 spu_slice_lp,exceptions,4
-spu_slice_lp,hold_slack_ns,0.013784
+spu_slice_lp,hold_slack_ns,0.014671
 spu_slice_lp,period_ns,0.8928
-spu_slice_lp,power_mw,13.6659
-spu_slice_lp,setup_slack_ns,0.045445
+spu_slice_lp,power_mw,14.1
+spu_slice_lp,setup_slack_ns,0.03878
 spu_slice_lp,synth_cells,17472
 spu_slice_lp,timed_endpoints,17886
-spu_slice_lp,wire_length_um,144071
+spu_slice_lp,wire_length_um,150400
 spu_slice_spare,bench_bank_latency_cycles,7
 spu_slice_spare,bench_bank_latency_spread,0
 spu_slice_spare,bench_stubs_per_crossing,24
@@ -95,15 +95,15 @@ spu_top_eco2,wire_length_um,345127
 spu_top_lp,bench_bank_latency_cycles,7
 spu_top_lp,bench_bank_latency_spread,0
 spu_top_lp,bench_stubs_per_crossing,24
-spu_top_lp,cell_area_um2,3173.6
+spu_top_lp,cell_area_um2,3179.05
 spu_top_lp,core_area_um2,110349
 spu_top_lp,die_area_um2,110349
 spu_top_lp,excepted_endpoints,284
 spu_top_lp,exceptions,12
-spu_top_lp,hold_slack_ns,0.010342
+spu_top_lp,hold_slack_ns,0.012552
 spu_top_lp,max_delays_ns,0.8928
 spu_top_lp,period_ns,0.8928
-spu_top_lp,power_mw,114.365
+spu_top_lp,power_mw,117.922
 spu_top_lp,setup_slack_ns,0.012197
 spu_top_lp,synth_cells,12333
 spu_top_lp,timed_endpoints,15748
