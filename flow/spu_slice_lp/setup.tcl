@@ -2,10 +2,11 @@
 # The released slice settings, and those of the stages that put the 1.3 gates into the routed 1.2 slice
 source flow/spu_slice/setup.tcl
 
-# Each SRAM's clock gate takes the place of the SRAM's own leaf buffer of 1.2, in the same place. It is sized up
-# from the netlist's x1 so that it drives the pin with the slew of a leaf buffer, and is of the tree's threshold
-# flavour.
-set ram_gate_master ICGx3_ASAP7_75t_L
+# Each SRAM's clock gate takes the place of the SRAM's own leaf buffer of 1.2, in the same place, and is of the
+# tree's threshold flavour. It is sized up from the netlist's x1 to x5, the size of the queue gates, so that the
+# SRAM's clock arrives within the slice's insertion budget of 230 ps at SS: behind an x3, the SRAMs' arrivals were
+# 235.1 and 231.1 ps (run lp_checks_7); with x5 put in its place on that routed slice, 222.5 and 218.9 ps.
+set ram_gate_master ICGx5_ASAP7_75t_L
 
 # QUEUE GATES ON THE 1.2 SLICE
 # The deskew queue's entries, each gated by an x5 gate of the tree's flavour that drives a leaf buffer for about
