@@ -56,6 +56,42 @@ foreach inst [$block getInsts] {
     dict set base_arrival [$inst getName] [clock_arrival "[string map {\\ {}} [$inst getName]]/CLK"]
   }
 }
+# The latest sink below each tree net in 1.2, from placement and from the routed wires, so that a net's latest
+# sink after the change is judged as the routed figure of 1.2 with the change that placement estimates
+proc latest_below {net depth} {
+  set latest -1e9
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    # The queue's flops, and the gates of 1.3 that clock them, are brought to 1.2's mean arrival on their own
+    if {[regexp {^u_deskew\.(queue_|g_queue.*u_gate)} [$inst getName]]} continue
+    if {[regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL" && $depth < 32} {
+          set latest [expr {max($latest, [latest_below [$out getNet] [expr {$depth + 1}]])}]
+        }
+      }
+    } else {
+      set latest [expr {max($latest, [clock_arrival "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]"])}]
+    }
+  }
+  return $latest
+}
+proc tree_nets_of {block} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [string match clknet_leaf_* [$net getName]] || ![string match clknet_* [$net getName]]} continue
+    lappend nets $net
+  }
+  return $nets
+}
+set latest_estimated {}
+foreach net [tree_nets_of $block] { dict set latest_estimated [$net getName] [latest_below $net 0] }
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+extract_parasitics -for_timing
+set latest_routed {}
+foreach net [tree_nets_of $block] { dict set latest_routed [$net getName] [latest_below $net 0] }
+estimate_parasitics -placement
 
 remove_fillers
 set locked {}
@@ -368,52 +404,108 @@ puts "gates: $rewired gated flops take their data net ([dict size $inverters] in
 
 # THE GATES' CLOCK
 # Each queue gate and its buffers make two stages, as the two tree buffers above the leaves did, but a slower
-# pair. The gate's clock pin therefore moves to the free tree's net whose arrival, with the pair's delay as
-# estimated here and the wire to the gate, brings the entry's mean arrival back to 1.2's. Leaves are not taken,
-# nor any net above a port register, whose arrival would move with the new load. Three rounds, each leaving the
-# entries that are already within the tolerance.
-for {set round 0} {$round < 3} {incr round} {
-estimate_parasitics -placement
-set tree_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [string match clknet_leaf_* [$net getName]] || ![string match clknet_* [$net getName]]} continue
-  if {[dict exists $protected [$net getName]]} continue
+# pair, so that a gate on its leaves' old source net brings its flops some 25 ps late, and a gate alone on a net
+# one level up some 25 ps early. The gates therefore hang on branch buffers, one for each group of entries by
+# height, placed at their gates' centre, each on one free tree net: a leaf is not taken, nor any net above a port
+# register, whose arrival would move with the new load. A branch's one input also loads its net far less than
+# its gates and their wires would, since those slow every other sink below the net. For each branch in turn,
+# each free net that is not a leaf, and each size of the branch buffer, is tried and timed from placement; the
+# branch takes the pair that brings its entries' mean arrivals nearest 1.2's (the largest difference least),
+# while the net's latest other sink stays within the margin of the slice's insertion budget, judged as 1.2's
+# routed arrival with the change that placement estimates.
+proc entry_mean {names} {
+  return [expr {[tcl::mathop::+ 0.0 {*}[lmap name $names { clock_arrival "[string map {\\ {}} $name]/CLK" }]] / [llength $names]}]
+}
+proc latest_other {net} {
+  set name [$net getName]
+  return [expr {[dict get $::latest_routed $name] + [latest_below $net 0] - [dict get $::latest_estimated $name]}]
+}
+set insertion_bound [expr {$insertion_budget - $insertion_margin}]
+set tried {}
+foreach net [tree_nets_of $block] {
+  if {[dict exists $protected [$net getName]] || ![dict exists $latest_routed [$net getName]]} continue
   set driver [driver_of $net]
   if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
-  lappend tree_nets [list $net [clock_arrival "[string map {\\ {}} [$driver getName]]/Y"] {*}[centre $driver]]
+  lappend tried $net
 }
-dict for {entry record} $entry_gates {
-  lassign $record gate source_net names base_mean
-  set new_mean [expr {[tcl::mathop::+ 0.0 {*}[lmap name $names { clock_arrival "[string map {\\ {}} $name]/CLK" }]] / [llength $names]}]
-  if {abs($new_mean - $base_mean) <= $queue_arrival_tolerance && ![dict exists $protected [$source_net getName]]} continue
-  set source_arrival [clock_arrival "[string map {\\ {}} [[driver_of $source_net] getName]]/Y"]
-  set target [expr {$source_arrival - ($new_mean - $base_mean)}]
-  lassign [centre $gate] gx gy
+# The entries in groups by their gates' height, one branch each, taken in turn
+set order [lsort -real -index 1 [lmap entry [dict keys $entry_gates] { list $entry [lindex [centre [lindex [dict get $entry_gates $entry] 0]] 1] }]]
+set groups {}
+for {set g 0} {$g < $queue_branches} {incr g} {
+  set first [expr {$g * [llength $order] / $queue_branches}]
+  set last [expr {($g + 1) * [llength $order] / $queue_branches - 1}]
+  lappend groups [lmap item [lrange $order $first $last] { lindex $item 0 }]
+}
+set group_index 0
+foreach group $groups {
+  set branch [odb::dbInst_create $block [$db findMaster [lindex $queue_branch_buffers 0]] "clkbuf_queue_branch_$group_index"]
+  set gx 0.0; set gy 0.0
+  foreach entry $group {
+    lassign [centre [lindex [dict get $entry_gates $entry] 0]] x y
+    set gx [expr {$gx + $x}]; set gy [expr {$gy + $y}]
+  }
+  place_at $branch [expr {$gx / [llength $group]}] [expr {$gy / [llength $group]}]
+  set branch_net [odb::dbNet_create $block "clknet_queue_branch_$group_index"]
+  $branch_net setSigType CLOCK
+  [$branch findITerm Y] connect $branch_net
+  foreach entry $group {
+    set clock_pin [[lindex [dict get $entry_gates $entry] 0] findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $branch_net
+  }
+  lappend added $branch
+  dict set touched [$branch_net getName] 1
   set best ""
-  set best_key {1e9 1e9}
-  foreach candidate $tree_nets {
-    lassign $candidate net arrival x y
-    set distance [expr {abs($x - $gx) + abs($y - $gy)}]
-    set key [expr {abs($arrival + $queue_wire_delay * $distance - $target)}]
-    if {$key < [lindex $best_key 0]} {
-      set best $net
-      set best_key [list $key]
+  set best_error 1e9
+  foreach net $tried {
+    [$branch findITerm A] disconnect
+    [$branch findITerm A] connect $net
+    foreach master $queue_branch_buffers {
+      $branch swapMaster [$db findMaster $master]
+      estimate_parasitics -placement
+      set worst 0.0
+      set means {}
+      foreach entry $group {
+        lassign [dict get $entry_gates $entry] gate source_net names base_mean
+        set mean [entry_mean $names]
+        lappend means [format %.1f [expr {$mean - $base_mean}]]
+        set worst [expr {max($worst, abs($mean - $base_mean))}]
+      }
+      set latest [latest_other $net]
+      puts [format "gates: branch %d on %s, %s: latest other sink %.1f ps; entries' means less 1.2's: %s" $group_index \
+        [$net getName] $master $latest [join $means " "]]
+      if {$latest <= $insertion_bound && $worst < $best_error} {
+        set best [list $net $master]
+        set best_error $worst
+      }
     }
   }
-  set clock_pin [$gate findITerm CLK]
-  $clock_pin disconnect
-  $clock_pin connect $best
-  dict set touched [$best getName] 1
-  puts [format "gates: entry %d, mean arrival %.1f ps in 1.2 and %.1f ps from %s; the gate now on %s" $entry \
-    $base_mean $new_mean [$source_net getName] [$best getName]]
-  dict set entry_gates $entry [list $gate $best $names $base_mean]
-}
+  if {$best eq ""} { error "gates: the queue's branch $group_index finds no tree net within the insertion bound" }
+  lassign $best net master
+  [$branch findITerm A] disconnect
+  [$branch findITerm A] connect $net
+  $branch swapMaster [$db findMaster $master]
+  dict set touched [$net getName] 1
+  puts [format "gates: branch %d, %s on %s for entries %s, their means within %.1f ps of 1.2's" $group_index $master \
+    [$net getName] [join $group ", "] $best_error]
+  foreach entry $group {
+    lassign [dict get $entry_gates $entry] gate source_net names base_mean
+    dict set entry_gates $entry [list $gate $net $names $base_mean]
+  }
+  incr group_index
 }
 estimate_parasitics -placement
+set gate_nets {}
 dict for {entry record} $entry_gates {
   lassign $record gate source_net names base_mean
   set new_mean [expr {[tcl::mathop::+ 0.0 {*}[lmap name $names { clock_arrival "[string map {\\ {}} $name]/CLK" }]] / [llength $names]}]
   puts [format "gates: entry %d, estimated mean arrival %.1f ps against 1.2's %.1f ps" $entry $new_mean $base_mean]
+  dict set gate_nets [$source_net getName] $source_net
+}
+dict for {name net} $gate_nets {
+  set latest [latest_other $net]
+  puts [format "gates: %s, latest other sink below at %.1f ps (1.2 routed %.1f ps), bound %.1f ps" $name $latest \
+    [dict get $latest_routed $name] $insertion_bound]
 }
 
 # LEGALIZATION

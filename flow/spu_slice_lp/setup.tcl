@@ -15,8 +15,13 @@ set queue_entries 10
 set queue_gate_master ICGx5_ASAP7_75t_L
 set queue_leaf_buffer BUFx12f_ASAP7_75t_L
 set queue_leaf_size 20
-set queue_arrival_tolerance 3.0     ;# ps, the entry's mean clock arrival against 1.2's
-set queue_wire_delay 0.3            ;# ps per um from a tree net's driver to the gate, a rough M4 to M5 figure
+# The slice's insertion budget at SS, and the margin below it that a tree net's latest sink other than the queue's
+# keeps for the net to take the queue gates' branch: 1.2's routed arrival with the change that placement estimates
+set insertion_budget 230.0
+set insertion_margin 4.0
+# The queue gates' branches, each a buffer at its gates' centre, and the sizes tried for it, the first placed
+set queue_branches 2
+set queue_branch_buffers {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 # Ports whose registers the queue gates may move the clock of: the test and reset inputs and the chains' ports
 set unprotected_ports {scan_en test_mode rst_n scan_in* scan_out*}
 # The inverter that gives a data net's complement to the entries' flops of that net
