@@ -19,6 +19,7 @@ include mk/lp_equivalence.mk
 include mk/power.mk
 -include mk/release12_checks.mk
 -include mk/release13_checks.mk
+-include mk/release13_gate_faults.mk
 -include mk/eco2_bench.mk
 -include mk/lp_bench.mk
 
