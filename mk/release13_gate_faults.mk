@@ -7,6 +7,11 @@
 # - chain_file: a chain order that leaves out one queue flop, which the stage renames
 # - insertion_bound: a slice insertion budget of 150 ps, which no tree net's latest sink keeps, so that the
 #   queue's branch finds no net (the budget is set by tests/cases/lp/gates_budget.tcl after the settings)
+# and the load-enable finder (scripts/eco_load_enables.py) on the 1.2 netlist with one group spoiled, passing only
+# if it stops with the finding of tests/cases/lp/finder_NAME.expected:
+# - two_entries: one group over the flops of entries 3 and 4, whose D gates share no one select
+# - no_match: a group that matches no register
+# - counter: the deskew tail counter, whose D gates do not hold the register's own value
 
 LP_GATE_CASES := $(LP_SLICE_DIR)/gate_cases
 
@@ -14,6 +19,11 @@ LP_GATE_CASES := $(LP_SLICE_DIR)/gate_cases
 lp_gate_case = if $(LP_SLICE_ENV) SLICE_BUILD=$$cases/$(1) $(2) $(call layout,$(3)) > $$cases/$(1).out 2>&1; then \
     echo "lp/gates_$(1): the gate stage passed"; exit 1; fi; \
   $(call expect_fault,lp/gates_$(1),$$cases/$(1).out)
+
+# $(call lp_finder_case,NAME,GROUP)
+lp_finder_case = if python3 scripts/eco_load_enables.py $(SPARE_SLICE_DIR)/8_final.v --group '$(2)' --liberty $(LP_ECO_LIBERTY) \
+    --out $$cases/finder_$(1).tcl > $$cases/finder_$(1).out 2>&1; then echo "lp/finder_$(1): the finder passed"; exit 1; fi; \
+  $(call expect_fault,lp/finder_$(1),$$cases/finder_$(1).out)
 
 .PHONY: lp-gates-faults
 
@@ -30,4 +40,7 @@ lp-gates-faults: lp-slice
 	$(call lp_gate_case,unknown_net,LP_LOAD_ENABLES=$$cases/unknown_net.tcl,flow/spu_slice_lp/gates.tcl); \
 	$(call lp_gate_case,chain_file,LP_GATES_CHAINS=$$cases/chain_file.txt,flow/spu_slice_lp/gates.tcl); \
 	$(call lp_gate_case,insertion_bound,,tests/cases/lp/gates_budget.tcl); \
-	echo "lp-gates-faults: every planted input stopped the gate stage"
+	$(call lp_finder_case,two_entries,both=u_deskew\.queue_(data|address)\[(3|4)\]\[); \
+	$(call lp_finder_case,no_match,none=u_deskew\.no_such_); \
+	$(call lp_finder_case,counter,tail=u_deskew\.tail\[); \
+	echo "lp-gates-faults: every planted input stopped the gate stage or the load-enable finder"

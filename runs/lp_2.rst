@@ -133,6 +133,97 @@ run                         result
                             queue flops under their 1.3 names
 ==========================  ===================================================
 
+The slice's insertion budget
+----------------------------
+
+``lp_checks_7`` failed the slice's own clock report: its latest sink at SS
+came 5.1 ps over the slice's insertion budget of 230 ps. The runs below, made
+in ``build/spu_slice_lp`` with 4 threads, read the tree sink by sink (a
+timer session on the routed slice at SS with the slice's functional
+constraints, from the clock pin up through every buffer and gate) and mend
+it. The clock reports are ``make lp-slice``'s own (``scripts/clock_report.tcl``
+on the routed slice, extraction by the layout tool).
+
+==========================  ===================================================
+run                         result
+==========================  ===================================================
+``slice_eco_7``             the SRAM gates ICGx5 in place of ICGx3 (commit
+                            d7d8dca). On ``slice_eco_6``'s routed slice, with
+                            only the gate swapped, the SRAMs read 222.5 and
+                            218.9 ps at SS (x3: 235.1 and 231.1; x4: 226.3;
+                            ICGx3 of SLVT: 223.9). Laid out, the latest sink is
+                            then a seed buffer flop at 231.0 ps: its branch
+                            hangs on ``clknet_3_1__f_clk``, whose BUFx8 drove one
+                            buffer in 1.2 and four queue gates besides in 1.3,
+                            so that the net's arrival went from 110.9 to
+                            119.0 ps and the latest sink below it from 217.6 to
+                            231.0 ps; six further gates on ``clknet_3_3__f_clk``
+                            took its latest sink from 216.0 to 228.7 ps. The
+                            gates had matched their entries' means by loading
+                            the nets and so slowing everything below them.
+``slice_eco_8``             every gate moved in each round to the best free net,
+                            with a net that runs within 4 ps of the budget
+                            closed: the gates swing together between three
+                            nets for eight rounds (means 186 to 234 ps), hold
+                            -6.4 ps after repair. Dropped.
+``slice_eco_9``             one gate at a time, each free net tried and timed:
+                            one gate alone on a third-level net brings its
+                            entry some 25 ps early (184 to 194 ps against
+                            218 ps), so all ten gathered on one net until their
+                            load made the means late (233 to 239 ps); hold
+                            -19.4 ps after repair. Dropped.
+``slice_eco_10``            the gates behind one branch buffer, which is tried on
+                            each free net in five sizes: BUFx16f on
+                            ``clknet_3_3__f_clk``, means +0.5 to +5.2 ps from
+                            1.2's (estimated), latest other sink below the
+                            net 209.9 ps. Insertion at SS 226.7 ps, skew
+                            37.5 ps; but the repair left hold at +7.2 ps on
+                            a shift path from ``u_ingress.crossing_number[11]``,
+                            whose net is on a port's path and held, into
+                            ``g_queue[2].address[5]``, a flop of the latest
+                            entry.
+``slice_eco_11``            two branches, one for each half of the entries by
+                            height (commit c0793d7): BUFx12f on
+                            ``clknet_3_1__f_clk`` for entries 0, 2, 4, 5 and 9
+                            (means within 3.0 ps of 1.2's), BUFx6f on
+                            ``clknet_3_3__f_clk`` for entries 1, 3, 6, 7 and 8
+                            (within 4.8 ps); estimated means -4.8 to +1.3 ps
+                            from 1.2's. Flow: setup +31.4 ps, hold +11.1 ps,
+                            968 hold buffers (559 functional, 409 shift), 113
+                            cells added by the gate stage, no routing error.
+                            Clock report: insertion 226.0 ps at SS (164.6 TT,
+                            131.6 FF), skew 36.8, 24.3 and 19.2 ps; the slice's
+                            largest port arc change +6.13 ps at
+                            ``crossing_number[2]``, as before.
+``slice_lp_timing_1``       ``signoff run signoff/spu_slice_lp.toml --only
+                            timing`` on ``slice_eco_11``, 4 cores: SIGNOFF
+                            PARTIAL, the eight timing groups pass; setup
+                            +38.9 ps, hold +10.6 ps, 452 s
+``top_lp_timing_1``         the same on the 1.3 top with that slice: the eight
+                            timing groups pass; setup +12.2 ps, hold +12.6 ps,
+                            549 s
+``lp_checks_8``             ``make lp-checks`` on those two partial runs: every
+                            own check passes but the summed drop, which fails
+                            because a timing run writes no drop figure (not
+                            judged here). Flat timing +12.3 ps setup at SS,
+                            +10.6 ps hold at FF (the shift path above, in
+                            ``u_slice0``); flat insertion 481.4 ps and skew
+                            56.0 ps at SS; port-register means equal to 1.2's;
+                            the slice clock report passes; every new gate's
+                            enable at least 194.4 ps of slack at SS; SLVT 5.8%
+                            of 216,703 cells; 36 chains; reset run
+``gates_faults_1``          ``make lp-gates-faults``: an enable given as low to
+                            load, an enable net that is not there, a chain order
+                            without one renamed flop and an insertion budget
+                            of 150 ps each stop the gate stage with their
+                            finding; a group over two entries, a group that
+                            matches nothing and the tail counter as a group
+                            each stop the load-enable finder (7 of 7 caught)
+==========================  ===================================================
+
+The full sign-off of this slice and top, with drop, power and the rest, is
+that of the release run (run record "Release run 7").
+
 The project's own equivalence step (``tools/equivalence.sh``, 4 threads)
 ended INCONCLUSIVE on ``slice_eco_2``'s netlist after its 1,183 s budget, and
 again on ``slice_eco_5``'s after 1,251 s: it found no difference, but no
@@ -153,6 +244,7 @@ Not done, and what the next runs need
 - The hold repair: most of the 120 endpoints under the 12 ps margin before
   repair are queue flops (111), whose clusters spread around the entry's
   mean. A gate for each cluster, one stage in place of two, may serve better.
-- The gate stage's own checks (a group without one shared select, a D gate
-  that does not load at one select value, a chain file that misses a renamed
-  flop) stop it, but no planted input has been run against them.
+- The gate stage's and the load-enable finder's own checks have planted
+  inputs (``gates_faults_1``); the finder's checks on a D gate that loads at
+  both select values, and on registers that disagree on the load value, have
+  none.
