@@ -85,3 +85,13 @@ slice_lp_signoff_6,2026-12-27,spu_slice_lp,8_final,38.8,0,14.7,0,0,3677.3,23904,
 top_lp_signoff_7,2026-12-27,spu_top_lp,8_final,12.2,0,12.6,0,0,3179.1,,whole sign-off PASS with --record of the metal-edited top with the slice of slice_lp_signoff_6: 30 passed in about 34 min; power 117.92 mW (goal 133.43); drop 0.85%
 lp_checks_7,2026-12-27,both,8_final,12.3,0,12.5,0,0,,217095,make lp-checks on slice_lp_signoff_6 and top_lp_signoff_7: every check passes but the slice clock report (SRAM 0 at 235.1 ps against the slice's 230 ps insertion budget); flat func +12.3/+12.5 ps; skew 56.0 ps SS 39.2 FF; port means equal to 1.2's; drop 1.01/1.15%; SLVT 5.8%; 36 chains; reset run; gate enables +169.4 ps
 handoff_13_4,2026-12-27,both,handoff,,,,,,,,make handoff-13 on slice_lp_signoff_6 and top_lp_signoff_7 in 920 s at 8 threads: every view written and read back; abstracts and pin lists equal to 1.2's; the block's port arcs within 0.90 ps of 1.2's at SS (0.58 TT 0.41 FF) PASS of the 5 ps limit
+release_6,2026-12-27,all,release,,,,,,,,make signoff from a clean checkout of d7d8dca under /work: stopped after 15 min in the 1.0 slice's sign-off once slice_eco_7 showed that commit's slice over its insertion budget; superseded by release_7
+slice_eco_7,2026-12-27,spu_slice_lp,8_final,31.3,0,14.8,,0,3620.7,,SRAM gates ICGx5 in place of ICGx3 (d7d8dca): SRAMs 222.5 and 218.9 ps at SS but the slice's latest sink a seed buffer flop at 231.0 ps below clknet_3_1__f_clk which four queue gates loaded (110.9 to 119.0 ps); FAIL of the 230 ps budget
+slice_eco_8,2026-12-27,spu_slice_lp,6_gates,,,-6.4,,,,,every queue gate moved each round to the best free net with nets within 4 ps of the budget closed: the gates swing between three nets for eight rounds; dropped
+slice_eco_9,2026-12-27,spu_slice_lp,6_gates,,,-19.4,,,,,one queue gate at a time tried on each free net: a gate alone on a third-level net is 25 ps early so all ten gathered on one net (means 233 to 239 ps); dropped
+slice_eco_10,2026-12-27,spu_slice_lp,8_final,31.4,0,7.2,,0,3672.5,,the queue gates behind one branch buffer (BUFx16f on clknet_3_3__f_clk): insertion 226.7 ps at SS skew 37.5 ps; hold +7.2 ps on a shift path from a held port-path net into the latest entry
+slice_eco_11,2026-12-27,spu_slice_lp,8_final,31.4,0,11.1,,0,3674.7,,two branch buffers by height (c0793d7): entries' means -4.8 to +1.3 ps from 1.2's (estimated); insertion 226.0 ps at SS skew 36.8 ps; 968 hold buffers; 113 cells added by the gate stage
+slice_lp_timing_1,2026-12-27,spu_slice_lp,8_final,38.9,0,10.6,,,,,signoff run --only timing on slice_eco_11 at 4 cores: SIGNOFF PARTIAL with the eight timing groups passing in 452 s
+top_lp_timing_1,2026-12-27,spu_top_lp,8_final,12.2,0,12.6,,,,,signoff run --only timing on the 1.3 top with the slice_eco_11 slice at 4 cores: SIGNOFF PARTIAL with the eight timing groups passing in 549 s
+lp_checks_8,2026-12-27,both,8_final,12.3,0,10.6,,,,216703,make lp-checks on slice_lp_timing_1 and top_lp_timing_1: every check passes but the summed drop which has no drop figure from a timing-only run; slice clock report 226.0 ps; flat insertion 481.4 ps skew 56.0 ps; port means equal to 1.2's; gate enables +194.4 ps
+gates_faults_1,2026-12-27,spu_slice_lp,6_gates,,,,,,,,make lp-gates-faults: 7 of 7 planted inputs stop the gate stage (4) or the load-enable finder (3) with their findings
