@@ -279,9 +279,10 @@ Power recovery, release 1.3
 
 Release 1.3 is a drop-in for 1.2 with at least 15% less power at each level
 (16.13 mW a slice and 133.43 mW for the block, against 18.98 and 156.98 mW in
-run ``release_4``). The runs named below are development runs, recorded in
-the run records "Release 1.3 slice as an ECO of the 1.2 slice" and "Release
-1.3 layouts and sign-off"; P4's release run has not been made.
+run ``release_4``). The runs named below are those of release run
+``release_7`` (run record "Release run 7"), the release run of 1.3 at commit
+c0793d7, and development runs recorded in the run records "Release 1.3 slice
+as an ECO of the 1.2 slice" and "Release 1.3 layouts and sign-off".
 
 .. list-table::
    :header-rows: 1
@@ -308,9 +309,9 @@ the run records "Release 1.3 slice as an ECO of the 1.2 slice" and "Release
        by estimate), and the power recovery record states that this saving
        rests on the SRAM model's clock-pin energy. The goal is 15% at each
        level.
-     - sign-off runs ``slice_lp_signoff_6`` (14.10 mW) and
-       ``top_lp_signoff_7`` (117.92 mW), with the bench on both 1.3
-       netlists in their gate-level runs; the power record "Power recovery"
+     - the sign-off of ``spu_slice_lp`` (14.11 mW) and ``spu_top_lp``
+       (117.98 mW) in ``release_7``, with the bench on both 1.3 netlists in
+       their gate-level runs; the power record "Power recovery"
        (SRAM clock pins by class, 1.2 against 1.3); bench runs ``lp_bench_2``
        and ``lp_bench_sim_1`` on the 1.3 RTL (verification notes, Release
        1.3)
@@ -326,12 +327,12 @@ the run records "Release 1.3 slice as an ECO of the 1.2 slice" and "Release
        ``out*`` and ``apb_*`` registers stays within 5 ps of 1.2's at SS, TT
        and FF (specification, Clock), and the Liberty comparison holds the
        block's port arcs to 5 ps of 1.2's.
-     - own check run ``lp_checks_7`` on ``top_lp_signoff_7``, whose top is
-       the 1.2 block's layout changed in metal and whose slice is the 1.2
-       slice with the 1.3 gates: the mean arrival equal to 1.2's for ``clk``
-       and ``pclk`` at SS, TT and FF. The Liberty comparison of the 1.3
-       block with 1.2's at three corners (``handoff_13_4``) holds every port
-       arc within 0.90 ps. Layouts of either level made anew had moved the
+     - the own checks of the 1.3 top in ``release_7``, whose top is the 1.2
+       block's layout changed in metal and whose slice is the 1.2 slice with
+       the 1.3 gates: the mean arrival equal to 1.2's for ``clk`` and
+       ``pclk`` at SS, TT and FF. The Liberty comparison of the 1.3 block
+       with 1.2's at three corners in that run's ``make handoff`` holds every
+       port arc within 0.77 ps at SS, 0.52 ps at TT and 0.36 ps at FF. Layouts of either level made anew had moved the
        arcs by up to 209 ps (``handoff_13_2``), and a new slice alone the
        ``in*`` arcs by 39.3 ps (``handoff_13_3``)
    * - P3
@@ -347,9 +348,9 @@ the run records "Release 1.3 slice as an ECO of the 1.2 slice" and "Release
        gate's advance in the tree counted. Only enables on the correlator's
        pointer path are left out. The write-queue entries are gated at their
        load enable (specification, Formatter and deskew memory).
-     - sign-off run ``slice_lp_signoff_6`` (setup +38.8 ps at SS); the
-       gate enable report of ``lp_checks_7`` (worst new gate +169.4 ps at SS); flat timing
-       +12.3 ps at SS
+     - the sign-off of ``spu_slice_lp`` in ``release_7`` (setup +38.9 ps at
+       SS); the gate enable report of its own checks (worst new gate
+       +194.4 ps at SS); flat timing +12.3 ps at SS
    * - P4
      - Signing off only the newest release leaves no sign-off report for the
        1.2 configurations, from which the hand-off writes their views. The
@@ -359,10 +360,9 @@ the run records "Release 1.3 slice as an ECO of the 1.2 slice" and "Release
      - medium
      - ``make signoff`` goes on signing off every configuration, 1.0 to 1.3,
        in one run.
-     - the release run of 1.3: one ``make signoff`` of all eight
-       configurations and the hand-off of all four releases; not made yet.
-       Release run ``release_5``, of an earlier 1.3 commit, signed off four
-       configurations from a clean checkout before it was stopped
+     - release run ``release_7``: one ``make signoff`` of all eight
+       configurations from a clean checkout (SIGNOFF PASS at each, in
+       3 h 51 min), then the hand-off of all four releases
    * - P5
      - The plan read the headroom as the 100 ps skew limit against 1.2's
        45 ps. The port registers must stay within 44.6 ps (5% of the period)
@@ -372,11 +372,13 @@ the run records "Release 1.3 slice as an ECO of the 1.2 slice" and "Release
      - low
      - The tree lever inside the slices is bounded by the port registers'
        window and the flat hold margin (specification, Clock).
-     - the clocks checks of ``slice_lp_signoff_6`` and
-       ``top_lp_signoff_7``; ``lp_checks_7``: flat hold +12.5 ps at FF and
-       skew 56.0 ps at SS in all eight positions; the slice keeps 1.2's tree,
-       and the gates hang on free tree nets that bring each queue entry's
-       mean arrival back to 1.2's
+     - the clocks checks of ``spu_slice_lp`` and ``spu_top_lp`` in
+       ``release_7``; its own checks: flat hold +10.6 ps at FF and skew
+       56.0 ps at SS in all eight positions, and the slice's insertion
+       226.0 ps at SS against its 230 ps budget; the slice keeps 1.2's tree,
+       and the gates hang on two branch buffers whose nets and sizes bring
+       each queue entry's mean arrival back to 1.2's while every other sink
+       keeps the budget
 
 Also checked by reading, and not a fault:
 

@@ -370,9 +370,8 @@ Release 1.3 takes power out of both levels and keeps 1.2's function (ID aside),
 pins, outlines, slice positions and port timing. The slice is the 1.2 slice
 with the 1.3 clock gates put in as an ECO, every port path kept; the top is
 the 1.2 block's layout changed in metal, with the 1.3 slice in its slots. Its
-figures come from the development runs ``slice_lp_signoff_6``,
-``top_lp_signoff_7`` and ``lp_checks_7`` and from ``make handoff-13`` on them
-(``handoff_13_4``); the release run of 1.3 has not been made.
+figures come from release run ``release_7`` of commit c0793d7, its sign-off,
+own checks and ``make handoff``.
 ``make handoff`` writes the 1.3 views into ``build/handoff/1.3`` with the same
 file names as 1.2's and the spare maps of both levels.
 
@@ -383,15 +382,15 @@ with the specification's 3 mW and its model's clock-pin energy:
 class, mW                             1.2           1.3
 ====================================  ============  ============
 slice: SRAMs (two)                    12.31         8.33
-slice: clock tree buffers             1.75          1.52
+slice: clock tree buffers             1.75          1.54
 slice: clock gates                    0.05          0.07
 slice: flop clock pins                2.97          2.22
 slice: rest of the flops              0.47          0.51
 slice: logic                          1.39          1.42
 slice: leakage                        0.02          0.02
-slice, total                          18.98         14.10
+slice, total                          18.98         14.11
 top's own cells                       5.12          5.12
-block, eight slices and the top       156.98        117.92
+block, eight slices and the top       156.98        117.98
 ====================================  ============  ============
 
 The chip's power grid and bumps need no change: the block draws less, and the
@@ -405,7 +404,7 @@ What a chip must redo to take 1.3 in place of 1.2:
 - Nothing in the block's timing: the abstracts are equal to 1.2's pin by
   pin, the mean clock arrival at the block's registers is 1.2's at SS, TT
   and FF, and ``checks/liberty.rpt`` holds every port arc of the block
-  within 0.90 ps of 1.2's at the three corners. Every difference is listed in
+  within 0.77 ps of 1.2's at the three corners. Every difference is listed in
   ``checks/liberty_spu_top_*.txt``.
 - Take the slice's chain order file with its new names
   (``spu_slice_scan_chains.txt``): every flop keeps its chain and its place

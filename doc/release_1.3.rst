@@ -1,7 +1,7 @@
 Arowana-SPU release 1.3
 =======================
 
-Release 1.3 takes 26% of the power off each slice and 26% off the block,
+Release 1.3 takes 26% of the power off each slice and 25% off the block,
 and goes into a chip in place of 1.2. Function, ports, pins, pin order,
 outlines, slice positions, power pins and port timing are 1.2's, and ID reads
 0x5350_0013. Both levels start from their routed 1.2 layouts. The slice takes
@@ -14,12 +14,12 @@ goal on power, and a frozen table against the 1.2 layouts that keeps ports,
 pins, pin order and outline with no exception (at the top also the clock tree
 and the base layers).
 
-The figures in these notes come from the development runs named in the run
-records "Release 1.3 slice as an ECO of the 1.2 slice" and "Release 1.3
-layouts and sign-off". The release run of 1.3, one ``make signoff`` of all
-eight configurations and ``make handoff`` from a clean checkout, has not been
-made: release run ``release_5`` was stopped before 1.3 (run record "Release
-run 5").
+Release 1.3 is commit c0793d7. The figures in these notes come from its
+release run, ``release_7`` (run record "Release run 7"): one ``make signoff``
+of all eight configurations and ``make handoff`` from a clean checkout of
+that commit. The development runs that led to it are in the run records
+"Release 1.3 slice as an ECO of the 1.2 slice" and "Release 1.3 layouts and
+sign-off".
 
 Power
 -----
@@ -30,8 +30,8 @@ the requirements' 3 mW and its model's clock-pin energy):
 ==================================  ===========  ===========  ===========
 level                               1.2          1.3          goal
 ==================================  ===========  ===========  ===========
-slice (``spu_slice_lp``)            18.98 mW     14.10 mW     16.13 mW
-block (``spu_top_lp``)              156.98 mW    117.92 mW    133.43 mW
+slice (``spu_slice_lp``)            18.98 mW     14.11 mW     16.13 mW
+block (``spu_top_lp``)              156.98 mW    117.98 mW    133.43 mW
 ==================================  ===========  ===========  ===========
 
 Two RTL changes make the saving, each a patch in ``eco/1.3`` that cites the
@@ -59,34 +59,38 @@ Sign-off
 ==================  ===========  ===========  ==========  ============
 configuration       checks       setup (SS)   hold (FF)   power (TT)
 ==================  ===========  ===========  ==========  ============
-``spu_slice_lp``    29 passed    +38.8 ps     +14.7 ps    14.10 mW
-``spu_top_lp``      30 passed    +12.2 ps     +12.6 ps    117.92 mW
+``spu_slice_lp``    30 passed    +38.9 ps     +10.6 ps    14.11 mW
+``spu_top_lp``      31 passed    +12.2 ps     +12.6 ps    117.98 mW
 ==================  ===========  ===========  ==========  ============
 
-Runs ``slice_lp_signoff_6`` and ``top_lp_signoff_7`` gave SIGNOFF PASS. Own
-checks on the 1.3 top with the 1.3 slice in all eight positions
-(``lp_checks_7``): flat timing setup +12.3 ps at SS and hold +12.5 ps at FF in
-the functional mode, +430.0 and +12.5 ps in shift, as in 1.2; clock insertion
-481.4 ps and skew 56.0 ps at SS (39.2 ps at FF), with the spare flops among
-the sinks; the mean clock arrival at the block's registers equal to 1.2's at
-SS, TT and FF for both clocks; summed drop 1.01% (VDD) and 1.15% (VSS); SLVT
-5.8% of 217,095 cells; all 36 chains shifted through; the four-state reset
-simulation passes on the 1.3 netlists; every new gate's enable has at least
-169.4 ps of slack at SS. One check fails: the slice's clock report, whose
-latest sink, SRAM 0 behind its new gate, arrives at 235.1 ps at SS against
-the slice's own insertion budget of 230 ps (1.2: 226.5 ps), since the
-ICGx3 that took the place of the SRAM's BUFx8 leaf buffer is slower.
+Both gave SIGNOFF PASS in release run ``release_7``, with the six
+configurations of 1.0 to 1.2 (their layouts byte for byte those of
+``release_4``). Every own check on the 1.3 top with the 1.3 slice in all
+eight positions passed: flat timing setup +12.3 ps at SS and hold +10.6 ps at
+FF in the functional mode, +430.0 and +10.6 ps in shift (1.2: +12.3 and
++12.5 ps); clock insertion 481.4 ps and skew 56.0 ps at SS (35.6 ps at FF),
+with the spare flops among the sinks; the mean clock arrival at the block's
+port registers equal to 1.2's at SS, TT and FF for both clocks; summed drop
+1.01% (VDD) and 1.15% (VSS); SLVT 5.8% of 216,703 cells; all 36 chains
+shifted through; the four-state reset simulation on the 1.3 netlists; every
+new gate's enable has at least 194.4 ps of slack at SS; and the slice's own
+clock report, whose latest sink arrives at 226.0 ps at SS against the
+slice's insertion budget of 230 ps (1.2: 226.5 ps), with 36.8 ps of skew.
+The lowest hold slack over both levels is now inside the slice: a shift path
+from ``u_ingress.crossing_number[11]``, whose net is on a port's path and
+so is held as in 1.2, into a flop of queue entry 2.
 
 Hand-off
 --------
 
-``make handoff-13`` writes the 1.3 views of both levels into
-``build/handoff/1.3`` and reads each back (run ``handoff_13_4``). Both
-abstracts equal 1.2's pin by pin, and both pin lists are 1.2's. The block's
-port arcs stay within 0.90 ps of 1.2's at SS, TT and FF, inside the 5 ps limit.
-The slice's own views, as the layout tool writes them, move against 1.2's by
-up to 6.1 ps (``crossing_number[2]``, whose register also drives the queue's
-address), and its ``in*`` arcs by at most 0.56 ps (``make lp-slice-arcs``). The chain order of both levels is
+``make handoff`` writes the 1.3 views of both levels into
+``build/handoff/1.3`` and reads each back (release run ``release_7``; ``make
+handoff-13`` alone on an existing 1.0 to 1.2 hand-off). Both abstracts equal
+1.2's pin by pin, and both pin lists are 1.2's. The block's port arcs stay
+within 0.77 ps of 1.2's at SS, 0.52 ps at TT and 0.36 ps at FF, inside the
+5 ps limit. The slice's own views move against 1.2's by up to 5.43 ps at SS
+(``crossing_number[5]``, whose register also drives the queue's address),
+and its ``in*`` arcs by at most 0.46 ps. The chain order of both levels is
 1.2's; in the slice the 730 queue flops carry their 1.3 names.
 
 Function
@@ -107,16 +111,20 @@ Layout
 ------
 
 - Slice: the 1.2 slice with spares, every cell locked. Each SRAM's own leaf
-  buffer becomes its clock gate (ICGx3), in the same place. Each queue entry
+  buffer becomes its clock gate (ICGx5), in the same place. Each queue entry
   gets a gate (ICGx5) on its load enable, found in the 1.2 netlist, with a
-  BUFx12f leaf buffer for each cluster of about 20 of its flops, hung on the
-  free tree net that brings the entry's mean clock arrival back to 1.2's;
-  no gate hangs above a port register, and the flops on a leaf that also
-  clocks a port register or a spare flop stay there. The gated flops take their data as
-  the 1.3 RTL's registers do, through 63 shared inverters, and the 620 load
-  multiplexers and buffers that then drive nothing go. A repair with every
-  port path held adds 1,019 hold buffers. No cell of 1.2 moves or changes
-  size: 1,860 cells are added and 1,352 removed. The 492 spares of 1.2 stay.
+  BUFx12f leaf buffer for each cluster of about 20 of its flops. The gates
+  hang on two branch buffers, one for each half of the entries by height,
+  each on the free tree net and of the size that bring its entries' mean
+  clock arrival nearest 1.2's (within 4.8 ps, estimated), so long as every
+  other sink below that net stays 4 ps inside the slice's insertion budget.
+  No gate or branch hangs above a port register, and the flops on a leaf
+  that also clocks a port register or a spare flop stay there. The gated
+  flops take their data as the 1.3 RTL's registers do, through 63 shared
+  inverters, and the 620 load multiplexers and buffers that then drive
+  nothing go. A repair with every port path held adds 968 hold buffers. No
+  cell of 1.2 moves or changes size: 1,811 cells are added and 1,352 removed.
+  The 489 spares of 1.2 stay.
 - Top: the 1.2 block's routed layout (ECO 2's). Its own logic differs from
   1.2's only in ID bit 0, which ECO 2 had taken from 1 to 0 with a spare NOR2
   on the read data register's D pin; that gate's ID-read input moves to its
@@ -133,11 +141,13 @@ Layout
 Open and known weaknesses
 -------------------------
 
-- The release run of 1.3 has not been made (above).
-- The slice's own clock report fails its insertion budget: SRAM 0 at
-  235.1 ps at SS against 230 ps (above).
-- The slice's hold repair added 1,019 hold buffers, most of them on paths
+- The slice's hold repair added 968 hold buffers, most of them on paths
   into the gated queue flops and on the chains beside them.
+- Flat hold at FF falls from 1.2's +12.5 ps to +10.6 ps, on a shift path
+  inside the slice whose launching net is held with the ports' paths, so
+  the repair cannot buffer it.
+- 123 of the 730 queue flops stay ungated, on leaves that also clock port
+  registers or spare flops.
 - The project's own equivalence step stays inconclusive on the 1.3 slice's
   netlist (no difference found, no proof within its budget); the sign-off's
   proofs stand in its place.

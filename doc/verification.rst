@@ -1050,10 +1050,10 @@ below. The runs above cover only the 1.3 RTL's function.
 On the netlists and in the sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off runs ``slice_lp_signoff_6`` and ``top_lp_signoff_7`` (run
-records "Release 1.3 slice as an ECO of the 1.2 slice" and "Release 1.3
-layouts and sign-off") ran the bench on the 1.3 RTL
-(15 and 16 items), coverage, and every run on the synthesized and the final
+The sign-off of ``spu_slice_lp`` and ``spu_top_lp`` in release run
+``release_7`` (run record "Release run 7"), as the development runs
+``slice_lp_signoff_6`` and ``top_lp_signoff_7`` before it, ran the bench on
+the 1.3 RTL (15 and 16 items), coverage, and every run on the synthesized and the final
 netlists of each level from four start states (24 of 24 each). Their mutant
 draws passed: the slice caught 29 of 30 and 18 of 20 in control logic, the
 top 29 of 30 (3 more proved equivalent) and 20 of 20. The survivors are
@@ -1063,7 +1063,7 @@ at the top the queue-time clear of a header with no stubs. No better case was
 added for them in 1.3; each needs a bench of the slice, which the sign-off
 refuses, or a slice that runs a whole deskew memory ahead.
 
-The own checks of run ``lp_checks_7`` ran the four-state reset simulation on
+The own checks of release run ``release_7`` (as of ``lp_checks_7`` before it) ran the four-state reset simulation on
 the 1.3 netlists with ID 0x5350_0013 (``+id_13``) and shifted all 36 chains
 through the top and the 1.3 slices. ``make lp-equivalence-rtl`` proves the
 1.3 RTL, synthesized, equal to 1.2's register by register at both levels,
@@ -1079,7 +1079,9 @@ the synthesized 1.3 netlist and to the 1.3 RTL by the sign-off's ``equiv``
 and ``rtl`` checks. The project's own equivalence step, run on it twice,
 ended INCONCLUSIVE both times (no difference found, no relation between the
 registers within its budget of about 20 minutes); it is not counted as a
-proof.
+proof. The gate stage that makes the 1.3 slice, and the finder of the queue's
+load enables in the 1.2 netlist, stop on each of seven planted inputs
+(``make lp-gates-faults``, run ``gates_faults_1``).
 
 What is not checked in 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -231,7 +231,14 @@ What did not add up or was not attributed
 - The 1.3 figures read the sign-off folders of runs ``slice_lp_signoff_6``
   and ``top_lp_signoff_7`` (``power_mw`` 14.100 and 117.921 mW) with the
   netlist that each run wrote from the layout it read. They are development
-  runs, not a release run.
+  runs, not a release run. The release slice differs from theirs in its
+  clock tree (larger SRAM gates, the queue gates on two branch buffers; run
+  record "Release 1.3 slice as an ECO of the 1.2 slice"). The breakdown of
+  release run ``release_7``'s sign-off folders reads 14.108 mW a slice
+  (-25.7%) and 117.984 mW for the block (-24.8%). By class it differs from
+  the table above only in the clock tree buffers and inverters, 1.535 mW on
+  452 cells (+0.011), and in the logic, 1.419 mW on 18,960 cells (-0.003);
+  the top's own cells stay at 5.122 mW.
 - Not read: other corners and modes, since the power check is at TT,
   functional mode only, and glitch power, since the activity comes from a
   simulation without cell delays.

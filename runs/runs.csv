@@ -95,3 +95,5 @@ slice_lp_timing_1,2026-12-27,spu_slice_lp,8_final,38.9,0,10.6,,,,,signoff run --
 top_lp_timing_1,2026-12-27,spu_top_lp,8_final,12.2,0,12.6,,,,,signoff run --only timing on the 1.3 top with the slice_eco_11 slice at 4 cores: SIGNOFF PARTIAL with the eight timing groups passing in 549 s
 lp_checks_8,2026-12-27,both,8_final,12.3,0,10.6,,,,216703,make lp-checks on slice_lp_timing_1 and top_lp_timing_1: every check passes but the summed drop which has no drop figure from a timing-only run; slice clock report 226.0 ps; flat insertion 481.4 ps skew 56.0 ps; port means equal to 1.2's; gate enables +194.4 ps
 gates_faults_1,2026-12-27,spu_slice_lp,6_gates,,,,,,,,make lp-gates-faults: 7 of 7 planted inputs stop the gate stage (4) or the load-enable finder (3) with their findings
+ci_lp_5,2026-12-27,all,ci,,,,,,,,.ci/run on a fresh clone of 0f9bd83 with an empty HOME at low priority beside release_7: 9 of 9 check groups pass in 1433 s
+release_7,2026-12-27,all,release,12.2,0,10.6,0,0,,216703,release run of 1.3: make signoff from a clean checkout of c0793d7 under /work gives SIGNOFF PASS on all eight configurations with every own check in 13846 s; 1.0 to 1.2 layouts equal release_4's (18 files); make handoff passes in 3893 s (1.3 block port arcs within 0.77 ps SS 0.52 TT 0.36 FF); handoff-faults 16 of 16 caught in 668 s
