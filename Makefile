@@ -15,6 +15,7 @@ include mk/handoff.mk
 include mk/eco.mk
 include mk/release12.mk
 include mk/release13.mk
+include mk/release14.mk
 include mk/lp_equivalence.mk
 include mk/power.mk
 -include mk/release12_checks.mk
@@ -22,6 +23,10 @@ include mk/power.mk
 -include mk/release13_gate_faults.mk
 -include mk/eco2_bench.mk
 -include mk/lp_bench.mk
+-include mk/release14_measure.mk
+-include mk/release14_checks.mk
+-include mk/release14_verify.mk
+-include mk/handoff14.mk
 
 SIGNOFF_JOBS ?= 8
 

@@ -71,3 +71,8 @@ foreach flavour $threshold_flavours {
     lappend fill_cells ${cell}_ASAP7_75t_$flavour
   }
 }
+
+# DERIVED CONFIGURATION
+# A derivative's own settings (SLICE_SETTINGS) are read after the released ones and override them; without it
+# every stage runs as released
+if {[info exists ::env(SLICE_SETTINGS)]} { source $::env(SLICE_SETTINGS) }

@@ -159,3 +159,8 @@ foreach flavour {R L SL} {
 set extraction_rules $platform_dir/rcx_patterns.rules
 # The kit leaves M8 and M9 without resistance, which stops the drop analysis; values of the extraction rules
 set power_layer_resistance {M8 8.4e-3 M9 8.9e-3}
+
+# DERIVED CONFIGURATION
+# A derivative's own settings (TOP_SETTINGS) are read after the released ones and override them; without it every
+# stage runs as released
+if {[info exists ::env(TOP_SETTINGS)]} { source $::env(TOP_SETTINGS) }

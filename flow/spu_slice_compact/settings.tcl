@@ -1,0 +1,20 @@
+# RELEASE 1.4 COMPACT SLICE
+# Read after the released slice settings (SLICE_SETTINGS), in every stage of the compact slice
+
+# FLOORPLAN
+# A core of 1168 sites by 460 rows inside the released 1.08 um margin gives a die of 65.232 x 126.36 um
+# (8,243 um2), under the 8,248 um2 goal; derived in the floorplan notes. The derivative stands near 64%, not
+# the specification's 54%, and is held to its own window.
+set core_sites 1168
+set core_rows 460
+set target_utilization 0.64
+set utilization_window {0.04 0.03}     ;# below and above the target, for this configuration alone
+set aspect_ratio 1.97
+set pin_order_file flow/spu_slice_compact/pin_order.csv
+
+# PLACEMENT
+set place_density 0.70
+
+# CLOCK TREE
+# The RTL gates each SRAM's clock; the gate takes the SRAM leaf buffer's place, at the queue gates' size
+set ram_gate_master ICGx5_ASAP7_75t_L
