@@ -1,0 +1,1 @@
+/^COMPONENTS [0-9]* ;$/,/^END COMPONENTS$/d

@@ -1,0 +1,1 @@
+/^    - u_slice[0-7] spu_slice /d
