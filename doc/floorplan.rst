@@ -258,3 +258,100 @@ both levels 41 ps against 100 ps.
 The router's own drop analysis, fed at the bump points, reads the top's share
 only. Sign-off, with the slices at the power of their own run, reads 1.01% on
 VDD and 1.13% on VSS of 0.7 V against the top's 2% (run ``top_signoff_5``).
+
+Compact derivative
+------------------
+
+Release 1.4 (configurations ``spu_slice_compact`` and ``spu_top_compact``)
+keeps 1.3's function, ports and floorplan structure in at least 15% less area
+at each level: a slice die of at most 8,248 um2 and a block die of at most
+93,796 um2, against 1.3's 9,704.4 and 110,348.6 um2. Both goals are met by
+one outline, frozen before the first compact layout.
+
+We first measured what the routed 1.3 layouts leave unused (run record
+"Compact derivative (release 1.4)", section "Measurements of the 1.3
+layouts": run ``compact_measure_1`` on the layouts of run ``release_7``):
+
+- The 1.3 slice holds 3,674.7 um2 of cells in 7,548.8 um2 of free sites
+  (48.7%), but its outer 8.5 um at each end and the SRAM band beyond the
+  SRAMs stand at 0.2% to 12.5%. These ends and corners have 1,447 um2 of
+  free sites, about what the compact core gives up, and hold 110 um2 of
+  cells. The logic between them stands at 59.5% to 61.1%.
+- Each channel holds 26 spare cells and about 40 to 60 taps a side, fill,
+  the power straps and, between rows 1 and 2, the west trunk cell of the
+  clock. No signal net crosses a channel, and the router's demand there is
+  at most 1.2% of the free tracks.
+- The global router uses 34.8% of the spine's free M3 tracks, 24.6% of M5
+  and 24.9% of M7, and 41.8%, 31.4% and 31.2% in the crossbar's quarter at
+  the south end. No gcell is over capacity.
+
+So the channels can be narrowed to what the row grid gives, and the slice can
+lose its empty ends without raising the density that its logic already has.
+
+Slice
+~~~~~
+
+The slice keeps 1.3's structure: the core sits inside a ring of 1.08 um (four
+rows of 0.27 um), on the 0.054 um site. The core is sized in whole sites and
+rows, close to the 1:2 aspect and small enough that the block's height, which
+grows in steps of the 2.16 um grid, still meets the block's goal.
+
+==================  ========================================  ===============
+quantity            derivation                                value
+==================  ========================================  ===============
+core width          1,168 sites x 0.054 um                    63.072 um
+core height         460 rows x 0.27 um                        124.2 um
+core area           63.072 x 124.2                            7,833.5 um2
+core aspect         124.2 / 63.072                            1.97
+die width           63.072 + 2 x 1.08                         65.232 um
+die height          124.2 + 2 x 1.08                          126.36 um
+die area            65.232 x 126.36                           8,242.7 um2
+against 1.3         8,242.7 / 9,704.4                         0.849
+==================  ========================================  ===============
+
+The die is 15.1% smaller than 1.3's and 5.3 um2 under its goal.
+
+Top
+~~~
+
+The top's sizes follow from the slice's outline by the rules of the Sizes
+section, with 1.3's 4 um strips and 40 um spine and a channel setting of
+5.4 um in place of 10 um:
+
+=====================  =================================================  ==========
+quantity               derivation                                         value
+=====================  =================================================  ==========
+west column at         4.0 rounded up to 75 sites                         4.050 um
+east column at         4.050 + 65.232 + 40.0, rounded up to sites         109.296 um
+spine                  109.296 - 69.282                                   40.014 um
+die width              109.296 + 65.232 + 4.0, rounded up to sites        178.578 um
+row pitch              126.36 + 5.4 = 131.76, 61 steps of 2.16 um         131.76 um
+channel                131.76 - 126.36                                    5.40 um
+die height             3 x 131.76 + 126.36                                521.64 um
+die area               178.578 x 521.64                                   93,153.4 um2
+=====================  =================================================  ==========
+
+The block is 15.6% smaller than 1.3's and 643 um2 under its goal. The slice
+height plus 5.4 um is a whole number of grid steps, so the channel is
+exactly its setting. A slice one row taller would push the row pitch to the
+next step (133.92 um) and the block to 94,359 um2, over the goal, and the
+floorplan stops if a netlist needs more than this core.
+
+The spine stays 40 um. Its vertical layers are most used in the crossbar's
+quarter, and the 528 link pins on its south edge need about 31 um at two
+tracks apart on M5 and M7, so narrowing it would save little and take the
+crossbar's margin.
+
+Utilization
+~~~~~~~~~~~
+
+The specification puts the partition at 54%, and releases 1.0 to 1.3 keep it,
+held by the floorplan check to 46% to 56%. The compact slice departs from that
+figure by design. 1.3's cells (3,674.7 um2) and its two SRAMs (1,404.5 um2)
+fill 64.8% of the compact core, and the 1.3 RTL laid out afresh (about
+3,590 um2 of cells) 63.8%. At 54% this core would leave only 2,826 um2 for
+cells beside the SRAMs. The compact slice is therefore held to its own window
+around its own figure, set in its own configuration, and no window of 1.0 to
+1.3 is widened. Beside the SRAM band (the SRAMs with their 2.16 um halo,
+1,710 um2) the free sites come to 6,123 um2, and 1.3's cells would fill 60.0%
+of them.

@@ -97,3 +97,4 @@ lp_checks_8,2026-12-27,both,8_final,12.3,0,10.6,,,,216703,make lp-checks on slic
 gates_faults_1,2026-12-27,spu_slice_lp,6_gates,,,,,,,,make lp-gates-faults: 7 of 7 planted inputs stop the gate stage (4) or the load-enable finder (3) with their findings
 ci_lp_5,2026-12-27,all,ci,,,,,,,,.ci/run on a fresh clone of 0f9bd83 with an empty HOME at low priority beside release_7: 9 of 9 check groups pass in 1433 s
 release_7,2026-12-27,all,release,12.2,0,10.6,0,0,,216703,release run of 1.3: make signoff from a clean checkout of c0793d7 under /work gives SIGNOFF PASS on all eight configurations with every own check in 13846 s; 1.0 to 1.2 layouts equal release_4's (18 files); make handoff passes in 3893 s (1.3 block port arcs within 0.77 ps SS 0.52 TT 0.36 FF); handoff-faults 16 of 16 caught in 668 s
+compact_measure_1,2026-12-27,both,8_final,,,,0,,,,make compact-measure on the 1.3 layouts of release_7: slice cells 48.7% of free sites with the ends and east corners at 0.2 to 12.5% (1447 um2 free holding 110 um2) and the logic at 59.5 to 61.1%; each channel side holds 26 spares with taps and fill (one trunk cell in channel 2 west) and no crossing net; spine global route 34.8% M3 24.6% M5 24.9% M7 of free tracks (south quarter 41.8/31.4/31.2) with no gcell over capacity; the compact outline stands; compact-measure-faults 3 of 3 caught

@@ -1,0 +1,160 @@
+Compact derivative (release 1.4)
+================================
+
+Measurements of the 1.3 layouts
+-------------------------------
+
+Run ``compact_measure_1`` read the routed 1.3 slice and top of release run
+``release_7`` (``spu_slice_lp/8_final.def``, ``spu_top_lp/8_final.def`` and
+the slice abstract ``spu_slice_lp/views/spu_slice.lef`` in that run's build
+folder) before the compact outline was frozen::
+
+    make compact-measure MEASURE_BUILD=<release_7 build folder>
+    make compact-measure-faults MEASURE_BUILD=<release_7 build folder>
+
+The measurements took 16 s on 2 threads, and the planted inputs 7 s. The
+reports are ``build/measure/slice_density.rpt``, ``top_channels.rpt`` and
+``top_routing.rpt``.
+
+Slice
+~~~~~
+
+We divided the slice's core (68.04 x 136.08 um) into 8 columns by 16 rows
+of 8.505 um and took the cell area in each bin over its free site area. The
+SRAMs and their 2.16 um halo are left out of the free area, and taps, fill
+and decaps out of the cell area. The whole core holds 3,674.7 um2 of cells
+in 7,548.8 um2 of free sites (48.7%).
+
+::
+
+    density by bin, % (8 columns of 8.505 um west to east, 16 rows of 8.505 um, north at the top)
+    row 15    5.2  26.4   5.6   4.0   0.0   2.1   0.0   0.0
+    row 14   38.8  75.5  59.4  68.7  46.6  59.9  39.8   1.9
+    ...
+    row  1   47.5  72.7  72.3  72.5  72.7  51.4   0.6   1.5
+    row  0    0.2  20.5  28.0  10.9   1.6   1.3   0.6   1.7
+
+===================  ===============  ==========  ==========  =========
+region               bins             cells um2   free um2    density
+===================  ===============  ==========  ==========  =========
+west stream band     column 0,        619.1       1,012.7     61.1%
+                     rows 1 to 14
+middle logic         columns 1 to 5,  2,910.6     4,892.4     59.5%
+                     rows 1 to 14
+SRAM band            columns 6 to 7,  35.2        197.0       17.9%
+                     rows 2 to 13
+south end            row 0            45.0        361.7       12.5%
+north end            row 15           27.6        361.7       7.6%
+south-west corner    row 0            0.1         72.3        0.2%
+north-west corner    row 15           3.8         72.3        5.2%
+south-east corner    rows 0 to 1      3.1         289.3       1.1%
+north-east corner    rows 14 to 15    30.2        289.3       10.4%
+===================  ===============  ==========  ==========  =========
+
+The empty parts are the outer 8.5 um at each end and the SRAM band beyond
+the SRAMs. Together the ends and the four corners have 1,447 um2 of free
+sites and hold 110 um2 of cells. The compact core (63.072 x 124.2 um) is
+1,425 um2 smaller than 1.3's, so the cut is about the area that 1.3 leaves
+empty. The logic itself stands at 59.5% in the middle and 61.1% in the west
+band, with bins up to 86.8%. With 1.3's cells in the compact core, the free
+sites beside the same SRAM band (6,123 um2) would be 60.0% full, about
+what 1.3's populated regions hold now. Four bins of 11% to 22% in rows 7 and 8
+(columns 3 to 5) lie level with the gap between the SRAMs, where the
+slice's clock pin enters.
+
+Top channels and strips
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The regions are drawn from the placed slices: each channel across the two
+slice columns (70.2 x 10.8 um, 758.2 um2 a side), the two strips and the
+spine. Cells are counted by their centre. The six channel sides hold nearly the same:
+
+=========================  ==============  ===========
+cells in one channel side  count           area (um2)
+=========================  ==============  ===========
+spare cells (``spare_*``)  26              2.2
+tap cells                  40 or 60        1.2 or 1.7
+fill and decaps            2,301 to 2,316  714 to 720
+clock trunk                0 or 1          0 or 0.3
+repeaters                  0               0
+other logic                0               0
+=========================  ==============  ===========
+
+The west sides have 40 taps and the east sides 60. The one trunk cell is ``clock_trunk_west`` at (47.1, 292.7) um. The strips
+hold 449 and 471 repeaters (38.6 um2 each side), taps and fill, and no
+logic.
+
+Power over each channel side (shapes, and the share of its area covered):
+39 M1 and 39 M2 rails (6.5%), 26 M5 shapes (4.1%), 4 M6 straps (10.7%),
+24 M7 shapes (18.6%), 3 M8 straps (30% to 37%) and 14 M9 shapes (36.5%).
+
+No signal net crosses any channel. Each channel side carries 4 to 7 nets, at
+most 18 um of wire on any layer, except channel 2 west, where the clock trunk
+runs 69 um on M6 from ``clock_trunk_west`` towards the spine. The global
+router's demand in a channel side is at most 1.2% of its free tracks on any
+layer (M4 in channel 2 west, the same trunk).
+
+Spine
+~~~~~
+
+We ran the global router on the routed top's placement, with the route
+stage's layers (M2 to M7) and adjustments (M2 50%, M3 30%, M4 to M7 15%),
+after removing the detailed wires in memory. The 1.0 top's build, from which
+1.3's descends, keeps no guides and no congestion report, since no gcell
+overflowed. Each gcell's usage in the database includes blockages and
+adjustments, so a first pass with the signal nets left out gives what is lost
+before routing, and the second pass gives the routes' demand on top of it.
+The spine's demand (257,794 tracks on M3, 156,480 on M5) agrees with the
+router's own total for the die (258,183 and 156,497). As a second view, we
+summed the routed DEF's wire per layer in each region against its tracks
+less the straps on that layer.
+
+=====  ==========================  ==========================  ===============  =================
+layer  global route, whole spine   global route, south         gcells 80% full  routed wire,
+       (share of free tracks)      quarter (0 to 138 um)       (of 71,820)      whole spine
+=====  ==========================  ==========================  ===============  =================
+M2     4.4%                        10.7%                       591              3.2%
+M3     34.8%                       41.8%                       2,305            20.1%
+M4     7.3%                        14.4%                       136              4.9%
+M5     24.6%                       31.4%                       312              23.6%
+M6     4.1%                        10.0%                       48               2.1%
+M7     24.9%                       31.2%                       409              15.4%
+=====  ==========================  ==========================  ===============  =================
+
+No gcell is over capacity. The vertical layers carry the read buses south,
+so their use falls from the crossbar band to the north quarter (M3 20.4%,
+M5 12.7%, M7 12.1%). The spine also holds 3,242 um2 of cells (taps
+included, 13.8% of its area).
+
+Outcome
+~~~~~~~
+
+The first outline stands. The compact core removes about the area that the
+1.3 slice leaves empty at its ends and corners, and its logic would stand at
+the density that 1.3's logic already has. The channels hold only spares,
+taps, fill, straps and one trunk cell, and no route crosses them, so 5.4 um
+is enough. The spine keeps 40 um: its vertical layers are 42% used in the
+crossbar band, the 528 link pins need about 31 um of its south edge, and
+the block meets its goal without narrowing it. The derivation is in the
+floorplan notes, section "Compact derivative".
+
+Planted inputs
+~~~~~~~~~~~~~~
+
+``make compact-measure-faults`` gives each measurement one spoiled input,
+and all three fail with their finding::
+
+    measure/no_components: caught, measure_slice_density: FAIL build/measure/cases/no_components.def: no COMPONENTS section
+    measure/no_slices: caught, measure_top_channels: FAIL build/measure/cases/no_slices.def: no instance of spu_slice
+    measure/missing_layout: caught, ... measure_top_routing: FAIL cannot read build/measure/cases/missing_layout.def
+
+Not measured
+~~~~~~~~~~~~
+
+- The density is that of the 1.3 slice as released. A compact slice laid out
+  from the 1.4 RTL places its cells afresh.
+- The global route is a fresh route of the final placement, not the route
+  stage's own guides, which were not kept.
+- M1 wire is not counted against any capacity, since the cells' pins use it.
+- Cells are sorted into kinds by name and master (clock, spare, tap, fill,
+  repeater, logic).
