@@ -102,10 +102,13 @@ vt-share:
 	@mkdir -p $(CHECKS_DIR)
 	@python3 scripts/vt_share.py $(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST) --report $(CHECKS_DIR)/vt_share.rpt
 
-# The slice is held to the floorplan check's window around its target; the top's figure is only reported
+# The slice is held to the floorplan check's window around its target; the top's figure is only reported. A
+# derivative names its slice settings in UTILIZATION_SETTINGS; without them the released setup gives the window.
+UTILIZATION_SETTINGS ?=
+
 utilization:
 	@python3 scripts/utilization.py --name spu_slice --report $(SLICE_SIGNOFF)/report.json \
-	  --def $(FLAT_SLICE_DEF) $(addprefix --lef ,$(KIT_LEFS)) --floorplan
+	  --def $(FLAT_SLICE_DEF) $(addprefix --lef ,$(KIT_LEFS)) --floorplan $(addprefix --settings ,$(UTILIZATION_SETTINGS))
 	@python3 scripts/utilization.py --name spu_top --report $(TOP_SIGNOFF)/report.json \
 	  --def $(FLAT_TOP_DEF) $(addprefix --lef ,$(KIT_LEFS) $(FLAT_SLICE_LEF)) --block spu_slice
 

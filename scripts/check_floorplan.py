@@ -6,7 +6,7 @@ import sys
 
 TOP_ROUTING_LAYER = "M6"
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
-TARGET_UTILIZATION = 0.54
+# The released window around the target, for a configuration whose settings give none
 PLACED_BELOW_TARGET = 0.08
 PLACED_ABOVE_TARGET = 0.02
 CHAINS = 4
@@ -15,13 +15,24 @@ CLOCK_OFF_MIDDLE_UM = 2.0
 MIRRORED = {"N": False, "FN": True, "S": True, "FS": False}
 
 
-def read_settings(path):
+def read_settings(paths):
+    """Settings of a configuration: the released setup, then a derivative's own file, later files overriding."""
     settings = {}
-    for line in open(path):
-        match = re.match(r"\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)", line)
-        if match:
-            settings[match.group(1)] = match.group(2).strip("{}")
+    for path in paths:
+        for line in open(path):
+            match = re.match(r"\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)", line)
+            if match:
+                settings[match.group(1)] = match.group(2).strip("{}")
     return settings
+
+
+def utilization_window(settings):
+    """Target utilization and the window around it, as fractions: target, lowest, highest."""
+    target = float(settings["target_utilization"])
+    below, above = PLACED_BELOW_TARGET, PLACED_ABOVE_TARGET
+    if "utilization_window" in settings:
+        below, above = (float(value) for value in settings["utilization_window"].split())
+    return target, target - below, target + above
 
 
 def read_lef(paths):
@@ -87,7 +98,7 @@ def top_layer(span):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="layout", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", action="append", required=True, help="given again for a derivative's settings")
     parser.add_argument("--chains", required=True)
     parser.add_argument("--lef", action="append", required=True)
     arguments = parser.parse_args()
@@ -163,8 +174,7 @@ def main():
         cell_area += width * height
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = cell_area / core_area
-    low = TARGET_UTILIZATION - PLACED_BELOW_TARGET
-    high = TARGET_UTILIZATION + PLACED_ABOVE_TARGET
+    target, low, high = utilization_window(settings)
     if not low <= utilization <= high:
         faults.append("utilization: %.1f%% of the core, outside %.0f%% to %.0f%% before routing" % (100 * utilization, 100 * low, 100 * high))
     if abs((core[3] - core[1]) / (core[2] - core[0]) - float(settings["aspect_ratio"])) > 0.05:

@@ -7,9 +7,10 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_floorplan import PLACED_ABOVE_TARGET, PLACED_BELOW_TARGET, TARGET_UTILIZATION, read_def, read_lef  # noqa: E402
+from check_floorplan import read_def, read_lef, read_settings, utilization_window  # noqa: E402
 
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+RELEASED_SETUP = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "spu_slice", "setup.tcl")
 
 
 def from_report(path, layout):
@@ -55,6 +56,8 @@ parser.add_argument("--def", dest="layout", help="the level's final layout, read
 parser.add_argument("--lef", action="append", default=[])
 parser.add_argument("--block", action="append", default=[], help="a hardened block, counted as a macro")
 parser.add_argument("--floorplan", action="store_true", help="hold the figure to the floorplan check's window")
+parser.add_argument("--settings", action="append", default=[],
+                    help="the slice settings that give the window, in the flow's order (default: the released setup)")
 parser.add_argument("--base-def", help="an earlier layout of the level, against which the change is given")
 arguments = parser.parse_args()
 
@@ -94,9 +97,9 @@ if arguments.base_def:
 
 if not arguments.floorplan:
     sys.exit(0)
-low = 100.0 * (TARGET_UTILIZATION - PLACED_BELOW_TARGET)
-high = 100.0 * (TARGET_UTILIZATION + PLACED_ABOVE_TARGET)
-print(f"{arguments.name}: target {100.0 * TARGET_UTILIZATION:.0f}%, the floorplan check allows {low:.0f}% to {high:.0f}%")
+settings = read_settings(arguments.settings or [RELEASED_SETUP])
+target, low, high = (100.0 * value for value in utilization_window(settings))
+print(f"{arguments.name}: target {target:.0f}%, the floorplan check allows {low:.0f}% to {high:.0f}%")
 if not low <= share <= high:
     print(f"{arguments.name}: FAIL utilization {share:.1f}% is outside {low:.0f}% to {high:.0f}%")
     sys.exit(1)
