@@ -28,10 +28,10 @@ include mk/power.mk
 -include mk/release14_verify.mk
 -include mk/handoff14.mk
 
-SIGNOFF_JOBS ?= 8
-
-.PHONY: test signoff signoff-slice signoff-top signoff-eco signoff-spare-slice signoff-spare-top signoff-eco2 signoff-lp-slice \
-        signoff-lp-top own-checks clean
+.PHONY: test signoff release-graph signoff-slice signoff-top signoff-eco signoff-spare-slice signoff-spare-top signoff-eco2 \
+        signoff-lp-slice signoff-lp-top own-checks release-checks-10 release-checks-11 release-checks-12-spare \
+        release-checks-12 release-checks-13 release-views-10 release-views-11 release-views-12 release-views-13 \
+        release-times clean
 
 # CI
 # The checks that every landing runs; the README names this target.
@@ -39,41 +39,109 @@ test:
 	bash scripts/ci_checks.sh
 
 # SIGN-OFF
-# Both levels of 1.0 from a clean checkout to GDS, the sign-off command at each level and the project's own checks,
-# then the ECO of 1.1 on the 1.0 top, its sign-off and the own checks on it, then release 1.2's spare levels and
-# ECO 2 with theirs, and last both levels of release 1.3 with the own checks on its top.
+# make signoff rebuilds every configuration from a clean checkout, signs each off and runs the own checks of each
+# top. Its graph runs in a make of its own with RELEASE_JOBS jobs, so that the releases' chains go side by side.
+# A layout waits only for the layouts and views that it reads, a slice's sign-off for its own layout, and a top's
+# for its own layout and its slice's sign-off, whose report the levels check reads. The layouts keep their own
+# thread counts. At most SIGNOFF_SLOTS sign-off runs go at once, each with SIGNOFF_JOBS jobs; the figures behind
+# both are in the run record "Release run 8".
+SIGNOFF_JOBS ?= 5
+SIGNOFF_SLOTS ?= 3
+RELEASE_JOBS ?= 8
+
+# $(call signoff_run,NAME): waits for a slot, and adds start, end and peak memory to $(RUN_LOGS)/signoff.tsv
+define signoff_run
+	@mkdir -p $(RUN_LOGS)
+	@echo "$(1): sign-off queued at $$(date -u +%H:%M:%S), log in $(RUN_LOGS)/$(1).log"
+	@scripts/signoff_slot.sh $(1) $(RUN_LOGS) $(SIGNOFF_SLOTS) signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) \
+	  > $(RUN_LOGS)/$(1).log 2>&1; status=$$?; grep -h "^$(1): \|^SIGNOFF" $(RUN_LOGS)/$(1).log; exit $$status
+endef
+
+# Release 1.0
 signoff-slice: slice-final slice-views
-	signoff run signoff/spu_slice.toml -j $(SIGNOFF_JOBS)
+	$(call signoff_run,spu_slice)
 
-signoff-top: signoff-slice top-gds
-	signoff run signoff/spu_top.toml -j $(SIGNOFF_JOBS)
+signoff-top: top-gds signoff-slice
+	$(call signoff_run,spu_top)
 
-own-checks: slice-clock-report slice-vt-report clock-report flat-timing drop-sum vt-share utilization scan-sim-slice scan-sim-top xsim
+# The checks share build/checks, build/scan and build/xsim, so they run one after another
+own-checks: slice-final top-final
+	@status=0; for check in slice-clock-report slice-vt-report checks scan-sim-slice scan-sim-top xsim; do \
+	  $(MAKE) --no-print-directory CHECK_LAYOUTS= $$check || status=1; done; \
+	echo "own-checks: $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; exit $$status
 
-# Release 1.1: the ECO on the routed 1.0 top, after 1.0 is signed off
-signoff-eco: signoff-top eco-gds eco-equivalence
-	signoff run signoff/spu_top_eco1.toml -j $(SIGNOFF_JOBS)
+# Release 1.1: the ECO on the routed 1.0 top. Its frozen check reads the 1.0 top's layout, not its sign-off.
+signoff-eco: eco-gds eco-equivalence signoff-slice
+	$(call signoff_run,spu_top_eco1)
 
 # Release 1.2: spare cells in the 1.0 slice and the 1.1 top, then ECO 2 in metal on the spare top
-signoff-spare-slice: signoff-slice spare-slice-views
-	signoff run signoff/spu_slice_spare.toml -j $(SIGNOFF_JOBS)
+signoff-spare-slice: spare-slice-views
+	$(call signoff_run,spu_slice_spare)
 
-signoff-spare-top: signoff-spare-slice spare-top-gds
-	signoff run signoff/spu_top_spare.toml -j $(SIGNOFF_JOBS)
+signoff-spare-top: spare-top-gds signoff-spare-slice
+	$(call signoff_run,spu_top_spare)
 
-signoff-eco2: signoff-spare-top eco2-gds eco2-equivalence
-	signoff run signoff/spu_top_eco2.toml -j $(SIGNOFF_JOBS)
+signoff-eco2: eco2-gds eco2-equivalence signoff-spare-slice
+	$(call signoff_run,spu_top_eco2)
 
 # Release 1.3: the 1.3 gates in the 1.2 slice as an ECO, and the 1.2 block changed in metal with the 1.3 slice in
 # its slots
 signoff-lp-slice: lp-slice-views lp-equivalence-rtl
-	signoff run signoff/spu_slice_lp.toml -j $(SIGNOFF_JOBS)
+	$(call signoff_run,spu_slice_lp)
 
-signoff-lp-top: signoff-lp-slice lp-top-gds lp-top-equivalence
-	signoff run signoff/spu_top_lp.toml -j $(SIGNOFF_JOBS)
+signoff-lp-top: lp-top-gds lp-top-equivalence signoff-lp-slice
+	$(call signoff_run,spu_top_lp)
 
-signoff: signoff-top own-checks signoff-eco eco-checks signoff-eco2 spare-checks eco2-checks signoff-lp-top lp-checks \
-         released-layouts-check
+# RELEASE GRAPH
+# Own checks and hand-off views follow the sign-off runs that they read. Each goes through a make of its own, so
+# that make handoff and the checks alone never start a sign-off run.
+release-checks-10: signoff-slice signoff-top
+	@$(MAKE) --no-print-directory own-checks
+
+release-checks-11: signoff-slice signoff-eco
+	@$(MAKE) --no-print-directory eco-checks
+
+release-checks-12-spare: signoff-spare-slice signoff-spare-top
+	@$(MAKE) --no-print-directory spare-checks
+
+release-checks-12: signoff-spare-slice signoff-eco2
+	@$(MAKE) --no-print-directory eco2-checks
+
+# The arrival check holds the 1.3 block to ECO 2's sign-off report
+release-checks-13: signoff-lp-slice signoff-lp-top signoff-eco2
+	@$(MAKE) --no-print-directory lp-checks
+
+release-views-10: signoff-slice signoff-top
+	@$(MAKE) --no-print-directory handoff-10
+
+release-views-11: release-views-10 signoff-eco
+	@$(MAKE) --no-print-directory handoff-eco
+
+release-views-12: release-views-11 signoff-spare-slice signoff-eco2
+	@$(MAKE) --no-print-directory handoff-12
+
+release-views-13: release-views-12 signoff-lp-slice signoff-lp-top
+	@$(MAKE) --no-print-directory handoff-13
+
+release-graph: release-checks-10 release-checks-11 release-checks-12-spare release-checks-12 release-checks-13 \
+               release-views-13
+
+# The graph keeps going past a failure, so that every chain that does not depend on it still ends. The records of
+# an earlier make signoff are moved aside first.
+signoff:
+	@mkdir -p $(RUN_LOGS)/earlier; for record in stages signoff; do \
+	  [ ! -f $(RUN_LOGS)/$$record.tsv ] || mv $(RUN_LOGS)/$$record.tsv $(RUN_LOGS)/earlier/$$record.$$(date -u +%Y%m%dT%H%M%S).tsv; \
+	done
+	@echo "make signoff: started at $$(date -u +%H:%M:%S)" | tee -a $(RUN_LOGS)/release.txt
+	@$(MAKE) --no-print-directory -j $(RELEASE_JOBS) --keep-going --output-sync=target release-graph; status=$$?; \
+	echo "make signoff: graph ended at $$(date -u +%H:%M:%S), exit $$status" | tee -a $(RUN_LOGS)/release.txt; \
+	exit $$status
+	@$(MAKE) --no-print-directory released-layouts-check
+	@$(MAKE) --no-print-directory release-times
+
+# Each configuration's layout and sign-off, from the records that the run left in $(RUN_LOGS)
+release-times:
+	@python3 scripts/release_times.py $(RUN_LOGS)
 
 clean:
 	rm -rf build/*

@@ -16,16 +16,25 @@ TOP_CONSTRAINTS := constraints/spu_top_func.sdc constraints/spu_top_shift.sdc co
 TIMED := /usr/bin/time -f "%e s, %M kB"
 CI_STAGE := 4_2_place
 
+RUN_LOGS ?= build/logs
+
 # $(call stage,NAME,DIR,INPUT FILES,EARLIER KEY,COMMAND)
+# A stage holds a lock of its own while it decides and runs, so that two makes side by side never run it twice
+# at once; the second finds the key that the first wrote. Every stage that runs adds a line to stages.tsv.
 define stage
-	@mkdir -p $(2)/logs
-	@key=$$( { sha256sum $(3) | cut -c1-64; cat $(4) 2>/dev/null; } | sha256sum | cut -c1-32 ); \
+	@mkdir -p $(2)/logs $(RUN_LOGS)
+	@exec {lock}> $(2)/$(1).lock; flock $$lock; \
+	key=$$( { sha256sum $(3) | cut -c1-64; cat $(4) 2>/dev/null; } | sha256sum | cut -c1-32 ); \
 	if [ -f $(2)/$(1).key ] && [ "$$(cat $(2)/$(1).key)" = "$$key" ]; then \
 	  echo "$(1): inputs unchanged"; \
 	else \
 	  rm -f $(2)/$(1).key; \
 	  echo "$(1): running, log in $(2)/logs/$(1).log"; \
-	  $(TIMED) -o $(2)/logs/$(1).time $(5) > $(2)/logs/$(1).log 2>&1 || { tail -20 $(2)/logs/$(1).log; exit 1; }; \
+	  start=$$(date +%s); status=0; \
+	  $(TIMED) -o $(2)/logs/$(1).time $(5) > $(2)/logs/$(1).log 2>&1 || status=$$?; \
+	  printf "%s\t%s\t%s\t%s\t%d\t%s\t%d\n" $(2) $(1) $$(date -u -d @$$start +%H:%M:%S) $$(date -u +%H:%M:%S) \
+	    $$(( $$(date +%s) - start )) "$$(grep -o '[0-9]* kB' $(2)/logs/$(1).time | tail -1)" $$status >> $(RUN_LOGS)/stages.tsv; \
+	  [ $$status -eq 0 ] || { tail -20 $(2)/logs/$(1).log; exit 1; }; \
 	  echo "$(1): $$(cat $(2)/logs/$(1).time)"; \
 	  echo $$key > $(2)/$(1).key; \
 	fi

@@ -11,7 +11,7 @@ SLICE_GDS ?= $(SLICE_DIR)/8_final.gds
 
 .PHONY: top-south-picture top-floorplan top-pdn top-place top-cts top-route top-eco top-final top-gds top-image top-picture top-power-sources
 
-top-floorplan: top-synth
+top-floorplan: top-synth slice-views
 	$(call stage,2_floorplan,$(TOP_DIR),$(TOP_SETUP) $(TOP_VIEWS) flow/spu_top/floorplan.tcl,$(TOP_DIR)/synth.key,$(call layout,flow/spu_top/floorplan.tcl))
 
 top-pdn: top-floorplan

@@ -412,16 +412,82 @@ handoff-inputs:
 	$(call handoff_inputs,spu_slice,$(HANDOFF_SLICE_LAYOUT),$(HANDOFF_SLICE_RUN))
 	$(call handoff_inputs,spu_top,$(HANDOFF_TOP_LAYOUT),$(HANDOFF_TOP_RUN))
 
-# Every release; every sign-off run is checked before anything is written
-handoff: slice-views top-gds eco-gds spare-slice-views spare-top-gds eco2-gds lp-slice-views lp-top-gds
+# STAGES
+# A release's views are written again only when a file that they are made from has changed, when the earlier
+# release's were written again, or when a file of its hand-off no longer equals its manifest line. make signoff
+# writes each release's views as soon as its sign-off runs end, and make handoff then finds them current.
+HANDOFF_KEYS ?= $(HANDOFF)_keys
+HANDOFF_SCRIPTS = mk/handoff.mk $(wildcard flow/handoff/*.tcl) $(HANDOFF_TIMING) $(SLICE_PIN_ORDER) $(KIT_SEQ_LIBERTY) \
+  $(sort $(SLICE_CONSTRAINTS) $(TOP_CONSTRAINTS)) \
+  $(addprefix scripts/,pin_list.py plain_sdc.py liberty_compare.py chain_compare.py spare_map.py layer_compare.py)
+
+# $(call handoff_reads,LAYOUT,SIGN-OFF RUN): the files of one level that its views are made from
+handoff_reads = $(addprefix $(1)/8_final.,def gds v) \
+  $(wildcard $(1)/scan_chains.txt $(1)/spares.tsv $(1)/spares_used.tsv $(1)/views/spu_slice.lef) \
+  $(2)/report.json $(foreach corner,$(HANDOFF_CORNERS),$(2)/parasitics/$(corner).spef)
+
+# $(call handoff_held,HAND-OFF DIR): every file that the manifest lists is there and unchanged
+handoff_held = [ -f $(1)/manifest.txt ] && \
+  (cd $(1) && awk '{ print $$1 "  " $$3 }' manifest.txt | sha256sum --check --strict --quiet > /dev/null 2>&1)
+
+# $(call handoff_stage,NAME,HAND-OFF DIR,READS,EARLIER KEY,WRITING TARGET)
+# The writing make is a line of its own, and the key is written by the line after it, so that make -n writes no key
+define handoff_stage
+	@mkdir -p $(HANDOFF_KEYS) $(RUN_LOGS); \
+	key=$$( { sha256sum $(HANDOFF_SCRIPTS) $(3) | cut -c1-64; cat $(4) 2>/dev/null; } | sha256sum | cut -c1-32 ); \
+	if [ -f $(HANDOFF_KEYS)/$(1).key ] && [ "$$(cat $(HANDOFF_KEYS)/$(1).key)" = "$$key" ] && $(call handoff_held,$(2)); then \
+	  echo "$(1): inputs unchanged, $$(grep -c . $(2)/manifest.txt) files in $(2) equal to their manifest lines"; \
+	else \
+	  rm -f $(HANDOFF_KEYS)/$(1).key; echo $$key > $(HANDOFF_KEYS)/$(1).next; date +%s > $(HANDOFF_KEYS)/$(1).start; \
+	fi
+	@[ -f $(HANDOFF_KEYS)/$(1).key ] || $(MAKE) --no-print-directory $(5)
+	@if [ ! -f $(HANDOFF_KEYS)/$(1).key ]; then \
+	  start=$$(cat $(HANDOFF_KEYS)/$(1).start); \
+	  printf "%s\t%s\t%s\t%s\t%d\t\t0\n" $(2) $(1) $$(date -u -d @$$start +%H:%M:%S) $$(date -u +%H:%M:%S) \
+	    $$(( $$(date +%s) - start )) >> $(RUN_LOGS)/stages.tsv; \
+	  mv $(HANDOFF_KEYS)/$(1).next $(HANDOFF_KEYS)/$(1).key; \
+	  echo "$(1): written in $$(( $$(date +%s) - start )) s"; \
+	fi
+endef
+
+HANDOFF_10_READS = $(call handoff_reads,$(HANDOFF_SLICE_LAYOUT),$(HANDOFF_SLICE_RUN)) \
+  $(call handoff_reads,$(HANDOFF_TOP_LAYOUT),$(HANDOFF_TOP_RUN))
+HANDOFF_11_READS = $(call handoff_reads,$(HANDOFF_ECO_LAYOUT),$(HANDOFF_ECO_RUN))
+HANDOFF_12_READS = $(call handoff_reads,$(HANDOFF_SPARE_SLICE_LAYOUT),$(HANDOFF_SPARE_SLICE_RUN)) \
+  $(call handoff_reads,$(HANDOFF_ECO2_LAYOUT),$(HANDOFF_ECO2_RUN)) $(HANDOFF_SPARE_TOP_LAYOUT)/8_final.gds \
+  $(HANDOFF_SPARE_TOP_LAYOUT)/spares.tsv $(HANDOFF_SPARES_USED)
+HANDOFF_13_READS = $(call handoff_reads,$(HANDOFF_LP_SLICE_LAYOUT),$(HANDOFF_LP_SLICE_RUN)) \
+  $(call handoff_reads,$(HANDOFF_LP_TOP_LAYOUT),$(HANDOFF_LP_TOP_RUN)) $(HANDOFF_LP_SLICE_CHAINS) $(HANDOFF_LP_TOP_CHAINS) \
+  $(HANDOFF_SPARE_TOP_LAYOUT)/spares.tsv
+
+.PHONY: handoff-10 handoff-10-views handoff-eco-views handoff-12-views handoff-13-views
+
+# Every release, each on the one before it
+handoff: handoff-10 handoff-eco handoff-12 handoff-13
+	@cat $(HANDOFF)/checks/*.rpt
+	@cat $(HANDOFF_ECO)/checks/*.rpt
+	@cat $(HANDOFF_12)/checks/*.rpt
+	@cat $(HANDOFF_13)/checks/*.rpt
+
+handoff-10: slice-views top-gds
+	$(call handoff_stage,handoff_10,$(HANDOFF),$(HANDOFF_10_READS),,handoff-10-views)
+
+handoff-eco: eco-gds handoff-10
+	$(call handoff_stage,handoff_11,$(HANDOFF_ECO),$(HANDOFF_11_READS),$(HANDOFF_KEYS)/handoff_10.key,handoff-eco-views)
+
+handoff-12: spare-slice-views spare-top-gds eco2-gds handoff-eco
+	$(call handoff_stage,handoff_12,$(HANDOFF_12),$(HANDOFF_12_READS),$(HANDOFF_KEYS)/handoff_11.key,handoff-12-views)
+
+handoff-13: lp-slice-views lp-top-gds handoff-12
+	$(call handoff_stage,handoff_13,$(HANDOFF_13),$(HANDOFF_13_READS),$(HANDOFF_KEYS)/handoff_12.key,handoff-13-views)
+
+# WRITING
+# Each sign-off run is checked before anything of its release is written. The 1.0 views leave the later releases'
+# folders in place, since their keys take 1.0's.
+handoff-10-views:
 	$(call handoff_inputs,spu_slice,$(HANDOFF_SLICE_LAYOUT),$(HANDOFF_SLICE_RUN))
 	$(call handoff_inputs,spu_top,$(HANDOFF_TOP_LAYOUT),$(HANDOFF_TOP_RUN))
-	$(call handoff_inputs,spu_top,$(HANDOFF_ECO_LAYOUT),$(HANDOFF_ECO_RUN))
-	$(call handoff_inputs,spu_slice,$(HANDOFF_SPARE_SLICE_LAYOUT),$(HANDOFF_SPARE_SLICE_RUN))
-	$(call handoff_inputs,spu_top,$(HANDOFF_ECO2_LAYOUT),$(HANDOFF_ECO2_RUN))
-	$(call handoff_inputs,spu_slice,$(HANDOFF_LP_SLICE_LAYOUT),$(HANDOFF_LP_SLICE_RUN))
-	$(call handoff_inputs,spu_top,$(HANDOFF_LP_TOP_LAYOUT),$(HANDOFF_LP_TOP_RUN))
-	@rm -rf $(HANDOFF)
+	@mkdir -p $(HANDOFF); find $(HANDOFF) -mindepth 1 -maxdepth 1 ! -name '1.[1-9]*' -exec rm -rf {} +
 	@mkdir -p $(HANDOFF)/checks $(HANDOFF_WORK)/logs
 	$(call handoff_kit,$(HANDOFF_WORK))
 	$(call handoff_copies,spu_slice,$(HANDOFF_SLICE_LAYOUT),$(HANDOFF_SLICE_RUN),$(HANDOFF))
@@ -433,33 +499,20 @@ handoff: slice-views top-gds eco-gds spare-slice-views spare-top-gds eco2-gds lp
 	$(call handoff_constraints,spu_slice,$(HANDOFF_SLICE_LAYOUT),$(HANDOFF_SLICE_RUN),$(HANDOFF),$(HANDOFF_WORK),layout)
 	$(call handoff_constraints,spu_top,$(HANDOFF_TOP_LAYOUT),$(HANDOFF_TOP_RUN),$(HANDOFF),$(HANDOFF_WORK),layout)
 	$(call handoff_manifest,$(HANDOFF))
-	@cat $(HANDOFF)/checks/*.rpt
-	$(handoff_eco)
-	@cat $(HANDOFF_ECO)/checks/*.rpt
-	$(handoff_12)
-	@cat $(HANDOFF_12)/checks/*.rpt
-	$(handoff_13)
-	@cat $(HANDOFF_13)/checks/*.rpt
 
-# Release 1.1 alone, on a 1.0 hand-off that is already there
-handoff-eco: eco-gds
+handoff-eco-views:
 	$(call handoff_inputs,spu_top,$(HANDOFF_ECO_LAYOUT),$(HANDOFF_ECO_RUN))
 	$(handoff_eco)
-	@cat $(HANDOFF_ECO)/checks/*.rpt
 
-# Release 1.2 alone, on 1.0 and 1.1 hand-offs that are already there
-handoff-12: spare-slice-views spare-top-gds eco2-gds
+handoff-12-views:
 	$(call handoff_inputs,spu_slice,$(HANDOFF_SPARE_SLICE_LAYOUT),$(HANDOFF_SPARE_SLICE_RUN))
 	$(call handoff_inputs,spu_top,$(HANDOFF_ECO2_LAYOUT),$(HANDOFF_ECO2_RUN))
 	$(handoff_12)
-	@cat $(HANDOFF_12)/checks/*.rpt
 
-# Release 1.3 alone, on a 1.2 hand-off that is already there
-handoff-13: lp-slice-views lp-top-gds
+handoff-13-views:
 	$(call handoff_inputs,spu_slice,$(HANDOFF_LP_SLICE_LAYOUT),$(HANDOFF_LP_SLICE_RUN))
 	$(call handoff_inputs,spu_top,$(HANDOFF_LP_TOP_LAYOUT),$(HANDOFF_LP_TOP_RUN))
 	$(handoff_13)
-	@cat $(HANDOFF_13)/checks/*.rpt
 
 # FAULTS
 # Each case plants one fault in a copy of one hand-off file, and the check that reads that file must fail with

@@ -42,19 +42,21 @@ layout_read = key=$$(sha256sum < $(2) | cut -c1-64); \
 check_step = if $(2); then echo "pass  $(1)" >> $(3); else echo "FAIL  $(1)" >> $(3); status=1; fi
 
 # SLICE LEVEL
-# The spare slice's own clock and threshold reports, as the 1.0 slice's
-spare_slice_clock = export CLOCK_SLICE_SPARES=$(SPARE_SLICE_LIST); mkdir -p $(SPARE_SLICE_DIR)/reports; \
-  $(call clock_report,$(SPARE_SLICE_DIR)/8_final.def,$(SPARE_SLICE_DIR)/reports/clock.rpt)
-spare_slice_vt = mkdir -p $(SPARE_SLICE_DIR)/reports; \
-  python3 scripts/vt_report.py $(SPARE_SLICE_DIR)/8_final.v --report $(SPARE_SLICE_DIR)/reports/vt.rpt
+# The spare slice's own clock and threshold reports, as the 1.0 slice's. Both tops' checks make them, each into its
+# own folder, since the two can run side by side.
+# $(call spare_slice_clock,REPORT DIR) and $(call spare_slice_vt,REPORT DIR)
+spare_slice_clock = export CLOCK_SLICE_SPARES=$(SPARE_SLICE_LIST); mkdir -p $(1); \
+  $(call clock_report,$(SPARE_SLICE_DIR)/8_final.def,$(1)/clock.rpt)
+spare_slice_vt = mkdir -p $(1); \
+  python3 scripts/vt_report.py $(SPARE_SLICE_DIR)/8_final.v --report $(1)/vt.rpt
 
 .PHONY: spare-slice-clock-report spare-slice-vt-report
 
 spare-slice-clock-report: $(if $(SPARE_CHECK_LAYOUTS),spare-slice)
-	@$(spare_slice_clock)
+	@$(call spare_slice_clock,$(SPARE_SLICE_DIR)/reports)
 
 spare-slice-vt-report: $(if $(SPARE_CHECK_LAYOUTS),spare-slice)
-	@$(spare_slice_vt)
+	@$(call spare_slice_vt,$(SPARE_SLICE_DIR)/reports)
 
 # BOTH LEVELS
 # $(call spare_top_checks,NAME,TOP DIR,TOP SIGNOFF,CHECKS DIR,PLUSARGS)
@@ -70,8 +72,8 @@ spare_top_checks = mkdir -p $(4); rm -f $(4)/summary.txt; status=0; \
     --chains $(SPARE_TOP_CHAINS) --slice-chains $(SPARE_SLICE_CHAINS) --slices 8 --port-stages 1 \
     --work $(4)/scan/spu_top,$(4)/summary.txt); \
   $(call check_step,four-state reset,$(call spare_xsim,$(2)/8_final.v,$(4)/xsim/netlist,$(5)),$(4)/summary.txt); \
-  $(call check_step,slice clock report,( $(spare_slice_clock) ),$(4)/summary.txt); \
-  $(call check_step,slice vt report,( $(spare_slice_vt) ),$(4)/summary.txt); \
+  $(call check_step,slice clock report,( $(call spare_slice_clock,$(4)/slice) ),$(4)/summary.txt); \
+  $(call check_step,slice vt report,( $(call spare_slice_vt,$(4)/slice) ),$(4)/summary.txt); \
   cat $(4)/summary.txt; \
   echo "$(1): $$([ $$status -eq 0 ] && echo PASS || echo FAIL), reports in $(4)"; exit $$status
 
