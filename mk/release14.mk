@@ -64,3 +64,87 @@ cp-base-route: cp-base-cts
 
 cp-base-final: cp-base-route
 	$(call stage,8_final,$(CP_BASE_DIR),$(CP_BASE_SETUP) flow/spu_slice/final.tcl,$(CP_BASE_DIR)/7_eco.key,$(CP_BASE_ENV) $(call layout,flow/spu_slice/final.tcl))
+
+# The spare stage of 1.2 on the compact slice, its grid centred on the compact core; views as 1.0's are written
+CP_SLICE_SPARE_SETUP := flow/spu_slice_compact/spares.tcl $(SPARE_SLICE_SETUP) $(CP_SLICE_SETTINGS)
+CP_SLICE_ENV := env THREADS=$(CP_THREADS) SLICE_BUILD=$(CP_SLICE_DIR) SLICE_SETTINGS=$(CP_SLICE_SETTINGS) \
+  SPARE_SETUP=flow/spu_slice_compact/spares.tcl SPARE_BASE=$(CP_BASE_DIR)/8_final.odb
+
+.PHONY: cp-slice cp-slice-views cp-ci-flow
+
+cp-slice: cp-base-final
+	$(call stage,1_spares,$(CP_SLICE_DIR),$(CP_SLICE_SPARE_SETUP),$(CP_BASE_DIR)/8_final.key,$(CP_SLICE_ENV) $(call layout,flow/spares/insert.tcl))
+	@grep -h "^spares:" $(CP_SLICE_DIR)/logs/1_spares.log
+	$(call stage,8_final,$(CP_SLICE_DIR),$(CP_SLICE_SPARE_SETUP),$(CP_SLICE_DIR)/1_spares.key,$(CP_SLICE_ENV) $(call layout,flow/spares/final.tcl))
+	@grep -h "^fill:" $(CP_SLICE_DIR)/logs/8_final.log
+	$(call stage,8_gds,$(CP_SLICE_DIR),scripts/merge_gds.py $(KLAYOUT_TECH) $(CELL_GDS),$(CP_SLICE_DIR)/8_final.key,$(call merge_gds,$(CP_SLICE_DIR)/8_final.def,$(CP_SLICE_DIR)/8_final.gds))
+
+cp-slice-views: cp-slice
+	$(call stage,views_ss,$(CP_SLICE_DIR),$(CP_SLICE_SPARE_SETUP) flow/spu_slice/views.tcl $(LAYOUT_SIGNOFF_TIMING) $(SLICE_CONSTRAINTS),$(CP_SLICE_DIR)/8_final.key,$(CP_SLICE_ENV) VIEW_CORNER=SS $(call layout,flow/spu_slice/views.tcl))
+	$(call stage,views_tt,$(CP_SLICE_DIR),$(CP_SLICE_SPARE_SETUP) flow/spu_slice/views.tcl $(LAYOUT_SIGNOFF_TIMING) $(SLICE_CONSTRAINTS),$(CP_SLICE_DIR)/8_final.key,$(CP_SLICE_ENV) VIEW_CORNER=TT $(call layout,flow/spu_slice/views.tcl))
+	$(call stage,views_ff,$(CP_SLICE_DIR),$(CP_SLICE_SPARE_SETUP) flow/spu_slice/views.tcl $(LAYOUT_SIGNOFF_TIMING) $(SLICE_CONSTRAINTS),$(CP_SLICE_DIR)/8_final.key,$(CP_SLICE_ENV) VIEW_CORNER=FF $(call layout,flow/spu_slice/views.tcl))
+
+# CI: the compact slice through global placement, with its floorplan check in its own window
+cp-ci-flow: cp-base-place cp-check-floorplan
+
+# COMPACT TOP
+# The released top scripts on the 1.4 netlist with the compact slice's views and 5.4 um channels, then the spare
+# stage of 1.2 with its grid scaled to the compact rows
+CP_TOP_SETTINGS := flow/spu_top_compact/settings.tcl
+CP_SLICE_VIEWS := $(CP_SLICE_DIR)/views
+CP_SLICE_GDS := $(CP_SLICE_DIR)/8_final.gds
+CP_TOP_VIEWS := $(CP_SLICE_VIEWS)/spu_slice.lef $(CP_SLICE_VIEWS)/spu_slice_ss.lib $(CP_SLICE_VIEWS)/spu_slice_ff.lib
+CP_TOP_SETUP := flow/spu_top/setup.tcl $(FLOW_COMMON) flow/common/checks.tcl $(CP_SLICE_PIN_ORDER) $(CP_TOP_SETTINGS)
+CP_TOP_BASE_ENV := env THREADS=$(CP_THREADS) TOP_BUILD=$(CP_TOP_BASE_DIR) SLICE_VIEWS=$(CP_SLICE_VIEWS) TOP_SETTINGS=$(CP_TOP_SETTINGS)
+
+.PHONY: cp-top-floorplan cp-top-place cp-top-cts cp-top-route cp-top-base cp-top cp-top-gds cp-top-power-sources cp-pictures
+
+cp-top-floorplan: cp-top-synth cp-slice-views
+	$(call stage,2_floorplan,$(CP_TOP_BASE_DIR),$(CP_TOP_SETUP) $(CP_TOP_VIEWS) flow/spu_top/floorplan.tcl,$(CP_TOP_BASE_DIR)/synth.key $(CP_SLICE_DIR)/views_ss.key $(CP_SLICE_DIR)/views_ff.key,$(CP_TOP_BASE_ENV) $(call layout,flow/spu_top/floorplan.tcl))
+	@grep -h "^die:" $(CP_TOP_BASE_DIR)/logs/2_floorplan.log
+	$(call stage,3_pdn,$(CP_TOP_BASE_DIR),$(CP_TOP_SETUP) flow/spu_top/pdn.tcl,$(CP_TOP_BASE_DIR)/2_floorplan.key,$(CP_TOP_BASE_ENV) $(call layout,flow/spu_top/pdn.tcl))
+	@grep -h "^bumps:" $(CP_TOP_BASE_DIR)/logs/3_pdn.log || true
+
+cp-top-place: cp-top-floorplan
+	$(call stage,4_2_place,$(CP_TOP_BASE_DIR),$(CP_TOP_SETUP) flow/spu_top/place.tcl $(TOP_CONSTRAINTS),$(CP_TOP_BASE_DIR)/3_pdn.key,$(CP_TOP_BASE_ENV) $(call layout,flow/spu_top/place.tcl))
+	@grep "^4_2_place" $(CP_TOP_BASE_DIR)/reports/summary.txt | tail -1
+
+cp-top-cts: cp-top-place
+	$(call stage,5_cts,$(CP_TOP_BASE_DIR),$(CP_TOP_SETUP) flow/spu_top/cts.tcl $(TOP_CONSTRAINTS),$(CP_TOP_BASE_DIR)/4_2_place.key,$(CP_TOP_BASE_ENV) $(call layout,flow/spu_top/cts.tcl))
+	@grep "^5_cts" $(CP_TOP_BASE_DIR)/reports/summary.txt | tail -1
+
+cp-top-route: cp-top-cts
+	$(call stage,6_route,$(CP_TOP_BASE_DIR),$(CP_TOP_SETUP) flow/spu_top/route.tcl $(TOP_CONSTRAINTS),$(CP_TOP_BASE_DIR)/5_cts.key,$(CP_TOP_BASE_ENV) $(call layout,flow/spu_top/route.tcl))
+	@grep "^6_route" $(CP_TOP_BASE_DIR)/reports/summary.txt | tail -1
+	$(call stage,7_eco,$(CP_TOP_BASE_DIR),$(CP_TOP_SETUP) flow/spu_top/eco.tcl $(TOP_CONSTRAINTS),$(CP_TOP_BASE_DIR)/6_route.key,$(CP_TOP_BASE_ENV) $(call layout,flow/spu_top/eco.tcl))
+	@grep "^7_eco" $(CP_TOP_BASE_DIR)/reports/summary.txt | tail -1
+
+cp-top-base: cp-top-route
+	$(call stage,8_final,$(CP_TOP_BASE_DIR),$(CP_TOP_SETUP) flow/spu_top/final.tcl,$(CP_TOP_BASE_DIR)/7_eco.key,$(CP_TOP_BASE_ENV) $(call layout,flow/spu_top/final.tcl))
+
+CP_TOP_SPARE_SETUP := flow/spu_top_compact/spares.tcl $(SPARE_TOP_SETUP) $(CP_TOP_SETTINGS)
+CP_TOP_ENV := env THREADS=$(CP_THREADS) TOP_BUILD=$(CP_TOP_DIR) SLICE_VIEWS=$(CP_SLICE_VIEWS) TOP_SETTINGS=$(CP_TOP_SETTINGS) \
+  SPARE_SETUP=flow/spu_top_compact/spares.tcl SPARE_BASE=$(CP_TOP_BASE_DIR)/8_final.odb
+
+cp-top: cp-top-base
+	$(call stage,1_spares,$(CP_TOP_DIR),$(CP_TOP_SPARE_SETUP) $(CP_TOP_VIEWS),$(CP_TOP_BASE_DIR)/8_final.key,$(CP_TOP_ENV) $(call layout,flow/spares/insert.tcl))
+	@grep -h "^spares:" $(CP_TOP_DIR)/logs/1_spares.log
+	$(call stage,8_final,$(CP_TOP_DIR),$(CP_TOP_SPARE_SETUP),$(CP_TOP_DIR)/1_spares.key,$(CP_TOP_ENV) $(call layout,flow/spares/final.tcl))
+	@grep -h "^fill:" $(CP_TOP_DIR)/logs/8_final.log
+
+cp-top-gds: cp-top cp-slice
+	$(call stage,8_gds,$(CP_TOP_DIR),scripts/merge_top_gds.py $(KLAYOUT_TECH) $(CELL_GDS) $(CP_SLICE_GDS) $(CP_SLICE_VIEWS)/spu_slice.lef,$(CP_TOP_DIR)/8_final.key $(CP_SLICE_DIR)/8_gds.key,$(call merge_top_gds_with,$(CP_TOP_DIR)/8_final.def,$(CP_TOP_DIR)/8_final.gds,$(CP_SLICE_VIEWS),$(CP_SLICE_GDS)))
+	@ls -l $(CP_TOP_DIR)/8_final.gds | awk '{print "8_final.gds: " $$5 " bytes"}'
+
+# SIGN-OFF FEED POINTS
+# The compact grid's bump footprints, written from its power-grid stage
+cp-top-power-sources: cp-top-floorplan
+	python3 scripts/top_power_sources.py $(CP_TOP_BASE_DIR)/power_sources.toml signoff/spu_top_compact.layout.toml --target cp-top-power-sources
+
+# PICTURES
+cp-pictures: cp-slice cp-top
+	@mkdir -p doc/images
+	PICTURE_DEF=$(CP_SLICE_DIR)/8_final.def PICTURE_PNG=doc/images/spu_slice_compact.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/common/picture.tcl > $(CP_SLICE_DIR)/logs/picture.log 2>&1 || { tail -20 $(CP_SLICE_DIR)/logs/picture.log; exit 1; }
+	TOP_BUILD=$(CP_TOP_DIR) SLICE_VIEWS=$(CP_SLICE_VIEWS) IMAGE_STAGE=8_final IMAGE=doc/images/spu_top_compact.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/spu_top/image.tcl > $(CP_TOP_DIR)/logs/picture.log 2>&1 || { tail -20 $(CP_TOP_DIR)/logs/picture.log; exit 1; }

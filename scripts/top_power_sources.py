@@ -8,10 +8,11 @@ MARKER = "# POWER SOURCES"
 parser = argparse.ArgumentParser()
 parser.add_argument("sources", help="power_sources.toml written by the top's pdn stage")
 parser.add_argument("config", help="sign-off configuration; everything after the marker line is replaced")
+parser.add_argument("--target", default="top-power-sources", help="the make target named in the written comment")
 arguments = parser.parse_args()
 
 text = open(arguments.sources).read()
-lines = [MARKER, "# Written by make top-power-sources from the bump list of the pdn stage: three points on each M9",
+lines = [MARKER, f"# Written by make {arguments.target} from the bump list of the pdn stage: three points on each M9",
          "# strap of a rail under each 16 um pad.", "[power]"]
 for net, body in re.findall(r"sources\.(\w+) = \[(.*?)\n\]", text, re.S):
     points = re.findall(r"\[[^\[\]]+\]", body)
