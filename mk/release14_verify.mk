@@ -105,9 +105,14 @@ cp-equivalence-rtl-fault: cp-sources lp-sources
 	@cat $(CP_EQUIVALENCE_DIR)/fault/summary.txt
 
 # EARLY SIGN-OFF
-# The compact slice as placed, and the compact top as synthesized
-.PHONY: cp-early
+# The compact slice as placed, and the compact top as synthesized; the two runs are independent, so that CI can run
+# them side by side with make -j 2
+.PHONY: cp-early cp-early-slice cp-early-top
 
-cp-early: cp-base-place cp-top-synth
+cp-early: cp-early-slice cp-early-top
+
+cp-early-slice: cp-base-place
 	signoff run signoff/spu_slice_compact.toml --early $(CP_BASE_DIR)/$(CI_STAGE).def
+
+cp-early-top: cp-top-synth
 	signoff run signoff/spu_top_compact.toml --early $(CP_TOP_BASE_DIR)/synth/synth.v

@@ -47,6 +47,11 @@ lp_sources_and_bench() {
   make -s lp-sources && signoff_only spu_top_lp lock,design,bench 4
 }
 
+# Release 1.4 adds its patches after 1.3's
+cp_sources_and_bench() {
+  make -s cp-sources && signoff_only spu_top_compact lock,design,bench 4
+}
+
 # The top's design holds every RTL module, so its mutant draw covers the slice's units too; the slice's
 # own draw runs in its whole sign-off.
 check "slice: lock, design, bench" signoff_only spu_slice lock,design,bench 4
@@ -54,10 +59,13 @@ check "top: lock, design, bench, coverage, mutants" signoff_only spu_top lock,de
 check "release 1.1: patched copy, lock, design, bench" eco_sources_and_bench
 check "release 1.2: patched copy, lock, design, bench" eco2_sources_and_bench
 check "release 1.3: patched copy, lock, design, bench" lp_sources_and_bench
+check "release 1.4: patched copy, lock, design, bench" cp_sources_and_bench
 check "slice flow to global placement, flow checks, equivalence" make -s ci-flow
 check "floorplan check fails on planted faults" make -s check-floorplan-fault
 check "floorplan stops on a netlist over the frozen outline" make -s slice-outline-fault
 check "early sign-off of both levels" make -s early
+check "compact slice flow to global placement, floorplan check" make -s cp-ci-flow
+check "early sign-off of the compact levels" make -s -j 2 cp-early
 
 echo
 for name in "${failures[@]}"; do
