@@ -3,11 +3,12 @@ Design review
 
 The plan was reviewed by reading before any design work, in two rounds. The
 link enable of release 1.1 had one review of its own, by reading, and so did
-the spare cells and the metal-only change of release 1.2 and the power
-recovery of release 1.3. Each row below is a case that broke the plan, its
-severity, the fix now in the specification, and the bench run or flow run that
-covers it. Bench runs are named by their plusargs (``+test=NAME``); the runs
-are listed in the testbench's own notes (Arowana-SPU verification, Runs).
+the spare cells and the metal-only change of release 1.2, the power recovery
+of release 1.3 and the compact derivative of release 1.4. Each row below is a
+case that broke the plan, its severity, the fix now in the specification, and
+the bench run or flow run that covers it. Bench runs are named by their
+plusargs (``+test=NAME``); the runs are listed in the testbench's own notes
+(Arowana-SPU verification, Runs).
 
 First round
 -----------
@@ -393,3 +394,108 @@ Also checked by reading, and not a fault:
 - The frozen keep list holds, and the reused pin and power-grid scripts keep
   the pins and the outline.
 - Utilization, drop and the SLVT share can only improve.
+
+Compact derivative, release 1.4
+-------------------------------
+
+Release 1.4 has the function of 1.3 (ID aside) in at least 15% less area at
+each level: a slice die of at most 8,248 um2 and a block of at most
+93,796 um2. Its outline and pin positions are new, so it is not a drop-in for
+1.3. The plan had one review, by reading. The runs named below are recorded
+in the run record "Release 1.4 function and verification" and the floorplan
+notes (Compact derivative). A row whose covering run has not been made yet
+says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The plan kept every other target of 1.3 beside a slice near 64%. The
+       specification puts the partition at 54%, and the floorplan check
+       holds every placed slice to 46% to 56%. The compact core of about
+       7,830 um2 at 54% leaves about 2,820 um2 for cells beside the SRAMs'
+       1,404 um2, against about 3,590 um2 of cells when the 1.3 RTL is laid
+       out. The compact slice would then fail the floorplan and utilization
+       checks on every run, or the window would be widened for every
+       release.
+     - high
+     - The derivative departs from 54% by design, and the README, the
+       specification (Sizes) and the release notes say so. The compact
+       slice is held to its own window around its own figure, set in its
+       own configuration. Releases 1.0 to 1.3 keep 54% and their 46% to 56%
+       window in every ``make signoff`` and CI run.
+     - the floorplan and utilization checks of each configuration, with a
+       placed compact slice held to the released window and a placed 1.0
+       slice held to the compact window, each of which must fail
+       (``make cp-check-floorplan-fault`` and ``make cp-checks-faults``): to
+       be run; the CI group "compact slice flow to global placement,
+       floorplan check" (``make cp-ci-flow``): to be run in CI; the README's
+       targets table: to be filled from the 1.4 release run
+   * - C2
+     - The plan's 64 x 128 um slice is a die, but the flow sizes the core
+       at its aspect inside a 1.08 um ring and rounds the row pitch up to
+       the 2.16 um grid. With 1.3's cells laid out from the RTL the slice
+       comes to 64.64 x 127.17 um and the block to 93,827 um2, over its goal;
+       with 1.3's released cells the slice is 8,359 um2, over its goal.
+     - high
+     - The outline is frozen from both goals together: a core of 1,168
+       sites by 460 rows, a slice die of 65.232 x 126.36 um (8,243 um2),
+       5.4 um channels (61 grid steps a row) and a block of 178.58 x
+       521.64 um (93,153 um2).
+     - the ``die_area_um2`` goals of ``spu_slice_compact`` and
+       ``spu_top_compact`` in their whole sign-off runs: to be run; the
+       derivation in the floorplan notes (Compact derivative), with run
+       ``compact_measure_1`` on the 1.3 layouts of ``release_7``
+   * - C3
+     - Each top needs its slice's views and the top before it, and each
+       layout waited for the sign-off before it. The chain of tops alone
+       took about 190 minutes in ``release_7``, and with the hand-off after
+       every sign-off (65 minutes, about 25 more for 1.4) the release run
+       comes to about 4 h 39 min before any slowdown from a shared machine,
+       over the 4 h 30 min goal.
+     - medium
+     - A layout waits only for the layouts and views it reads, each
+       sign-off starts as soon as its own layout and views exist, and each
+       release's views are written when its sign-off ends.
+     - the release run of 1.4, with each configuration's start and end,
+       peak memory and the whole duration: to be run
+   * - C4
+     - Choosing thread counts per chain to fit three chains into 15 cores
+       runs released stages at thread counts that were never tried. The
+       byte-for-byte comparison with ``release_7`` rests on fixed counts (8
+       for the slices, 4 for the tops and ECOs) and would fail.
+     - medium
+     - The released layouts keep their thread counts. Only the sign-off
+       job counts and the threads of 1.4's own stages are chosen.
+     - ``make released-layouts-check`` against the digests of
+       ``release_4`` and ``release_7`` in the 1.4 release run: to be run
+   * - C5
+     - The area goals had been rounded up (8,250 and 93,800 um2), so a
+       slice of 8,249.5 um2 or a block of 93,799 um2, 14.99% smaller than
+       1.3's, would pass.
+     - low
+     - The goals are 8,248 and 93,796 um2, rounded down.
+     - the locked limits of ``spu_slice_compact`` and ``spu_top_compact``,
+       held by the ``lock`` check of every run of the two configurations
+       (``cp_slice_bench_3`` and ``cp_top_bench_3``: 3 of 3 each)
+
+Also checked by reading, and not a fault:
+
+- The compact slice's west edge holds its 79 stream pins in about 98 of its
+  118 usable um, and the spine's south edge keeps 528 link pins against 691
+  places.
+- The row stage's wires and the strip term keep one budget set for both
+  orientations.
+- The compact slice's tree is shorter than 1.3's (224 to 226 ps of its 230 ps
+  budget in a 138 um slice).
+- The block's drop rises to about 0.9% of its 2% with about 40 pads a rail.
+- SLVT stays at 5.8% of 32%.
+- The 1.3 RTL laid out afresh gave 13.67 mW a slice, under 14.11 mW.
+- Three sign-offs side by side need about 32 GB of the machine's 48 GB.
+- Bank latency and the shift budgets do not change.

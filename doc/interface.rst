@@ -91,8 +91,8 @@ are ignored on write.
 ===========  ==============  ======  ==============  ==============================================
 address      name            access  reset           fields
 ===========  ==============  ======  ==============  ==============================================
-0x000        ID              RO      0x5350_0013     design identifier, [7:0] naming the release
-                                                     (0x5350_0012 in 1.2, 0x5350_0001 in 1.0 and 1.1)
+0x000        ID              RO      by release      design identifier, [7:0] naming the release
+                                                     (see ID by release)
 0x004        LATENCY         RW      8               [4:0] read latency L in slots, 3 to 31
 0x008        STATUS          RO      0               [0] timebase aligned, [27:16] crossing counter T,
                                                      [15:8] at bit 8+n link n's sampled enable AND [0]
@@ -135,6 +135,25 @@ and that of each deskew write-queue entry with its load enable, and neither
 shows at a port or in a register read. The slice's ``rd_data`` still loads
 only from a read and holds between reads, so the SRAM's output after a cycle
 without an access is never taken.
+
+Release 1.4 changes only ID. It is not a drop-in for 1.3: both levels have
+a new outline and every pin a new position, while each port keeps its name,
+width, direction and edge. A chip that takes 1.4 in place of 1.3 must take
+the new abstract and pin positions and close its port timing and scan chain
+order again.
+
+ID by release
+~~~~~~~~~~~~~
+
+=======  ===============
+release  ID reads
+=======  ===============
+1.0      0x5350_0001
+1.1      0x5350_0001
+1.2      0x5350_0012
+1.3      0x5350_0013
+1.4      0x5350_0014
+=======  ===============
 
 Access time
 ~~~~~~~~~~~

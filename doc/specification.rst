@@ -29,6 +29,12 @@ write-queue entry with its load enable, and reads ID 0x5350_0013. Nothing
 else changes at any port or in any register read. Its additions are marked
 as added in 1.3.
 
+Release 1.4 is a compact derivative of 1.3 for a chip with less room. Its
+function is that of 1.3, and ID reads 0x5350_0014. Every port keeps its name,
+width and direction and every pin its edge, but both levels have a new
+outline and new pin positions, so 1.4 is not a drop-in for 1.3 (see Sizes
+and Pins). Its additions are marked as added in 1.4.
+
 Data flow
 ---------
 
@@ -650,6 +656,28 @@ row, the register storage beside the rows that it serves, and the APB bridge at
 the north end. Read data runs south in the spine on M5 and M7. Slices route on
 M1 to M6, the top on M1 to M7; M8 and M9 carry power only.
 
+Release 1.4 places the same logic in at least 15% less area at each level
+(added in 1.4). Its goals are a slice die of at most 8,248 um2 and a block
+of at most 93,796 um2, 1.3's 9,704.45 and 110,348.6 um2 less 15%, rounded
+down. The slice's core is 1,168 sites by 460 rows (63.072 x 124.2 um,
+aspect 1.97), which inside the 1.08 um ring gives a die of
+
+    65.232 x 126.36 um = 8,243 um2.
+
+The slice height plus 5.4 um is 131.76 um, exactly 61 steps of the 2.16 um
+row grid, so the channels between rows are 5.4 um. With 1.3's 4 um strips
+and 40 um spine, each edge snapped to the site grid, the block is 178.58 um
+wide and 4 x 131.76 - 5.4 = 521.64 um tall (93,153 um2). The arrangement of
+slices, mirroring and spine content stays as described here. The floorplan
+notes (Compact derivative) derive these sizes.
+
+The compact slice departs from this specification's 54% utilization by
+design. At 54% its 7,833.5 um2 core leaves about 2,826 um2 for cells beside
+the SRAMs' 1,404 um2, against about 3,590 um2 of cells when the 1.3 RTL is
+laid out. The compact slice therefore stands near 64% and is held to its own
+window of 60% to 67%, set in its own configuration. Releases 1.0 to 1.3 keep
+54% and their window of 46% to 56%.
+
 Pins
 ~~~~
 
@@ -659,6 +687,11 @@ Pins
 - Output links leave the spine on the south edge, APB and scan on the north
   edge, ``clk`` on the west edge at mid-height, and the other clocks and
   resets on the north edge.
+
+In 1.4 every pin stays on the edge given above, at a new position (added in
+1.4). The slice's pin order is derived again from its port groups for the
+126.36 um height, with the streams on the outer edge, and the block's stream
+pins stand beside their own slice in the new rows.
 
 Clock
 ~~~~~

@@ -1103,3 +1103,117 @@ What is not checked in 1.3
   transfer and the read taken 12.7 to 13.5 ns after the setup edge; its
   testbench is not kept. The bench's runs time ``pclk`` at 10 ns or at 13
   core cycles and do not measure it.
+
+Release 1.4
+-----------
+
+Release 1.4 is the compact derivative of 1.3 (specification, Sizes). Its
+RTL is 1.3's with ID 0x5350_0014, so the bench keeps every run of 1.3. The
+testbench, model and case changes are patches in ``eco/1.4/``, which ``make
+cp-sources`` applies after those of 1.1 to 1.3 to a copy in
+``build/spu_compact/src``. The ``id_value``, ``registers`` and ``apb_reset``
+runs and ``link_access.hex`` of the ``enable_register`` run expect the new
+ID.
+
+=================================  ===========================================
+target                             runs
+=================================  ===========================================
+``make cp-bench``                  the runs that the design file of
+                                   ``spu_top_compact`` gives the sign-off, the
+                                   two chains included, in Verilator and then
+                                   in the four-state simulator
+``make cp-bench-cases``            the 1.4 generator, run in a copy with an
+                                   empty case folder, against the patched case
+                                   files byte for byte
+``make cp-equivalence-rtl``        the 1.4 RTL against 1.3's, register by
+                                   register, at both levels
+=================================  ===========================================
+
+Each of the last two has a planted fault of its own. ``make
+cp-bench-cases-fault`` sets the model's ID back to 1.3's and must change
+``link_access.hex`` alone. ``make cp-equivalence-rtl-fault`` sets bit 0 of
+ROUTE's reset value in a copy of the 1.4 RTL, and the top's proof must end
+with a difference at ``u_apb_regs.route``.
+
+Results
+~~~~~~~
+
+The runs are recorded in the run record "Release 1.4 function and
+verification".
+
+- ``cp_cases_1``: the 1.4 generator writes all 28 case files of the patched
+  copy byte for byte, and with 1.3's ID only ``link_access.hex`` differs.
+  The case file is therefore generated, and its ID line comes from the
+  model.
+- ``cp_bench_1``: ``make cp-bench``, 12 of 12 runs in Verilator after a build
+  of 96 s on two threads, and 12 of 12 in the four-state simulator, 177 s in
+  all. The sustained run gives ``stubs_per_crossing`` 24,
+  ``bank_latency_cycles`` 7 and ``bank_latency_spread`` 0, as in 1.3.
+- ``cp_slice_bench_1`` and ``cp_top_bench_1``: the sign-off's lock, design
+  and bench checks fail on the second chain of both configurations with
+  ``access 4: 000 reads 53500014, expected 53500013``. The sign-off runs the
+  bench without a ``+cases`` argument, and the 1.4 bench still takes its
+  default case folder from 1.3's copy (``build/spu_lp/src``), which holds the
+  1.3 ID. ``make cp-bench`` passes because it names the 1.4 case folder.
+  Commit a85fa9b mends the default in ``eco/1.4/tb.patch``.
+- ``cp_slice_bench_2`` and ``cp_top_bench_2``: the same checks on a copy of
+  the 1.4 bench with that one line changed, made before the patch was
+  mended and equal byte for byte to the bench that it now writes. Lock 3 of
+  3, design 14 of 14 and bench 15 of 15 at the slice and 16 of 16 at the
+  top.
+- ``cp_slice_bench_3`` and ``cp_top_bench_3``: the same checks on the
+  committed configurations after that commit, with the same counts.
+
+The mutant draws and coverage ran on the same copy of the bench, each alone
+into its own folder, at ``-j 4``:
+
+======================================  =====================  ====================================
+check                                   1.3 (``release_7``)    1.4
+======================================  =====================  ====================================
+slice, all modules (26 of 30 needed)    29 of 30               29 of 30
+slice, control logic (14 of 20)         18 of 20               18 of 20
+top, all modules                        29 of 30               29 of 30, 3 more proved equivalent
+top, control logic                      20 of 20               20 of 20
+slice coverage, lines and branches      pass                   603 of 603, 246 of 246
+top coverage, lines and branches        pass                   929 of 929, 392 of 394
+======================================  =====================  ====================================
+
+The survivors are those of 1.3, discussed under Mutant survivors and in the
+1.3 notes above:
+
+- slice, all modules: ``rd_data[51]`` stuck at 1 while no read is issued
+  (``spu_deskew``, ``u_deskew.rd_data``);
+- slice, control logic: ``head_held`` stuck at 0 in ``!head_held``
+  (``u_deskew.write_go``), and ``read_address[3:0] == 4'd0`` stuck at 1
+  (``u_deskew.reading_slot``), both in the hold of writes to the slot under
+  read. A third control mutant, ``ready_count == 2'd3`` stuck at 0 in
+  ``u_ingress.in_tready``, hung the bench and counts as caught;
+- top, all modules: ``push_address[3:1] == 3'd0`` stuck at 0 in slice 5's
+  ``u_deskew.slot_valid``, the queue-time clear of a header with no stubs.
+
+The top's two branches left are the saturation of the 16-bit counters and
+the reset bypass in ``test_mode``, as in 1.0.
+
+``make cp-equivalence-rtl`` (``cp_equivalence_1``) proves the 1.4 top,
+synthesized, equal to 1.3's register by register (3,158 registers paired by
+name, mode strict) with ID as the only exception, and equal to its own
+sources. Against 1.3 as released it differs at ``u_apb_regs.read_data``
+bits 0 to 2 alone, the bits in which 0x13 and 0x14 differ. A ROUTE reset
+value planted in a copy of the 1.4 RTL is found at ``u_apb_regs.route[0]``
+(``cp-equivalence-rtl-fault``). The equivalence step names its reference
+"1.2" in its summaries, since it was written for 1.3.
+
+The slice's proof did not run. The step gates the reference's SRAM clocks,
+1.3's exception against 1.2, and stops with ``gated 0 of 2 macros`` on a
+1.3 reference that has its gates already, so ``make cp-equivalence-rtl``
+fails. The slice's 11 source files are equal byte for byte in the 1.3 and
+1.4 copies.
+
+What is not checked in 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The slice's register-by-register proof against 1.3, as above.
+- The gate-level runs and the sign-off's ``equiv`` and ``rtl`` checks, which
+  need the compact layouts and run in the whole sign-off of each level.
+- No case was added for the four survivors, for the reasons given under
+  Mutant survivors.

@@ -98,3 +98,18 @@ gates_faults_1,2026-12-27,spu_slice_lp,6_gates,,,,,,,,make lp-gates-faults: 7 of
 ci_lp_5,2026-12-27,all,ci,,,,,,,,.ci/run on a fresh clone of 0f9bd83 with an empty HOME at low priority beside release_7: 9 of 9 check groups pass in 1433 s
 release_7,2026-12-27,all,release,12.2,0,10.6,0,0,,216703,release run of 1.3: make signoff from a clean checkout of c0793d7 under /work gives SIGNOFF PASS on all eight configurations with every own check in 13846 s; 1.0 to 1.2 layouts equal release_4's (18 files); make handoff passes in 3893 s (1.3 block port arcs within 0.77 ps SS 0.52 TT 0.36 FF); handoff-faults 16 of 16 caught in 668 s
 compact_measure_1,2026-12-27,both,8_final,,,,0,,,,make compact-measure on the 1.3 layouts of release_7: slice cells 48.7% of free sites with the ends and east corners at 0.2 to 12.5% (1447 um2 free holding 110 um2) and the logic at 59.5 to 61.1%; each channel side holds 26 spares with taps and fill (one trunk cell in channel 2 west) and no crossing net; spine global route 34.8% M3 24.6% M5 24.9% M7 of free tracks (south quarter 41.8/31.4/31.2) with no gcell over capacity; the compact outline stands; compact-measure-faults 3 of 3 caught
+cp_cases_1,2026-12-27,spu_top_compact,rtl,,,,,,,,make cp-bench-cases and cp-bench-cases-fault: the 1.4 generator writes all 28 case files of the patched copy byte for byte; with 1.3's ID only link_access.hex differs
+cp_bench_1,2026-12-27,spu_top_compact,rtl,,,,,,,,make cp-bench on the 1.4 copy: 12 of 12 runs in Verilator and 12 of 12 in the four-state simulator in 177 s; 24 stubs a crossing; bank latency 7 spread 0
+cp_slice_bench_1,2026-12-27,spu_slice_compact,rtl,,,,,,,,signoff run --only lock design bench: FAIL; bench 14 of 15: the second chain read 1.3's link_access.hex since the 1.4 bench's default case folder was still 1.3's copy
+cp_top_bench_1,2026-12-27,spu_top_compact,rtl,,,,,,,,signoff run --only lock design bench: FAIL; bench 15 of 16 on the same read of 1.3's case file
+cp_slice_bench_2,2026-12-27,spu_slice_compact,rtl,,,,,,,,signoff run --only lock design bench on a copy of the 1.4 bench with the 1.4 case folder (equal to a85fa9b's): PARTIAL; lock 3/3 design 14/14 bench 15/15
+cp_top_bench_2,2026-12-27,spu_top_compact,rtl,,,,,,,,signoff run --only lock design bench on the same copy: PARTIAL; lock 3/3 design 14/14 bench 16/16
+cp_top_mutants_1,2026-12-27,spu_top_compact,rtl,,,,,,,,signoff run --only mutants on the same copy at -j 4: PARTIAL; 29 of 30 (3 more proved equivalent) and 20 of 20 in 797 s; survivor push_address[3:1] in slot_valid as in 1.3
+cp_slice_mutants_1,2026-12-27,spu_slice_compact,rtl,,,,,,,,signoff run --only mutants on the same copy at -j 4: PARTIAL; 29 of 30 and 18 of 20 in 354 s; survivors rd_data[51] head_held and read_address[3:0] as in 1.3
+cp_top_coverage_1,2026-12-27,spu_top_compact,rtl,,,,,,,,signoff run --only coverage: PARTIAL; lines 929 of 929 and branches 392 of 394 (counter saturation and the test_mode bypass)
+cp_slice_coverage_1,2026-12-27,spu_slice_compact,rtl,,,,,,,,signoff run --only coverage: PARTIAL; lines 603 of 603 and branches 246 of 246
+cp_equivalence_1,2026-12-27,both,rtl,,,,,,,,make -k cp-equivalence-rtl: FAIL; top proved equal to 1.3 register by register (3158 registers) with ID the only exception and differing from 1.3 as released at read_data[0:2] alone; the slice stops before any proof (gated 0 of 2 macros)
+cp_equivalence_fault_1,2026-12-27,spu_top_compact,rtl,,,,,,,,make cp-equivalence-rtl-fault: the planted ROUTE reset value is found at u_apb_regs.route[0]
+cp_slice_bench_3,2026-12-27,spu_slice_compact,rtl,,,,,,,,signoff run --only lock design bench on the committed configuration after a85fa9b: PARTIAL; lock 3/3 design 14/14 bench 15/15
+cp_top_bench_3,2026-12-27,spu_top_compact,rtl,,,,,,,,signoff run --only lock design bench on the committed configuration after a85fa9b: PARTIAL; lock 3/3 design 14/14 bench 16/16
+cp_ci_groups_1,2026-12-27,both,ci,,,,,,,,the three new CI groups on a fresh clone of a85fa9b at 4 threads: 1.4 bench 80 s pass; cp-ci-flow 27 s FAIL (placed compact slice 58.9% against its 60 to 67% window); cp-early 204 s one after the other and 170 s with -j 2 pass
