@@ -43,10 +43,11 @@ test:
 # top. Its graph runs in a make of its own with RELEASE_JOBS jobs, so that the releases' chains go side by side.
 # A layout waits only for the layouts and views that it reads, a slice's sign-off for its own layout, and a top's
 # for its own layout and its slice's sign-off, whose report the levels check reads. The layouts keep their own
-# thread counts. At most SIGNOFF_SLOTS sign-off runs go at once, each with SIGNOFF_JOBS jobs; the figures behind
-# both are in the run record "Release run 8".
-SIGNOFF_JOBS ?= 5
-SIGNOFF_SLOTS ?= 3
+# thread counts. At most SIGNOFF_SLOTS sign-off runs go at once, each with SIGNOFF_JOBS jobs. A top's run holds up to
+# 9.5 GB in its main process and two runs of 8 jobs side by side took the machine to 33 GB of its 48, so a third
+# run would leave too little for the layouts, the checks and other work (run record "Release run 8").
+SIGNOFF_JOBS ?= 8
+SIGNOFF_SLOTS ?= 2
 RELEASE_JOBS ?= 8
 
 # $(call signoff_run,NAME): waits for a slot, and adds start, end and peak memory to $(RUN_LOGS)/signoff.tsv
