@@ -26,7 +26,7 @@ HANDOFF_14_EARLIER ?= $(if $(wildcard $(HANDOFF_13)/manifest.txt),$(HANDOFF_13),
 HANDOFF_14_COMPARED := $(foreach level,spu_slice spu_top,$(level).lef $(level).v $(level)_scan_chains.txt \
   $(level)_pins.csv $(foreach corner,ss tt ff,$(level)_$(corner).lib))
 
-.PHONY: handoff-14 handoff-14-faults
+.PHONY: handoff-14 handoff-14-views handoff-14-faults
 
 # EARLIER VIEWS
 define handoff_14_earlier
@@ -115,11 +115,21 @@ define handoff_14
 	$(call handoff_manifest,$(HANDOFF_14))
 endef
 
+# STAGE
+# Written again only when a file that the views are made from, or the 1.3 hand-off's manifest, has changed
+HANDOFF_14_READS = $(call handoff_reads,$(HANDOFF_CP_SLICE_LAYOUT),$(HANDOFF_CP_SLICE_RUN)) \
+  $(call handoff_reads,$(HANDOFF_CP_TOP_LAYOUT),$(HANDOFF_CP_TOP_RUN)) $(HANDOFF_CP_SLICE_CHAINS) $(HANDOFF_CP_TOP_CHAINS) \
+  $(HANDOFF_CP_PIN_ORDER) $(HANDOFF_CP_SLICE_SPARES) $(HANDOFF_CP_TOP_SPARES) $(HANDOFF_CP_TOP_SPARES_USED) \
+  mk/handoff14.mk scripts/abstract_derivative.py $(LP_DIGESTS) $(HANDOFF_14_EARLIER)/manifest.txt
+
 handoff-14: cp-slice-views cp-top-gds
+	$(call handoff_stage,handoff_14,$(HANDOFF_14),$(HANDOFF_14_READS),,handoff-14-views)
+	@cat $(HANDOFF_14)/checks/*.rpt
+
+handoff-14-views:
 	$(call handoff_inputs,spu_slice,$(HANDOFF_CP_SLICE_LAYOUT),$(HANDOFF_CP_SLICE_RUN))
 	$(call handoff_inputs,spu_top,$(HANDOFF_CP_TOP_LAYOUT),$(HANDOFF_CP_TOP_RUN))
 	$(handoff_14)
-	@cat $(HANDOFF_14)/checks/*.rpt
 
 # FAULTS
 # Each case plants one fault in a copy of a 1.4 view, and the comparison with 1.3 that reads it must fail with the
