@@ -113,3 +113,6 @@ cp_equivalence_fault_1,2026-12-27,spu_top_compact,rtl,,,,,,,,make cp-equivalence
 cp_slice_bench_3,2026-12-27,spu_slice_compact,rtl,,,,,,,,signoff run --only lock design bench on the committed configuration after a85fa9b: PARTIAL; lock 3/3 design 14/14 bench 15/15
 cp_top_bench_3,2026-12-27,spu_top_compact,rtl,,,,,,,,signoff run --only lock design bench on the committed configuration after a85fa9b: PARTIAL; lock 3/3 design 14/14 bench 16/16
 cp_ci_groups_1,2026-12-27,both,ci,,,,,,,,the three new CI groups on a fresh clone of a85fa9b at 4 threads: 1.4 bench 80 s pass; cp-ci-flow 27 s FAIL (placed compact slice 58.9% against its 60 to 67% window); cp-early 204 s one after the other and 170 s with -j 2 pass
+handoff_14_1,2026-12-27,both,handoff,,,,,,,,make handoff-14 development run with the 1.3 layouts and sign-off runs of release_7 standing in for 1.4 (folder build/handoff_dev14): 53 files written and read back in 1392 s; every view byte for byte release_7's 1.3 view; abstracts 0 pins moved and 0 faults; models 0 of 1216 slice tables differ; the guard on the 1.3 views stops on this build's build/handoff/1.3 whose netlists are not the released ones
+handoff_14_2,2026-12-27,both,handoff,,,,,,,,make handoff-14-faults on handoff_14_1: 3 of 3 planted faults caught (pin renamed; pin turned round; setup arc removed)
+handoff_14_3,2026-12-27,both,handoff,,,,,,,,make handoff-14 as a keyed stage on the same stand-ins: written in 1457 s; run again it finds its 53 files current in 2 s
