@@ -1,10 +1,14 @@
 #!/bin/bash
 set -euo pipefail
 expected_difference=""
-if [ "$1" = --expect-difference ]; then
-  expected_difference=$2
+reference_name=1.2
+while [ "${1:-}" = --expect-difference ] || [ "${1:-}" = --reference-name ]; do
+  case $1 in
+    --expect-difference) expected_difference=$2 ;;
+    --reference-name) reference_name=$2 ;;
+  esac
   shift 2
-fi
+done
 top=$1
 reference_rtl=$(realpath "$2")
 rtl=$(realpath "$3")
@@ -53,7 +57,7 @@ if [ "$top" = spu_top ]; then
     note "reference: the ID edit changed $changed lines, 1 expected"
     exit 1
   fi
-  note "exception: ID read value, reference spu_apb_regs.sv has ID = $id (one line), since 1.3 reads its own ID"
+  note "exception: ID read value, reference spu_apb_regs.sv has ID = $id (one line), since the candidate reads its own ID"
 fi
 
 # SYNTHESIS
@@ -163,7 +167,7 @@ def gated(match):
 
 text, count = macro.subn(gated, text)
 macros = len(re.findall(r"^  fakeram_256x64 ", text, re.M))
-if count == 0 or count != macros:
+if macros == 0 or count not in (0, macros):
     sys.exit("gated %d of %d macros" % (count, macros))
 open(target, "w").write(text)
 print(count)
@@ -174,8 +178,12 @@ if [ "$top" = spu_slice ]; then
   mkdir -p "$work/exact"
   mv "$work/reference/words.v" "$work/exact/words.v"
   gated=$(gate_clocks "$work/exact/words.v" "$work/reference/words.v")
-  note "exception: SRAM clock pins, $gated reference macro clocks gated by their own ce_in through $gate_cell," \
-    "since a cycle without access gives no clock edge and the read data is taken only after a read"
+  if [ "$gated" = 0 ]; then
+    note "no exception: the reference's SRAM clocks are gated in its own sources"
+  else
+    note "exception: SRAM clock pins, $gated reference macro clocks gated by their own ce_in through $gate_cell," \
+      "since a cycle without access gives no clock edge and the read data is taken only after a read"
+  fi
 fi
 
 # JOBS
@@ -261,12 +269,12 @@ EOF
 }
 
 # PROOFS
-# Against 1.2 with the listed exceptions
+# Against the reference with the listed exceptions
 write_job "$work/proof" "$work/reference/words.v"
 result=0
 (cd "$work/proof" && eqcheck --config job.yaml > run.log 2>&1) || result=$?
 if [ -n "$expected_difference" ]; then
-  if judge "$work/proof/report.json" $result difference "$expected_difference" "against 1.2 with a planted fault" \
+  if judge "$work/proof/report.json" $result difference "$expected_difference" "against $reference_name with a planted fault" \
     | tee -a "$summary"; then
     note "the planted fault is caught"
     exit 0
@@ -275,7 +283,7 @@ if [ -n "$expected_difference" ]; then
   exit 1
 fi
 status=0
-judge "$work/proof/report.json" $result strict_proof - "against 1.2 with the listed exceptions" | tee -a "$summary" \
+judge "$work/proof/report.json" $result strict_proof - "against $reference_name with the listed exceptions" | tee -a "$summary" \
   || status=1
 
 # Netlist against its own sources
@@ -284,11 +292,16 @@ tools/equivalence.sh "$top" "$work/netlist/synth.v" "$work/netlist/stages" "$wor
   > "$work/own.log" 2>&1 || result=$?
 judge "$work/own/report.json" $result proof - "netlist against its own sources" | tee -a "$summary" || status=1
 
-# Against 1.2 as released, differing at the listed points alone
-write_job "$work/exact_proof" "$work/exact/words.v"
-result=0
-(cd "$work/exact_proof" && eqcheck --config job.yaml > run.log 2>&1) || result=$?
-judge "$work/exact_proof/report.json" $result listed "$listed_points" "against 1.2 as released" | tee -a "$summary" \
-  || status=1
+# Against the reference as released, differing at the listed points alone. With no exception made, that is the
+# first proof's reference, and the first proof stands for it.
+if [ "$top" = spu_slice ] && [ "$gated" = 0 ]; then
+  note "against $reference_name as released: the reference of the first proof, no exception made"
+else
+  write_job "$work/exact_proof" "$work/exact/words.v"
+  result=0
+  (cd "$work/exact_proof" && eqcheck --config job.yaml > run.log 2>&1) || result=$?
+  judge "$work/exact_proof/report.json" $result listed "$listed_points" "against $reference_name as released" \
+    | tee -a "$summary" || status=1
+fi
 
 exit $status
