@@ -71,7 +71,7 @@ CP_EQUIVALENCE_INPUTS = tools/equivalence_rtl.sh tools/equivalence.sh tools/stri
 CP_EQUIVALENCE_SOURCES = $(CP_DIR)/sources.key $(LP_DIR)/sources.key
 
 # $(call prove_compact,LEVEL,1.4 SOURCES,WORK DIR[,EXPECTED DIFFERENCE])
-prove_compact = tools/equivalence_rtl.sh $(if $(4),--expect-difference '$(4)') $(1) $(LP_SRC)/rtl $(2) $(3) \
+prove_compact = tools/equivalence_rtl.sh --reference-name 1.3 $(if $(4),--expect-difference '$(4)') $(1) $(LP_SRC)/rtl $(2) $(3) \
   $(CP_EQUIVALENCE_THREADS)
 
 .PHONY: cp-equivalence-rtl cp-equivalence-slice cp-equivalence-top cp-equivalence-rtl-fault
