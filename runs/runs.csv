@@ -116,3 +116,6 @@ cp_ci_groups_1,2026-12-27,both,ci,,,,,,,,the three new CI groups on a fresh clon
 handoff_14_1,2026-12-27,both,handoff,,,,,,,,make handoff-14 development run with the 1.3 layouts and sign-off runs of release_7 standing in for 1.4 (folder build/handoff_dev14): 53 files written and read back in 1392 s; every view byte for byte release_7's 1.3 view; abstracts 0 pins moved and 0 faults; models 0 of 1216 slice tables differ; the guard on the 1.3 views stops on this build's build/handoff/1.3 whose netlists are not the released ones
 handoff_14_2,2026-12-27,both,handoff,,,,,,,,make handoff-14-faults on handoff_14_1: 3 of 3 planted faults caught (pin renamed; pin turned round; setup arc removed)
 handoff_14_3,2026-12-27,both,handoff,,,,,,,,make handoff-14 as a keyed stage on the same stand-ins: written in 1457 s; run again it finds its 53 files current in 2 s
+compact_checks_1,2026-12-27,both,8_final,12.3,0,10.6,,,,216703,make cp-checks with release_7's routed 1.3 slice and top and their sign-off runs standing in (folder build/cp_checks_dev/lp13; released settings; 1.3 reset-run settings): 11 of 11 checks pass in 104 s with release_7's own figures; insertion 481.4 ps skew 56.0 ps SS; channels 10.80 um
+compact_checks_2,2026-12-27,spu_slice_compact,4_2_place,,,,,,,,make cp-check-floorplan on the placed compact slice of b1d3643: FAIL utilization 58.9% outside its 60 to 67% window (routed 63.6%); cp-check-floorplan-fault 2 of 2 caught; cp-checks-faults with the compact slice before spares beside release_7's 1.3 top 3 of 3 caught
+compact_checks_3,2026-12-27,both,8_final,35.5,0,12.7,,,,206025,make cp-checks on the compact layouts of 6823793 before any sign-off run (parasitics extracted in the check): 9 of 11 pass in 93 s; flat insertion 480.2 ps skew 41.9 ps SS; SLVT 4.3%; slice 63.6%; channels 5.40 um; FAIL drop sum (no sign-off report) and four-state reset (bench has no 1.4 ID: read 53500014); cp-checks-faults 3 of 3 caught
