@@ -13,6 +13,7 @@ module xsim_tb;
   localparam logic [31:0] ID = 32'h5350_0001;
   localparam logic [31:0] ID_12 = 32'h5350_0012;
   localparam logic [31:0] ID_13 = 32'h5350_0013;
+  localparam logic [31:0] ID_14 = 32'h5350_0014;
   localparam logic [11:0] STATUS_ADDRESS = 12'h008;
   localparam logic [11:0] LINK_ENABLE_ADDRESS = 12'h010;
   localparam int  QUIET_LINK = 3;
@@ -90,6 +91,9 @@ module xsim_tb;
   // With +id_13 as well, ID reads 0x5350_0013; nothing else changes at the ports.
   bit id_13;
   initial id_13 = $test$plusargs("id_13");
+  // With +id_14 in place of +id_13, ID reads 0x5350_0014
+  bit id_14;
+  initial id_14 = $test$plusargs("id_14");
 
   // UNKNOWN OUTPUTS
   // Each domain is checked from the first edge after its reset pin rises, on the falling edge.
@@ -228,7 +232,7 @@ module xsim_tb;
     logic [31:0] read_data;
     logic        error;
     apb_access(1'b0, 12'h000, 32'd0, read_data, error);
-    if (read_data !== (id_13 ? ID_13 : status_checked ? ID_12 : ID) || error !== 1'b0) fail($sformatf("ID read gave %h, error %b", read_data, error));
+    if (read_data !== (id_14 ? ID_14 : id_13 ? ID_13 : status_checked ? ID_12 : ID) || error !== 1'b0) fail($sformatf("ID read gave %h, error %b", read_data, error));
     if (status_checked) begin
       apb_access(1'b0, STATUS_ADDRESS, 32'd0, read_data, error);
       if ($isunknown(read_data) || read_data[15:8] !== (read_data[0] ? 8'hFF : 8'h00) || error !== 1'b0) begin
