@@ -674,9 +674,10 @@ notes (Compact derivative) derive these sizes.
 The compact slice departs from this specification's 54% utilization by
 design. At 54% its 7,833.5 um2 core leaves about 2,826 um2 for cells beside
 the SRAMs' 1,404 um2, against about 3,590 um2 of cells when the 1.3 RTL is
-laid out. The compact slice therefore stands near 64% and is held to its own
-window of 60% to 67%, set in its own configuration. Releases 1.0 to 1.3 keep
-54% and their window of 46% to 56%.
+laid out. The compact slice therefore stands near 64% once routed, and is
+held to its own window of 56% to 66% when placed, 8 points below and 2 above
+its own figure as the released window stands about 54%, set in its own
+configuration. Releases 1.0 to 1.3 keep 54% and their window of 46% to 56%.
 
 Pins
 ~~~~

@@ -8,7 +8,7 @@
 set core_sites 1168
 set core_rows 460
 set target_utilization 0.64
-set utilization_window {0.04 0.03}     ;# below and above the target, for this configuration alone
+set utilization_window {0.08 0.02}     ;# below and above the target before routing, as the released window stands about 54%
 set aspect_ratio 1.97
 set pin_order_file flow/spu_slice_compact/pin_order.csv
 
