@@ -148,3 +148,23 @@ cp-pictures: cp-slice cp-top
 	  openroad -no_init -exit flow/common/picture.tcl > $(CP_SLICE_DIR)/logs/picture.log 2>&1 || { tail -20 $(CP_SLICE_DIR)/logs/picture.log; exit 1; }
 	TOP_BUILD=$(CP_TOP_DIR) SLICE_VIEWS=$(CP_SLICE_VIEWS) IMAGE_STAGE=8_final IMAGE=doc/images/spu_top_compact.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/spu_top/image.tcl > $(CP_TOP_DIR)/logs/picture.log 2>&1 || { tail -20 $(CP_TOP_DIR)/logs/picture.log; exit 1; }
+
+# SIGN-OFF OF 1.4
+# The compact chain needs only RTL, so it runs beside the released chains in make signoff; its layouts keep
+# CP_THREADS (8 for the slice, which the top's setup caps at 4)
+.PHONY: signoff-cp-slice signoff-cp-top release-checks-14 release-views-14
+
+signoff-cp-slice: cp-slice-views cp-equivalence-rtl
+	$(call signoff_run,spu_slice_compact)
+
+signoff-cp-top: cp-top-gds signoff-cp-slice
+	$(call signoff_run,spu_top_compact)
+
+release-checks-14: signoff-cp-slice signoff-cp-top
+	@$(MAKE) --no-print-directory cp-checks
+
+release-views-14: release-views-13 signoff-cp-slice signoff-cp-top
+	@$(MAKE) --no-print-directory handoff-14
+
+release-graph: release-checks-14 release-views-14
+handoff: handoff-14
