@@ -172,3 +172,46 @@ eight positions and both orientations as derived. The revision therefore
 changes no value: tightening the outputs by the margin seen would only move
 slack from the top to the slice, which meets its own budgets with 27 ps to
 spare. The set above is final, and later layouts are held to it.
+
+Compact slice (1.4)
+-------------------
+
+The compact slice of release 1.4 stands in the same eight positions, with its
+stream pins facing the strips and every other pin facing the spine, so one
+budget set again serves all of them. Its first set is 1.3's, unchanged
+(``signoff/spu_slice_compact.toml`` and the slice's functional SDC, which all
+slices share). The terms behind it only shrink in the compact block: the
+slice is 126.36 um tall instead of 138.24, so a row stage lies at most about
+63 um along the spine edge from any slice pin, and the channels are 5.4 um,
+so the register storage that serves two rows is closer too.
+
+We revised the set once, from the flat run over both compact levels with the
+compact slice's sign-off extraction and the compact top's (run
+``cp_flat_1``, functional mode). The worst slack of the paths that cross the
+slice's boundary, over all eight positions, was:
+
+=============  ===========  ============  ===========  ============
+corner         setup in     setup out     hold in      hold out
+=============  ===========  ============  ===========  ============
+SS, func       116.8 ps     143.8 ps      84.6 ps      77.1 ps
+FF, func       306.2 ps     311.9 ps      29.5 ps      49.6 ps
+=============  ===========  ============  ===========  ============
+
+The weakest positions are ``u_slice3`` (the north row, in R0) for setup and
+``u_slice4`` (the south row, mirrored) for hold, as in 1.0. Every crossing
+path keeps at least 116.8 ps of setup and 29.5 ps of hold margin, in both
+orientations, so the first set holds in all eight positions. The revision
+changes no value, for the reason given at 1.0: a tighter output budget would
+move slack from the top to the slice, which meets the set with 48.4 ps to
+spare at SS. Both sets are therefore the table of "Port budgets" above.
+
+================  ==================  ==================
+ports             first set (1.3's)   revised set
+================  ==================  ==================
+stream in, out    460 ps              460 ps
+row stage in      300 ps              300 ps
+row stage out     400 ps              400 ps
+windows in        400 ps              400 ps
+status out        400 ps              400 ps
+scan and test     40% of the period   40% of the period
+================  ==================  ==================
