@@ -168,3 +168,25 @@ release-views-14: release-views-13 signoff-cp-slice signoff-cp-top
 
 release-graph: release-checks-14 release-views-14
 handoff: handoff-14
+
+# QUEUE GATES AND HOLD BUFFERS
+# The deskew queue flops behind a clock gate and the hold buffers of the compact slice against the 1.3 slice's
+CP_COMPARE_SLICE ?= $(LP_SLICE_DIR)/8_final.def
+gated_flops = GATED_DEF=$(1) $(call layout,scripts/gated_flops.tcl) > $(2) 2>&1 || { tail -3 $(2); exit 1; }; \
+  grep -h "^queue flops\|^hold buffers" $(2)
+
+.PHONY: cp-gated-flops cp-gated-flops-fault
+cp-gated-flops: cp-slice
+	@mkdir -p $(CP_SLICE_DIR)/reports
+	@echo "compact slice:"; $(call gated_flops,$(CP_SLICE_DIR)/8_final.def,$(CP_SLICE_DIR)/reports/gated_flops.log)
+	@echo "1.3 slice ($(CP_COMPARE_SLICE)):"; $(call gated_flops,$(CP_COMPARE_SLICE),$(CP_SLICE_DIR)/reports/gated_flops_13.log)
+
+# A copy of the compact slice whose queue flops carry other names must stop the count
+cp-gated-flops-fault: cp-slice
+	@mkdir -p $(CP_SLICE_DIR)/reports; sed 's/u_deskew\.g_queue/u_deskew.renamed_queue/g' $(CP_SLICE_DIR)/8_final.def \
+	  > $(CP_SLICE_DIR)/reports/renamed_queue.def
+	@if GATED_DEF=$(CP_SLICE_DIR)/reports/renamed_queue.def $(call layout,scripts/gated_flops.tcl) \
+	  > $(CP_SLICE_DIR)/reports/renamed_queue.log 2>&1; then echo "renamed queue: fault not caught"; exit 1; fi
+	@grep -q "no deskew queue flop found" $(CP_SLICE_DIR)/reports/renamed_queue.log || \
+	  { echo "renamed queue: wrong finding"; tail -3 $(CP_SLICE_DIR)/reports/renamed_queue.log; exit 1; }
+	@echo "renamed queue: caught, no deskew queue flop found"
