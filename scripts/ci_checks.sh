@@ -56,10 +56,32 @@ cp_sources_and_bench() {
 # own draw runs in its whole sign-off.
 check "slice: lock, design, bench" signoff_only spu_slice lock,design,bench 4
 check "top: lock, design, bench, coverage, mutants" signoff_only spu_top lock,design,bench,coverage,mutants 8
-check "release 1.1: patched copy, lock, design, bench" eco_sources_and_bench
-check "release 1.2: patched copy, lock, design, bench" eco2_sources_and_bench
-check "release 1.3: patched copy, lock, design, bench" lp_sources_and_bench
-check "release 1.4: patched copy, lock, design, bench" cp_sources_and_bench
+
+# The four patched copies have their own sources and sign-off folders, so their checks run side by side; each
+# group's time below is that of waiting for it
+group_names=()
+group_pids=()
+start_group() {
+  local name=$1
+  shift
+  "$@" > "build/ci.group.${#group_names[@]}.log" 2>&1 &
+  group_pids+=($!)
+  group_names+=("$name")
+}
+finish_group() {
+  local status=0
+  wait "${group_pids[$1]}" || status=$?
+  cat "build/ci.group.$1.log"
+  return $status
+}
+start_group "release 1.1: patched copy, lock, design, bench" eco_sources_and_bench
+start_group "release 1.2: patched copy, lock, design, bench" eco2_sources_and_bench
+start_group "release 1.3: patched copy, lock, design, bench" lp_sources_and_bench
+start_group "release 1.4: patched copy, lock, design, bench" cp_sources_and_bench
+for index in "${!group_names[@]}"; do
+  check "${group_names[$index]}" finish_group "$index"
+done
+
 check "slice flow to global placement, flow checks, equivalence" make -s ci-flow
 check "floorplan check fails on planted faults" make -s check-floorplan-fault
 check "floorplan stops on a netlist over the frozen outline" make -s slice-outline-fault
