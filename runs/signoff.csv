@@ -14,6 +14,21 @@ spu_slice,setup_slack_ns,0.040065
 spu_slice,synth_cells,18375
 spu_slice,timed_endpoints,17862
 spu_slice,wire_length_um,148980
+spu_slice_compact,bench_bank_latency_cycles,7
+spu_slice_compact,bench_bank_latency_spread,0
+spu_slice_compact,bench_stubs_per_crossing,24
+spu_slice_compact,cell_area_um2,3575.48
+spu_slice_compact,core_area_um2,7833.54
+spu_slice_compact,die_area_um2,8242.72
+spu_slice_compact,excepted_endpoints,0
+spu_slice_compact,exceptions,4
+spu_slice_compact,hold_slack_ns,0.013752
+spu_slice_compact,period_ns,0.8928
+spu_slice_compact,power_mw,13.7046
+spu_slice_compact,setup_slack_ns,0.04837
+spu_slice_compact,synth_cells,17472
+spu_slice_compact,timed_endpoints,17886
+spu_slice_compact,wire_length_um,141125
 spu_slice_lp,bench_bank_latency_cycles,7
 spu_slice_lp,bench_bank_latency_spread,0
 spu_slice_lp,bench_stubs_per_crossing,24
