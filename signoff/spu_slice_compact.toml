@@ -29,8 +29,8 @@ names = ["in_tdata[56]", "test_mode"]
 reason = "bit 56 of the input word is reserved and ignored; test_mode only serves the top's reset synchronizers, and the slice keeps the port so that every slice and the top share one test interface"
 
 # PORT BUDGETS
-# First set: 1.3's, taken over unchanged. It is revised once from the compact block's flat timing and must then hold
-# in all eight positions.
+# The slice's own budget set: 1.3's as the first set, revised once from the flat run over both compact levels
+# (budget notes, Compact slice), which changed no value. It holds in all eight positions.
 [[timing.port]]
 name = "in_*"
 modes = ["func"]
