@@ -50,20 +50,22 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_SLOTS ?= 2
 RELEASE_JOBS ?= 8
 
-# $(call signoff_run,NAME): waits for a slot, and adds start, end and peak memory to $(RUN_LOGS)/signoff.tsv
+# $(call signoff_run,NAME,ORDER): waits for a slot, and adds start, end and peak memory to $(RUN_LOGS)/signoff.tsv.
+# Waiting runs take the slots by ORDER, then as they came: the slices first, since each holds up its tops' runs, then
+# the tops in the order of the releases, whose hand-off views are written one on the other.
 define signoff_run
 	@mkdir -p $(RUN_LOGS)
 	@echo "$(1): sign-off queued at $$(date -u +%H:%M:%S), log in $(RUN_LOGS)/$(1).log"
-	@scripts/signoff_slot.sh $(1) $(RUN_LOGS) $(SIGNOFF_SLOTS) signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) \
+	@scripts/signoff_slot.sh $(1) $(RUN_LOGS) $(SIGNOFF_SLOTS) $(2) signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) \
 	  > $(RUN_LOGS)/$(1).log 2>&1; status=$$?; grep -h "^$(1): \|^SIGNOFF" $(RUN_LOGS)/$(1).log; exit $$status
 endef
 
 # Release 1.0
 signoff-slice: slice-final slice-views
-	$(call signoff_run,spu_slice)
+	$(call signoff_run,spu_slice,0)
 
 signoff-top: top-gds signoff-slice
-	$(call signoff_run,spu_top)
+	$(call signoff_run,spu_top,1)
 
 # The checks share build/checks, build/scan and build/xsim, so they run one after another
 own-checks: slice-final top-final
@@ -73,25 +75,25 @@ own-checks: slice-final top-final
 
 # Release 1.1: the ECO on the routed 1.0 top. Its frozen check reads the 1.0 top's layout, not its sign-off.
 signoff-eco: eco-gds eco-equivalence signoff-slice
-	$(call signoff_run,spu_top_eco1)
+	$(call signoff_run,spu_top_eco1,2)
 
 # Release 1.2: spare cells in the 1.0 slice and the 1.1 top, then ECO 2 in metal on the spare top
 signoff-spare-slice: spare-slice-views
-	$(call signoff_run,spu_slice_spare)
+	$(call signoff_run,spu_slice_spare,0)
 
 signoff-spare-top: spare-top-gds signoff-spare-slice
-	$(call signoff_run,spu_top_spare)
+	$(call signoff_run,spu_top_spare,3)
 
 signoff-eco2: eco2-gds eco2-equivalence signoff-spare-slice
-	$(call signoff_run,spu_top_eco2)
+	$(call signoff_run,spu_top_eco2,4)
 
 # Release 1.3: the 1.3 gates in the 1.2 slice as an ECO, and the 1.2 block changed in metal with the 1.3 slice in
 # its slots
 signoff-lp-slice: lp-slice-views lp-equivalence-rtl
-	$(call signoff_run,spu_slice_lp)
+	$(call signoff_run,spu_slice_lp,0)
 
 signoff-lp-top: lp-top-gds lp-top-equivalence signoff-lp-slice
-	$(call signoff_run,spu_top_lp)
+	$(call signoff_run,spu_top_lp,5)
 
 # RELEASE GRAPH
 # Own checks and hand-off views follow the sign-off runs that they read. Each goes through a make of its own, so

@@ -1,27 +1,44 @@
 #!/usr/bin/env bash
-# Usage: signoff_slot.sh NAME RECORD_DIR SLOTS COMMAND...
+# Usage: signoff_slot.sh NAME RECORD_DIR SLOTS ORDER COMMAND...
 set -u
 name=$1
 records=$2
 slots=$3
-shift 3
-mkdir -p $records/slots
+order=$4
+shift 4
+mkdir -p $records/slots $records/queue
 
 # WAIT FOR A SLOT
-# Slots are lock files; the lock is held by this shell alone, so that a sign-off tool left behind cannot keep one
+# Waiting runs take the free slots in the order of their tickets: ORDER first, then the time of queueing. A ticket
+# names its shell, so that the ticket of a run that was killed is passed over. The slot itself is a lock held by
+# this shell alone, so that a sign-off tool left behind cannot keep one.
 queued=$(date +%s)
+ticket=$order.$(date +%s%N).$$.$name
+touch $records/queue/$ticket
+trap 'rm -f $records/queue/$ticket' EXIT
 slot=
 while [ -z "$slot" ]; do
-  for number in $(seq 1 $slots); do
-    exec {lock}>$records/slots/$number.lock
-    if flock -n $lock; then
-      slot=$number
+  first=
+  for waiting in $(ls $records/queue | sort); do
+    owner=$(echo $waiting | cut -d. -f3)
+    if kill -0 $owner 2> /dev/null; then
+      first=$waiting
       break
     fi
-    exec {lock}>&-
   done
+  if [ "$first" = "$ticket" ]; then
+    for number in $(seq 1 $slots); do
+      exec {lock}>$records/slots/$number.lock
+      if flock -n $lock; then
+        slot=$number
+        break
+      fi
+      exec {lock}>&-
+    done
+  fi
   [ -n "$slot" ] || sleep 5
 done
+rm -f $records/queue/$ticket
 start=$(date +%s)
 echo "$name: slot $slot of $slots at $(date -u +%H:%M:%S), $((start - queued)) s after it was queued"
 
