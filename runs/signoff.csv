@@ -75,6 +75,22 @@ spu_top,setup_slack_ns,0.059177
 spu_top,synth_cells,11695
 spu_top,timed_endpoints,15684
 spu_top,wire_length_um,332514
+spu_top_compact,bench_bank_latency_cycles,7
+spu_top_compact,bench_bank_latency_spread,0
+spu_top_compact,bench_stubs_per_crossing,24
+spu_top_compact,cell_area_um2,3139.85
+spu_top_compact,core_area_um2,93153.4
+spu_top_compact,die_area_um2,93153.4
+spu_top_compact,excepted_endpoints,284
+spu_top_compact,exceptions,12
+spu_top_compact,hold_slack_ns,0.012245
+spu_top_compact,max_delays_ns,0.8928
+spu_top_compact,period_ns,0.8928
+spu_top_compact,power_mw,114.696
+spu_top_compact,setup_slack_ns,0.066057
+spu_top_compact,synth_cells,11879
+spu_top_compact,timed_endpoints,15748
+spu_top_compact,wire_length_um,303181
 spu_top_eco1,bench_bank_latency_cycles,7
 spu_top_eco1,bench_bank_latency_spread,0
 spu_top_eco1,bench_stubs_per_crossing,24
