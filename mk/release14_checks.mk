@@ -19,6 +19,7 @@ CP_XSIM_PLUSARGS ?= +link_enable +status_bits +id_14
 CP_FLOORPLAN_LAYOUTS ?= cp-base-place
 CP_FLOORPLAN_FAULT_LAYOUTS ?= cp-base-place slice-place
 CP_CHECK_LAYOUTS ?= cp-top
+CP_FAULT_LAYOUTS ?= cp-top lp-top
 CP_FLOORPLAN_CASES ?= $(CP_BASE_DIR)/floorplan_cases
 
 .PHONY: cp-check-floorplan cp-check-floorplan-fault cp-checks cp-checks-faults
@@ -80,8 +81,9 @@ cp-checks: $(CP_CHECK_LAYOUTS)
 
 # PLANTED FAULTS
 # The channel check must fail on a copy of the top's layout with slice 1 moved 8 um up its column; the utilization
-# check must fail on the compact slice held to the released window and on the 1.3 slice held to the compact one.
-cp-checks-faults: $(CP_CHECK_LAYOUTS)
+# check must fail on the compact slice held to the released window and on the 1.3 slice held to the compact one;
+# the reset run with 1.4's settings must fail on the 1.3 top's netlist, which reads ID 0x5350_0013.
+cp-checks-faults: $(CP_FAULT_LAYOUTS)
 	@cases=$(CP_CHECKS)/cases; rm -rf $$cases; mkdir -p $$cases; \
 	python3 tests/cases/channel/slice_moved_up.py $(CP_TOP_DIR)/8_final.def $$cases/slice_moved_up.def || exit 1; \
 	if $(call cp_channels,$$cases/slice_moved_up.def,$$cases/slice_moved_up.rpt) > $$cases/slice_moved_up.out 2>&1; then \
@@ -93,4 +95,7 @@ cp-checks-faults: $(CP_CHECK_LAYOUTS)
 	if $(call cp_checks_make,$(LP_TOP_DIR),$(LP_TOP_SIGNOFF),$$cases) SLICE_SIGNOFF=$(LP_SLICE_SIGNOFF) \
 	  FLAT_SLICE_DEF=$(LP_SLICE_DIR)/8_final.def FLAT_SLICE_LEF=$(LP_SLICE_VIEWS)/spu_slice.lef \
 	  utilization > $$cases/slice_13_in_compact_window.out 2>&1; then echo "compact/slice_13_in_compact_window: utilization passed"; exit 1; fi; \
-	$(call expect_fault,compact/slice_13_in_compact_window,$$cases/slice_13_in_compact_window.out)
+	$(call expect_fault,compact/slice_13_in_compact_window,$$cases/slice_13_in_compact_window.out); \
+	if $(call cp_xsim,$(LP_TOP_DIR),$$cases/xsim_release_13,$(CP_XSIM_PLUSARGS)) > $$cases/xsim_release_13.out 2>&1; then \
+	  echo "compact/xsim_release_13: four-state reset passed"; exit 1; fi; \
+	$(call expect_fault,compact/xsim_release_13,$$cases/xsim_release_13.out)
