@@ -119,3 +119,5 @@ handoff_14_3,2026-12-27,both,handoff,,,,,,,,make handoff-14 as a keyed stage on 
 compact_checks_1,2026-12-27,both,8_final,12.3,0,10.6,,,,216703,make cp-checks with release_7's routed 1.3 slice and top and their sign-off runs standing in (folder build/cp_checks_dev/lp13; released settings; 1.3 reset-run settings): 11 of 11 checks pass in 104 s with release_7's own figures; insertion 481.4 ps skew 56.0 ps SS; channels 10.80 um
 compact_checks_2,2026-12-27,spu_slice_compact,4_2_place,,,,,,,,make cp-check-floorplan on the placed compact slice of b1d3643: FAIL utilization 58.9% outside its 60 to 67% window (routed 63.6%); cp-check-floorplan-fault 2 of 2 caught; cp-checks-faults with the compact slice before spares beside release_7's 1.3 top 3 of 3 caught
 compact_checks_3,2026-12-27,both,8_final,35.5,0,12.7,,,,206025,make cp-checks on the compact layouts of 6823793 before any sign-off run (parasitics extracted in the check): 9 of 11 pass in 93 s; flat insertion 480.2 ps skew 41.9 ps SS; SLVT 4.3%; slice 63.6%; channels 5.40 um; FAIL drop sum (no sign-off report) and four-state reset (bench has no 1.4 ID: read 53500014); cp-checks-faults 3 of 3 caught
+compact_checks_4,2026-12-27,both,8_final,48.4,0,12.3,,,,206025,make cp-checks on the compact layouts of 6823793 read by cp_slice_signoff_3 and cp_top_signoff_1 (both SIGNOFF PASS): 11 of 11 checks pass in 99 s; flat insertion 478.4 ps skew 44.9 ps SS (277.8 and 44.2 ps FF); slice alone 215.8 ps; drop 1.12/1.23%; SLVT 4.3%; slice 63.6% in 56 to 66%; channels 5.40 um; 4 and 36 chains; reset run with +id_14
+compact_checks_5,2026-12-27,both,8_final,,,,,,,,planted faults on the signed-off compact layouts: cp-check-floorplan passes (placed 58.9% in 56 to 66%); cp-check-floorplan-fault 2 of 2 and cp-checks-faults 4 of 4 caught (slice 1 moved 8 um up; each slice in the other's window; 1.3 top netlist under the 1.4 reset-run settings)
