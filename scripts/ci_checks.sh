@@ -86,7 +86,7 @@ check "slice flow to global placement, flow checks, equivalence" make -s ci-flow
 check "floorplan check fails on planted faults" make -s check-floorplan-fault
 check "floorplan stops on a netlist over the frozen outline" make -s slice-outline-fault
 check "early sign-off of both levels" make -s early
-check "compact slice flow to global placement, floorplan check" make -s cp-ci-flow
+check "compact slice flow to global placement, floorplan check and its planted faults" make -s cp-ci-flow cp-check-floorplan-fault
 check "early sign-off of the compact levels" make -s -j 2 cp-early
 
 echo
