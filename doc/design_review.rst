@@ -433,10 +433,11 @@ says so.
      - the floorplan and utilization checks of each configuration, with a
        placed compact slice held to the released window and a placed 1.0
        slice held to the compact window, each of which must fail
-       (``make cp-check-floorplan-fault`` and ``make cp-checks-faults``): to
-       be run; the CI group "compact slice flow to global placement,
-       floorplan check" (``make cp-ci-flow``): to be run in CI; the README's
-       targets table: to be filled from the 1.4 release run
+       (``make cp-check-floorplan-fault`` and ``make cp-checks-faults``,
+       run ``compact_checks_5``: every case caught); the routed compact
+       slice at 63.6% in its own window (``compact_checks_4``); the CI group
+       "compact slice flow to global placement, floorplan check and its
+       planted faults"; the README's targets table
    * - C2
      - The plan's 64 x 128 um slice is a die, but the flow sizes the core
        at its aspect inside a 1.08 um ring and rounds the row pitch up to
@@ -449,7 +450,9 @@ says so.
        5.4 um channels (61 grid steps a row) and a block of 178.58 x
        521.64 um (93,153 um2).
      - the ``die_area_um2`` goals of ``spu_slice_compact`` and
-       ``spu_top_compact`` in their whole sign-off runs: to be run; the
+       ``spu_top_compact`` in their whole sign-off runs
+       (``cp_slice_signoff_3``: 8,242.7 um2; ``cp_top_signoff_1``:
+       93,153.4 um2; both SIGNOFF PASS); the
        derivation in the floorplan notes (Compact derivative), with run
        ``compact_measure_1`` on the 1.3 layouts of ``release_7``
    * - C3
