@@ -1200,20 +1200,29 @@ name, mode strict) with ID as the only exception, and equal to its own
 sources. Against 1.3 as released it differs at ``u_apb_regs.read_data``
 bits 0 to 2 alone, the bits in which 0x13 and 0x14 differ. A ROUTE reset
 value planted in a copy of the 1.4 RTL is found at ``u_apb_regs.route[0]``
-(``cp-equivalence-rtl-fault``). The equivalence step names its reference
-"1.2" in its summaries, since it was written for 1.3.
+(``cp-equivalence-rtl-fault``).
 
-The slice's proof did not run. The step gates the reference's SRAM clocks,
-1.3's exception against 1.2, and stops with ``gated 0 of 2 macros`` on a
-1.3 reference that has its gates already, so ``make cp-equivalence-rtl``
-fails. The slice's 11 source files are equal byte for byte in the 1.3 and
-1.4 copies.
+The slice's proof first stopped with ``gated 0 of 2 macros``: the step
+gated the reference's SRAM clocks, 1.3's exception against 1.2, and the
+1.3 reference has its gates already. The step now takes the reference's
+name and makes no SRAM exception where the reference's clocks are gated in
+its own sources. In ``cp_equivalence_2`` the 1.4 slice proves equal to
+1.3's register by register with no exception (4,282 registers paired by
+name, mode strict, 20 s), and equal to its own sources. Its 11 source files
+are equal byte for byte in the 1.3 and 1.4 copies.
+
+The compact levels' whole sign-off runs (``cp_slice_signoff_3`` and
+``cp_top_signoff_1``, both SIGNOFF PASS) ran the bench on both netlists
+from random starts (``gatesim``), proved each level's final netlist equal
+to its synthesized one and that to the RTL (``equiv``, ``rtl``), and drew
+the mutants again with the figures above. The four-state reset run passes on
+the compact netlists with ``+id_14`` (``make cp-checks``, run
+``compact_checks_4``).
 
 What is not checked in 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The slice's register-by-register proof against 1.3, as above.
-- The gate-level runs and the sign-off's ``equiv`` and ``rtl`` checks, which
-  need the compact layouts and run in the whole sign-off of each level.
 - No case was added for the four survivors, for the reasons given under
   Mutant survivors.
+- The project's own equivalence step (``equivalence-slice``) on the compact
+  slice's netlist: see below.
