@@ -1224,5 +1224,10 @@ What is not checked in 1.4
 
 - No case was added for the four survivors, for the reasons given under
   Mutant survivors.
-- The project's own equivalence step (``equivalence-slice``) on the compact
-  slice's netlist: see below.
+
+The project's own equivalence step, which stayed inconclusive on the 1.3
+slice's netlist, is conclusive on the compact slice's: ``make
+cp-slice-equivalence`` proves its final netlist equal to the 1.4 RTL in
+11.6 s, and ``make cp-top-equivalence`` the compact top's in 5.8 s (run
+``cp_netlist_equivalence_1``). The 1.3 slice carried its gates as an ECO of
+1.2's netlist, where the compact slice has them from synthesis on.

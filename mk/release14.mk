@@ -190,3 +190,14 @@ cp-gated-flops-fault: cp-slice
 	@grep -q "no deskew queue flop found" $(CP_SLICE_DIR)/reports/renamed_queue.log || \
 	  { echo "renamed queue: wrong finding"; tail -3 $(CP_SLICE_DIR)/reports/renamed_queue.log; exit 1; }
 	@echo "renamed queue: caught, no deskew queue flop found"
+
+# EQUIVALENCE OF THE COMPACT NETLISTS
+# The project's own step on each compact level's final netlist against the 1.4 RTL, in functional mode
+.PHONY: cp-slice-equivalence cp-top-equivalence
+cp-slice-equivalence: cp-slice cp-slice-synth
+	$(call stage,equivalence,$(CP_SLICE_DIR),tools/equivalence.sh tools/strip_ports.py,$(CP_SLICE_DIR)/8_final.key $(CP_BASE_DIR)/synth.key,$(call prove_from,spu_slice,$(CP_SLICE_DIR)/8_final.v,$(CP_BASE_DIR)/synth/stages,$(CP_SLICE_DIR)/equivalence,$(CP_SRC)/rtl))
+	@grep -ho "Verdict: [A-Z]* ([^)]*)" $(CP_SLICE_DIR)/logs/equivalence.log
+
+cp-top-equivalence: cp-top cp-top-synth
+	$(call stage,equivalence,$(CP_TOP_DIR),tools/equivalence.sh tools/strip_ports.py,$(CP_TOP_DIR)/8_final.key $(CP_TOP_BASE_DIR)/synth.key,$(call prove_from,spu_top,$(CP_TOP_DIR)/8_final.v,$(CP_TOP_BASE_DIR)/synth/stages,$(CP_TOP_DIR)/equivalence,$(CP_SRC)/rtl))
+	@grep -ho "Verdict: [A-Z]* ([^)]*)" $(CP_TOP_DIR)/logs/equivalence.log

@@ -121,3 +121,15 @@ compact_checks_2,2026-12-27,spu_slice_compact,4_2_place,,,,,,,,make cp-check-flo
 compact_checks_3,2026-12-27,both,8_final,35.5,0,12.7,,,,206025,make cp-checks on the compact layouts of 6823793 before any sign-off run (parasitics extracted in the check): 9 of 11 pass in 93 s; flat insertion 480.2 ps skew 41.9 ps SS; SLVT 4.3%; slice 63.6%; channels 5.40 um; FAIL drop sum (no sign-off report) and four-state reset (bench has no 1.4 ID: read 53500014); cp-checks-faults 3 of 3 caught
 compact_checks_4,2026-12-27,both,8_final,48.4,0,12.3,,,,206025,make cp-checks on the compact layouts of 6823793 read by cp_slice_signoff_3 and cp_top_signoff_1 (both SIGNOFF PASS): 11 of 11 checks pass in 99 s; flat insertion 478.4 ps skew 44.9 ps SS (277.8 and 44.2 ps FF); slice alone 215.8 ps; drop 1.12/1.23%; SLVT 4.3%; slice 63.6% in 56 to 66%; channels 5.40 um; 4 and 36 chains; reset run with +id_14
 compact_checks_5,2026-12-27,both,8_final,,,,,,,,planted faults on the signed-off compact layouts: cp-check-floorplan passes (placed 58.9% in 56 to 66%); cp-check-floorplan-fault 2 of 2 and cp-checks-faults 4 of 4 caught (slice 1 moved 8 um up; each slice in the other's window; 1.3 top netlist under the 1.4 reset-run settings)
+compact_slice_1,2026-12-27,spu_slice_compact,8_final,35.1,0,14.6,0,0,3575.5,22548,make cp-slice-views at 8 threads (development build): compact slice from the 1.4 RTL by the released scripts with its own settings; placed 58.9% routed 63.6% with 428 spares (1.93%); clock latency 194.0 ps SS; no router violation
+compact_top_1,2026-12-27,spu_top_compact,8_final,57.9,0,12.5,0,0,3083.0,25641,make cp-top-gds at 4 threads (development build): compact top 178.578 x 521.640 um with 5.4 um channels and 40.014 um spine; 638 spares (2.55%); no router violation
+cp_slice_signoff_1,2026-12-27,spu_slice_compact,signoff,48.4,0,13.8,0,,3575.5,22548,whole sign-off of the compact slice stopped after bench FAIL: the 1.4 bench read 1.3's case folder (53500014 read and 53500013 expected); mended in eco/1.4/tb.patch
+cp_top_partial_1,2026-12-27,spu_top_compact,signoff,66.1,0,12.2,0,,3139.8,25641,signoff --only sdc constrained slack clocks electrical placement grid ir routing on the compact top: all pass but ir (no slice report yet); its parasitics serve cp_flat_1
+cp_slice_signoff_2,2026-12-27,spu_slice_compact,signoff,48.4,0,13.8,0,0,3575.5,22548,whole sign-off FAIL on record alone (no row yet for spu_slice_compact); 28 checks pass: 13.705 mW; 8242.7 um2 die; mutants 29/30 and 18/20
+compact_slice_2,2026-12-27,spu_slice_compact,8_final,35.1,0,14.6,0,0,3575.5,22548,every compact slice stage rerun after its settings' window changed: final DEF netlist GDS and views byte for byte those of compact_slice_1
+cp_flat_1,2026-12-27,both,8_final,48.4,0,12.3,,,,,make flat-timing func on the compact levels with cp_slice_signoff_2 and cp_top_partial_1 parasitics: boundary paths keep 116.8 ps setup (u_slice3) and 29.5 ps hold (u_slice4 FF) in all eight positions; budget set revised with no value changed
+cp_equivalence_2,2026-12-27,spu_slice,rtl,,,,,,,,make cp-equivalence-slice: 1.4 slice RTL against 1.3's register by register with no exception: EQUIVALENT strict in 20 s with 4282 registers paired; equal to its own sources
+cp_slice_signoff_3,2026-12-27,spu_slice_compact,signoff,48.4,0,13.8,0,0,3575.5,22548,SIGNOFF PASS spu_slice_compact with --record in 1583 s at 6 jobs (4.1 GB): 13.705 mW (goal 14.11); die 8242.7 um2 (goal 8248); utilization 64.0%; drop 0.28%; mutants 96.7% and 90%
+cp_top_signoff_1,2026-12-27,spu_top_compact,signoff,66.1,0,12.2,0,0,3139.8,25641,SIGNOFF PASS spu_top_compact with --record in 2479 s at 6 jobs (8.8 GB): 114.70 mW (goal 117.98); die 93153.4 um2 (goal 93796); drop 0.95%; mutants 96.7% and 100%
+cp_gated_1,2026-12-27,spu_slice_compact,8_final,,,,,,,,make cp-gated-flops: 730 of 730 queue flops behind a gate and 2978 hold buffers in the compact slice against 607 of 730 and 3618 in the 1.3 slice; cp-gated-flops-fault caught
+cp_netlist_equivalence_1,2026-12-27,both,8_final,,,,,,,,make cp-slice-equivalence cp-top-equivalence: the project's own step proves each compact level's final netlist equal to the 1.4 RTL: slice EQUIVALENT in 11.6 s (1.3's was inconclusive); top EQUIVALENT in 5.8 s
