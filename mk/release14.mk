@@ -154,10 +154,10 @@ cp-pictures: cp-slice cp-top
 # CP_THREADS (8 for the slice, which the top's setup caps at 4)
 .PHONY: signoff-cp-slice signoff-cp-top release-checks-14 release-views-14
 
-signoff-cp-slice: cp-slice-views cp-equivalence-rtl
+signoff-cp-slice: cp-slice-views cp-equivalence-rtl cp-slice-equivalence
 	$(call signoff_run,spu_slice_compact)
 
-signoff-cp-top: cp-top-gds signoff-cp-slice
+signoff-cp-top: cp-top-gds cp-top-equivalence signoff-cp-slice
 	$(call signoff_run,spu_top_compact)
 
 release-checks-14: signoff-cp-slice signoff-cp-top
