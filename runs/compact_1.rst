@@ -158,3 +158,85 @@ Not measured
 - M1 wire is not counted against any capacity, since the cells' pins use it.
 - Cells are sorted into kinds by name and master (clock, spare, tap, fill,
   repeater, logic).
+
+Layouts
+-------
+
+Both compact levels were laid out once from the 1.4 RTL by the released
+slice and top scripts, with 1.4's settings read after the released ones
+(``flow/spu_slice_compact/settings.tcl``, ``flow/spu_top_compact/settings.tcl``)
+and the spare stage of 1.2 after each (``make cp-top-gds``). The slice ran at
+8 threads and the top at 4, in the development build, beside other runs at
+lower priority. No setting needed a second attempt: the first layouts of
+both levels route with no router violation and positive slack, so the runs
+below are ``compact_slice_1`` and ``compact_top_1``. The slice stages took
+1.5 s (global placement) to 17 s (detailed routing) each, the top's 1 s to
+76 s, and the top's GDS merge 76 s.
+
+The slice floorplan finds the 1.4 scan netlist (3,094.4 um2 of cells and
+1,404.5 um2 of SRAM) needing 7,609.7 of the frozen 7,833.5 um2 core at the
+compact slice's own 64% target::
+
+    core: 1168 sites x 460 rows, 7833.5 um2, for 3094.4 um2 of scan cells and 1404.5 um2 of SRAM (7609.7 um2 needed)
+    die: 178.578 x 521.640 um, slice 65.232 x 126.360 um, spine 40.014 um, channel 5.400 um
+
+=============  =================  ==========  =========  ==========  ===========
+level          stage              setup WNS   hold WNS   cell area   utilization
+=============  =================  ==========  =========  ==========  ===========
+slice          placed             +78.8 ps    +20.4 ps   3,209.8     58.9%
+slice          clock tree         +44.3 ps    +12.0 ps   3,440.1     61.8%
+slice          routed             +34.9 ps    +10.7 ps   3,472.5     62.3%
+slice          after repair       +35.1 ps    +14.6 ps   3,532.9     63.0%
+top            placed             +69.6 ps    +7.2 ps    2,880.9
+top            clock tree         +42.7 ps    +9.9 ps    2,733.6
+top            routed             +58.1 ps    +4.2 ps    2,981.5
+top            after repair       +57.9 ps    +12.5 ps   3,083.0
+=============  =================  ==========  =========  ==========  ===========
+
+The figures are the flow's own, at SS for setup and FF for hold; cell area
+in um2, SRAMs and slices excluded. Both routers end with no violation. The
+slice's clock reaches its registers at 194.0 ps at SS (112.9 ps at FF),
+against 1.3's 226.0 ps, and each SRAM's clock comes from its own RTL gate,
+an ICGx5 hung on the leaf net of the nearest ungated flop
+(``flow/spu_slice_compact/cts.tcl``). The spare stage put 428 spares in 31
+clusters into the slice (1.93% of its placed cells; 25 clusters with a flop)
+and 638 in 48 clusters into the top (2.55%; 14 with a flop), moving no
+placed cell. The placed slice reads 58.9%, and the routed slice with spares
+63.6% by the project's own count (64.0% with taps by the sign-off's).
+
+Changing the compact slice's utilization window in its settings made every
+slice stage run again; the final layout, netlist, GDS and views came out
+byte for byte as before (run ``compact_slice_2``). A later change to a
+comment of the slice's clock tree script made every stage from there on run
+again at both levels, and both final layouts, netlists and GDS came out byte
+for byte once more (``compact_top_2``), so the layouts repeat at their fixed
+thread counts.
+
+Against the 1.3 slice
+---------------------
+
+=============================  ================  ================
+figure                         1.3 (release_7)   compact slice
+=============================  ================  ================
+die                            9,704.5 um2       8,242.7 um2
+utilization, sign-off's        55.3%             64.0%
+cell area                      3,674.7 um2       3,575.5 um2
+routed wire length             150,398 um        141,125 um
+hold buffers                   3,618             2,978
+queue flops left ungated       123 of 730        0 of 730
+clock latency, SS              195.5 ps          185.4 ps
+clock skew, port skew (SS)     29.4, 19.0 ps     17.7, 6.8 ps
+setup slack (SS)               +38.9 ps          +48.4 ps
+hold slack (FF)                +10.6 ps          +13.8 ps
+power (TT, sustained)          14.11 mW          13.70 mW
+=============================  ================  ================
+
+The compact slice's figures come from its sign-off run
+``cp_slice_signoff_2``, 1.3's from release run ``release_7``. Hold buffers
+and queue flops were counted in both final layouts by
+``scripts/gated_flops.tcl`` (``make cp-gated-flops``): 1.3's 3,618 hold buffers are the 1.0 slice's
+2,650 and the 968 of its ECO repair. In the compact slice every queue entry's
+flops sit behind their own gate from synthesis on, so none stays ungated.
+The script stops on a layout without the deskew queue rather than count
+nothing: ``make cp-gated-flops-fault`` renames the queue flops in a copy of
+the compact slice, and the count stops with "no deskew queue flop found".

@@ -133,3 +133,4 @@ cp_slice_signoff_3,2026-12-27,spu_slice_compact,signoff,48.4,0,13.8,0,0,3575.5,2
 cp_top_signoff_1,2026-12-27,spu_top_compact,signoff,66.1,0,12.2,0,0,3139.8,25641,SIGNOFF PASS spu_top_compact with --record in 2479 s at 6 jobs (8.8 GB): 114.70 mW (goal 117.98); die 93153.4 um2 (goal 93796); drop 0.95%; mutants 96.7% and 100%
 cp_gated_1,2026-12-27,spu_slice_compact,8_final,,,,,,,,make cp-gated-flops: 730 of 730 queue flops behind a gate and 2978 hold buffers in the compact slice against 607 of 730 and 3618 in the 1.3 slice; cp-gated-flops-fault caught
 cp_netlist_equivalence_1,2026-12-27,both,8_final,,,,,,,,make cp-slice-equivalence cp-top-equivalence: the project's own step proves each compact level's final netlist equal to the 1.4 RTL: slice EQUIVALENT in 11.6 s (1.3's was inconclusive); top EQUIVALENT in 5.8 s
+compact_top_2,2026-12-27,both,8_final,57.9,0,12.5,0,0,3083.0,25641,every compact stage from the slice's clock tree on rerun after a comment change in its script: both levels' final DEF netlist and GDS byte for byte those of compact_slice_1 and compact_top_1

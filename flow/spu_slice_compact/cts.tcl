@@ -6,9 +6,9 @@ apply_wire_rc
 
 # SRAM CLOCKS
 # Each SRAM's clock comes from its own gate, which opens only in a cycle with an access. The gate's clock pin is
-# taken off the clock net while the tree is built. The gate then takes the place of 1.2's SRAM leaf buffer: hung on
-# the input net of the leaf buffer of the nearest flop fed from the same net, placed beside the SRAM's clock pin, so
-# that the SRAM is balanced with the registers that read and write it.
+# taken off the clock net while the tree is built. The gate then takes the place that the released slice gives the
+# SRAM's own leaf buffer: hung on the input net of the leaf buffer of the nearest ungated flop, placed beside the
+# SRAM's clock pin, so that the SRAM is balanced with the registers that read and write it.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set gates {}
