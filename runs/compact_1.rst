@@ -240,3 +240,53 @@ flops sit behind their own gate from synthesis on, so none stays ungated.
 The script stops on a layout without the deskew queue rather than count
 nothing: ``make cp-gated-flops-fault`` renames the queue flops in a copy of
 the compact slice, and the count stops with "no deskew queue flop found".
+
+Sign-off
+--------
+
+The first whole run of the compact slice (``cp_slice_signoff_1``) was
+stopped once its bench failed: the 1.4 testbench still read its cases from
+the 1.3 copy, whose ``link_access.hex`` holds 1.3's ID word::
+
+    FAIL  bench        14 of 15 items passed, 1282 s
+            fail run/test=enable_shared+...: BENCH FAIL edge 14846: access 4: 000 reads 53500014, expected 53500013
+
+``eco/1.4/tb.patch`` now points the bench at the 1.4 copy. The second run
+(``cp_slice_signoff_2``) passed every check but ``record``, since the
+sign-off table had no row for the new configuration, so the third was made
+with ``--record``. The top's partial run (``cp_top_partial_1``) read the
+final top before the slice's report existed, and its ``ir`` check stopped
+on that missing report; its timing, clocks, electrical, routing and grid
+checks passed, and its parasitics served the flat run ``cp_flat_1`` for the
+budget revision (budget notes, Compact slice).
+
+::
+
+    SIGNOFF PASS spu_slice_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS spu_top_compact: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+=============================  ====================  =====================
+figure                         slice                 top
+=============================  ====================  =====================
+run, duration at 6 jobs        cp_slice_signoff_3,   cp_top_signoff_1,
+                               1,583 s, 4.1 GB       2,479 s, 8.8 GB
+die area (goal)                8,242.7 um2 (8,248)   93,153.4 um2 (93,796)
+power at TT (goal)             13.70 mW (14.11)      114.70 mW (117.98)
+setup slack (SS)               +48.4 ps              +66.1 ps
+hold slack (FF)                +13.8 ps              +12.2 ps
+clock skew, port skew (SS)     17.7 ps, 6.8 ps       37.5 ps, 23.0 ps
+static drop                    0.28% (limit 1%)      0.95% (limit 2%)
+mutants, all and control       29/30, 18/20          29/30, 20/20
+cell area                      3,575.5 um2           3,139.8 um2
+routed wire length             141,125 um            303,181 um
+=============================  ====================  =====================
+
+Both runs shared the machine with release run ``release_8`` and other
+development runs, so their durations are upper bounds. The own checks of
+the compact top (``make cp-checks``, run ``compact_checks_4``) then passed
+11 of 11 on the same layouts: flat timing +48.4 ps setup at SS and +12.3 ps
+hold at FF in both modes, insertion 478.4 ps and skew 44.9 ps at SS with
+the spare flops among the sinks, summed drop 1.23% on VSS and 1.12% on VDD,
+SLVT 4.3% of 206,025 cells, the slice at 63.6% in its own window, channels
+of 5.40 um, scan shift through all 40 chains and the four-state reset run
+(run record "Own checks of the compact levels (release 1.4)").
