@@ -355,3 +355,42 @@ around its own figure, set in its own configuration, and no window of 1.0 to
 1.3 is widened. Beside the SRAM band (the SRAMs with their 2.16 um halo,
 1,710 um2) the free sites come to 6,123 um2, and 1.3's cells would fill 60.0%
 of them.
+
+The compact slice laid out from the 1.4 RTL reads 58.9% placed and 63.6%
+routed with its spares (run ``compact_slice_1``), so its window is 56% to 66%
+when placed, 8 points below and 2 above its 64% target as the released
+window stands about 54%.
+
+Pins
+~~~~
+
+The compact slice's pin order is generated from its own port groups
+(``flow/spu_slice_compact/pin_groups.csv``, by ``make cp-pin-order``) for
+the 126.36 um height, with the 4.32 um corner keep-outs of 1.0. The SRAM
+stack is centred on the core on the 2.16 um grid, 6.48 um lower than in 1.0,
+and the spine-edge groups move down with it.
+
+=====================================  ====  ==================  ==========
+group, in bus order from south         edge  offsets (um)        pitch (um)
+=====================================  ====  ==================  ==========
+``in_tdata[0..63]``                    west  12.97 to 97.64      1.344
+``in_tlast``, ``in_tvalid``,           west  99.85 to 107.05     0.48
+``in_tready``, ``in_tuser[0..11]``
+``scan_in[0]``, ``scan_out[0]``        east  4.57, 5.05
+``rd_data[0..63]``                     east  20.89 to 60.20      0.624
+``rd_slot_valid``, ``clk``             east  61.21, 62.65 (mid-height)
+``rst_n``, ``scan_en``, ``test_mode``  east  64.09 to 65.05      0.48
+``status_valid``, ``status_flags``     east  66.97 to 70.33      0.48
+``scan_in[1..2]``, ``scan_out[1..2]``  east  72.25, 72.73, 97.21, 97.69
+``cfg_window[0..27]``                  east  100.09 to 110.46    0.384
+``rd_valid``, ``rd_addr[0..8]``        east  111.61 to 115.17    0.384
+``crossing_done``,                     east  116.41 to 121.12    0.384
+``crossing_number[0..11]``
+``scan_in[3]``, ``scan_out[3]``        east  121.45, 121.93
+=====================================  ====  ==================  ==========
+
+The streams spread over 94 um of the west edge at a wider pitch than 1.0's,
+since the compact slice has 12 um less height. The read bus leaves between
+the SRAMs' read outputs (19.5 to 37.7 um and 63.6 to 81.8 um), and the last
+chain's pins stand just above the crossing report, inside the keep-out. The
+top places each stream port level with its slice pin from the same file.
