@@ -416,6 +416,167 @@ What a chip must redo to take 1.3 in place of 1.2:
 Nothing else changes: the outline, every pin and its shape, the supplies and
 the slices' positions.
 
+Release 1.4 views
+-----------------
+
+Release 1.4 is a compact derivative of 1.3. It keeps 1.3's function (ID
+aside), every port's name, width and direction and every pin's edge, and
+both levels were laid out afresh from the 1.4 RTL in at least 15% less
+area. It does not go into a chip in place of 1.3: the outline, every pin
+position, the port timing, the scan chain order and the joins to the power
+grid are new. ``make handoff-14`` writes its views into ``build/handoff/1.4``
+with the same file names as 1.3's, the spare maps of both levels, and under
+``checks/`` the comparisons of each view with 1.3's. The figures of this
+section come from hand-off run ``handoff_14_4``, which read the sign-off
+runs ``cp_slice_signoff_3`` and ``cp_top_signoff_1`` (both SIGNOFF PASS),
+and from the power breakdown of those runs, ``handoff_14_6``.
+
+Software sees one change: ID reads 0x5350_0014.
+
+Outline
+~~~~~~~
+
+=====================  ========================  ========================
+                       1.3                       1.4
+=====================  ========================  ========================
+block                  188.514 x 585.36 um       178.578 x 521.64 um
+                       (110,349 um2)             (93,153 um2)
+slice                  70.20 x 138.24 um         65.232 x 126.36 um
+                       (9,704 um2)               (8,243 um2)
+channels between rows  10.80 um                  5.40 um
+spine                  40.01 um                  40.01 um
+=====================  ========================  ========================
+
+The block is placed in R0 with its long side north to south, as 1.3's, and
+its abstract obstructs M1 to M9 over the whole die. The slices stand in the
+same order and orientation as in 1.3, at these origins (lower left corner of
+the placed slice, in um from the block's):
+
+=============================  ==========  ==================================
+slices                         x           y
+=============================  ==========  ==================================
+``u_slice0`` to ``u_slice3``   4.05        0, 131.76, 263.52, 395.28 (R0)
+``u_slice4`` to ``u_slice7``   109.296     0, 131.76, 263.52, 395.28 (MY)
+=============================  ==========  ==================================
+
+The slice height and one channel make 131.76 um, exactly 61 rows of the
+2.16 um grid. The derivation is in the specification (Sizes).
+
+Pins
+~~~~
+
+Every pin stays on the edge and layer that the table in Pins gives, and
+every position is new. ``spu_top_pins.csv`` and ``spu_slice_pins.csv`` give
+the edge, layer and offset of every signal pin of 1.4, and
+``checks/abstract_spu_top.txt`` and ``checks/abstract_spu_slice.txt`` give
+the shapes of every pin at 1.4 and at 1.3. Of the block's 1,321 pins, 1,320
+moved (``out3_tdata[4]`` did not), and all 217 of the slice's.
+
+The slice's pin order is derived again for the 126.36 um height and held to
+``flow/spu_slice_compact/pin_order.csv``: ``in_tdata`` in bus order from
+12.97 um to 97.64 um above the slice's south edge (1.3: 23.05 to 113.77 um),
+then ``tlast``, ``tvalid``, ``tready`` and ``tuser``. At the block, each
+stream port stands level with its slice's pin, so ``in<N>_tdata[0]`` is at
+12.97, 144.73, 276.49 and 408.25 um above the block's south edge for slices
+0 to 3 on the west edge, and for slices 4 to 7 on the east edge. ``clk`` enters the west
+edge at 260.84 um (1.3: 292.67 um).
+
+Clock
+~~~~~
+
+The mean clock arrival at the block's registers, from the sign-off reports,
+with the slices taken through their timing views:
+
+======  =============  =============  ==============  ==============
+corner  ``clk``, 1.3   ``clk``, 1.4   ``pclk``, 1.3   ``pclk``, 1.4
+======  =============  =============  ==============  ==============
+SS      432.7 ps       422.7 ps       255.5 ps        258.9 ps
+TT      308.3 ps       299.5 ps       180.7 ps        182.0 ps
+FF      238.4 ps       230.3 ps       138.4 ps        138.6 ps
+======  =============  =============  ==============  ==============
+
+The 1.3 figures are those of ``spu_top_lp`` in run ``release_7`` and the
+1.4 figures those of ``cp_top_signoff_1``. The ``clk`` registers see the
+edge 8 to 10 ps earlier than in 1.3, and the ``pclk`` registers up to
+3.4 ps later. The chip must balance the front end and the output
+serializers to the 1.4 figures. Flat timing over both levels gives an
+insertion of 478.4 ps and a skew of 44.9 ps at SS (run ``compact_checks_4``),
+against the limits of 600 and 100 ps.
+
+Power
+~~~~~
+
+Power at TT on the sustained workload, as the sign-off counts it, each SRAM
+with the specification's 3 mW and its model's clock-pin energy, split by
+class with ``scripts/power_breakdown.py`` from each sign-off run:
+
+====================================  ============  ============
+class, mW                             1.3           1.4
+====================================  ============  ============
+slice: SRAMs (two)                    8.33          8.33
+slice: clock tree buffers             1.54          1.36
+slice: clock gates                    0.07          0.07
+slice: flop clock pins                2.22          2.05
+slice: rest of the flops              0.51          0.53
+slice: logic                          1.42          1.34
+slice: leakage                        0.02          0.02
+slice, total                          14.11         13.70
+top's own cells                       5.12          5.06
+block, eight slices and the top       117.98        114.70
+====================================  ============  ============
+
+The 1.3 figures come from the same breakdown of the ``release_7`` runs
+``spu_slice_lp`` and ``spu_top_lp``. The slice's clock tree has 381 buffers
+where 1.3's has 452, and draws 0.17 mW less; its flops' clock pins draw
+0.17 mW less. The SRAMs, which the specification's 3 mW an SRAM sets, are
+unchanged. The block draws 164 mA on each rail at 0.7 V.
+
+Power grid
+~~~~~~~~~~
+
+The supplies are pins on M9 only, as at 1.3: 18 straps a rail (1.3: 19),
+1.6 um wide and 2.4 um over the SRAM bands, on a 10 um pitch, from 1.7 um to
+513.3 um above the south edge. The bump pattern for which the static drop
+was computed is new:
+
+- a 16 um pad every 50 um for each rail, in four columns at x = 14.289,
+  64.289, 114.289 and 164.289 um (1.3: 19.5, 69.5, 119.5 and 169.5 um);
+- up each column VDD from y = 25 um and VSS from y = 50 um, alternating every
+  25 um, so 40 VDD pads and 40 VSS pads (1.3: 48 and 44).
+
+With this pattern the static drop of the top is 0.95% of the supply
+(run ``cp_top_signoff_1``; 1.3: 0.85%), and 1.23% with the slice's own
+0.28% added (runs ``cp_slice_signoff_3`` and ``compact_checks_4``), against
+3%. Each pad carries more current than in 1.3, so a sparser pattern must be
+checked again.
+
+What a chip must redo
+~~~~~~~~~~~~~~~~~~~~~
+
+A chip that holds 1.3 takes every file of ``build/handoff/1.4`` and redoes
+the following:
+
+- Abstract. The block's outline is 178.578 x 521.64 um. Pin names,
+  directions and uses are 1.3's, which ``make handoff-14`` holds pin by pin
+  (``checks/abstracts.rpt``).
+- Pin positions. Every pin but one moved, so the routing to the block and
+  the front end's module link groups follow the new rows.
+- Port timing. The timing models, SDC, SPEF and netlists are new. The
+  models have 1.3's pins and arcs, and every table of them differs from
+  1.3's, each listed in ``checks/liberty_spu_top_{ss,tt,ff}.txt`` and
+  ``checks/liberty_spu_slice_{ss,tt,ff}.txt``. At SS the
+  largest change of a setup, hold or clock-to-output table is 282.8 ps on
+  the APB inputs (``apb_pwdata[21]`` setup from ``pclk``), 131.6 ps on the
+  links, 190.3 ps on the scan outputs and 61.5 ps on the streams, each at a
+  corner of its table. The clock arrival above moves with them.
+- Chain order. Every chain was stitched again for the new rows. The scan
+  ports, the 36 chains, their clocks and the slice's chain lengths stay,
+  the top's own ``clk`` chains hold 1,003 to 1,004 flops (1.3: 1,002 to
+  1,006), and the order within every chain is new (``checks/chains.rpt``).
+  Scan patterns must be generated again.
+- Power grid joins. The bumps land on the new columns and rows above, 40 a
+  rail.
+
 Caveats
 -------
 
