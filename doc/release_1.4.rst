@@ -1,0 +1,158 @@
+Arowana-SPU release 1.4
+=======================
+
+Release 1.4 is a compact derivative of 1.3 for a chip with less room. It has
+the function, ports and pin names of 1.3, and ID reads 0x5350_0014. Both
+levels are laid out afresh from the 1.4 RTL in at least 15% less area. The
+slice is 65.232 x 126.36 um (8,243 um2) and the block 178.578 x 521.64 um
+(93,153 um2), where 1.3's are 70.20 x 138.24 um and 188.514 x 585.36 um.
+
+Release 1.4 is not a drop-in for 1.3. Its outline, every pin position, its
+port timing, its scan chain order and its power grid joins are new, so a
+chip that takes it in place of 1.3 redoes its floorplan, routing and timing
+around the block (integration notes, Release 1.4 views). Releases 1.0 to 1.3
+stay rebuilt and signed off unchanged.
+
+The sign-off configurations are ``spu_slice_compact`` and
+``spu_top_compact``. Each has the locked limits of its level, with goals on
+die area (8,248 and 93,796 um2, 1.3's less 15%, rounded down) and on power
+(1.3's 14.11 and 117.98 mW). Neither has a frozen table, since the outline
+and the pins are new by design.
+
+Release 1.4 is commit *[open: the release commit]*. The figures in these
+notes come from the development runs named beside them, on the compact
+layouts of commit 6823793. The 1.4 release run, ``make signoff`` and then
+``make handoff`` from a clean checkout of the release commit, has not been
+made, and every figure below is to be confirmed by it. Its own figures are
+marked *[open: release run]*.
+
+Utilization
+-----------
+
+The compact slice does not stand at the specification's 54% utilization,
+and it is not meant to. The same cells cannot stand at 54% in 15% less area:
+the compact core of 7,833.5 um2 at 54% leaves about 2,826 um2 for cells
+beside the SRAMs' 1,404 um2, and the 1.4 netlist laid out needs about
+3,590 um2. The compact slice is therefore laid out at 64% and held to its
+own window of 56% to 66%, set in its own configuration (specification,
+Sizes). Releases 1.0 to 1.3 keep 54% and their window of 46% to 56%, which
+is not widened.
+
+===============================  ==================  ==================
+figure                           1.3                 1.4
+===============================  ==================  ==================
+slice die                        9,704 um2           8,243 um2
+slice utilization, routed        54.9%               63.6%
+block die                        110,349 um2         93,153 um2
+channels between rows            10.80 um            5.40 um
+===============================  ==================  ==================
+
+The utilization figures are those of the project's own check (runs
+``compact_checks_1`` on release_7's 1.3 layouts and ``compact_checks_4``);
+the sign-off counts the compact slice at 64.0% with its taps.
+
+Sign-off
+--------
+
+======================  ===========  ===========  ==========  ============  ============
+configuration           checks       setup (SS)   hold (FF)   power (TT)    die
+======================  ===========  ===========  ==========  ============  ============
+``spu_slice_compact``   28 passed    +48.4 ps     +13.8 ps    13.70 mW      8,242.7 um2
+``spu_top_compact``     29 passed    +66.1 ps     +12.2 ps    114.70 mW     93,153.4 um2
+======================  ===========  ===========  ==========  ============  ============
+
+Both gave SIGNOFF PASS (runs ``cp_slice_signoff_3`` and
+``cp_top_signoff_1``), under every goal. Every own check on the compact top
+with the compact slice in all eight positions passed (``compact_checks_4``):
+flat timing setup +48.4 ps at SS and hold +12.3 ps at FF in the functional
+mode, +606.4 ps setup in shift; clock insertion 478.4 ps and skew 44.9 ps at
+SS; summed drop 1.12% (VDD) and 1.23% (VSS); SLVT 4.3% of 206,025 cells;
+every chain shifted through (4 of the slice alone, 36 of the block); and
+the four-state reset simulation.
+The 1.4 RTL is proved equal to 1.3's register by register, ID aside (run
+record "Release 1.4 function and verification").
+
+Power
+-----
+
+At TT on the sustained workload, as the sign-off counts it:
+
+==============================  ===========  ===========  ===========
+level                           1.3          1.4          goal
+==============================  ===========  ===========  ===========
+slice                           14.11 mW     13.70 mW     14.11 mW
+block                           117.98 mW    114.70 mW    117.98 mW
+==============================  ===========  ===========  ===========
+
+The slice's smaller clock tree draws 0.17 mW less, and so do its flops'
+clock pins. The integration notes (Release 1.4 views, Power) give both
+levels by class (run ``handoff_14_6``).
+
+Hand-off
+--------
+
+``make handoff-14`` writes the 1.4 views of both levels into
+``build/handoff/1.4`` and reads each back, as the hand-off of 1.3 does. The
+folder holds the same files as 1.3's:
+
+=============================================  ==================================================
+file                                           contents
+=============================================  ==================================================
+``spu_top.gds``, ``spu_slice.gds``             layouts; the top's holds the slices
+``spu_top.lef``, ``spu_slice.lef``             abstracts with the compact outlines
+``spu_*_{ss,tt,ff}.lib``                       timing models, each corner written alone
+``spu_top.v``, ``spu_slice.v``                 final netlists
+``spu_*_{ss,tt,ff}.spef``                      the sign-off runs' parasitics by corner
+``spu_*_{func,shift}_{ss,tt,ff}.sdc``          constraints by mode and corner, plain SDC
+``spu_*_scan_chains.txt``                      the order of every scan chain
+``spu_*_pins.csv``                             every signal pin's edge, layer and offset
+``spu_*_spares.tsv``                           every spare cell, its place and state
+``manifest.txt``                               every file and its checksum
+``checks/``                                    the read-back checks and the comparisons with
+                                               1.3's views
+=============================================  ==================================================
+
+Each level is compared with 1.3's views. Both abstracts keep every pin
+name, direction and use of 1.3, which the hand-off requires, and every pin
+of the slice and all but one of the block's have moved, which it lists
+(``checks/abstract_spu_*.txt``). The timing models have 1.3's pins and arcs
+at SS, TT and FF, and every table differs from 1.3's, each listed with no
+limit on the values (``checks/liberty_spu_*_*.txt``). The chains keep their
+scan ports and clocks, and every chain's order is new. Run ``handoff_14_4``
+wrote and read back all 53 files in 1,130 s, and ``make handoff-14-faults``
+caught a renamed pin, a pin turned round and a removed arc
+(``handoff_14_5``; run record "Hand-off of release 1.4").
+
+Layout
+------
+
+- Slice: the released slice scripts on the 1.4 netlist with the compact
+  outline (1,168 sites by 460 rows), its own pin order for the new height
+  and its own clock tree script, since the RTL gates each SRAM's clock. The
+  spare stage of 1.2 then places 428 spares in 31 clusters.
+- Top: the released top scripts with eight compact slices, 5.4 um channels,
+  the 40 um spine and the spare grid scaled to the new rows (638 spares in
+  48 clusters). The bump pattern keeps 1.3's pitch and columns' spacing on
+  the smaller die, 40 pads a rail.
+- No ECO stage of 1.3 runs: every 1.3 clock gate is in the RTL from
+  synthesis on.
+
+Open and known weaknesses
+-------------------------
+
+- Release 1.4 is not a drop-in for 1.3. A chip that holds 1.3 must redo
+  its floorplan, its routing to the block, its bump pattern, its port
+  timing and its scan patterns.
+- The slice stands about ten points over the specification's 54%
+  utilization, so a later ECO has less room than in 1.3, and the slice has
+  428 spares (1.93% of its placed cells) where 1.3's has 489.
+- The block has 40 bump pads a rail where 1.3 has 48 (VDD) and 44 (VSS).
+  Each pad carries more current, and the top's static drop rises from
+  0.85% to 0.95%.
+- The release run of 1.4 has not been made: the release commit, the
+  duration of ``make signoff`` and ``make handoff`` with 1.4 beside 1.0 to
+  1.3, and the byte-for-byte check of the released layouts with 1.4 running
+  beside them are *[open: release run]*.
+- What is open at 1.0 to 1.3 stays open. The SRAM model's typical-only
+  timing and the specification's 3 mW an SRAM still make every figure that
+  rests on them an estimate.
