@@ -19,10 +19,10 @@ HANDOFF_CP_TOP_SPARES ?= $(HANDOFF_CP_TOP_LAYOUT)/spares.tsv
 # No change has taken a spare of 1.4 yet
 HANDOFF_CP_TOP_SPARES_USED ?=
 
-# The 1.3 views to compare with: this build's own 1.3 hand-off, or else that of release run 7. Either must hold the
-# netlists of the released 1.3 layouts, whose digests that run recorded.
-HANDOFF_13_RELEASED ?= /var/cache/arowana/release7_build/handoff/1.3
-HANDOFF_14_EARLIER ?= $(if $(wildcard $(HANDOFF_13)/manifest.txt),$(HANDOFF_13),$(HANDOFF_13_RELEASED))
+# The 1.3 views to compare with: this build's own 1.3 hand-off, which make handoff writes first, or another 1.3
+# hand-off named on the command line. Either must hold the netlists of the released 1.3 layouts, whose digests
+# release run 7 recorded.
+HANDOFF_14_EARLIER ?= $(HANDOFF_13)
 HANDOFF_14_COMPARED := $(foreach level,spu_slice spu_top,$(level).lef $(level).v $(level)_scan_chains.txt \
   $(level)_pins.csv $(foreach corner,ss tt ff,$(level)_$(corner).lib))
 
