@@ -201,3 +201,10 @@ cp-slice-equivalence: cp-slice cp-slice-synth
 cp-top-equivalence: cp-top cp-top-synth
 	$(call stage,equivalence,$(CP_TOP_DIR),tools/equivalence.sh tools/strip_ports.py,$(CP_TOP_DIR)/8_final.key $(CP_TOP_BASE_DIR)/synth.key,$(call prove_from,spu_top,$(CP_TOP_DIR)/8_final.v,$(CP_TOP_BASE_DIR)/synth/stages,$(CP_TOP_DIR)/equivalence,$(CP_SRC)/rtl))
 	@grep -ho "Verdict: [A-Z]* ([^)]*)" $(CP_TOP_DIR)/logs/equivalence.log
+
+# POWER BY CLASS
+# The compact levels' sign-off runs broken down by class and unit against 1.3's, whose breakdown comes first
+.PHONY: power-breakdown-14
+power-breakdown-14: power-breakdown-13
+	$(call power_breakdown,build/signoff/spu_slice_compact,build/signoff/spu_slice_compact/layout/final.v,$(POWER_DIR)/spu_slice_compact.txt,$(POWER_DIR)/spu_slice_lp.json)
+	$(call power_breakdown,build/signoff/spu_top_compact,build/signoff/spu_top_compact/layout/final.v,$(POWER_DIR)/spu_top_compact.txt,$(POWER_DIR)/spu_top_lp.json)
