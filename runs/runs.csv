@@ -137,3 +137,4 @@ compact_top_2,2026-12-27,both,8_final,57.9,0,12.5,0,0,3083.0,25641,every compact
 handoff_14_4,2026-12-27,both,handoff,,,,,,,,make handoff-14 on cp_slice_signoff_3 and cp_top_signoff_1 against release_7's 1.3 views (layout stages held with -o; both runs read the layouts there now): 53 files written and read back in 1130 s; pin names directions and uses kept (217 of 217 slice pins and 1320 of 1321 top pins moved; outlines listed); models have 1.3's pins and arcs at SS TT FF with every table listed (1216 and 7628); largest SS port change 282.8 ps apb_pwdata[21] setup; chain order new in all 8 chains with ports and clocks kept; models within 1.18 ps of the netlist and SDC within 0.04 ps of sign-off
 handoff_14_5,2026-12-27,both,handoff,,,,,,,,make handoff-14-faults on handoff_14_4: 3 of 3 planted faults caught
 handoff_14_6,2026-12-27,both,power,,,,,,,,make power-breakdown of cp_slice_signoff_3 and cp_top_signoff_1 against the same breakdown of release_7's spu_slice_lp and spu_top_lp: slice 13.705 mW (14.108) with tree 1.362 (1.535) and flop clock pins 2.053 (2.218); block 114.696 mW (117.984) with the top's own cells 5.059 (5.122)
+ci_cp_1,2026-12-27,all,ci,,,,,,,,.ci/run on a fresh clone of 183953d with an empty HOME at low priority beside release run release_8: 12 of 12 check groups pass in 969 s (the four patched copies side by side; compact flow and its planted windows 21 s; compact early sign-off 78 s)
