@@ -138,3 +138,6 @@ handoff_14_4,2026-12-27,both,handoff,,,,,,,,make handoff-14 on cp_slice_signoff_
 handoff_14_5,2026-12-27,both,handoff,,,,,,,,make handoff-14-faults on handoff_14_4: 3 of 3 planted faults caught
 handoff_14_6,2026-12-27,both,power,,,,,,,,make power-breakdown of cp_slice_signoff_3 and cp_top_signoff_1 against the same breakdown of release_7's spu_slice_lp and spu_top_lp: slice 13.705 mW (14.108) with tree 1.362 (1.535) and flop clock pins 2.053 (2.218); block 114.696 mW (117.984) with the top's own cells 5.059 (5.122)
 ci_cp_1,2026-12-27,all,ci,,,,,,,,.ci/run on a fresh clone of 183953d with an empty HOME at low priority beside release run release_8: 12 of 12 check groups pass in 969 s (the four patched copies side by side; compact flow and its planted windows 21 s; compact early sign-off 78 s)
+measure_slice_lp_j8,2026-12-27,spu_slice_lp,signoff,,,,,,,,sign-off run of 8 jobs on the development build beside measure_top_lp_j8 and other work for the job counts of release_8: PASS in 3005 s with the whole process tree at most 12885 MB (largest process 4428 MB) and 3.0 cores on average
+measure_top_lp_j8,2026-12-27,spu_top_lp,signoff,,,,,,,,sign-off run of 8 jobs beside measure_slice_lp_j8 for the job counts of release_8: stopped at 4418 s before DRC and mutants ended once release_8 had started; whole process tree at most 16096 MB (largest process 9209 MB) and 3.1 cores on average; the machine held 33.0 GB at most with both
+release_8,2026-12-27,all,release,12.2,0,10.6,0,0,,216703,release run of 1.0 to 1.3 on the side-by-side graph: make signoff from a clean checkout of ed827d7 under /work with two sign-off runs of 8 jobs at once gives SIGNOFF PASS on all eight configurations with every own check and writes all four releases' hand-off views in 11469 s on a shared machine; every sign-off figure equals release_7's; 1.0 to 1.2 layouts equal release_4's (18 files) and 1.3's release_7's (6 files); make handoff then redoes nothing (5 s); handoff-faults 16 of 16 caught in 421 s
