@@ -150,15 +150,16 @@ cp-pictures: cp-slice cp-top
 	  openroad -no_init -exit flow/spu_top/image.tcl > $(CP_TOP_DIR)/logs/picture.log 2>&1 || { tail -20 $(CP_TOP_DIR)/logs/picture.log; exit 1; }
 
 # SIGN-OFF OF 1.4
-# The compact chain needs only RTL, so it runs beside the released chains in make signoff; its layouts keep
+# The compact chain needs only RTL, so it runs beside the released chains in make signoff; its slice takes a slot
+# with the other slices and its top after 1.3's top. Its layouts keep
 # CP_THREADS (8 for the slice, which the top's setup caps at 4)
 .PHONY: signoff-cp-slice signoff-cp-top release-checks-14 release-views-14
 
 signoff-cp-slice: cp-slice-views cp-equivalence-rtl cp-slice-equivalence
-	$(call signoff_run,spu_slice_compact)
+	$(call signoff_run,spu_slice_compact,0)
 
 signoff-cp-top: cp-top-gds cp-top-equivalence signoff-cp-slice
-	$(call signoff_run,spu_top_compact)
+	$(call signoff_run,spu_top_compact,6)
 
 release-checks-14: signoff-cp-slice signoff-cp-top
 	@$(MAKE) --no-print-directory cp-checks
