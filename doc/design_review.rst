@@ -466,8 +466,11 @@ says so.
      - A layout waits only for the layouts and views it reads, each
        sign-off starts as soon as its own layout and views exist, and each
        release's views are written when its sign-off ends.
-     - the release run of 1.4, with each configuration's start and end,
-       peak memory and the whole duration: to be run
+     - release run ``release_8`` of the restructured ``make signoff`` on
+       the eight configurations of 1.0 to 1.3, with each configuration's
+       start, end and peak memory: 3 h 11 min with every release's hand-off
+       views, on a shared machine (run record "Release run 8"); the release
+       run of 1.4 with all ten: to be run
    * - C4
      - Choosing thread counts per chain to fit three chains into 15 cores
        runs released stages at thread counts that were never tried. The
@@ -477,7 +480,9 @@ says so.
      - The released layouts keep their thread counts. Only the sign-off
        job counts and the threads of 1.4's own stages are chosen.
      - ``make released-layouts-check`` against the digests of
-       ``release_4`` and ``release_7`` in the 1.4 release run: to be run
+       ``release_4`` and ``release_7`` in ``release_8``: 18 and 6 files
+       equal, with the chains side by side; in the 1.4 release run: to be
+       run
    * - C5
      - The area goals had been rounded up (8,250 and 93,800 um2), so a
        slice of 8,249.5 um2 or a block of 93,799 um2, 14.99% smaller than
