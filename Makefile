@@ -140,6 +140,7 @@ signoff:
 	echo "make signoff: graph ended at $$(date -u +%H:%M:%S), exit $$status" | tee -a $(RUN_LOGS)/release.txt; \
 	exit $$status
 	@$(MAKE) --no-print-directory released-layouts-check
+	@$(MAKE) --no-print-directory cp-layouts-check
 	@$(MAKE) --no-print-directory release-times
 
 # Each configuration's layout and sign-off, from the records that the run left in $(RUN_LOGS)
