@@ -370,24 +370,24 @@ the 126.36 um height, with the 4.32 um corner keep-outs of 1.0. The SRAM
 stack is centred on the core on the 2.16 um grid, 6.48 um lower than in 1.0,
 and the spine-edge groups move down with it.
 
-=====================================  ====  ==================  ==========
-group, in bus order from south         edge  offsets (um)        pitch (um)
-=====================================  ====  ==================  ==========
-``in_tdata[0..63]``                    west  12.97 to 97.64      1.344
-``in_tlast``, ``in_tvalid``,           west  99.85 to 107.05     0.48
+=====================================  ====  ==========================  ==========
+group, in bus order from south         edge  offsets (um)                pitch (um)
+=====================================  ====  ==========================  ==========
+``in_tdata[0..63]``                    west  12.97 to 97.64              1.344
+``in_tlast``, ``in_tvalid``,           west  99.85 to 107.05             0.48
 ``in_tready``, ``in_tuser[0..11]``
 ``scan_in[0]``, ``scan_out[0]``        east  4.57, 5.05
-``rd_data[0..63]``                     east  20.89 to 60.20      0.624
+``rd_data[0..63]``                     east  20.89 to 60.20              0.624
 ``rd_slot_valid``, ``clk``             east  61.21, 62.65 (mid-height)
-``rst_n``, ``scan_en``, ``test_mode``  east  64.09 to 65.05      0.48
-``status_valid``, ``status_flags``     east  66.97 to 70.33      0.48
+``rst_n``, ``scan_en``, ``test_mode``  east  64.09 to 65.05              0.48
+``status_valid``, ``status_flags``     east  66.97 to 70.33              0.48
 ``scan_in[1..2]``, ``scan_out[1..2]``  east  72.25, 72.73, 97.21, 97.69
-``cfg_window[0..27]``                  east  100.09 to 110.46    0.384
-``rd_valid``, ``rd_addr[0..8]``        east  111.61 to 115.17    0.384
-``crossing_done``,                     east  116.41 to 121.12    0.384
+``cfg_window[0..27]``                  east  100.09 to 110.46            0.384
+``rd_valid``, ``rd_addr[0..8]``        east  111.61 to 115.17            0.384
+``crossing_done``,                     east  116.41 to 121.12            0.384
 ``crossing_number[0..11]``
 ``scan_in[3]``, ``scan_out[3]``        east  121.45, 121.93
-=====================================  ====  ==================  ==========
+=====================================  ====  ==========================  ==========
 
 The streams spread over 94 um of the west edge at a wider pitch than 1.0's,
 since the compact slice has 12 um less height. The read bus leaves between
