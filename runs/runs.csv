@@ -141,3 +141,4 @@ ci_cp_1,2026-12-27,all,ci,,,,,,,,.ci/run on a fresh clone of 183953d with an emp
 measure_slice_lp_j8,2026-12-27,spu_slice_lp,signoff,,,,,,,,sign-off run of 8 jobs on the development build beside measure_top_lp_j8 and other work for the job counts of release_8: PASS in 3005 s with the whole process tree at most 12885 MB (largest process 4428 MB) and 3.0 cores on average
 measure_top_lp_j8,2026-12-27,spu_top_lp,signoff,,,,,,,,sign-off run of 8 jobs beside measure_slice_lp_j8 for the job counts of release_8: stopped at 4418 s before DRC and mutants ended once release_8 had started; whole process tree at most 16096 MB (largest process 9209 MB) and 3.1 cores on average; the machine held 33.0 GB at most with both
 release_8,2026-12-27,all,release,12.2,0,10.6,0,0,,216703,release run of 1.0 to 1.3 on the side-by-side graph: make signoff from a clean checkout of ed827d7 under /work with two sign-off runs of 8 jobs at once gives SIGNOFF PASS on all eight configurations with every own check and writes all four releases' hand-off views in 11469 s on a shared machine; every sign-off figure equals release_7's; 1.0 to 1.2 layouts equal release_4's (18 files) and 1.3's release_7's (6 files); make handoff then redoes nothing (5 s); handoff-faults 16 of 16 caught in 421 s
+ci_cp_2,2026-12-27,all,ci,,,,,,,,.ci/run on a fresh clone of c736206 with an empty HOME on an otherwise idle machine: 12 of 12 check groups pass in 808 s
