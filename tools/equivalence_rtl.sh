@@ -2,10 +2,15 @@
 set -euo pipefail
 expected_difference=""
 reference_name=1.2
-while [ "${1:-}" = --expect-difference ] || [ "${1:-}" = --reference-name ]; do
+reference_patch=""
+repaired_points=""
+while [ "${1:-}" = --expect-difference ] || [ "${1:-}" = --reference-name ] || [ "${1:-}" = --reference-patch ] \
+  || [ "${1:-}" = --repaired-points ]; do
   case $1 in
     --expect-difference) expected_difference=$2 ;;
     --reference-name) reference_name=$2 ;;
+    --reference-patch) reference_patch=$(realpath "$2") ;;
+    --repaired-points) repaired_points=$2 ;;
   esac
   shift 2
 done
@@ -58,6 +63,17 @@ if [ "$top" = spu_top ]; then
     exit 1
   fi
   note "exception: ID read value, reference spu_apb_regs.sv has ID = $id (one line), since the candidate reads its own ID"
+fi
+
+# The candidate release's repairs go into the reference too, so that every other register must match
+if [ -n "$reference_patch" ]; then
+  if ! patch -d "$work/reference_rtl" -p2 --no-backup-if-mismatch -s < "$reference_patch" > "$work/reference_patch.log" 2>&1; then
+    note "reference: $(basename "$reference_patch") does not apply to the reference sources"
+    cat "$work/reference_patch.log"
+    exit 1
+  fi
+  repaired=$(grep '^+++ ' "$reference_patch" | awk '{print $2}' | xargs -n1 basename | tr '\n' ' ')
+  note "exception: the repairs of $(basename "$reference_patch"), made in the reference ($repaired)"
 fi
 
 # SYNTHESIS
@@ -293,14 +309,22 @@ tools/equivalence.sh "$top" "$work/netlist/synth.v" "$work/netlist/stages" "$wor
 judge "$work/own/report.json" $result proof - "netlist against its own sources" | tee -a "$summary" || status=1
 
 # Against the reference as released, differing at the listed points alone. With no exception made, that is the
-# first proof's reference, and the first proof stands for it.
-if [ "$top" = spu_slice ] && [ "$gated" = 0 ]; then
+# first proof's reference, and the first proof stands for it. Repairs that add registers cannot be proved this way,
+# since registers pair by name, so the first proof, with the repairs in the reference, stands alone for them.
+if [ -n "$reference_patch" ] && [ -z "$repaired_points" ]; then
+  note "against $reference_name as released: not run, because the repairs add registers that $reference_name has not" \
+    "and registers pair by name; the first proof holds every other register"
+elif [ "$top" = spu_slice ] && [ "$gated" = 0 ] && [ -z "$reference_patch" ]; then
   note "against $reference_name as released: the reference of the first proof, no exception made"
 else
+  points=$listed_points
+  if [ -n "$repaired_points" ]; then
+    points="$listed_points|$repaired_points"
+  fi
   write_job "$work/exact_proof" "$work/exact/words.v"
   result=0
   (cd "$work/exact_proof" && eqcheck --config job.yaml > run.log 2>&1) || result=$?
-  judge "$work/exact_proof/report.json" $result listed "$listed_points" "against $reference_name as released" \
+  judge "$work/exact_proof/report.json" $result listed "$points" "against $reference_name as released" \
     | tee -a "$summary" || status=1
 fi
 
