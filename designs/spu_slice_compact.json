@@ -71,7 +71,7 @@
   "flow": {
     "config": "mk/release14.mk",
     "sdc": [
-      "constraints/spu_slice_func.sdc"
+      "constraints/spu_slice_compact_func.sdc"
     ]
   },
   "goal": {

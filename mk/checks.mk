@@ -46,8 +46,11 @@ parasitics_function = parasitics() { \
 flat_parasitics = slice_spef=$$(parasitics spu_slice $(SLICE_SIGNOFF) $(1) $(FLAT_SLICE_DEF) "$(FLAT_SLICE_SPEF)" "") && \
   top_spef=$$(parasitics spu_top $(TOP_SIGNOFF) $(1) $(FLAT_TOP_DEF) "$(FLAT_TOP_SPEF)" "$(FLAT_SLICE_LEF)")
 
+# Further constraints that a release reads over the top's in flat timing
+FLAT_CONSTRAINTS ?=
+
 # $(call flat_session,SCRIPT,CORNER,SLICE NETLIST,LOG,MORE SETTINGS)
-flat_session = env FLAT_CORNER=$(2) FLAT_SLICE_NETLIST=$(3) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+flat_session = env FLAT_CORNER=$(2) FLAT_SLICE_NETLIST=$(3) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_CONSTRAINTS="$(FLAT_CONSTRAINTS)" \
   FLAT_SLICE_SPEF=$$slice_spef FLAT_TOP_SPEF=$$top_spef $(5) $(TIMED) -o $(4).time $(call layout,$(1)) > $(4) 2>&1
 
 # FLAT TIMING

@@ -74,8 +74,13 @@ KIT_SEQ_LIBERTY := $(foreach flavour,R L SL,$(foreach corner,$(HANDOFF_CORNERS),
 
 .PHONY: handoff handoff-eco handoff-12 handoff-13 handoff-inputs handoff-faults
 
+# A release whose level reads constraints of its own sets HANDOFF_SDC_<level>_<hand-off folder> to their prefix
+# $(call handoff_sdc,LEVEL,HAND-OFF DIR)
+handoff_sdc = $(or $(HANDOFF_SDC_$(1)_$(notdir $(2))),constraints/$(1))
+
 # $(call handoff_env,LEVEL,LAYOUT,SIGN-OFF RUN,HAND-OFF DIR,WORK DIR)
 handoff_env = env HANDOFF_LEVEL=$(1) HANDOFF_LAYOUT=$(2) HANDOFF_RUN=$(3) HANDOFF_DIR=$(4) HANDOFF_WORK=$(5) \
+  HANDOFF_CONSTRAINTS=$(call handoff_sdc,$(1),$(4)) \
   HANDOFF_BASE=$(HANDOFF_BASE) HANDOFF_TIMING=$(HANDOFF_TIMING) HANDOFF_MODEL_LIMIT=$(HANDOFF_MODEL_LIMIT) \
   HANDOFF_SLACK_LIMIT=$(HANDOFF_SLACK_LIMIT) THREADS=$(HANDOFF_THREADS)
 timer = $(STA) -no_init -no_splash -exit -threads $(HANDOFF_THREADS) $(1)
@@ -203,7 +208,7 @@ define handoff_constraints
 	    $(call handoff_session,constraints_$$scenario,$(call handoff_env,$(1),$(2),$(3),$(4),$(5)) HANDOFF_MODE=$$mode \
 	      HANDOFF_CORNER=$$corner HANDOFF_REFERENCES=$(6) $(call layout,flow/handoff/constraints.tcl),$(5)); \
 	    python3 scripts/plain_sdc.py $(5)/$$scenario.written.sdc $(4)/$(1).v \
-	      $(4)/$$scenario.sdc --source constraints/$(1)_$$mode.sdc --corners $$corner || exit 1; \
+	      $(4)/$$scenario.sdc --source $(call handoff_sdc,$(1),$(4))_$$mode.sdc --corners $$corner || exit 1; \
 	    $(call constraints_check,$(1),$$mode,$$corner,$(2),$(3),$(4),$(5)); \
 	  done; \
 	done

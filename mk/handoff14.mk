@@ -5,6 +5,8 @@
 # Each level's models are compared with 1.3's arc by arc at every corner with no limit on the values, and every
 # difference is listed; a pin or an arc that only one of them has fails.
 HANDOFF_14 ?= $(HANDOFF)/1.4
+# The compact slice's constraints derate the SRAM's checks
+HANDOFF_SDC_spu_slice_$(notdir $(HANDOFF_14)) := constraints/spu_slice_compact
 HANDOFF_14_WORK = $(HANDOFF_14)/work
 HANDOFF_CP_SLICE_LAYOUT ?= $(HANDOFF_LAYOUTS)/spu_slice_compact
 HANDOFF_CP_SLICE_RUN ?= $(HANDOFF_SIGNOFF)/spu_slice_compact

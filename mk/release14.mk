@@ -33,6 +33,8 @@ cp-top-synth: cp-sources
 CP_SLICE_SETTINGS := flow/spu_slice_compact/settings.tcl
 CP_SLICE_PIN_ORDER := flow/spu_slice_compact/pin_order.csv
 CP_BASE_SETUP := $(SLICE_SETUP) $(CP_SLICE_SETTINGS)
+CP_SLICE_CONSTRAINTS := $(SLICE_CONSTRAINTS) constraints/spu_slice_compact_func.sdc constraints/spu_slice_compact_shift.sdc \
+  constraints/spu_sram_checks.sdc
 CP_BASE_ENV := env THREADS=$(CP_THREADS) SLICE_BUILD=$(CP_BASE_DIR) SLICE_SETTINGS=$(CP_SLICE_SETTINGS)
 
 .PHONY: cp-pin-order cp-base-floorplan cp-base-global cp-base-place cp-base-cts cp-base-route cp-base-final
@@ -49,17 +51,17 @@ cp-base-global: cp-base-floorplan
 	$(call stage,4_1_global,$(CP_BASE_DIR),$(CP_BASE_SETUP) flow/spu_slice/place.tcl,$(CP_BASE_DIR)/3_pdn.key,$(CP_BASE_ENV) PLACE_STEP=global $(call layout,flow/spu_slice/place.tcl))
 
 cp-base-place: cp-base-global
-	$(call stage,4_2_place,$(CP_BASE_DIR),$(CP_BASE_SETUP) flow/spu_slice/place.tcl $(SLICE_CONSTRAINTS),$(CP_BASE_DIR)/4_1_global.key,$(CP_BASE_ENV) PLACE_STEP=timing $(call layout,flow/spu_slice/place.tcl))
+	$(call stage,4_2_place,$(CP_BASE_DIR),$(CP_BASE_SETUP) flow/spu_slice/place.tcl $(CP_SLICE_CONSTRAINTS),$(CP_BASE_DIR)/4_1_global.key,$(CP_BASE_ENV) PLACE_STEP=timing $(call layout,flow/spu_slice/place.tcl))
 	@tail -1 $(CP_BASE_DIR)/reports/summary.txt
 
 cp-base-cts: cp-base-place
-	$(call stage,5_cts,$(CP_BASE_DIR),$(CP_BASE_SETUP) flow/spu_slice_compact/cts.tcl $(SLICE_CONSTRAINTS),$(CP_BASE_DIR)/4_2_place.key,$(CP_BASE_ENV) $(call layout,flow/spu_slice_compact/cts.tcl))
+	$(call stage,5_cts,$(CP_BASE_DIR),$(CP_BASE_SETUP) flow/spu_slice_compact/cts.tcl $(CP_SLICE_CONSTRAINTS),$(CP_BASE_DIR)/4_2_place.key,$(CP_BASE_ENV) $(call layout,flow/spu_slice_compact/cts.tcl))
 	@tail -1 $(CP_BASE_DIR)/reports/summary.txt
 
 cp-base-route: cp-base-cts
-	$(call stage,6_route,$(CP_BASE_DIR),$(CP_BASE_SETUP) flow/spu_slice/route.tcl $(SLICE_CONSTRAINTS),$(CP_BASE_DIR)/5_cts.key,$(CP_BASE_ENV) $(call layout,flow/spu_slice/route.tcl))
+	$(call stage,6_route,$(CP_BASE_DIR),$(CP_BASE_SETUP) flow/spu_slice/route.tcl $(CP_SLICE_CONSTRAINTS),$(CP_BASE_DIR)/5_cts.key,$(CP_BASE_ENV) $(call layout,flow/spu_slice/route.tcl))
 	@tail -1 $(CP_BASE_DIR)/reports/summary.txt
-	$(call stage,7_eco,$(CP_BASE_DIR),$(CP_BASE_SETUP) flow/spu_slice/eco.tcl $(SLICE_CONSTRAINTS),$(CP_BASE_DIR)/6_route.key,$(CP_BASE_ENV) $(call layout,flow/spu_slice/eco.tcl))
+	$(call stage,7_eco,$(CP_BASE_DIR),$(CP_BASE_SETUP) flow/spu_slice/eco.tcl $(CP_SLICE_CONSTRAINTS),$(CP_BASE_DIR)/6_route.key,$(CP_BASE_ENV) $(call layout,flow/spu_slice/eco.tcl))
 	@tail -1 $(CP_BASE_DIR)/reports/summary.txt
 
 cp-base-final: cp-base-route
@@ -80,9 +82,9 @@ cp-slice: cp-base-final
 	$(call stage,8_gds,$(CP_SLICE_DIR),scripts/merge_gds.py $(KLAYOUT_TECH) $(CELL_GDS),$(CP_SLICE_DIR)/8_final.key,$(call merge_gds,$(CP_SLICE_DIR)/8_final.def,$(CP_SLICE_DIR)/8_final.gds))
 
 cp-slice-views: cp-slice
-	$(call stage,views_ss,$(CP_SLICE_DIR),$(CP_SLICE_SPARE_SETUP) flow/spu_slice/views.tcl $(LAYOUT_SIGNOFF_TIMING) $(SLICE_CONSTRAINTS),$(CP_SLICE_DIR)/8_final.key,$(CP_SLICE_ENV) VIEW_CORNER=SS $(call layout,flow/spu_slice/views.tcl))
-	$(call stage,views_tt,$(CP_SLICE_DIR),$(CP_SLICE_SPARE_SETUP) flow/spu_slice/views.tcl $(LAYOUT_SIGNOFF_TIMING) $(SLICE_CONSTRAINTS),$(CP_SLICE_DIR)/8_final.key,$(CP_SLICE_ENV) VIEW_CORNER=TT $(call layout,flow/spu_slice/views.tcl))
-	$(call stage,views_ff,$(CP_SLICE_DIR),$(CP_SLICE_SPARE_SETUP) flow/spu_slice/views.tcl $(LAYOUT_SIGNOFF_TIMING) $(SLICE_CONSTRAINTS),$(CP_SLICE_DIR)/8_final.key,$(CP_SLICE_ENV) VIEW_CORNER=FF $(call layout,flow/spu_slice/views.tcl))
+	$(call stage,views_ss,$(CP_SLICE_DIR),$(CP_SLICE_SPARE_SETUP) flow/spu_slice/views.tcl $(LAYOUT_SIGNOFF_TIMING) $(CP_SLICE_CONSTRAINTS),$(CP_SLICE_DIR)/8_final.key,$(CP_SLICE_ENV) VIEW_CORNER=SS $(call layout,flow/spu_slice/views.tcl))
+	$(call stage,views_tt,$(CP_SLICE_DIR),$(CP_SLICE_SPARE_SETUP) flow/spu_slice/views.tcl $(LAYOUT_SIGNOFF_TIMING) $(CP_SLICE_CONSTRAINTS),$(CP_SLICE_DIR)/8_final.key,$(CP_SLICE_ENV) VIEW_CORNER=TT $(call layout,flow/spu_slice/views.tcl))
+	$(call stage,views_ff,$(CP_SLICE_DIR),$(CP_SLICE_SPARE_SETUP) flow/spu_slice/views.tcl $(LAYOUT_SIGNOFF_TIMING) $(CP_SLICE_CONSTRAINTS),$(CP_SLICE_DIR)/8_final.key,$(CP_SLICE_ENV) VIEW_CORNER=FF $(call layout,flow/spu_slice/views.tcl))
 
 # CI: the compact slice through global placement, with its floorplan check in its own window
 cp-ci-flow: cp-base-place cp-check-floorplan

@@ -48,7 +48,7 @@ cp_checks_make = CLOCK_SLICE_SPARES=$(CP_SLICE_LIST) CLOCK_TOP_SPARES=$(CP_TOP_L
   $(MAKE) --no-print-directory CHECK_TOP_DIR=$(1) CHECK_LAYOUTS= TOP_SIGNOFF=$(2) CHECKS_DIR=$(3) \
   SLICE_SIGNOFF=$(CP_SLICE_SIGNOFF) FLAT_SLICE_NETLIST=$(CP_SLICE_DIR)/8_final.v \
   FLAT_SLICE_DEF=$(CP_SLICE_DIR)/8_final.def FLAT_SLICE_LEF=$(CP_SLICE_VIEWS)/spu_slice.lef \
-  UTILIZATION_SETTINGS="$(CP_SETTINGS)"
+  UTILIZATION_SETTINGS="$(CP_SETTINGS)" FLAT_CONSTRAINTS=constraints/spu_sram_checks.sdc
 
 # The reset run takes the released target with the compact slice's netlist in place of the 1.0 slice's
 # $(call cp_xsim,TOP DIR,WORK DIR,PLUSARGS)

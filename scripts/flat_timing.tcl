@@ -8,6 +8,9 @@ set paths $::env(FLAT_PATHS)
 # The port budgets count from the mean arrival of the built tree, which the sign-off SDC procedure measures only with this set
 set ::clock_tree_built 1
 read_sdc constraints/spu_top_$mode.sdc
+foreach file $::env(FLAT_CONSTRAINTS) {
+  read_sdc $file
+}
 set_propagated_clock [all_clocks]
 
 # SLACK

@@ -8,11 +8,11 @@ gds = "build/spu_slice_compact/8_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/spu_slice_func.sdc"]
+sdc = ["constraints/spu_slice_compact_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/spu_slice_shift.sdc"]
+sdc = ["constraints/spu_slice_compact_shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x64"

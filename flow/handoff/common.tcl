@@ -7,6 +7,13 @@ set work_dir $::env(HANDOFF_WORK)
 set signoff_dir $::env(HANDOFF_RUN)
 set threads [expr {[info exists ::env(THREADS)] ? min($::env(THREADS), 4) : 4}]
 
+# CONSTRAINTS
+# A release that gives the level constraints of its own names them by prefix, as constraints/spu_slice_compact
+set constraints_prefix constraints/$level
+if {[info exists ::env(HANDOFF_CONSTRAINTS)] && $::env(HANDOFF_CONSTRAINTS) ne ""} {
+  set constraints_prefix $::env(HANDOFF_CONSTRAINTS)
+}
+
 # LIBERTY
 # The sequential libraries come from run-time copies in which the clock gates' gated-clock arc has no condition,
 # as in sign-off. With the condition, a gate whose enable or test enable is held at 1 passes no rising edge, and
@@ -104,7 +111,7 @@ proc read_level_constraints {mode drivers zero_budgets} {
     }
   }
 
-  read_sdc constraints/${::level}_$mode.sdc
+  read_sdc ${::constraints_prefix}_$mode.sdc
 
   rename set_driving_cell {}
   rename driving_cell_of_constraints set_driving_cell

@@ -9,7 +9,7 @@ read_db $layout_dir/8_final.odb
 foreach file [level_liberty $corner] { read_liberty $file }
 read_spef [signoff_spef $corner]
 set ::clock_tree_built 1
-read_sdc constraints/${level}_$mode.sdc
+read_sdc ${constraints_prefix}_$mode.sdc
 set_propagated_clock [all_clocks]
 set written [file join $work_dir ${level}_${mode}_[string tolower $corner].written.sdc]
 write_sdc -digits 6 $written

@@ -1,6 +1,11 @@
 # RELEASE 1.4 COMPACT SLICE
 # Read after the released slice settings (SLICE_SETTINGS), in every stage of the compact slice
 
+# CONSTRAINTS
+# The released constraints with the SRAM's timing checks derated as its delay arcs are
+set func_constraints constraints/spu_slice_compact_func.sdc
+set shift_constraints constraints/spu_slice_compact_shift.sdc
+
 # FLOORPLAN
 # A core of 1168 sites by 460 rows inside the released 1.08 um margin gives a die of 65.232 x 126.36 um
 # (8,243 um2), under the 8,248 um2 goal; derived in the floorplan notes. The derivative stands near 64%, not
