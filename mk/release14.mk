@@ -7,7 +7,9 @@
 CP_DIR ?= build/spu_compact
 CP_SRC := $(CP_DIR)/src
 CP_PATCHES := $(LP_PATCHES) $(sort $(wildcard eco/1.4/*.patch))
-CP_RTL_PATCHES := $(LP_RTL_PATCHES) eco/1.4/rtl.patch
+# The repairs of 1.4 stand in a patch of their own, which the proof against 1.3 also applies to its reference
+CP_REPAIRS := eco/1.4/repairs.patch
+CP_RTL_PATCHES := $(LP_RTL_PATCHES) $(CP_REPAIRS) eco/1.4/rtl.patch
 CP_BASE_DIR ?= build/spu_slice_compact_base
 CP_SLICE_DIR ?= build/spu_slice_compact
 CP_TOP_BASE_DIR ?= build/spu_top_compact_base

@@ -62,17 +62,22 @@ cp-bench-cases-fault: cp-sources
 
 # RELEASE 1.4 AGAINST 1.3, REGISTER BY REGISTER
 # The 1.4 sources are synthesized and proved against the 1.3 sources at each level, with every register paired by
-# name, in functional mode. The ID read value is the only exception, made in the reference and listed in the top's
-# summary.txt.
+# name, in functional mode. The ID read value and the 1.4 repairs are the exceptions, both made in the reference and
+# listed in each summary.txt.
 CP_EQUIVALENCE_DIR ?= build/cp_equivalence
 CP_EQUIVALENCE_THREADS ?= 4
 CP_EQUIVALENCE_INPUTS = tools/equivalence_rtl.sh tools/equivalence.sh tools/strip_ports.py tools/synth.tcl \
-  $(SLICE_CONSTRAINTS) $(TOP_CONSTRAINTS)
+  $(SLICE_CONSTRAINTS) $(TOP_CONSTRAINTS) $(CP_REPAIRS)
 CP_EQUIVALENCE_SOURCES = $(CP_DIR)/sources.key $(LP_DIR)/sources.key
 
+# The top's repairs change only the stream ready ports, so the top is also proved against 1.3 as released with those
+# and the ID read value the only points that differ. The slice's repair adds registers, so its proof stands alone.
+CP_REPAIRED_POINTS_spu_top := ^in[0-7]_tready$$
+
 # $(call prove_compact,LEVEL,1.4 SOURCES,WORK DIR[,EXPECTED DIFFERENCE])
-prove_compact = tools/equivalence_rtl.sh --reference-name 1.3 $(if $(4),--expect-difference '$(4)') $(1) $(LP_SRC)/rtl $(2) $(3) \
-  $(CP_EQUIVALENCE_THREADS)
+prove_compact = tools/equivalence_rtl.sh --reference-name 1.3 --reference-patch $(CP_REPAIRS) \
+  $(if $(CP_REPAIRED_POINTS_$(1)),--repaired-points '$(CP_REPAIRED_POINTS_$(1))') $(if $(4),--expect-difference '$(4)') \
+  $(1) $(LP_SRC)/rtl $(2) $(3) $(CP_EQUIVALENCE_THREADS)
 
 .PHONY: cp-equivalence-rtl cp-equivalence-slice cp-equivalence-top cp-equivalence-rtl-fault
 
