@@ -507,3 +507,78 @@ Also checked by reading, and not a fault:
 - The 1.3 RTL laid out afresh gave 13.67 mW a slice, under 14.11 mW.
 - Three sign-offs side by side need about 32 GB of the machine's 48 GB.
 - Bank latency and the shift budgets do not change.
+
+Repairs of release 1.4
+----------------------
+
+Four findings against the delivered 1.4 RTL and constraints are repaired in
+1.4 alone, in one new layout of both compact levels. Releases 1.0 to 1.3
+keep their RTL and layouts, and their release notes list the first two as
+faults. The runs are recorded in the run record "Release 1.4 repairs".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - WINDOW[0] = 11 and LATENCY = 3, slice 0 alone, one crossing a slot
+       in a pattern of 3, 3 and 30 two-cycle seeds and an empty slot. With
+       no next crossing the correlator finished all 30 seeds, about 61
+       cycles, so the header was queued after its read at B(C+3) + 4, and
+       10 of 30 crossings went out as missing headers with their stubs
+       lost.
+     - high
+     - The correlator stops in cycle 28 of every crossing, as a hand-over
+       at 28-cycle spacing stops it, whether or not a crossing follows
+       (specification, Correlator and Least read latency). The 30-seed
+       crossing goes out whole with 13 stubs and flag 45.
+     - ``+test=least_latency_end``, which fails on the unrepaired RTL (10
+       of 30 crossings missing) and passes on the repaired one; the
+       findings and mixed runs with their regenerated cases; the sign-off
+       runs of both compact levels
+   * - R2
+     - Every slice offered a word in every cycle and ``rst_n`` low for 8
+       edges: ``in<N>_tready`` was still high at edge F+3, the first at
+       which the slice samples its reset low, so that word was taken and
+       lost, and the port was low for 11 edges.
+     - medium
+     - The top closes each port with the slice's row reset, so the port
+       is low from F+3 to R+6, 12 edges (interface, Stream ready and
+       reset). A path from the slice's reset pin to its ready pin did not
+       fit the slice's port budgets (a 300 ps input and a 460 ps output
+       leave 70 ps after the reference register's clock derates; the
+       layout needed 85 ps), so the slice's ready stays a register.
+     - ``+test=ready_reset``, which fails on the unrepaired RTL and passes
+       on the repaired one at every slice; the slice layout trials in the
+       run record
+   * - R3
+     - The RTL had no invariant checks, so a word that finds the write
+       queue full with its head blocked would be dropped without a flag.
+     - medium
+     - The assertions are back in the 1.4 RTL, each quiet until its module
+       has seen a reset, through a variable with an initial value rather
+       than a flop, and outside synthesis (specification, Formatter and
+       deskew memory).
+     - every bench run in both simulators with the assertions on; each
+       assertion seen to fire on a planted fault in a copy of the RTL;
+       both levels' synthesized netlists equal byte for byte with and
+       without them. No run holds more than 8 of the queue's 10 entries
+       (verification notes, What is not checked).
+   * - R4
+     - The SRAM's 50 ps setup and hold checks, from a typical view only,
+       were used unchanged at SS and FF, since the constraints derated its
+       delay arcs alone, and a derate on a renamed cell would have matched
+       nothing without a message.
+     - medium
+     - 1.4's constraints derate the SRAM's setup and hold checks by 10% at
+       every corner and stop when the SRAM's cell is not loaded. Releases
+       1.0 to 1.3 keep their constraints, and their notes say that only
+       the delay arcs are derated.
+     - the sign-off runs of ``spu_slice_compact`` and ``spu_top_compact``
+       and the flat timing of the compact levels, with the derated checks;
+       the constraints read with no SRAM library, which stop the timer

@@ -123,11 +123,17 @@ reset          minimum length        clears
 ``presetn``    4 ``pclk`` cycles     the APB half of the bridge only
 =============  ====================  ==============================================
 
-``in<N>_tready`` stays low during the core reset and for 4 cycles after it.
-The first APB access after a short core reset can end with ``apb_pslverr``
-and change nothing, because the bridge's core half stays unarmed for 64
-``clk`` cycles. The specification (Resets) gives each reset alone and both
-together.
+``in<N>_tready`` stays low during the core reset and for 4 cycles after it,
+from the third ``clk`` edge after the first that samples ``rst_n`` low to the
+sixth after the first that samples it high (interface, Stream ready and
+reset).
+After a core reset every APB transfer waits, with ``apb_pready`` low, until
+the bridge's core half has armed, 65 ``clk`` edges after the first edge that
+samples ``rst_n`` high, and the APB half has seen it, up to three ``pclk``
+cycles later. Only an access whose request was raised before the APB half
+saw the reset, up to three ``pclk`` cycles after the reset reached the core
+half, ends with ``apb_pslverr`` and changes nothing. The specification
+(Resets) gives each reset alone and both together.
 
 Registers
 ---------
@@ -580,9 +586,11 @@ the following:
 Caveats
 -------
 
-- The SRAM (``fakeram_256x64``) has a typical timing view only. Its arcs carry
-  a 10% derate at every corner, and every figure that rests on them is an
-  estimate.
+- The SRAM (``fakeram_256x64``) has a typical timing view only, and every
+  figure that rests on it is an estimate. In release 1.4 its delay arcs and
+  its setup and hold checks carry a 10% derate at every corner. In releases
+  1.0 to 1.3 only its delay arcs carry the derate, and its 50 ps setup and
+  hold checks are used unchanged at SS and FF.
 - The sign-off command ran its DRC deck on a sample of windows: 36 of the
   slice's 112 and 225 of the top's 1,121. Two more draws on the slice and one
   on the top passed too, so at most 108 and 450 windows have been checked

@@ -21,7 +21,8 @@ port                       dir  width  edge   meaning
 ``presetn``                in   1      north  APB reset, active low, at least 4 ``pclk`` cycles
 ``in<N>_tdata``            in   64     W/E    stream word of slice N (N = 0..3 west, 4..7 east)
 ``in<N>_tvalid``           in   1      W/E    word valid
-``in<N>_tready``           out  1      W/E    low in reset and 4 cycles after it
+``in<N>_tready``           out  1      W/E    low in reset and 4 cycles after it (Stream ready and
+                                                  reset)
 ``in<N>_tlast``            in   1      W/E    last word of the crossing
 ``in<N>_tuser``            in   12     W/E    crossing number
 ``out<N>_tdata``           out  64     south  link word (header or stub word); zero when idle
@@ -49,6 +50,19 @@ one plain flop by the north pins on the way in and one on the way out. Chains
 kit's scan flop has only an inverted output, so the data inverts at every scan
 flop but not at the two port flops.
 
+Stream ready and reset
+~~~~~~~~~~~~~~~~~~~~~~
+
+Let F and R be the first ``clk`` edges that sample ``rst_n`` low and high.
+The reset reaches the slices through two synchronizer flops and the row
+stage, so slice N samples its reset low at edges F+3 to R+2.
+``in<N>_tready`` is low at edges F+3 to R+6, which are the edges at which the
+slice samples its reset low and the 4 after them (n + 4 edges for a reset of
+n edges), and high again from edge R+7. No word is taken while a slice is in
+reset. Words taken at edges F+1 and F+2 are lost with the rest of the
+slice's contents. The slice's own ``in_tready`` falls one edge later, so the
+top closes each port with the slice's row reset.
+
 Slice ports
 -----------
 
@@ -67,7 +81,8 @@ port                   dir  width  meaning
 ``scan_out``           out  4      scan chain outputs
 ``in_tdata``           in   64     stream word
 ``in_tvalid``          in   1      word valid
-``in_tready``          out  1      slice accepts words
+``in_tready``          out  1      slice accepts words, a register; the top closes the port
+                                   with the row reset
 ``in_tlast``           in   1      last word of the crossing
 ``in_tuser``           in   12     crossing number
 ``rd_valid``           in   1      read request, registered at the port
@@ -103,9 +118,14 @@ address      name            access  reset           fields
 0x100+4m     WINDOW[m]       RW      3               [3:0] half-width W of module m = 7 s + k
                                                      (slice s, module k), m = 0..55
 0x200+4s     ERRORS[s]       RW      0               [15:0] crossings of slice s whose header had any
-                                                     drop flag, saturating; a write clears it
+                                                     drop flag, saturating; a write clears it. It
+                                                     counts two edges after the edge at which the
+                                                     slice's write queue takes such a header (and
+                                                     its ``status_valid`` rises)
 0x220+4n     MISSING[n]      RW      0               [15:0] missing crossings sent on link n,
-                                                     saturating; a write clears it
+                                                     saturating; a write clears it. It counts at
+                                                     the edge after a missing header enters link
+                                                     n's output register
 ===========  ==============  ======  ==============  ==============================================
 
 Refused accesses end with ``apb_pslverr`` and change nothing:
@@ -158,9 +178,9 @@ release  ID reads
 Access time
 ~~~~~~~~~~~
 
-Every transfer takes six ``pclk`` cycles: the setup phase and an access
-phase with four wait states. The cycles are counted from the ``pclk`` edge
-P0 that samples the setup phase:
+Once the bridge is armed and idle, every transfer takes six ``pclk`` cycles:
+the setup phase and an access phase with four wait states. The cycles are
+counted from the ``pclk`` edge P0 that samples the setup phase:
 
 =================  ==========================================================
 edge               bridge
@@ -198,9 +218,14 @@ stub or header write to the slot being read         the write waits until word 1
 counter increment and clearing write, same cycle    the write wins; the counter reads 0
 configuration write and a crossing in flight        the crossing keeps the old setting (see the
                                                     specification, Configuration timing)
-APB transfer and core reset                         ``apb_pready`` low while the core half is in reset
-                                                    or unarmed; the transfer then ends with
-                                                    ``apb_pslverr``, unless it was acknowledged before
+APB transfer and core reset                         ``apb_pready`` low until up to three ``pclk``
+                                                    cycles after the core half arms. A transfer whose
+                                                    request was raised before the APB half saw the
+                                                    reset then ends with ``apb_pslverr``, unless a
+                                                    ``pclk`` edge passed while the core half's
+                                                    acknowledge was high before the reset cleared
+                                                    it. A later transfer is served normally (see the
+                                                    specification, Resets)
 APB transfer and APB reset                          the transfer is dropped; a write that the core half
                                                     had seen takes effect, one it had not does not
 stream word and core reset                          ``in*_tready`` low; the word is not taken

@@ -55,6 +55,20 @@ Closed
   share, utilization, the scan shift and the four-state reset simulation.
 - The slice's outline, pin order and budget set are frozen.
 
+Known faults
+------------
+
+Two faults of the RTL are repaired in release 1.4 only, and stand in this
+release:
+
+- A crossing that no crossing follows can go out as a missing header, with
+  its stubs lost, at a short read latency with two-cycle seeds (for example
+  L = 3, WINDOW = 11 and 30 seeds, then an empty slot). With no next
+  crossing the correlator finishes every seed, which can queue the header
+  after its read. At L = 8, the reset value, that case is sent whole.
+- ``in<N>_tready`` is high at the first ``clk`` edge at which slice N
+  samples its reset low, so a word offered at that edge is taken and lost.
+
 Open and known weaknesses
 -------------------------
 
@@ -63,9 +77,10 @@ Open and known weaknesses
   passed too (run ``drc_samples``), so at most 108 and 450 windows have been
   checked. The router found no violation over either whole die; the rest is
   not checked by the deck.
-- The SRAM has a typical timing view only. Its arcs carry a 10% derate at
-  every corner, so figures that rest on them are estimates, and its power is
-  the specification's 3 mW.
+- The SRAM has a typical timing view only, so figures that rest on it are
+  estimates, and its power is the specification's 3 mW. Its delay arcs carry
+  a 10% derate at every corner, but its setup and hold checks (50 ps,
+  typical) carry none.
 - The top's sign-off reads the slice through timing views written with the
   layout tool's own extraction, not the sign-off parasitics; flat timing with
   the sign-off parasitics of both levels confirms the margins.

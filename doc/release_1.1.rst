@@ -56,6 +56,20 @@ Unchanged from 1.0
 - The number of scan chains and the scan ports. The 16 new flops are on the
   top's own ``clk`` chains.
 
+Known faults
+------------
+
+Two faults of the RTL are repaired in release 1.4 only, and stand in this
+release:
+
+- A crossing that no crossing follows can go out as a missing header, with
+  its stubs lost, at a short read latency with two-cycle seeds (for example
+  L = 3, WINDOW = 11 and 30 seeds, then an empty slot). With no next
+  crossing the correlator finishes every seed, which can queue the header
+  after its read. At L = 8, the reset value, that case is sent whole.
+- ``in<N>_tready`` is high at the first ``clk`` edge at which slice N
+  samples its reset low, so a word offered at that edge is taken and lost.
+
 Open and known weaknesses
 -------------------------
 

@@ -92,6 +92,20 @@ netlist, SPEF, plain SDC, pin list and chain order; the spare map of each
 level; and the layer comparison of the top's GDS with the spare top's, in
 which only M2 to M7 and V1 to V6 differ.
 
+Known faults
+------------
+
+Two faults of the RTL are repaired in release 1.4 only, and stand in this
+release:
+
+- A crossing that no crossing follows can go out as a missing header, with
+  its stubs lost, at a short read latency with two-cycle seeds (for example
+  L = 3, WINDOW = 11 and 30 seeds, then an empty slot). With no next
+  crossing the correlator finishes every seed, which can queue the header
+  after its read. At L = 8, the reset value, that case is sent whole.
+- ``in<N>_tready`` is high at the first ``clk`` edge at which slice N
+  samples its reset low, so a word offered at that edge is taken and lost.
+
 Open and known weaknesses
 -------------------------
 

@@ -91,9 +91,9 @@ crossing also ends the crossing before it; that crossing is flagged truncated,
 and the word starts the next crossing. The crossing number is the ``in_tuser``
 of a crossing's first word.
 
-If the word that changes ``in_tuser`` also carries ``in_tlast``, the older
-crossing is closed without a report and only the one-word crossing is
-reported. This is outside normal traffic, and is listed as a known weakness.
+If the word that changes ``in_tuser`` also carries ``in_tlast``, both
+crossings end at it. The older one is flagged truncated, and both are handed
+over and sent, but ``crossing_done`` pulses only for the one-word crossing.
 
 The front end sends one crossing every 28 cycles at most, and the words of a
 crossing lie within its own 28-cycle slot. At most 28 words form one crossing.
@@ -108,9 +108,10 @@ bit. Records are numbered 0 to 6 in order of arrival within a crossing.
   opens a new one. The record error flag is set.
 - A module that opens a second record in one crossing sets the record error
   flag. Its clusters form a new record.
-- Only seven records are kept. The clusters of an eighth or later record are
-  dropped and the record overflow flag is set, so the first seven records stay
-  intact.
+- Only seven records are kept. An eighth or later record sets the record
+  overflow flag, even when it brings no cluster, and its clusters are dropped,
+  so the first seven records stay intact. Clusters of an eighth or later
+  record do not count toward the 32 of their layer and set no other flag.
 - A crossing end closes an open record.
 
 Within a record the clusters of each layer must arrive in strictly ascending
@@ -162,8 +163,9 @@ flag    name                  set when
 42      order error           a cluster broke the ascending order of its record
 43      record error          a record was closed by another module, or a module
                               opened a second record
-44      record overflow       clusters of an eighth or later record were dropped
-45      seeds not reached     the hand-over came before every seed was compared
+44      record overflow       an eighth or later record was opened (its clusters
+                              are dropped)
+45      seeds not reached     the correlator stopped before every seed was compared
 46      stubs dropped         stubs beyond 24 were found
 ======  ====================  ==================================================
 
@@ -180,11 +182,12 @@ Slice behaviour
 Ingress and reset
 ~~~~~~~~~~~~~~~~~
 
-``in_tready`` is low while the slice is in reset and for 4 cycles after its
-reset ends, and high otherwise. The ingress registers every accepted word.
-``in_tready`` is a register, so a word taken at the first edge at which the
-slice samples its reset low is lost; the discard rule below then runs to the
-next crossing end.
+``in_tready`` is a register, low while the slice is in reset and for 4
+cycles after its reset ends, and high otherwise. It falls one edge after the
+slice first samples its reset low, so the top closes each stream port in the
+cycle in which the slice's row reset falls (``in<N>_tready`` is the slice's
+``in_tready`` and that reset), and no word is taken while the slice is in
+reset. The ingress registers every accepted word.
 
 After a reset the ingress discards words until it has seen a crossing end, an
 accepted word with ``in_tlast`` or a change of ``in_tuser`` from the first word
@@ -208,9 +211,9 @@ where end(C) is the edge at which crossing C ended and P = 3 is the
 unpacker's pipeline depth. A forced hand-over (below) is taken at a+3, where a
 is the edge that accepted the next crossing's first word. The ``handover``
 pulse is high in the cycle that ends at edge H, and the correlator's cycle 0
-follows H. So the correlator has at least 28 cycles for each crossing,
-and a short crossing after a full one does not cut the full one's correlation.
-When crossings arrive one every 28 cycles, every crossing has exactly 28. If a
+follows H. So a short crossing after a full one does not cut the full one's
+correlation, and the correlator has 28 cycles for every crossing that is not
+handed over by force (Correlator). If a
 word of crossing C+2 reaches the unpacker before H(C+1), which the front end
 must not send, the hand-over is taken at once and the seeds not reached are
 counted.
@@ -267,18 +270,20 @@ once by one of the two pointers. So the steps with a count of C number at most
 seeds needs at most 1 + 24 + 2 = 27 cycles, so it always fits in 28. The
 sustained case (every seed matched at seed + 1) needs 25.
 
-The correlator stops at the next hand-over. A compare in the cycle of the
-next hand-over still counts, so at 28-cycle spacing cycles 1 to 27 are usable;
-a two-cycle seed counts only if its second view falls in or before that cycle.
-A seed whose compare has not finished by then forms no stub and sets the
-seeds-not-reached flag. If no next crossing arrives, the correlator finishes
-every seed. Of two entries at one address, which only an order error can give,
-the lower buffer index wins.
+The correlator stops in cycle 28 of a crossing, where the next hand-over
+stops it when crossings arrive one every 28 cycles. It stops there also when
+no crossing follows, so a crossing's stubs and flags do not depend on when the
+next crossing comes, and only a forced hand-over (Hand-over) stops it earlier.
+Cycles 1 to 27 are usable, and a two-cycle seed counts only if its second view
+falls in or before cycle 27. A seed whose compare has not finished by then
+forms no stub and sets the seeds-not-reached flag. Of two entries at one
+address, which only an order error can give, the lower buffer index wins.
 
 The nearest select is pipelined: a stub leaves the correlator 3 cycles after
 its seed's last compare cycle. The crossing's finish follows 4 cycles after
-its last compare cycle, in cycle 4 for a crossing with no seeds, and 4 cycles
-after the next hand-over pulse for a crossing cut by the deadline. The
+its last compare cycle. It comes in cycle 4 for a crossing with no seeds, in
+cycle 31 for a crossing stopped in cycle 28, and 4 cycles after the pulse of a
+forced hand-over. The
 formatter therefore keeps each crossing's number, flags and counts until its
 finish.
 
@@ -301,10 +306,20 @@ never put a new crossing's stubs under an old header. The worst case fills 10
 entries: a crossing cut by the deadline queues its odd last word and its
 header just as the next crossing's stubs arrive one a cycle, while 13 reads
 hold the queue's head. A full queue still takes a word in the cycle in which
-its head is written. A lost word would show at the links as a wrong crossing.
-The RTL carries no assertions, because sign-off's gate-level runs start the
-other level's RTL from random states, where an invariant check would fire
-before the reset has acted.
+its head is written. An assertion in the RTL fires on a word that finds the
+queue full without a head write.
+
+The RTL checks its invariants with assertions: the queue above, the link's
+header stub count of at most 12, the one-hot winner of the nearest select, the
+one-hot pointers of the correlator and its stop by cycle 28, the formatter's
+order of stub words and header, and writes only to the buffer half that the
+correlator does not read. Each module's checks stay quiet until it has seen
+its reset low at a clock edge, because sign-off's gate-level runs start the
+other level's RTL from random states. The guard is a variable with an initial
+value that only the checks read, not a flop, so such a run cannot start it
+set. The checks stand outside synthesis (``ifndef SYNTHESIS``), and the
+netlists are the same with and without them. Both simulators of the testbench
+run them.
 
 Crossing C uses the SRAM of parity C[0] at address ``{C[4:1], word[3:0]}``.
 Each of the 32 slots has a valid flag:
@@ -395,16 +410,21 @@ gives C0; the aligned T is the same either way.
   difference. The first completion counts as seen in slot C0, since it reaches
   the row stage at E0+2, just before slot C0+1 begins. Completions that reach
   the row stage after edge B(C0+2) + 22 are not counted, which leaves the
-  lead's compare pipeline time to finish. Every running slice completes a
-  crossing in slot C0+1, so no lead is lost by this. At edge B(C0+3) the
-  timebase adds the largest positive lead to T, so it aligns to the most
-  advanced slice. It then counts on and never realigns before the next core
-  reset.
+  lead's compare pipeline time to finish. Every slice must send from the
+  first crossing after a core reset, so that it completes a crossing in slot
+  C0+1 and its lead is counted. At edge B(C0+3) the timebase adds the
+  largest positive lead to T, so it aligns to the most advanced slice. It
+  then counts on and never realigns before the next core reset.
 - The sequencer reads nothing in the two collection slots. From slot C0+3 on it
   reads one crossing in every slot.
 
 A slice whose crossings lag the aligned one by D slots needs ``L >= 3 + D``.
-The slices may lag the most advanced one by up to 28 slots.
+The slices may lag the most advanced one by up to 28 slots. A slice that
+starts sending later is read correctly only while it lags the aligned T by
+at most L - 3 slots and leads it by at most 31 - L. Outside that range every
+one of its crossings is read before its header is written or after the next
+crossing of its slot has overwritten it, until the next core reset, and
+only MISSING shows it.
 
 A register read returns what the registers held before the edge at which the
 register block takes it (Output links, Link status). So STATUS[27:16] reads:
@@ -433,7 +453,8 @@ the header at edge ``B(T) + 8`` and word w at ``B(T) + 8 + w``.
 
 Least read latency. A slice that leads by 0 ends crossing C with its last
 word accepted by edge B(C+1) - 2, and hands it over by B(C+1) + 1. Its
-correlation ends by B(C+2) + 1, its finish leaves the correlator 4 cycles
+correlation ends by B(C+2) + 1, 28 cycles after the hand-over, whether or not
+a crossing follows (Correlator). Its finish leaves the correlator 4 cycles
 later, and the header is queued 2 cycles after that, by B(C+2) + 7. It may then
 wait behind at most 7 queued words and 13 reads, so it reaches the SRAM by
 B(C+2) + 28. With L = 3 the header read reaches the SRAM at edge
@@ -543,7 +564,10 @@ setting            takes effect
 =================  ===================================================
 read latency L     at the start of the next slot
 routing table      at the next header that reaches the link register
-window             at the slice's next hand-over
+window             at hand-over H of the slice when the write lands
+                   by edge H - 2, otherwise at the hand-over after
+                   H. A write lands at the fourth ``clk`` edge after
+                   P1 (Arowana-SPU interface, Access time).
 link enable        at the next header that reaches the link register
                    (added in 1.1)
 =================  ===================================================
@@ -577,8 +601,8 @@ synchronizer outputs straight from the pins.
 =================  =================  ==============================================
 reset              minimum length     clears
 =================  =================  ==============================================
-``rst_n``          8 ``clk`` cycles   slices (then 2 more cycles through the row
-                                      stage and slice port), timebase, sequencer,
+``rst_n``          8 ``clk`` cycles   slices (one cycle later, through the row
+                                      stage), timebase, sequencer,
                                       links, register storage, counters and the
                                       core half of the APB bridge
 ``presetn``        4 ``pclk`` cycles  the APB half of the bridge only
@@ -586,7 +610,9 @@ reset              minimum length     clears
 
 The core reset alone:
 
-- holds every ``in*_tready`` low, and for 4 cycles after the reset ends;
+- holds every ``in*_tready`` low from the first edge at which its slice
+  samples the reset low, and for 4 cycles after the slice's reset ends
+  (Arowana-SPU interface, Stream ready and reset);
 - returns every register to its reset value;
 - clears every slot valid flag, so no old crossing is sent afterwards;
 - restarts the timebase, which waits for a new first completion. The links
@@ -600,14 +626,20 @@ The core reset alone:
   (Arowana-SPU design review, E2);
 - clears STATUS[0], so STATUS[15:8] reads 0 until the timebase aligns again,
   and then as after power-up (added in 1.2, see Output links);
-- leaves the core half of the bridge unarmed for 64 ``clk`` cycles after the
-  reset, and until it has seen the request low, so that the APB half always
-  sees the reset however short it was. An access that starts just after a
-  short core reset may therefore end with ``apb_pslverr``, having changed
-  nothing. A transfer in flight ends with ``apb_pslverr`` once the core half is
-  armed again, and ``apb_pready`` stays low meanwhile. A transfer that ends
-  with ``apb_pslverr`` this way has changed nothing. A transfer already
-  acknowledged before the reset completes normally.
+- leaves the core half of the bridge unarmed until 65 ``clk`` edges after
+  the first edge that samples ``rst_n`` high, and until it has seen the
+  request low, so that the APB half always sees the reset however short it
+  was. The APB half sees the arming through two ``pclk`` flops, so after a
+  core reset every transfer waits, with ``apb_pready`` low, until up to
+  three ``pclk`` cycles after the core half arms. It then raises its request
+  and ends four ``pclk`` cycles later, as from P1 in Arowana-SPU interface
+  (Access time), and later transfers take six ``pclk`` cycles. Only an
+  access whose request is raised before the APB half has seen the reset, up
+  to three ``pclk`` cycles after the reset reaches the core half, ends with
+  ``apb_pslverr``, having changed nothing. It ends once the APB half sees
+  the core half armed again, with ``apb_pready`` low meanwhile. Such a
+  transfer completes normally instead if a ``pclk`` edge has passed while
+  the core half's acknowledge was high, before the core reset cleared it.
 
 The APB reset alone:
 

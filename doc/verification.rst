@@ -46,7 +46,9 @@ hand-over H and the hand-over that ends its correlation:
 
 - no word of the crossing enters the write queue before edge H + 5;
 - its header is in the SRAM by the next hand-over plus 27 cycles (at most
-  H + 72 + 27 when no crossing follows);
+  H + 72 + 27 when no crossing follows). The correlator stops by
+  H + 28 whether or not a crossing follows, so the rule is H + 28 + 27 and
+  the bench's bound is the looser of the two;
 - the header read of slot T reaches the SRAM at edge B(T) + 4;
 - a crossing without seeds has queued its header, and so cleared its slot's
   flag, by H + 7.
@@ -176,8 +178,10 @@ model, Counterexamples) are phases 5 to 8 of the timebase run, all at L = 8.
   at the 27th) is cut by the hand-over of crossing B (13 matched seeds) 28
   cycles later, over all 28 phases of B's hand-over against the slot's reads.
   The generator checks that A stores one stub with the seeds-not-reached
-  flag. The RTL carries no assertions, so a lost word shows only at the
-  links, as a wrong crossing.
+  flag. The RTL's assertion on the queue fires on a word that finds the
+  queue full without a head write. This run holds at most 8 of the 10
+  entries at once, so the last two entries are not reached (What is not
+  checked).
 
 Figures
 -------
@@ -324,7 +328,9 @@ What is not checked
   links, where both readings of an empty crossing give a missing header.
   ``rd_data`` between reads is not seen at all, since the links never take
   it.
-- The write queue's depth. Only the link contents show an overflow.
+- The write queue's last two entries. The specification's worst case fills
+  10 entries, but no run of the bench holds more than 8 at once, so the
+  queue's assertion and the links are not seen at 9 or 10 entries.
 - Stub words mixed from two crossings cannot be produced at the links by
   this design, because the 13 reads of a slot hold its SRAM for 13
   consecutive cycles. The hold of writes to the slot under read acts only in
@@ -343,8 +349,8 @@ What is not checked
   there.
 - Scan shift and ``test_mode``. They are held at 0.
 - A crossing whose ``in_tuser`` changes on a word that also carries
-  ``in_tlast`` (a known weakness in the specification), and a front end that
-  sends crossing C + 2 before the hand-over of C + 1.
+  ``in_tlast``, and a front end that sends crossing C + 2 before the
+  hand-over of C + 1.
 
 Release 1.1: link enable
 ------------------------
