@@ -57,8 +57,7 @@
       "+test=apb_reset +seed=12",
       "+test=reset_min +seed=13",
       "+test=mixed",
-      "+test=enable_cycles+enable_header+enable_route+status_header+status_shared+id_value",
-      "+test=enable_shared+enable_missing+enable_reset+enable_register+status_power+status_reset+status_register",
+      "+test=enable_cycles+enable_header+enable_route+status_header+status_shared+id_value+enable_shared+enable_missing+enable_reset+enable_register+status_power+status_reset+status_register",
       "+test=least_latency_end+ready_reset"
     ],
     "instance": "dut.u_slice0"
