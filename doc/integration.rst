@@ -425,19 +425,24 @@ the slices' positions.
 Release 1.4 views
 -----------------
 
-Release 1.4 is a compact derivative of 1.3. It keeps 1.3's function (ID
-aside), every port's name, width and direction and every pin's edge, and
-both levels were laid out afresh from the 1.4 RTL in at least 15% less
-area. It does not go into a chip in place of 1.3: the outline, every pin
+Release 1.4 is a compact derivative of 1.3. It keeps 1.3's function, but
+for ID and two repairs (release notes 1.4, Repairs), and every port's name,
+width and direction and every pin's edge, and both levels were laid out
+afresh from the 1.4 RTL in at least 15% less area. It does not go into a chip in place of 1.3: the outline, every pin
 position, the port timing, the scan chain order and the joins to the power
 grid are new. ``make handoff-14`` writes its views into ``build/handoff/1.4``
 with the same file names as 1.3's, the spare maps of both levels, and under
 ``checks/`` the comparisons of each view with 1.3's. The figures of this
 section come from hand-off run ``handoff_14_4``, which read the sign-off
-runs ``cp_slice_signoff_3`` and ``cp_top_signoff_1`` (both SIGNOFF PASS),
-and from the power breakdown of those runs, ``handoff_14_6``.
+runs ``cp_slice_signoff_3`` and ``cp_top_signoff_1`` (both SIGNOFF PASS) on
+the layouts before the repairs, and from the power breakdown of those runs,
+``handoff_14_6``. The repaired layouts have their own figures in the release
+notes 1.4; their views are written by the 1.4 release run.
 
-Software sees one change: ID reads 0x5350_0014.
+Software sees one change: ID reads 0x5350_0014. At the ports, a crossing
+that no crossing follows is sent whole at any read latency, with the stubs
+that 28 cycles of correlation give, and ``in<N>_tready`` falls one edge
+earlier in a core reset (interface, Stream ready and reset).
 
 Outline
 ~~~~~~~

@@ -2,8 +2,9 @@ Arowana-SPU release 1.4
 =======================
 
 Release 1.4 is a compact derivative of 1.3 for a chip with less room. It has
-the function, ports and pin names of 1.3, and ID reads 0x5350_0014. Both
-levels are laid out afresh from the 1.4 RTL in at least 15% less area. The
+the ports and pin names of 1.3, and ID reads 0x5350_0014. Its function is
+1.3's with two repairs (Repairs), which 1.0 to 1.3 do not have. Both levels
+are laid out afresh from the 1.4 RTL in at least 15% less area. The
 slice is 65.232 x 126.36 um (8,243 um2) and the block 178.578 x 521.64 um
 (93,153 um2), where 1.3's are 70.20 x 138.24 um and 188.514 x 585.36 um.
 
@@ -20,11 +21,38 @@ die area (8,248 and 93,796 um2, 1.3's less 15%, rounded down) and on power
 and the pins are new by design.
 
 Release 1.4 is commit *[open: the release commit]*. The figures in these
-notes come from the development runs named beside them, on the compact
-layouts of commit 6823793. The 1.4 release run, ``make signoff`` and then
+notes come from the development runs named beside them, on the repaired
+compact layouts (run record "Release 1.4 repairs"). The 1.4 release run, ``make signoff`` and then
 ``make handoff`` from a clean checkout of the release commit, has not been
 made, and every figure below is to be confirmed by it. Its own figures are
 marked *[open: release run]*.
+
+Repairs
+-------
+
+1.4 differs from 1.3 in these points alone, each a patch in ``eco/1.4``:
+
+- The correlator stops in cycle 28 of every crossing, whether or not a
+  crossing follows (specification, Correlator). In 1.3 a crossing that no
+  crossing followed ran until every seed was compared, and at a short read
+  latency with two-cycle seeds its header could be queued after its read,
+  so the crossing went out missing. A crossing that had more seeds than 28
+  cycles serve, with an empty slot after it, now stores the stubs of those
+  cycles and flag 45, as it would with a crossing after it.
+- The top closes each ``in<N>_tready`` in the cycle in which its slice's
+  row reset falls, so no word is taken at the first edge at which the slice
+  samples its reset low (interface, Stream ready and reset).
+- The RTL carries invariant assertions, quiet until a reset and outside
+  synthesis.
+- The slice's constraints derate the SRAM's setup and hold checks by 10% at
+  every corner, as its delay arcs are, and stop when the SRAM's cell is not
+  loaded. In 1.0 to 1.3 only the delay arcs are derated.
+
+The 1.4 RTL is proved equal to 1.3's register by register at both levels
+with the repair patch applied to the 1.3 reference, and the top differs from
+1.3 as released at the eight ready ports and ID alone (``make
+cp-equivalence-rtl``). The tests ``least_latency_end`` and ``ready_reset``
+fail on 1.3's RTL and pass on 1.4's (run record "Release 1.4 repairs").
 
 Utilization
 -----------
@@ -57,20 +85,22 @@ Sign-off
 ======================  ===========  ===========  ==========  ============  ============
 configuration           checks       setup (SS)   hold (FF)   power (TT)    die
 ======================  ===========  ===========  ==========  ============  ============
-``spu_slice_compact``   28 passed    +48.4 ps     +13.8 ps    13.70 mW      8,242.7 um2
-``spu_top_compact``     29 passed    +66.1 ps     +12.2 ps    114.70 mW     93,153.4 um2
+``spu_slice_compact``   28 passed    +49.4 ps     +13.5 ps    13.72 mW      8,242.7 um2
+``spu_top_compact``     29 passed    +45.6 ps     +16.0 ps    114.74 mW     93,153.4 um2
 ======================  ===========  ===========  ==========  ============  ============
 
-Both gave SIGNOFF PASS (runs ``cp_slice_signoff_3`` and
-``cp_top_signoff_1``), under every goal. Every own check on the compact top
-with the compact slice in all eight positions passed (``compact_checks_4``):
-flat timing setup +48.4 ps at SS and hold +12.3 ps at FF in the functional
-mode, +606.4 ps setup in shift; clock insertion 478.4 ps and skew 44.9 ps at
-SS; summed drop 1.12% (VDD) and 1.23% (VSS); SLVT 4.3% of 206,025 cells;
+Both gave SIGNOFF PASS (runs ``cp_slice_signoff_4`` and
+``cp_top_signoff_3``), under every goal. Every own check on the compact top
+with the compact slice in all eight positions passed (``compact_checks_6``):
+flat timing setup +45.5 ps at SS and hold +13.6 ps at FF in the functional
+mode, +464.0 ps setup in shift; clock insertion 482.0 ps and skew 47.2 ps at
+SS; summed drop 1.11% (VDD) and 1.24% (VSS); SLVT 6.4% of 206,041 cells;
 every chain shifted through (4 of the slice alone, 36 of the block); and
-the four-state reset simulation.
-The 1.4 RTL is proved equal to 1.3's register by register, ID aside (run
-record "Release 1.4 function and verification").
+the four-state reset simulation. The sign-off's mutant draw of the slice
+catches 29 of 30 and 15 of 20 in control logic (at least 70%): the three
+control survivors beyond 1.3's lie in logic that the stop in cycle 28 leaves
+unread (verification notes, Release 1.4).
+The 1.4 RTL's proof against 1.3 is given under Repairs.
 
 Power
 -----
@@ -80,13 +110,14 @@ At TT on the sustained workload, as the sign-off counts it:
 ==============================  ===========  ===========  ===========
 level                           1.3          1.4          goal
 ==============================  ===========  ===========  ===========
-slice                           14.11 mW     13.70 mW     14.11 mW
-block                           117.98 mW    114.70 mW    117.98 mW
+slice                           14.11 mW     13.72 mW     14.11 mW
+block                           117.98 mW    114.74 mW    117.98 mW
 ==============================  ===========  ===========  ===========
 
-The slice's smaller clock tree draws 0.17 mW less, and so do its flops'
-clock pins. The integration notes (Release 1.4 views, Power) give both
-levels by class (run ``handoff_14_6``).
+The slice's smaller clock tree draws less, and so do its flops' clock
+pins. The integration notes (Release 1.4 views, Power) give both levels by
+class for the layouts before the repairs (run ``handoff_14_6``), within
+0.05 mW of these.
 
 Hand-off
 --------
@@ -129,10 +160,10 @@ Layout
 - Slice: the released slice scripts on the 1.4 netlist with the compact
   outline (1,168 sites by 460 rows), its own pin order for the new height
   and its own clock tree script, since the RTL gates each SRAM's clock. The
-  spare stage of 1.2 then places 428 spares in 31 clusters.
+  spare stage of 1.2 then places 427 spares in 31 clusters.
 - Top: the released top scripts with eight compact slices, 5.4 um channels,
-  the 40 um spine and the spare grid scaled to the new rows (638 spares in
-  48 clusters). The bump pattern keeps 1.3's pitch and columns' spacing on
+  the 40 um spine and the spare grid scaled to the new rows (623 spares in
+  47 clusters). The bump pattern keeps 1.3's pitch and columns' spacing on
   the smaller die, 40 pads a rail.
 - No ECO stage of 1.3 runs: every 1.3 clock gate is in the RTL from
   synthesis on.
@@ -145,7 +176,7 @@ Open and known weaknesses
   timing and its scan patterns.
 - The slice stands about ten points over the specification's 54%
   utilization, so a later ECO has less room than in 1.3, and the slice has
-  428 spares (1.93% of its placed cells) where 1.3's has 489.
+  427 spares (1.93% of its placed cells) where 1.3's has 489.
 - The block has 40 bump pads a rail where 1.3 has 48 (VDD) and 44 (VSS).
   Each pad carries more current, and the top's static drop rises from
   0.85% to 0.95%.
@@ -153,6 +184,17 @@ Open and known weaknesses
   duration of ``make signoff`` and ``make handoff`` with 1.4 beside 1.0 to
   1.3, and the byte-for-byte check of the released layouts with 1.4 running
   beside them are *[open: release run]*.
+- The bench never holds more than 8 of the write queue's 10 entries, so the
+  queue's assertion and the links are not seen at 9 or 10 entries, which
+  the specification's worst case reaches.
+- Three control mutants of the slice's draw survive that no test can catch:
+  the write enables of seed-buffer entries 27 and 31 and the reset value of
+  the correlator's cycle count. With the stop in cycle 28 no seed from
+  entry 27 on is compared, and the count's reset value only matters before
+  the first hand-over. This rests on reasoning, not on a proof.
+- The slice's own ``in_tready`` still falls one edge after the slice first
+  samples its reset low. The top masks it, so a chip that used the slice
+  alone would have to do the same.
 - What is open at 1.0 to 1.3 stays open. The SRAM model's typical-only
   timing and the specification's 3 mW an SRAM still make every figure that
   rests on them an estimate.

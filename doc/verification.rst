@@ -1200,25 +1200,34 @@ The survivors are those of 1.3, discussed under Mutant survivors and in the
 The top's two branches left are the saturation of the 16-bit counters and
 the reset bypass in ``test_mode``, as in 1.0.
 
-``make cp-equivalence-rtl`` (``cp_equivalence_1``) proves the 1.4 top,
-synthesized, equal to 1.3's register by register (3,158 registers paired by
-name, mode strict) with ID as the only exception, and equal to its own
-sources. Against 1.3 as released it differs at ``u_apb_regs.read_data``
-bits 0 to 2 alone, the bits in which 0x13 and 0x14 differ. A ROUTE reset
-value planted in a copy of the 1.4 RTL is found at ``u_apb_regs.route[0]``
-(``cp-equivalence-rtl-fault``).
+``make cp-equivalence-rtl`` proves the 1.4 RTL, synthesized, equal to 1.3's
+register by register (mode strict) at both levels, with the 1.4 repairs
+(``eco/1.4/repairs.patch``) applied to the 1.3 reference and ID the top's
+other exception, and each level equal to its own sources. The slice pairs
+4,288 registers and the top 3,158. Against 1.3 as released the top differs
+at ``in0_tready`` to ``in7_tready`` and ``u_apb_regs.read_data`` bits 0 to 2
+alone, the bits in which 0x13 and 0x14 differ. The slice's repair adds
+registers, so its proof against 1.3 as released is not run: registers pair
+by name. A ROUTE reset value planted in a copy of the 1.4 RTL is found at
+``u_apb_regs.route[0]`` (``cp-equivalence-rtl-fault``). The proof step takes
+the reference's name and makes no SRAM exception where the reference's
+clocks are gated in its own sources, as 1.3's are.
 
-The slice's proof first stopped with ``gated 0 of 2 macros``: the step
-gated the reference's SRAM clocks, 1.3's exception against 1.2, and the
-1.3 reference has its gates already. The step now takes the reference's
-name and makes no SRAM exception where the reference's clocks are gated in
-its own sources. In ``cp_equivalence_2`` the 1.4 slice proves equal to
-1.3's register by register with no exception (4,282 registers paired by
-name, mode strict, 20 s), and equal to its own sources. Its 11 source files
-are equal byte for byte in the 1.3 and 1.4 copies.
+The 1.4 bench has two more tests, written from the failing cases of the
+repairs (run record "Release 1.4 repairs"). ``least_latency_end`` runs
+slice 0 alone at L = 3 with WINDOW[0] = 11, one crossing a slot in a pattern
+of 3, 3 and 30 two-cycle seeds and an empty slot, for 40 slots, and wants
+every crossing sent whole on link 0, each 30-seed crossing with 13 stubs and
+flag 45; for this test the link checker takes a crossing's correlation to
+end 28 cycles after its hand-over. ``ready_reset`` offers a word on every
+slice in every cycle through an 8-edge core reset and wants each
+``in<N>_tready`` low at exactly F+3 to R+6, counted from the first edges
+that sample ``rst_n`` low and high. Both fail on the 1.3 RTL and pass on
+1.4's. The two chains of the link case run as one entry, so that the bench
+keeps the sign-off's twelve runs.
 
-The compact levels' whole sign-off runs (``cp_slice_signoff_3`` and
-``cp_top_signoff_1``, both SIGNOFF PASS) ran the bench on both netlists
+The compact levels' whole sign-off runs (``cp_slice_signoff_4`` and
+``cp_top_signoff_3`` on the repaired layouts, both SIGNOFF PASS) ran the bench on both netlists
 from random starts (``gatesim``), proved each level's final netlist equal
 to its synthesized one and that to the RTL (``equiv``, ``rtl``), and drew
 the mutants again with the figures above. The four-state reset run passes on

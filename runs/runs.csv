@@ -142,3 +142,15 @@ measure_slice_lp_j8,2026-12-27,spu_slice_lp,signoff,,,,,,,,sign-off run of 8 job
 measure_top_lp_j8,2026-12-27,spu_top_lp,signoff,,,,,,,,sign-off run of 8 jobs beside measure_slice_lp_j8 for the job counts of release_8: stopped at 4418 s before DRC and mutants ended once release_8 had started; whole process tree at most 16096 MB (largest process 9209 MB) and 3.1 cores on average; the machine held 33.0 GB at most with both
 release_8,2026-12-27,all,release,12.2,0,10.6,0,0,,216703,release run of 1.0 to 1.3 on the side-by-side graph: make signoff from a clean checkout of ed827d7 under /work with two sign-off runs of 8 jobs at once gives SIGNOFF PASS on all eight configurations with every own check and writes all four releases' hand-off views in 11469 s on a shared machine; every sign-off figure equals release_7's; 1.0 to 1.2 layouts equal release_4's (18 files) and 1.3's release_7's (6 files); make handoff then redoes nothing (5 s); handoff-faults 16 of 16 caught in 421 s
 ci_cp_2,2026-12-27,all,ci,,,,,,,,.ci/run on a fresh clone of c736206 with an empty HOME on an otherwise idle machine: 12 of 12 check groups pass in 808 s
+ready_gate_slice_1,2026-12-28,spu_slice_compact,7_eco,-14.6,-14.6,13.2,0,0,3556.8,,trial of the stream ready repair inside the slice (in_tready = ready & rst_n) with the released 1.4 pins: rst_n to in_tready misses by 14.6 ps against the 300 ps input and 460 ps output budgets (85 ps of port buffer AND gate and port buffer where about 70 ps are left after the reference register's clock derates); abandoned
+ready_gate_slice_2,2026-12-28,spu_slice_compact,7_eco,-42.2,-42.2,14.8,0,0,3556.3,,the same trial with rst_n moved to 99.6 um on the east edge beside in_tready: -42.2 ps with a BUFx2 port buffer of 62.9 ps on the long wire; pin move reverted
+ready_gate_top_1,2026-12-28,spu_top_compact,7_eco,35.9,0,15.6,0,0,3070.7,11841,trial of the stream ready repair at the top (in<N>_tready = slice ready & row reset) on a slice with the SRAM check derate: row stage to in5_tready +42.1 ps; kept
+cp_slice_sram_1,2026-12-28,spu_slice_compact,7_eco,37.4,0,13.7,0,0,3542.4,17474,compact slice laid out with the 1.4 constraints that derate the SRAM's setup and hold checks by 10% (RTL without the correlator repair)
+cp_slice_repair_1,2026-12-28,spu_slice_compact,8_final,42.5,0,14.7,0,0,3515.6,17557,compact slice laid out from the repaired 1.4 RTL (correlator stop in cycle 28 and assertions) with the SRAM check derate at 8 threads: layout figures after the ECO stage
+cp_top_repair_1,2026-12-28,spu_top_compact,8_final,43.4,0,16.0,0,0,3102.9,11841,compact top laid out from the repaired 1.4 RTL (stream ready closed by the row reset) with the repaired slice's views at 4 threads: layout figures after the ECO stage
+cp_slice_signoff_4,2026-12-28,spu_slice_compact,signoff,49.4,0,13.5,0,0,3557.8,17555,whole sign-off of the repaired compact slice with --record at 8 jobs: SIGNOFF PASS (28 passed) in 816 s at 4.1 GB; 13.715 mW; drop 0.297% VSS and 0.251% VDD; 63.8% with taps; mutants 29 of 30 and 15 of 20 (three new control survivors on logic that the 28-cycle stop leaves unread); the bench list was the one before the repair tests joined it
+cp_top_signoff_2,2026-12-28,spu_top_compact,signoff,,,,,,,,whole sign-off of the repaired compact top stopped after design failed: the bench list had 13 runs where the sign-off allows 12 (the same failure in CI run ci_cp_3); the two link-case chains were then joined
+ci_cp_3,2026-12-28,all,ci,,,,,,,,.ci/run on a fresh clone of 43e5874 with an empty HOME beside a sign-off run: 11 of 12 groups pass in 983 s; release 1.4 patched copy fails design (bench/runs: 13 runs at most 12)
+ci_cp_4,2026-12-28,all,ci,,,,,,,,.ci/run on a fresh clone of b6e53d6 with an empty HOME beside a sign-off run: 12 of 12 groups pass in 937 s
+cp_top_signoff_3,2026-12-28,spu_top_compact,signoff,45.6,0,16.0,0,0,3158.0,11833,whole sign-off of the repaired compact top with --record at 8 jobs after the link-case chains were joined: SIGNOFF PASS (29 passed) in 1370 s at 8.8 GB; 114.74 mW; drop 0.95% VSS and 0.86% VDD; mutants 29 of 30 and 20 of 20
+compact_checks_6,2026-12-28,both,checks,45.5,0,13.6,,,,206041,make cp-checks on cp_slice_signoff_4 and cp_top_signoff_3: 11 of 11; flat setup +45.5 ps SS and hold +13.6 ps FF (shift +464.0); insertion 482.0 ps and skew 47.2 ps SS; summed drop 1.11% VDD and 1.24% VSS; SLVT 6.4%; slice 63.3% in its own window; channels 5.40 um

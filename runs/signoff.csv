@@ -17,18 +17,18 @@ spu_slice,wire_length_um,148980
 spu_slice_compact,bench_bank_latency_cycles,7
 spu_slice_compact,bench_bank_latency_spread,0
 spu_slice_compact,bench_stubs_per_crossing,24
-spu_slice_compact,cell_area_um2,3575.48
+spu_slice_compact,cell_area_um2,3557.8
 spu_slice_compact,core_area_um2,7833.54
 spu_slice_compact,die_area_um2,8242.72
 spu_slice_compact,excepted_endpoints,0
 spu_slice_compact,exceptions,4
-spu_slice_compact,hold_slack_ns,0.013752
+spu_slice_compact,hold_slack_ns,0.013533
 spu_slice_compact,period_ns,0.8928
-spu_slice_compact,power_mw,13.7046
-spu_slice_compact,setup_slack_ns,0.04837
-spu_slice_compact,synth_cells,17472
-spu_slice_compact,timed_endpoints,17886
-spu_slice_compact,wire_length_um,141125
+spu_slice_compact,power_mw,13.7147
+spu_slice_compact,setup_slack_ns,0.049353
+spu_slice_compact,synth_cells,17555
+spu_slice_compact,timed_endpoints,17910
+spu_slice_compact,wire_length_um,133946
 spu_slice_lp,bench_bank_latency_cycles,7
 spu_slice_lp,bench_bank_latency_spread,0
 spu_slice_lp,bench_stubs_per_crossing,24
@@ -78,19 +78,19 @@ spu_top,wire_length_um,332514
 spu_top_compact,bench_bank_latency_cycles,7
 spu_top_compact,bench_bank_latency_spread,0
 spu_top_compact,bench_stubs_per_crossing,24
-spu_top_compact,cell_area_um2,3139.85
+spu_top_compact,cell_area_um2,3157.97
 spu_top_compact,core_area_um2,93153.4
 spu_top_compact,die_area_um2,93153.4
 spu_top_compact,excepted_endpoints,284
 spu_top_compact,exceptions,12
-spu_top_compact,hold_slack_ns,0.012245
+spu_top_compact,hold_slack_ns,0.01596
 spu_top_compact,max_delays_ns,0.8928
 spu_top_compact,period_ns,0.8928
-spu_top_compact,power_mw,114.696
-spu_top_compact,setup_slack_ns,0.066057
-spu_top_compact,synth_cells,11879
+spu_top_compact,power_mw,114.74
+spu_top_compact,setup_slack_ns,0.045624
+spu_top_compact,synth_cells,11833
 spu_top_compact,timed_endpoints,15748
-spu_top_compact,wire_length_um,303181
+spu_top_compact,wire_length_um,308998
 spu_top_eco1,bench_bank_latency_cycles,7
 spu_top_eco1,bench_bank_latency_spread,0
 spu_top_eco1,bench_stubs_per_crossing,24
