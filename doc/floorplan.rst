@@ -263,7 +263,8 @@ Compact derivative
 ------------------
 
 Release 1.4 (configurations ``spu_slice_compact`` and ``spu_top_compact``)
-keeps 1.3's function, ports and floorplan structure in at least 15% less area
+keeps 1.3's function (but for its repairs, release notes 1.4), ports and
+floorplan structure in at least 15% less area
 at each level: a slice die of at most 8,248 um2 and a block die of at most
 93,796 um2, against 1.3's 9,704.4 and 110,348.6 um2. Both goals are met by
 one outline, frozen before the first compact layout.

@@ -156,7 +156,10 @@ shows at a port or in a register read. The slice's ``rd_data`` still loads
 only from a read and holds between reads, so the SRAM's output after a cycle
 without an access is never taken.
 
-Release 1.4 changes only ID. It is not a drop-in for 1.3: both levels have
+Release 1.4 changes ID and, with two repairs, what two ports show: a crossing
+that no crossing follows is sent whole, with the stubs of its 28 cycles of
+correlation, and ``in<N>_tready`` falls one edge earlier in a core reset
+(Stream ready and reset). It is not a drop-in for 1.3: both levels have
 a new outline and every pin a new position, while each port keeps its name,
 width, direction and edge. A chip that takes 1.4 in place of 1.3 must take
 the new abstract and pin positions and close its port timing and scan chain

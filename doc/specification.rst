@@ -30,7 +30,12 @@ else changes at any port or in any register read. Its additions are marked
 as added in 1.3.
 
 Release 1.4 is a compact derivative of 1.3 for a chip with less room. Its
-function is that of 1.3, and ID reads 0x5350_0014. Every port keeps its name,
+function is that of 1.3 with two repairs, marked as changed in 1.4: the
+correlator stops in cycle 28 of every crossing whether or not a crossing
+follows, and each stream port closes in the cycle in which its slice's row
+reset falls. In 1.0 to 1.3 the correlator finishes every seed when no
+crossing follows, and a word offered at a slice's first reset edge is taken
+and lost. ID reads 0x5350_0014. Every port keeps its name,
 width and direction and every pin its edge, but both levels have a new
 outline and new pin positions, so 1.4 is not a drop-in for 1.3 (see Sizes
 and Pins). Its additions are marked as added in 1.4.
@@ -187,7 +192,7 @@ cycles after its reset ends, and high otherwise. It falls one edge after the
 slice first samples its reset low, so the top closes each stream port in the
 cycle in which the slice's row reset falls (``in<N>_tready`` is the slice's
 ``in_tready`` and that reset), and no word is taken while the slice is in
-reset. The ingress registers every accepted word.
+reset (changed in 1.4). The ingress registers every accepted word.
 
 After a reset the ingress discards words until it has seen a crossing end, an
 accepted word with ``in_tlast`` or a change of ``in_tuser`` from the first word
@@ -271,7 +276,7 @@ seeds needs at most 1 + 24 + 2 = 27 cycles, so it always fits in 28. The
 sustained case (every seed matched at seed + 1) needs 25.
 
 The correlator stops in cycle 28 of a crossing, where the next hand-over
-stops it when crossings arrive one every 28 cycles. It stops there also when
+stops it when crossings arrive one every 28 cycles (changed in 1.4). It stops there also when
 no crossing follows, so a crossing's stubs and flags do not depend on when the
 next crossing comes, and only a forced hand-over (Hand-over) stops it earlier.
 Cycles 1 to 27 are usable, and a two-cycle seed counts only if its second view
