@@ -10,7 +10,7 @@ top_regions,2026-12-25,spu_top,4_2_place,-5406.1,-3661337.9,16.7,,,11156.3,,plac
 top_route_1,2026-12-25,spu_top,8_final,-54.0,-2920.8,12.9,0,3,3266.8,,first route on the slice's views: scan_in[35] timed against clk into the pclk chain; 3 spacing violations at north pins beside slice corners
 top_route_2,2026-12-25,spu_top,8_final,0.1,0,13.7,0,0,3282.2,27068,chain 35 ports against pclk and 1 um pin clearance at the slice corners; sign-off slack 7.8 ps setup and 13.4 ps hold with --only
 top_signoff_1,2026-12-25,spu_top,8_final,7.8,0,13.4,0,,3282.2,27068,whole sign-off stopped in drc: lvs found the mirrored slices 70.4 um west in the GDS (slice abstract not read by the merge); design lacks spu_slice under macros; gatesim on RTL assertions removed during the run
-top_signoff_2,2026-12-25,spu_top,8_final,7.8,0,13.4,0,0,3282.2,27068,whole sign-off FAIL: 26 passed; design (spu_slice not under macros in the design file then), mutants 20 of 30, levels (slice run FAIL and its RTL changed since); drop 1.13% of 2%
+top_signoff_2,2026-12-25,spu_top,8_final,7.8,0,13.4,0,0,3282.2,27068,whole sign-off FAIL: 26 passed; design (spu_slice not under macros in the design file then); mutants 20 of 30; levels (slice run FAIL and its RTL changed since); drop 1.13% of 2%
 top_test_controls,2026-12-25,spu_top,7_eco,52.7,0,13.4,0,0,3151.2,25953,trial: scan_en and test_mode held at 0 in the flow as in func; 52 ps more setup margin than with them free; not signed off
 flat_checks,2026-12-25,both,8_final,2.9,0,12.2,,,,206628,flat func and shift at SS and FF over both levels; insertion 488 ps and skew 48.4 ps; drop sum 1.37%; SLVT 8.1%
 slice_signoff_7,2026-12-25,spu_slice,8_final,29.6,0,12.3,0,0,3617.3,22852,whole sign-off OPEN: every check passes but mutants (25 of 30; control passes); gatesim passes after the assertions were removed
@@ -31,13 +31,13 @@ eco_1,2026-12-26,spu_top_eco1,8_final,9.6,0,12.8,0,0,3126.9,25268,ECO 1 stages o
 eco_signoff_1,2026-12-26,spu_top_eco1,8_final,12.2,0,12.7,0,0,3126.9,25268,whole ECO sign-off FAIL on levels alone: the build's slice GDS was streamed after its sign-off run; slice power not counted (5.1 mW recorded and withdrawn)
 eco_signoff_2,2026-12-26,spu_top_eco1,8_final,12.2,0,12.7,0,0,3126.9,25268,whole ECO sign-off PASS with --record: 30 passed; frozen and goals pass; DRC on 225 of 1121 windows
 eco_checks_1,2026-12-26,both,8_final,12.2,0,12.7,,,,208524,own checks on the ECO with eco_signoff_2 and the release_2 slice run: all pass; flat func SS +12.2 ps; insertion 481.1 ps and skew 44.8 ps at SS; drop sum 1.43%; SLVT 6.0%; 36 top chains shifted; four-state reset on the netlist passes
-release_3,2026-12-26,all,8_final,12.2,0,12.7,0,0,,208524,make signoff and make handoff from a clean checkout of e371659 in 5646 s: SIGNOFF PASS on spu_slice, spu_top and spu_top_eco1; every own check on both tops and every hand-off read-back passes; 1.1 LEF equal to 1.0's pin by pin
+release_3,2026-12-26,all,8_final,12.2,0,12.7,0,0,,208524,make signoff and make handoff from a clean checkout of e371659 in 5646 s: SIGNOFF PASS on spu_slice; spu_top and spu_top_eco1; every own check on both tops and every hand-off read-back passes; 1.1 LEF equal to 1.0's pin by pin
 spares_1,2026-12-26,both,8_final,38.8,0,13.6,0,0,,,spare stages: slice 36 clusters 489 cells (2.13%) and top 45 clusters 595 cells (2.35%) with every placed cell held; 21 and 10 spare flops on ungated flop-only leaves; layout stages 2 to 4 s a level
 slice_spare_signoff_1,2026-12-26,spu_slice_spare,8_final,38.8,0,13.6,0,0,3667.2,,whole sign-off PASS with --record: 29 passed; frozen with the spares as the only exception and the goals pass
 top_spare_signoff_1,2026-12-26,spu_top_spare,8_final,12.2,0,12.6,0,0,3179.1,,whole sign-off PASS with --record: 30 passed; levels on slice_spare_signoff_1; DRC on 225 of 1121 windows
 slice_spare_signoff_2,2026-12-26,spu_slice_spare,8_final,38.8,0,13.6,0,0,3667.2,,whole sign-off PASS after the GDS merge stopped writing time stamps (the slice GDS had been streamed again after run 1); record passes
 spare_checks_1,2026-12-26,both,8_final,12.2,0,12.5,,,,213031,own checks on spu_top_spare with both spare sign-off runs: all pass; 168 slice and 10 top spare flops among 37525 sinks; SS insertion 481.1 ps skew 44.8 ps; drop sum 1.27%/1.44%; SLVT 5.9%; slice utilization +0.50 pt; five planted faults caught
-eco_2,2026-12-26,spu_top_eco2,8_final,12.2,0,12.6,0,0,3179.1,,ECO 2 on the spare top: 31 gates on spares (16 buffers for the link enables), 8 inverters replaced, 83 nets routed again; no cell added removed moved or resized; equivalent to the 1.2 RTL; layout stages 12 s
+eco_2,2026-12-26,spu_top_eco2,8_final,12.2,0,12.6,0,0,3179.1,,ECO 2 on the spare top: 31 gates on spares (16 buffers for the link enables); 8 inverters replaced; 83 nets routed again; no cell added removed moved or resized; equivalent to the 1.2 RTL; layout stages 12 s
 eco2_signoff_1,2026-12-26,spu_top_eco2,8_final,,,,0,,,,whole sign-off stopped after electrical FAIL: slew up to 0.69 ns on 10 pins of the link enables' 300 um wires; slack frozen equiv rtl bench lvs had passed
 eco2_signoff_2,2026-12-26,spu_top_eco2,8_final,12.2,0,12.6,0,0,3179.1,,whole sign-off PASS with --record: 30 passed; frozen with base layers and no exception; goals 0 added removed moved resized and 86 nets rerouted; levels on slice_spare_signoff_2; DRC on 225 of 1121 windows
 release_4_stopped,2026-12-26,all,8_final,,,,,,,,first attempt at the release run of 32a9c3b from a checkout where the sign-off command finds no locked limits (lock not applicable); stopped after the slice passed and the run was made again as release_4
