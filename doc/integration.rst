@@ -142,7 +142,8 @@ The APB register map (identifier, read latency, status, routing table,
 windows, error and missing-crossing counters, and from 1.1 the link enable)
 is in the interface notes, Registers. After the core reset the read latency
 is 8 slots, link n takes bank n and, in 1.1, every link is enabled. Windows must be written before the first crossing that they are to
-serve, since each slice takes them at its next hand-over.
+serve, since each slice takes them at a hand-over: a write that lands by
+edge H - 2 serves hand-over H (specification, Configuration timing).
 
 Scan
 ----
