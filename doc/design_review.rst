@@ -398,13 +398,12 @@ Also checked by reading, and not a fault:
 Compact derivative, release 1.4
 -------------------------------
 
-Release 1.4 has the function of 1.3 (ID aside) in at least 15% less area at
-each level: a slice die of at most 8,248 um2 and a block of at most
-93,796 um2. Its outline and pin positions are new, so it is not a drop-in for
+Release 1.4 has the function of 1.3 (ID and the repairs below aside) in at
+least 15% less area at each level: a slice die of at most 8,248 um2 and a
+block of at most 93,796 um2. Its outline and pin positions are new, so it is not a drop-in for
 1.3. The plan had one review, by reading. The runs named below are recorded
 in the run record "Release 1.4 function and verification" and the floorplan
-notes (Compact derivative). A row whose covering run has not been made yet
-says so.
+notes (Compact derivative), and the release run in "Release run 9".
 
 .. list-table::
    :header-rows: 1
@@ -470,7 +469,9 @@ says so.
        the eight configurations of 1.0 to 1.3, with each configuration's
        start, end and peak memory: 3 h 11 min with every release's hand-off
        views, on a shared machine (run record "Release run 8"); the release
-       run of 1.4 with all ten: to be run
+       run of 1.4, ``release_9``, with all ten: 2 h 32 min for ``make
+       signoff`` and ``make handoff`` together on an otherwise idle machine
+       (run record "Release run 9")
    * - C4
      - Choosing thread counts per chain to fit three chains into 15 cores
        runs released stages at thread counts that were never tried. The
@@ -481,8 +482,9 @@ says so.
        job counts and the threads of 1.4's own stages are chosen.
      - ``make released-layouts-check`` against the digests of
        ``release_4`` and ``release_7`` in ``release_8``: 18 and 6 files
-       equal, with the chains side by side; in the 1.4 release run: to be
-       run
+       equal, with the chains side by side; in ``release_9``, with the compact
+       chain beside them: 18 and 6 files equal, and the 6 compact files
+       equal to those of the development runs (``make cp-layouts-check``)
    * - C5
      - The area goals had been rounded up (8,250 and 93,800 um2), so a
        slice of 8,249.5 um2 or a block of 93,799 um2, 14.99% smaller than

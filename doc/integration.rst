@@ -438,7 +438,8 @@ section come from hand-off run ``handoff_14_4``, which read the sign-off
 runs ``cp_slice_signoff_3`` and ``cp_top_signoff_1`` (both SIGNOFF PASS) on
 the layouts before the repairs, and from the power breakdown of those runs,
 ``handoff_14_6``. The repaired layouts have their own figures in the release
-notes 1.4; their views are written by the 1.4 release run.
+notes 1.4, and their views come from release run ``release_9``, which lists
+every pin of both levels as moved.
 
 Software sees one change: ID reads 0x5350_0014. At the ports, a crossing
 that no crossing follows is sent whole at any read latency, with the stubs

@@ -20,12 +20,13 @@ die area (8,248 and 93,796 um2, 1.3's less 15%, rounded down) and on power
 (1.3's 14.11 and 117.98 mW). Neither has a frozen table, since the outline
 and the pins are new by design.
 
-Release 1.4 is commit *[open: the release commit]*. The figures in these
-notes come from the development runs named beside them, on the repaired
-compact layouts (run record "Release 1.4 repairs"). The 1.4 release run, ``make signoff`` and then
-``make handoff`` from a clean checkout of the release commit, has not been
-made, and every figure below is to be confirmed by it. Its own figures are
-marked *[open: release run]*.
+Release 1.4 is commit de4732b. Its release run, ``release_9``, made
+``make signoff`` and then ``make handoff`` from a clean checkout of that
+commit with all ten configurations in 9,123 s (2 h 32 min) on an otherwise
+idle machine, gave SIGNOFF PASS on every configuration with every own check
+passing, and rebuilt 1.0 to 1.3 byte for byte (run record "Release run 9").
+Its compact layouts equal those of the development runs named below (run
+record "Release 1.4 repairs"), so their figures stand for both.
 
 Repairs
 -------
@@ -145,14 +146,15 @@ file                                           contents
 
 Each level is compared with 1.3's views. Both abstracts keep every pin
 name, direction and use of 1.3, which the hand-off requires, and every pin
-of the slice and all but one of the block's have moved, which it lists
-(``checks/abstract_spu_*.txt``). The timing models have 1.3's pins and arcs
+of both levels has moved, which it lists (``checks/abstract_spu_*.txt``). The timing models have 1.3's pins and arcs
 at SS, TT and FF, and every table differs from 1.3's, each listed with no
 limit on the values (``checks/liberty_spu_*_*.txt``). The chains keep their
-scan ports and clocks, and every chain's order is new. Run ``handoff_14_4``
-wrote and read back all 53 files in 1,130 s, and ``make handoff-14-faults``
-caught a renamed pin, a pin turned round and a removed arc
-(``handoff_14_5``; run record "Hand-off of release 1.4").
+scan ports and clocks, and every chain's order is new. The release run
+wrote and read back all 53 files in 806 s inside ``make signoff``, the
+slice's plain SDC with the SRAM's check derates, and ``make
+handoff-14-faults`` caught a renamed pin, a pin turned round and a removed
+arc (``release_9``; run records "Release run 9" and "Hand-off of release
+1.4").
 
 Layout
 ------
@@ -180,10 +182,6 @@ Open and known weaknesses
 - The block has 40 bump pads a rail where 1.3 has 48 (VDD) and 44 (VSS).
   Each pad carries more current, and the top's static drop rises from
   0.85% to 0.95%.
-- The release run of 1.4 has not been made: the release commit, the
-  duration of ``make signoff`` and ``make handoff`` with 1.4 beside 1.0 to
-  1.3, and the byte-for-byte check of the released layouts with 1.4 running
-  beside them are *[open: release run]*.
 - The bench never holds more than 8 of the write queue's 10 entries, so the
   queue's assertion and the links are not seen at 9 or 10 entries, which
   the specification's worst case reaches.
