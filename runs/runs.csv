@@ -155,3 +155,4 @@ ci_cp_4,2026-12-28,all,ci,,,,,,,,.ci/run on a fresh clone of b6e53d6 with an emp
 cp_top_signoff_3,2026-12-28,spu_top_compact,signoff,45.6,0,16.0,0,0,3158.0,11833,whole sign-off of the repaired compact top with --record at 8 jobs after the link-case chains were joined: SIGNOFF PASS (29 passed) in 1370 s at 8.8 GB; 114.74 mW; drop 0.95% VSS and 0.86% VDD; mutants 29 of 30 and 20 of 20
 compact_checks_6,2026-12-28,both,checks,45.5,0,13.6,,,,206041,make cp-checks on cp_slice_signoff_4 and cp_top_signoff_3: 11 of 11; flat setup +45.5 ps SS and hold +13.6 ps FF (shift +464.0); insertion 482.0 ps and skew 47.2 ps SS; summed drop 1.11% VDD and 1.24% VSS; SLVT 6.4%; slice 63.3% in its own window; channels 5.40 um
 release_9,2026-12-28,all,release,12.2,0,10.6,0,0,,,release run of release 1.4 with all ten configurations: make signoff from a clean checkout of de4732b under /work with two sign-off runs of 8 jobs at once on an otherwise idle machine gives SIGNOFF PASS on all ten with every own check and writes all five releases' hand-off views in 9116 s; make handoff then 7 s (9123 s together); released figures equal release_7's and compact figures equal cp_slice_signoff_4 and cp_top_signoff_3; 1.0 to 1.2 layouts equal release_4's (18 files) and 1.3's release_7's (6 files) and the compact ones the development runs' (6 files); handoff-faults 16 of 16 in 425 s and handoff-14-faults 3 of 3
+ci_cp_5,2026-12-28,all,ci,,,,,,,,.ci/run on a fresh clone of 0cbdc7e with an empty HOME on an otherwise idle machine after release run release_9: 12 of 12 check groups pass in 1009 s
