@@ -1171,21 +1171,39 @@ verification".
   committed configurations after that commit, with the same counts.
 
 The mutant draws and coverage ran on the same copy of the bench, each alone
-into its own folder, at ``-j 4``:
+into its own folder, at ``-j 4``, before the repairs (column "1.4, before"),
+and again in the sign-off runs of release run ``release_9`` on the repaired
+RTL and bench:
 
-======================================  =====================  ====================================
-check                                   1.3 (``release_7``)    1.4
-======================================  =====================  ====================================
-slice, all modules (26 of 30 needed)    29 of 30               29 of 30
-slice, control logic (14 of 20)         18 of 20               18 of 20
-top, all modules                        29 of 30               29 of 30, 3 more proved equivalent
-top, control logic                      20 of 20               20 of 20
-slice coverage, lines and branches      pass                   603 of 603, 246 of 246
-top coverage, lines and branches        pass                   929 of 929, 392 of 394
-======================================  =====================  ====================================
+======================================  ===================  ================================  ===========================
+check                                   1.3 (``release_7``)  1.4, before                       1.4 (``release_9``)
+======================================  ===================  ================================  ===========================
+slice, all modules (26 of 30 needed)    29 of 30             29 of 30                          29 of 30
+slice, control logic (14 of 20)         18 of 20             18 of 20                          15 of 20
+top, all modules                        29 of 30             29 of 30, 3 more proved           29 of 30, 3 more proved
+                                                             equivalent                        equivalent
+top, control logic                      20 of 20             20 of 20                          20 of 20
+slice coverage, lines and branches      pass                 603 of 603, 246 of 246            634 of 634, 268 of 268
+top coverage, lines and branches        pass                 929 of 929, 392 of 394            964 of 964, 417 of 419
+======================================  ===================  ================================  ===========================
 
-The survivors are those of 1.3, discussed under Mutant survivors and in the
-1.3 notes above:
+The repaired RTL draws other mutants in the slice's control logic. Three of
+its survivors are new, and we know no test that can catch them, because
+each lies in logic that the correlator's stop in cycle 28 leaves without
+effect at any port. This rests on reasoning, not on a proof:
+
+- ``write_half == 1'(half)`` inverted in the write enable of seed-buffer
+  entry 31, and ``write_valid & (write_half == 1'(half))`` inverted in that
+  of entry 27 (``spu_cluster_buffer``). No seed from entry 27 on is
+  compared within 28 cycles (a crossing of N one-cycle seeds needs 1 + N + 2
+  cycles), so what those entries hold is never read;
+- bit 0 of the reset value of the correlator's cycle count
+  (``u_correlator.elapsed``), 29 for 28. Counting on from 29 gives one stop
+  about 30 cycles after the reset, while no crossing is correlated, and the
+  first hand-over loads the count.
+
+The other survivors are those of 1.3, discussed under Mutant survivors and
+in the 1.3 notes above:
 
 - slice, all modules: ``rd_data[51]`` stuck at 1 while no read is issued
   (``spu_deskew``, ``u_deskew.rd_data``);
