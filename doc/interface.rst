@@ -121,7 +121,9 @@ address      name            access  reset           fields
                                                      drop flag, saturating; a write clears it. It
                                                      counts two edges after the edge at which the
                                                      slice's write queue takes such a header (and
-                                                     its ``status_valid`` rises)
+                                                     its ``status_valid`` rises), edge H + f + 2
+                                                     for a finish in cycle f (specification,
+                                                     Formatter and deskew memory)
 0x220+4n     MISSING[n]      RW      0               [15:0] missing crossings sent on link n,
                                                      saturating; a write clears it. It counts at
                                                      the edge after a missing header enters link

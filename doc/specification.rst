@@ -296,9 +296,10 @@ Formatter and deskew memory
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The formatter packs stubs two to a word and queues each word as soon as it is
-full, and the last odd stub with the header. The header is queued after the
-last stub word, when the correlator has finished the crossing. Stubs beyond 24
-are dropped and flagged.
+full, and the last odd stub with the header. The header is queued in the
+cycle after the crossing's finish, behind the last stub word, so the write
+queue takes it at edge H + f + 2 for a finish in cycle f (Correlator). Stubs
+beyond 24 are dropped and flagged.
 
 The write queue holds 10 words. A read from the read port always has the SRAM;
 a write that meets it waits in the queue. Each entry of the queue is clocked
@@ -456,16 +457,16 @@ the header (word 0) and then words 1 to 12. The request register for word w
 loads at edge ``B(T) + 1 + w``, for w = 0 to 12. So the link register takes
 the header at edge ``B(T) + 8`` and word w at ``B(T) + 8 + w``.
 
-Least read latency. A slice that leads by 0 ends crossing C with its last
-word accepted by edge B(C+1) - 2, and hands it over by B(C+1) + 1. Its
+Least read latency. A slice that leads by 0 ends crossing C with its last word
+accepted by edge B(C+1) - 2, and hands it over at an edge H by B(C+1) + 1. Its
 correlation ends by B(C+2) + 1, 28 cycles after the hand-over, whether or not
-a crossing follows (Correlator). Its finish leaves the correlator 4 cycles
-later, and the header is queued 2 cycles after that, by B(C+2) + 7. It may then
-wait behind at most 7 queued words and 13 reads, so it reaches the SRAM by
-B(C+2) + 28. With L = 3 the header read reaches the SRAM at edge
-B(C+3) + 4 = B(C+2) + 32, 4 cycles later. With L = 2 it would reach it at
-B(C+2) + 4, before the header is written. So L is at least 3, plus the lag in
-slots of the slowest slice.
+a crossing follows (Correlator). Its finish comes in cycle 31, and the header
+is queued in the cycle after that, so the write queue takes it at edge H + 33,
+by B(C+2) + 6 (Formatter and deskew memory). It may then wait behind at most 7
+queued words and 13 reads, so it reaches the SRAM by B(C+2) + 27. With L = 3
+the header read reaches the SRAM at edge B(C+3) + 4 = B(C+2) + 32, 5 cycles
+later. With L = 2 it would reach it at B(C+2) + 4, before the header is
+written. So L is at least 3, plus the lag in slots of the slowest slice.
 
 Greatest read latency. On the most advanced slice crossing C+32 ends no
 earlier than B(C+32), so its first stub write reaches the SRAM no earlier

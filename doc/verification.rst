@@ -48,10 +48,14 @@ hand-over H and the hand-over that ends its correlation:
 - its header is in the SRAM by the next hand-over plus 27 cycles (at most
   H + 72 + 27 when no crossing follows). The correlator stops by
   H + 28 whether or not a crossing follows, so the rule is H + 28 + 27 and
-  the bench's bound is the looser of the two;
+  the bench's bound is the looser of the two. The specification's own
+  figure is one cycle tighter, the next hand-over plus 26 (Sequencer, Least
+  read latency);
 - the header read of slot T reaches the SRAM at edge B(T) + 4;
 - a crossing without seeds has queued its header, and so cleared its slot's
-  flag, by H + 7.
+  flag, by H + 7. The specification gives the edge itself, H + 6 (Formatter
+  and deskew memory, with the finish in cycle 4), so this bound too is one
+  edge looser than the specification.
 
 A read before the first bound finds the previous crossing, one after the
 second finds the newest, and one between them may give the previous crossing,
@@ -344,9 +348,13 @@ What is not checked
 - The clear of a slot's flag when the header of a crossing without stubs
   enters the write queue. The header is written one cycle after it is
   queued unless a read holds the SRAM, so the clear shows at the links only
-  for a header read in that one cycle. The specification bounds the queueing
-  by H + 7 and does not fix its cycle, so the bench allows both outcomes
-  there.
+  for a header read in that one cycle. The specification fixes the edge at
+  which the write queue takes the header (H + f + 2 for a finish in cycle f,
+  H + 6 for a crossing without seeds), but the bench uses the looser bounds
+  above: it accepts the previous crossing for a header read that reaches the
+  SRAM up to edge H + 7, and it does not model the finish cycle of a crossing
+  with seeds. By reasoning, not by a mutant run, a header queued one edge
+  late would pass the bench.
 - Scan shift and ``test_mode``. They are held at 0.
 - A crossing whose ``in_tuser`` changes on a word that also carries
   ``in_tlast``, and a front end that sends crossing C + 2 before the
